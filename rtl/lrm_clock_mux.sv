@@ -1,0 +1,142 @@
+module lrm_clock_mux #(
+  parameter int INPUTS = 3
+) (
+  input  logic [INPUTS-1:0] clk_in,
+  input  logic [INPUTS-2:0] func_sel,
+  input  logic              scan_en,
+  input  logic              por_n,
+  output logic              clk_out,
+  output logic              scan_en_out
+);
+
+  localparam int SCAN = INPUTS - 1;
+
+  logic [INPUTS-1:0] enable;
+  logic [INPUTS-1:0] gated_n;
+  logic              scan_state;
+
+  for (genvar i = 0; i < INPUTS; i++) begin : g_input
+    localparam logic [INPUTS-1:0] OTHERS = ~(INPUTS'(1) << i);
+
+    logic other_on;
+    logic request_n;
+    logic sync1;
+    logic sync2_n;
+    logic clock_n;
+
+    assign other_on = |(enable & OTHERS);
+
+    INVx1_ASAP7_75t_R u_clock_inv (
+      .Y(clock_n),
+      .A(clk_in[i])
+    );
+
+    // enable synchronizer, complement stored in alternate stages
+    if (i < SCAN) begin : g_func
+      assign request_n = ~(func_sel[i] & ~scan_en & ~scan_state & ~other_on);
+
+      DFFASRHQNx1_ASAP7_75t_R u_sync1 (
+        .QN(sync1),
+        .D(request_n),
+        .RESETN(1'b1),
+        .SETN(por_n),
+        .CLK(clk_in[i])
+      );
+
+      DFFASRHQNx1_ASAP7_75t_R u_sync2 (
+        .QN(sync2_n),
+        .D(sync1),
+        .RESETN(por_n),
+        .SETN(1'b1),
+        .CLK(clk_in[i])
+      );
+
+      DFFASRHQNx1_ASAP7_75t_R u_enable (
+        .QN(enable[i]),
+        .D(sync2_n),
+        .RESETN(1'b1),
+        .SETN(por_n),
+        .CLK(clock_n)
+      );
+    end else begin : g_scan
+      logic state_d;
+      logic enable_d;
+
+      assign request_n = ~(scan_en & ~other_on);
+
+      DFFASRHQNx1_ASAP7_75t_R u_sync1 (
+        .QN(sync1),
+        .D(request_n),
+        .RESETN(1'b1),
+        .SETN(por_n),
+        .CLK(clk_in[i])
+      );
+
+      DFFASRHQNx1_ASAP7_75t_R u_sync2 (
+        .QN(sync2_n),
+        .D(sync1),
+        .RESETN(por_n),
+        .SETN(1'b1),
+        .CLK(clk_in[i])
+      );
+
+      // domain scan enable rises before scan_clk passes and falls after it stops
+      assign state_d = sync2_n & ~enable[i];
+
+      DFFASRHQNx1_ASAP7_75t_R u_scan_state (
+        .QN(scan_state),
+        .D(state_d),
+        .RESETN(1'b1),
+        .SETN(por_n),
+        .CLK(clk_in[i])
+      );
+
+      assign enable_d = sync2_n | ~scan_state;
+
+      DFFASRHQNx1_ASAP7_75t_R u_enable (
+        .QN(enable[i]),
+        .D(enable_d),
+        .RESETN(1'b1),
+        .SETN(por_n),
+        .CLK(clock_n)
+      );
+    end
+  end
+
+  assign scan_en_out = scan_state;
+
+  // gate and combine with one cell type, so the rise and fall delays of the pair cancel
+  if (INPUTS == 2) begin : g_two
+    for (genvar i = 0; i < INPUTS; i++) begin : g_gate
+      NAND2x1_ASAP7_75t_R u_gate (
+        .Y(gated_n[i]),
+        .A(clk_in[i]),
+        .B(enable[i])
+      );
+    end
+
+    NAND2x1_ASAP7_75t_R u_combine (
+      .Y(clk_out),
+      .A(gated_n[0]),
+      .B(gated_n[1])
+    );
+  end else if (INPUTS == 3) begin : g_three
+    // the gating cell takes its enable on both spare pins
+    for (genvar i = 0; i < INPUTS; i++) begin : g_gate
+      NAND3x1_ASAP7_75t_R u_gate (
+        .Y(gated_n[i]),
+        .A(clk_in[i]),
+        .B(enable[i]),
+        .C(enable[i])
+      );
+    end
+
+    NAND3x1_ASAP7_75t_R u_combine (
+      .Y(clk_out),
+      .A(gated_n[0]),
+      .B(gated_n[1]),
+      .C(gated_n[2])
+    );
+  end
+
+endmodule

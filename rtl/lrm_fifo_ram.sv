@@ -1,0 +1,24 @@
+module lrm_fifo_ram (
+  input  logic                        write_clk,
+  input  logic                        write_enable,
+  input  logic [lrm_pkg::FIFO_AW-1:0] write_address,
+  input  logic [lrm_pkg::ENTRY_W-1:0] write_data,
+  input  logic                        read_clk,
+  input  logic                        read_enable,
+  input  logic [lrm_pkg::FIFO_AW-1:0] read_address,
+  output logic [lrm_pkg::ENTRY_W-1:0] read_data
+);
+
+  fakeregfile_32x46 u_macro (
+    .rdata_out(read_data),
+    .raddr_in(read_address),
+    .ren_in(read_enable),
+    .wdata_in(write_data),
+    .waddr_in(write_address),
+    .wen_in(write_enable),
+    .wmask_in({lrm_pkg::ENTRY_W{1'b1}}),
+    .rclk(read_clk),
+    .wclk(write_clk)
+  );
+
+endmodule
