@@ -47,13 +47,13 @@ module lrm_quad
   logic [LANES-1:0] failed;
   logic [LANES-1:0] locked_sync;
   logic [LANES-1:0] failed_sync;
-  logic             rate_sync;
 
   // scan enables, inputs and outputs are connected when the chains are stitched
   assign scan_out = '0;
 
   // link clock and resets
-  lrm_rate_latch u_rate_latch (
+  lrm_rate_hold u_rate_hold (
+    .clk(core_clk),
     .rst_lnk_n(rst_lnk_n),
     .d(cfg_rate),
     .q(rate)
@@ -250,15 +250,6 @@ module lrm_quad
     .q(failed_sync)
   );
 
-  lrm_sync #(
-    .WIDTH(1),
-    .STAGES(2)
-  ) u_rate_sync (
-    .clk(core_clk),
-    .d(rate),
-    .q(rate_sync)
-  );
-
   always_ff @(posedge core_clk) begin
     if (!read_rst_n) begin
       sts_locked <= '0;
@@ -267,7 +258,7 @@ module lrm_quad
     end else begin
       sts_locked <= locked_sync;
       sts_failed <= failed_sync;
-      sts_rate <= rate_sync;
+      sts_rate <= rate;
     end
   end
 

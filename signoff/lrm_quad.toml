@@ -1,0 +1,124 @@
+include = "signoff/lrm_quad.limits.toml"
+design = "designs/lrm_quad.json"
+
+[files]
+synth = "build/quad/synth.v"
+def = "build/quad/placed.def"
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["models/fakeregfile_32x46.sv"]
+
+# the parent's macros, for the bench that tests the partition in place
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
+[[mode]]
+name = "full"
+sdc = ["sdc/lrm_quad.sdc"]
+vars = { MODE = "full" }
+
+[[mode]]
+name = "reduced"
+sdc = ["sdc/lrm_quad.sdc"]
+vars = { MODE = "reduced" }
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/lrm_quad.sdc"]
+vars = { MODE = "shift" }
+
+# core side: each port has one register at the partition end, which keeps 40%
+# of the core cycle, and the parent the rest
+
+[[timing.port]]
+name = "seq_*"
+input_pct = [0, 60]
+
+[[timing.port]]
+name = "cfg_rate"
+input_pct = [0, 60]
+
+[[timing.port]]
+name = "core_rst_sync_n"
+input_pct = [0, 60]
+
+[[timing.port]]
+name = "lane_*"
+output_pct = [0, 60]
+load_ff = 4
+
+[[timing.port]]
+name = "sts_*"
+output_pct = [0, 60]
+load_ff = 4
+
+[[timing.port]]
+name = "scan_in*"
+input_pct = [0, 60]
+
+[[timing.port]]
+name = "scan_out*"
+output_pct = [0, 60]
+load_ff = 4
+
+[[timing.port]]
+name = "phy_*"
+modes = ["shift"]
+input_pct = [0, 40]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+
+# crossings between the link tree and core_clk
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane*.u_fifo.written_gray", "g_lane*.u_health.crc_count_gray", "g_lane*.u_health.loss_count_gray"]
+reason = "Gray counts of the link tree, each bit into a two-stage synchronizer on core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane*.u_fifo.write_active", "g_lane*.u_align.locked", "g_lane*.u_health.failed"]
+reason = "levels of the link tree into two-stage synchronizers on core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["cfg_lock_count", "cfg_fail_limit"]
+reason = "settings written while the link is held in reset, into two-stage synchronizers on the link tree"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_sync_n", "u_link_reset.*"]
+reason = "the partition reset is released through a reset synchronizer on the link tree, and the link side's reset through another on core_clk, so the read side leaves reset last"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_lnk_n"]
+to = ["u_rate_hold.u_reset_sync*"]
+reason = "the raw link reset enables the rate hold flop on core_clk through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rate_hold.u_flop"]
+reason = "the rate select changes only while the link is held in reset, into the clock mux's enable synchronizers on each input clock"
+
+[[crossing]]
+scheme = "static"
+from = ["rst_por_n"]
+reason = "the power-on reset clears the clock mux enables and is released before any clock is selected"
+
+# scan is added in layout
+
+[[inserted]]
+hold = { scan_en = 0, scan_en_core = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped to scan flops after the floorplan and stitched by location after global placement"
