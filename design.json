@@ -1,0 +1,60 @@
+{
+  "top": "salalah_lrm",
+  "files": [
+    "rtl/lrm_pkg.sv",
+    "rtl/lrm_sync.sv",
+    "rtl/lrm_reset_sync.sv",
+    "rtl/lrm_clock_mux.sv",
+    "rtl/lrm_rate_hold.sv",
+    "rtl/lrm_gray_sync.sv",
+    "rtl/lrm_lane_align.sv",
+    "rtl/lrm_lane_descramble.sv",
+    "rtl/lrm_lane_crc.sv",
+    "rtl/lrm_lane_health.sv",
+    "rtl/lrm_lane_fifo.sv",
+    "rtl/lrm_fifo_ram.sv",
+    "rtl/lrm_quad.sv",
+    "rtl/lrm_core_reset.sv",
+    "rtl/lrm_reg_port.sv",
+    "rtl/lrm_csr.sv",
+    "rtl/lrm_table_ram.sv",
+    "rtl/lrm_tables.sv",
+    "rtl/lrm_sequencer.sv",
+    "rtl/lrm_xbar.sv",
+    "rtl/lrm_gearbox.sv",
+    "rtl/lrm_release_ram.sv",
+    "rtl/lrm_release.sv",
+    "rtl/salalah_lrm.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "lnk_full_clk_0", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "lnk_full_clk_1", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "lnk_full_clk_2", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "lnk_full_clk_3", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "lnk_red_clk_0", "period_ns": 1.6, "target_ns": 1.6},
+    {"port": "lnk_red_clk_1", "period_ns": 1.6, "target_ns": 1.6},
+    {"port": "lnk_red_clk_2", "period_ns": 1.6, "target_ns": 1.6},
+    {"port": "lnk_red_clk_3", "period_ns": 1.6, "target_ns": 1.6},
+    {"port": "reg_clk", "period_ns": 4.0, "target_ns": 4.0},
+    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "rst_reg_n", "active": "low", "sync": false},
+    {"port": "rst_lnk_n_0", "active": "low", "sync": false},
+    {"port": "rst_lnk_n_1", "active": "low", "sync": false},
+    {"port": "rst_lnk_n_2", "active": "low", "sync": false},
+    {"port": "rst_lnk_n_3", "active": "low", "sync": false},
+    {"port": "rst_por_n", "active": "low", "sync": false}
+  ],
+  "bench": {"top": "salalah_lrm_tb", "files": ["tb/salalah_lrm_tb.sv"], "inc": [], "data": ["tests/cases"], "seconds": 40, "plusargs": ["+test=workload"]},
+  "spec": "doc/specification.rst",
+  "model": null,
+  "macros": ["fakeram_256x128", "fakeram7_128x64", "fakeregfile_32x46", "lrm_quad"],
+  "platform": "asap7",
+  "flow": {"config": "flow/top/top.mk", "sdc": ["sdc/salalah_lrm.sdc"]},
+  "goal": {"figure": "area", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,40 @@
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(OUTPUT_DIR)/scan.odb
+set block [ord::get_db_block]
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE)
+
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+
+source $::env(TOP_FLOW_DIR)/scan_stitch.tcl
+
+# a buffer at every port that switches
+# buffer_ports leaves out the ports that the full mode holds by case analysis, though the scan ports switch in
+# shift, and passes over others, so each port still wired to more than one buffer gets one of its own
+buffer_ports
+set port_buffer [get_lib_cells */$::env(PORT_BUFFER)]
+set clock_ports [lmap port [get_ports $::env(TOP_CLOCK_PORTS)] {get_full_name $port}]
+set buffered 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {[$bterm getSigType] ne "SIGNAL" || $net eq "NULL" || $name in $clock_ports} {
+    continue
+  }
+  set cells [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
+  if {[llength $cells] == 0 || ([llength $cells] == 1 && [string match BUF* [lindex $cells 0]])} {
+    continue
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer -buffer_name port_buffer -net_name port_net
+  } else {
+    insert_buffer -load_pins [get_ports $name] -buffer_cell $port_buffer -buffer_name port_buffer -net_name port_net
+  }
+  incr buffered
+}
+puts "ports buffered one by one: $buffered"
+
+write_db $::env(OUTPUT_DIR)/global.odb
