@@ -1,0 +1,253 @@
+module lrm_sequencer
+  import lrm_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   config_rst_n,
+  input  logic                   sched_sync,
+  input  logic                   rate,
+  input  logic [7:0]             deskew,
+  output logic [CYCLE_W-1:0]     cycle,
+
+  output logic [QUADS-1:0]       seq_rd,
+  output logic [QUADS*TAG_W-1:0] seq_tag,
+
+  input  logic                   arm_accept,
+  input  logic [CYCLE_W-1:0]     arm_cycle,
+  input  logic [CONFIG_W-1:0]    arm_config,
+  input  logic                   arm_bank,
+  input  logic                   shadow_valid,
+  input  logic [TABLE_W-1:0]     shadow_map,
+  input  logic [TABLE_W-1:0]     shadow_prog,
+  output logic                   shadow_clear,
+  output logic                   armed,
+  output logic                   switch_done,
+  output logic                   switch_refused,
+  output logic [1:0]             refuse_reason,
+  output logic [CONFIG_W-1:0]    active_config,
+  output logic                   active_bank,
+
+  output logic                   sel_data,
+  output logic [4*SEL_W-1:0]     sel_phase,
+  output logic                   sel_full,
+  output logic [TABLE_W-1:0]     sel_map
+);
+
+  localparam logic [7:0] CADENCE_REDUCED = 8'b1011_0101;
+  localparam logic [TABLE_W-1:0] IDENTITY_MAP = 64'hFEDC_BA98_7654_3210;
+
+  logic             started;
+  logic             waiting;
+  logic             reading;
+  logic [8:0]       start_count;
+  logic [8:0]       start_delay;
+  logic [2:0]       cadence;
+  logic             first_read;
+  logic             read_now;
+  logic             data_now;
+  logic [TAG_W-1:0] tag;
+  logic [SEL_W-1:0] phase;
+
+  logic             event1_data;
+  logic             event2_data;
+  logic             event3_data;
+  logic [SEL_W-1:0] event1_phase;
+  logic [SEL_W-1:0] event2_phase;
+  logic [SEL_W-1:0] event3_phase;
+
+  logic [TABLE_W-1:0]  prog_use;
+  logic [TABLE_W-1:0]  map_use;
+  logic                full_use;
+  logic [CYCLE_W-1:0]  switch_target;
+  logic [CONFIG_W-1:0] pending_config;
+  logic                pending_bank;
+  logic                switch_step1;
+  logic                switch_step2;
+  logic                switch_check;
+  logic                landing_ok;
+
+  // cycle count
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cycle <= '0;
+    end else if (sched_sync) begin
+      cycle <= '0;
+    end else begin
+      cycle <= cycle + 1'b1;
+    end
+  end
+
+  // read start after the first sched_sync
+  // the strobe decided at count R0 - 3 + deskew reaches the partition read two cycles later, which is
+  // the cycle R0 + deskew after the sched_sync cycle
+  always_comb begin
+    if (rate) begin
+      start_delay = 9'(READ_LEAD_REDUCED - 3) + {1'b0, deskew};
+    end else begin
+      start_delay = 9'(READ_LEAD_FULL - 3) + {1'b0, deskew};
+    end
+  end
+
+  assign first_read = waiting & (start_count == '0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      started <= 1'b0;
+      waiting <= 1'b0;
+      reading <= 1'b0;
+      start_count <= '0;
+      cadence <= '0;
+    end else begin
+      if (sched_sync && !started) begin
+        started <= 1'b1;
+        waiting <= 1'b1;
+        start_count <= start_delay;
+      end else if (first_read) begin
+        waiting <= 1'b0;
+        reading <= 1'b1;
+      end else if (waiting) begin
+        start_count <= start_count - 1'b1;
+      end
+
+      if (first_read) begin
+        cadence <= 3'd1;
+      end else if (reading) begin
+        cadence <= cadence + 1'b1;
+      end
+    end
+  end
+
+  // read cadence, tag and phase index
+  assign read_now = first_read | (reading & (!rate | CADENCE_REDUCED[cadence]));
+  assign data_now = read_now & (tag[5:1] != '0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tag <= '0;
+      phase <= '0;
+    end else begin
+      if (read_now) begin
+        tag <= tag + 1'b1;
+      end
+      if (data_now) begin
+        phase <= phase + 1'b1;
+      end
+    end
+  end
+
+  // read strobe, one copy per partition
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seq_rd <= '0;
+    end else begin
+      seq_rd <= {QUADS{read_now}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    seq_tag <= {QUADS{tag}};
+  end
+
+  // read events until the crossbar select stage
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      event1_data <= 1'b0;
+      event2_data <= 1'b0;
+      event3_data <= 1'b0;
+    end else begin
+      event1_data <= data_now;
+      event2_data <= event1_data;
+      event3_data <= event2_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    event1_phase <= phase;
+    event2_phase <= event1_phase;
+    event3_phase <= event2_phase;
+  end
+
+  // gearbox phase lookup, one copy per four crossbar slots
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sel_data <= 1'b0;
+      sel_phase <= '0;
+    end else begin
+      sel_data <= event3_data;
+      sel_phase <= {4{prog_use[SEL_W*event3_phase +: SEL_W]}};
+    end
+  end
+
+  assign sel_map = map_use;
+  assign sel_full = full_use;
+
+  // switchover
+  // the read that lands on S is checked three cycles ahead, as it enters the phase lookup, so that
+  // the program and then the map are loaded from the shadow just when that read needs them
+  assign switch_check = armed & !switch_step1 & !switch_step2 & (cycle == switch_target);
+  assign landing_ok = shadow_valid & event2_data & (event2_phase == '0);
+
+  always_ff @(posedge clk) begin
+    if (arm_accept) begin
+      switch_target <= arm_cycle - CYCLE_W'(3);
+      pending_config <= arm_config;
+      pending_bank <= arm_bank;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      armed <= 1'b0;
+      switch_step1 <= 1'b0;
+      switch_step2 <= 1'b0;
+      switch_done <= 1'b0;
+      switch_refused <= 1'b0;
+      refuse_reason <= '0;
+      shadow_clear <= 1'b0;
+    end else begin
+      switch_step1 <= switch_check & landing_ok;
+      switch_step2 <= switch_step1;
+      switch_done <= switch_step2;
+      switch_refused <= switch_check & !landing_ok;
+      shadow_clear <= (switch_check & !landing_ok) | switch_step2;
+      if (switch_check && !landing_ok) begin
+        refuse_reason <= shadow_valid ? 2'd2 : 2'd1;
+      end
+      if (arm_accept) begin
+        armed <= 1'b1;
+      end else if ((switch_check && !landing_ok) || switch_step2) begin
+        armed <= 1'b0;
+      end
+    end
+  end
+
+  // configuration in use, one copy per stage
+  always_ff @(posedge clk) begin
+    if (!config_rst_n) begin
+      prog_use <= '0;
+    end else if (switch_check && landing_ok) begin
+      prog_use <= shadow_prog;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!config_rst_n) begin
+      map_use <= IDENTITY_MAP;
+      full_use <= 1'b1;
+    end else if (switch_step1) begin
+      map_use <= shadow_map;
+      full_use <= (pending_config == '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!config_rst_n) begin
+      active_config <= '0;
+      active_bank <= 1'b0;
+    end else if (switch_step2) begin
+      active_config <= pending_config;
+      active_bank <= pending_bank;
+    end
+  end
+
+endmodule
