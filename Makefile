@@ -18,6 +18,7 @@ QUAD_CHAIN_ENABLES := u_link_mux.g_input[2].g_scan.u_scan_state/QN scan_en_core
 QUAD_UTILIZATION := 54
 QUAD_CORE_MARGIN := 1.08
 QUAD_PLACE_DENSITY := 0.62
+QUAD_SCAN_OUTPUTS := scan_out
 
 # the parent level, filled in by flow/top/top.mk
 TOP_TOP :=
@@ -30,7 +31,7 @@ TOP_BLOCKS :=
 
 -include flow/top/top.mk
 
-.PHONY: all synth-quad floorplan-quad global-quad place-quad report-quad early-quad design-quad model clean-quad FORCE
+.PHONY: all synth-quad floorplan-quad global-quad place-quad report-quad eqcheck-quad early-quad design-quad model clean-quad FORCE
 FORCE:
 
 all: place-quad
@@ -119,6 +120,20 @@ $(QUAD_DIR)/picture.stamp: $(QUAD_DIR)/placed.def FORCE
 $(QUAD_DIR)/placed.png: $(QUAD_DIR)/picture.stamp
 	$(quad_env) DEF_FILE=$(QUAD_DIR)/placed.def IMAGE=$@ $(run_picture) flow/picture.tcl > $(QUAD_DIR)/picture.log 2>&1
 
+# equivalence of the placed netlist with the rtl
+eqcheck-quad: $(QUAD_DIR)/eqcheck.json
+
+QUAD_CHECK_DIR := $(shell readlink -m $(QUAD_DIR))/eqcheck
+QUAD_CHECK_NETLIST ?= $(QUAD_DIR)/placed.v
+
+$(QUAD_DIR)/eqcheck.stamp: $(QUAD_DIR)/placed.def FORCE
+	$(call stamp,$(QUAD_FILES) $(QUAD_CHECK_NETLIST) $(QUAD_DIR)/stages/ladder.txt tools/eqcheck_quad.yml tools/flow.mk,'$(QUAD_SCAN_OUTPUTS)' $(QUAD_LIBS))
+
+$(QUAD_DIR)/eqcheck.json: $(QUAD_DIR)/eqcheck.stamp
+	@rm -f $@
+	$(call check_equivalence,$(QUAD_CHECK_DIR),$(QUAD_TOP),$(QUAD_LIBS),$(QUAD_SCAN_OUTPUTS),$(QUAD_FILES),$(QUAD_CHECK_NETLIST),$(QUAD_DIR)/stages,tools/eqcheck_quad.yml)
+	cp $(QUAD_CHECK_DIR)/report.json $@
+
 # sign-off on the sources and on the placed layout
 design-quad:
 	$(run_signoff) signoff/lrm_quad.toml --only lock,design --out $(BUILD)/signoff/quad_design
@@ -128,3 +143,4 @@ early-quad: $(QUAD_DIR)/placed.def
 
 clean-quad:
 	rm -rf $(QUAD_DIR)
+-include flow/quad_backend.mk

@@ -47,7 +47,7 @@
     {
       "port": "core_rst_sync_n",
       "active": "low",
-      "sync": true
+      "sync": false
     },
     {
       "port": "rst_por_n",

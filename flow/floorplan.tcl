@@ -58,12 +58,12 @@ set hold_area [expr {2 * $macro_inputs * $hold_buffer_area}]
 set utilization [expr {$::env(UTILIZATION) / 100.0}]
 set core_area [expr {($cell_area + $hold_area) / $utilization + $macro_area}]
 
-# a 2:1 outline, long side east-west, on whole rows and sites
-set core_height [expr {2 * $row_height * ceil(sqrt($core_area / 2.0) / (2 * $row_height))}]
-set core_width [expr {$site_width * ceil(2 * $core_height / $site_width)}]
+# a 2:1 die, long side east-west, with the core on whole rows and sites
 set margin $::env(CORE_MARGIN)
-set die_width [expr {$core_width + 2 * $margin}]
+set core_height [expr {2 * $row_height * ceil(sqrt($core_area / 2.0) / (2 * $row_height))}]
 set die_height [expr {$core_height + 2 * $margin}]
+set core_width [expr {$site_width * round((2 * $die_height - 2 * $margin) / $site_width)}]
+set die_width [expr {$core_width + 2 * $margin}]
 puts [format "outline: cells %.1f um2, %d macro inputs, hold buffers %.1f um2, macros with halo %.1f um2" \
   $cell_area $macro_inputs $hold_area $macro_area]
 puts [format "outline: core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
@@ -77,6 +77,11 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 # (west in R0) faces the lane logic of its own slice
 set lanes [llength $macros]
 set slice_width [expr {$core_width / $lanes}]
+# macro origins on the sites and rows and on the 48 nm pitch of the M4 and M5
+# tracks: 0.432 um is the least common step of sites and tracks, 2.16 um that of
+# rows and tracks
+set x_step 0.432
+set y_step 2.16
 set lane_macros {}
 foreach inst $macros {
   if {![regexp {\[(\d+)\\?\]} [$inst getName] -> lane]} {
@@ -90,8 +95,9 @@ foreach pair [lsort -integer -index 0 $lane_macros] {
   set width [expr {[$master getWidth] / double($dbu)}]
   set height [expr {[$master getHeight] / double($dbu)}]
   set slice_east [expr {$margin + ($lane + 1) * $slice_width}]
-  set x [expr {$margin + $site_width * round(($slice_east - $margin - $macro_halo - $width) / $site_width)}]
-  set y [expr {$margin + $row_height * round(($core_height - $height) / 2.0 / $row_height)}]
+  # off the tracks the pins on the west edge have no access for the router
+  set x [expr {$x_step * floor(($slice_east - $macro_halo - $width) / $x_step)}]
+  set y [expr {$y_step * round(($margin + ($core_height - $height) / 2.0) / $y_step)}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
   $inst setPlacementStatus FIRM
 

@@ -84,9 +84,10 @@ set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
-# phy lanes, 40% of the link period
+# phy lanes: the chip gives 40% of the link period at the top's pins, and the
+# top keeps another 10% for its port buffer and the wire to the partition pin
 set phy_inputs [get_ports {phy_rx_data[*] phy_rx_valid[*]}]
-set_input_delay {*}[at_mean_arrival $link_clock] -max [expr {0.40 * $link_period}] $phy_inputs
+set_input_delay {*}[at_mean_arrival $link_clock] -max [expr {0.50 * $link_period}] $phy_inputs
 set_input_delay {*}[at_mean_arrival $link_clock] -min 0 $phy_inputs
 
 # core side: each port meets one register next to its pin, so the partition

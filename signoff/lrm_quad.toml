@@ -3,7 +3,8 @@ design = "designs/lrm_quad.json"
 
 [files]
 synth = "build/quad/synth.v"
-def = "build/quad/placed.def"
+def = "build/quad/final.def"
+gds = "build/quad/lrm_quad.gds"
 
 [[macro]]
 name = "fakeregfile_32x46"
@@ -96,7 +97,7 @@ reason = "settings written while the link is held in reset, into two-stage synch
 
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_sync_n", "u_link_reset.*"]
+from = ["rst_lnk_n", "core_rst_sync_n", "u_link_reset.*"]
 reason = "the partition reset is released through a reset synchronizer on the link tree, and the link side's reset through another on core_clk, so the read side leaves reset last"
 
 [[crossing]]
@@ -104,11 +105,6 @@ scheme = "synchroniser"
 from = ["rst_lnk_n"]
 to = ["u_rate_hold.u_reset_sync*"]
 reason = "the raw link reset enables the rate hold flop on core_clk through a two-stage synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_rate_hold.u_flop"]
-reason = "the rate select changes only while the link is held in reset, into the clock mux's enable synchronizers on each input clock"
 
 [[crossing]]
 scheme = "static"

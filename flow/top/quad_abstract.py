@@ -21,11 +21,11 @@ STRAP_PITCH = 4.32
 STRAP_OFFSET = 1.504
 OBSTRUCTED = ("M1", "M2", "M3", "M4", "M5", "M6")
 
-# the partition's port budgets in ps: its constraints give the top 40% of each link period for the phy pins
+# the partition's port budgets in ps: its constraints give the top 50% of each link period for the phy pins
 # and 60% of the core period for the core side, and the partition the rest
 LINK_PERIODS = {"lnk_full_clk": 1000, "lnk_red_clk": 1600, "scan_clk": 10000}
 CORE_PERIOD = 1000
-PHY_SHARE = 0.4
+PHY_SHARE = 0.5
 CORE_SHARE = 0.6
 UNTIMED = ("lnk_full_clk", "lnk_red_clk", "scan_clk", "core_clk", "rst_lnk_n", "rst_por_n", "scan_en", "cfg_rate")
 
