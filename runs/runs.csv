@@ -1,2 +1,6 @@
 run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
-quad_first_route,8a73ae6,lrm_quad,final,77.3,0.0,7.3,0,0,1738.7,"build/signoff/quad_full on an uncommitted working tree; worst setup on sts_crc_count[8] at SS, worst hold phy_rx_data[86] at FF in shift; 19 checks passed, bench-dependent checks, rtl, crossings and record open"
+quad_synth_1,9ec5490,lrm_quad,synthesis,-68.2,-612.6,,,,1703.3,"first synthesis, LANES = 4: 8,947 cells, 2,093 registers; slack by the synthesis estimate before repair"
+quad_place_1,9ec5490,lrm_quad,detailed placement,133.4,0.0,-8.6,,,1973.0,"placed, ideal clocks, SS; shift +827 ps; SLVT 0.1%; 54.2% utilization"
+top_synth_1,8a73ae6,salalah_lrm,synthesis,-82.7,,,,,,"23,398 cells with registers kept, partition as a black box"
+top_place_1,c8b95c1,salalah_lrm,detailed placement,-130.5,-56370,11.2,,,4263.0,"placed on a budget model of the partition; only the PHY feed paths fail (both levels took 40%); SLVT 5.2%"
+quad_first_route,c1a5f60,lrm_quad,final,77.3,0.0,7.3,0,0,1738.7,"build/signoff/quad_full, whose files were committed as c1a5f60; worst setup on sts_crc_count[8] at SS, worst hold phy_rx_data[86] at FF in shift; 19 checks passed, bench-dependent checks, rtl, crossings and record open"
