@@ -31,3 +31,27 @@ run_signoff = signoff run -j $(THREADS)
 # a constraint that names nothing is only a warning to the tools, so their logs are read
 unmatched_synthesis = grep -E 'SDC-002.*(nothing is named|matches nothing)' $(1)
 unmatched_layout = grep -E '\[WARNING STA-[0-9]+\].*not found' $(1)
+
+# equivalence with the rtl: folder, top, libraries, outputs left out, rtl,
+# netlist, synthesis stages, job template
+run_reference = gatesyn ref --threads $(THREADS)
+run_equivalence = eqcheck --config
+
+comma := ,
+space := $(subst ,, )
+quoted = $(subst $(space),$(comma)$(space),$(patsubst %,'%',$(strip $(1))))
+
+# the checker refuses a path through a symbolic link and inputs in its working
+# folder, so it runs in the real folder and reads everything from in/
+define check_equivalence
+	rm -rf $(1)/in && mkdir -p $(1)/in
+	$(run_reference) --top $(2) $(addprefix --lib ,$(3)) $(addprefix --remove-port ,$(4)) \
+	  --findings $(1)/in/reference.txt -o $(1)/in/reference.v $(5) > $(1)/reference.log 2>&1 \
+	  || { tail -20 $(1)/reference.log; exit 1; }
+	sed $(foreach port,$(4),-e '/^    $(port),$$/d' -e '/^ output .* $(port);$$/d' -e '/^ assign $(port)\[/d') \
+	  $(6) > $(1)/in/netlist.v
+	$(foreach port,$(4),! grep -qw '$(port)' $(1)/in/netlist.v;)
+	cp -r $(7) $(1)/in/stages
+	sed -e "s#@LIBERTY@#$(call quoted,$(3))#" -e 's#@TOP@#$(2)#' -e 's#@THREADS@#$(THREADS)#' $(8) > $(1)/job.yml
+	cd $(1) && $(run_equivalence) job.yml > run.log 2>&1 || { tail -3 run.log; exit 1; }
+endef
