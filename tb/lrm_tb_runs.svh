@@ -1,0 +1,719 @@
+  // streams of the bench's own far end
+  localparam int IDLE_LINES = 16;
+
+  int gen_periods;
+  int gen_window_periods;
+  int gen_data_reads;
+  int gen_switches;
+  int gen_switch_config [SEGMENT_MAX];
+  int gen_switch_earliest [SEGMENT_MAX];
+  bit gen_switch_bank [SEGMENT_MAX];
+  int gen_switch_read [SEGMENT_MAX];
+
+  function automatic int deskew_for_delays(bit rate);
+    int longest;
+    longest = 0;
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      int lines;
+      lines = lane_delay[lane] / 32 + ((lane_delay[lane] % 32) != 0 ? 1 : 0);
+      if (lines > longest) begin
+        longest = lines;
+      end
+    end
+    return rate ? (longest * 16 + 9) / 10 : longest;
+  endfunction
+
+  function automatic void switch_plan(int config_index, int earliest, bit bank);
+    gen_switch_config[gen_switches] = config_index;
+    gen_switch_earliest[gen_switches] = earliest;
+    gen_switch_bank[gen_switches] = bank;
+    gen_switches++;
+  endfunction
+
+  // build the far end, the tables, the expected words and the schedule, then start; the links are in reset
+  task automatic generated_start(input bit rate, input int deskew, input int hold, input int lock_count, input int fail_limit);
+    int lead;
+    if (rate) begin
+      stream_name = "reduced rate stream";
+    end else begin
+      stream_name = "full rate stream";
+    end
+    lead = (lock_count < 2 ? 2 : lock_count) + 3;
+    far_end_build(64 - lead, lead + gen_periods + 1);
+    far_end_lines(IDLE_LINES);
+
+    stream_setup(rate, deskew, hold, lock_count, fail_limit);
+    segments_clear();
+    for (int k = 0; k < gen_switches; k++) begin
+      gen_switch_read[k] = first_switch_read(gen_switch_earliest[k]);
+      segment_add(data_index(gen_switch_read[k]), gen_switch_config[k]);
+      table_write(1'b0, table_row(gen_switch_bank[k], rate, gen_switch_config[k]), canonical_map(gen_switch_config[k]));
+      table_write(1'b1, table_row(gen_switch_bank[k], rate, gen_switch_config[k]), canonical_phases(gen_switch_config[k]));
+    end
+    gen_data_reads = gen_periods * (PERIOD - 2);
+    expect_pack(gen_data_reads);
+    links_release();
+    stream_plan(24);
+    expect_schedule(1'b0);
+    if (gen_window_periods > 0) begin
+      window_plan(gen_window_periods, segment_total > 1 ? segment_start[1] : 0);
+    end
+    status_expect_clean();
+    stream_go();
+  endtask
+
+  // arm each switch once the one before has landed
+  task automatic generated_switches();
+    for (int k = 0; k < gen_switches; k++) begin
+      if (k > 0) begin
+        while (count_of(core_count) < select_count(gen_switch_read[k - 1]) + 2) begin
+          @(negedge core_clk);
+        end
+        switch_check(gen_switch_config[k - 1], gen_switch_bank[k - 1]);
+      end
+      arm_switch(select_count(gen_switch_read[k]), gen_switch_config[k], gen_switch_bank[k]);
+    end
+    if (gen_switches > 0) begin
+      while (count_of(core_count) < select_count(gen_switch_read[gen_switches - 1]) + 2) begin
+        @(negedge core_clk);
+      end
+      switch_check(gen_switch_config[gen_switches - 1], gen_switch_bank[gen_switches - 1]);
+    end
+  endtask
+
+  // read the lane state before the far end stops, and check every word
+  task automatic generated_finish();
+    generated_switches();
+    status_snapshot(read_count(PERIOD * (gen_periods + 1)));
+    wait_expected();
+    stream_report();
+    score_on = 1'b0;
+  endtask
+
+  function automatic void generated_defaults();
+    far_end_clear();
+    gen_periods = 8;
+    gen_switches = 0;
+    gen_window_periods = 0;
+  endfunction
+
+  function automatic void random_delays(int most_words);
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      lane_delay[lane] = random_below(32 * most_words + 32);
+    end
+    lane_delay[random_below(NUM_LANES)] = 0;
+  endfunction
+
+  task automatic latency_check(input string what);
+    if (latency_worst > LATENCY_LIMIT) begin
+      fail($sformatf("%s: latency of word %0d is %0d core cycles from PHY pin to out_data, over the limit of %0d",
+                     what, latency_worst_word, latency_worst, LATENCY_LIMIT));
+    end
+  endtask
+
+  function automatic void figure_check(string name, real value, real ideal);
+    $display("FIGURE %s %0.4f", name, value);
+    if (value < ideal - 1.0e-9) begin
+      fail($sformatf("%s is %0.4f, below its ideal %0.4f", name, value, ideal));
+    end
+  endfunction
+
+  // sustained traffic, throughput and activity for power
+  task automatic run_workload();
+    real full_rate;
+    real degraded;
+    real reduced;
+
+    case_run("workload_full", 40);
+    full_rate = window_rate(40, "full rate, full width");
+    latency_check("workload_full");
+    stream_stop();
+
+    generated_defaults();
+    gen_periods = 45;
+    switch_plan(1 + random_below(NUM_LANES), 3 * PERIOD, 1'b0);
+    gen_window_periods = 40;
+    generated_start(1'b0, 0, 0, 2, 4);
+    generated_finish();
+    degraded = window_rate(40, $sformatf("full rate, lane %0d failed", gen_switch_config[0] - 1));
+    stream_stop();
+
+    generated_defaults();
+    gen_periods = 43;
+    gen_window_periods = 40;
+    generated_start(1'b1, 0, 0, 2, 4);
+    generated_finish();
+    reduced = window_rate(40, "reduced rate, full width");
+    latency_check("reduced rate stream");
+
+    $display("FIGURE lanes %0d", NUM_LANES);
+    figure_check("full_rate_words_per_cycle", full_rate, real'(NUM_LANES) / 16.0);
+    figure_check("degraded_words_per_cycle", degraded, real'(NUM_LANES - 1) / 16.0);
+    figure_check("reduced_rate_words_per_cycle", reduced, real'(NUM_LANES) * 5.0 / 128.0);
+  endtask
+
+  // switchover on its cycle, and the worst latency
+  task automatic run_switch();
+    int failed_lane;
+
+    case_run("switch_full", 0);
+    stream_stop();
+    case_run("switch_reduced", 0);
+    latency_check("switch_reduced");
+    stream_stop();
+
+    // full rate, to one lane failed and back, in bank 1
+    generated_defaults();
+    failed_lane = random_below(NUM_LANES);
+    gen_periods = 16;
+    switch_plan(failed_lane + 1, PERIOD + 2, 1'b1);
+    switch_plan(0, 4 * PERIOD + 2 + random_below(PERIOD), 1'b1);
+    generated_start(1'b0, 0, 0, 2, 4);
+    generated_finish();
+    stream_stop();
+
+    // reduced rate with one lane failed, the worst latency
+    generated_defaults();
+    failed_lane = random_below(NUM_LANES);
+    gen_periods = 12;
+    switch_plan(failed_lane + 1, PERIOD + 2, 1'b0);
+    generated_start(1'b1, 0, 0, 2, 4);
+    generated_finish();
+    $display("worst latency at reduced rate with lane %0d failed: %0d core cycles", failed_lane, latency_worst);
+    latency_check("reduced rate, one lane failed");
+  endtask
+
+  // reduced rate
+  task automatic run_reduced();
+    case_run("reduced", 0);
+    latency_check("reduced");
+    stream_stop();
+
+    generated_defaults();
+    random_delays(3);
+    gen_periods = 10;
+    generated_start(1'b1, deskew_for_delays(1'b1), 1 + 2 * random_below(8), 3, 4);
+    generated_finish();
+    latency_check("reduced rate stream with skew");
+  endtask
+
+  // release buffer and FIFO wrap with holds of both parities
+  task automatic run_wraps();
+    logic [31:0] status;
+    logic [31:0] irq;
+
+    generated_defaults();
+    random_delays(2);
+    gen_periods = 10;
+    generated_start(1'b0, deskew_for_delays(1'b0), 2 * random_below(250) + 1, 2, 4);
+    generated_finish();
+    check_wrapped();
+    stream_stop();
+
+    generated_defaults();
+    random_delays(2);
+    gen_periods = 10;
+    generated_start(1'b0, deskew_for_delays(1'b0), HOLD_LIMIT, 2, 4);
+    generated_finish();
+    check_wrapped();
+
+    // schedule error above the hold limit
+    reg_write(ADDR_IRQ_STATUS, 32'h1F);
+    reg_write(ADDR_SCHED, {7'd0, 9'(HOLD_LIMIT + 1), 16'd0});
+    reg_read(ADDR_STATUS, status);
+    reg_read(ADDR_IRQ_STATUS, irq);
+    if (status[STATUS_SCHEDULE_ERROR] !== 1'b1 || irq[IRQ_SCHEDULE_ERROR] !== 1'b1) begin
+      fail($sformatf("hold %0d: STATUS 0x%08h, IRQ_STATUS 0x%08h, expected schedule_error in both", HOLD_LIMIT + 1, status, irq));
+    end
+    reg_write(ADDR_SCHED, {7'd0, 9'(HOLD_LIMIT), 16'd0});
+    reg_read(ADDR_STATUS, status);
+    if (status[STATUS_SCHEDULE_ERROR] !== 1'b0) begin
+      fail($sformatf("hold %0d: STATUS 0x%08h still shows schedule_error", HOLD_LIMIT, status));
+    end
+  endtask
+
+  task automatic check_wrapped();
+    if (expect_next - words_missing <= RELEASE_DEPTH) begin
+      fail($sformatf("%s: only %0d words, the release buffer did not wrap", stream_name, expect_next));
+    end
+    $display("%s: hold %0d, deskew %0d, %0d words through a %0d-word release buffer", stream_name, cfg_hold, cfg_deskew,
+             expect_next, RELEASE_DEPTH);
+  endtask
+
+  // resets
+  real ack_rise_ns;
+
+  always @(posedge reg_ack) begin
+    ack_rise_ns = $realtime;
+  end
+
+  task automatic wait_random(input int most_cycles);
+    core_cycles(1 + random_below(most_cycles));
+    wait_ps(random_below(int'(core_ps)));
+  endtask
+
+  // wait for every lane to be locked and reading, then for the words in flight
+  task automatic wait_recovered(input string what);
+    logic [31:0] locked;
+    int polls;
+    polls = 0;
+    do begin
+      reg_read(ADDR_LANE_LOCK, locked);
+      polls++;
+    end while (locked !== 32'hFFFF_FFFF && polls < 60);
+    if (locked !== 32'hFFFF_FFFF) begin
+      fail($sformatf("%s: LANE_LOCK stays 0x%08h", what, locked));
+    end
+    core_cycles(RELEASE_BASE + cfg_hold + 24);
+  endtask
+
+  // a register access in the first reg_clk cycle after a reset port rises
+  task automatic access_after(input logic [15:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    reg_latency_free = 1'b1;
+    reg_read(address, data);
+    reg_latency_free = 1'b0;
+    if (data !== expected) begin
+      fail($sformatf("%s: read of 0x%03h right after the reset gives 0x%08h, expected 0x%08h", what, address, data, expected));
+    end
+  endtask
+
+  task automatic reset_reg_alone();
+    wait_random(200);
+    rst_reg_n = 1'b0;
+    wait_ps(reg_reset_ps());
+    rst_reg_n = 1'b1;
+    access_after(ADDR_ID, ID_VALUE, "rst_reg_n alone");
+  endtask
+
+  task automatic reset_link_alone(input int q);
+    logic [31:0] counts;
+    wait_random(200);
+    gaps_allowed = 1'b1;
+    rst_lnk_n[q] = 1'b0;
+    wait_ps(link_reset_ps(stim_rate));
+    rst_lnk_n[q] = 1'b1;
+    access_after(ADDR_LANE_COUNT + 16'(4 * LANES * q), 32'd0, $sformatf("rst_lnk_n_%0d alone", q));
+    wait_recovered($sformatf("rst_lnk_n_%0d alone", q));
+    gaps_allowed = 1'b0;
+    for (int lane = LANES * q; lane < LANES * (q + 1); lane++) begin
+      reg_read(ADDR_LANE_COUNT + 16'(4 * lane), counts);
+      if (counts[23:0] !== 24'd0) begin
+        fail($sformatf("lane %0d counts 0x%06h after the link reset of quad %0d", lane, counts[23:0], q));
+      end
+    end
+  endtask
+
+  // a fresh far end after a reset; the link ports are high or released here
+  task automatic restart_stream(input string what);
+    generated_defaults();
+    gen_periods = 12;
+    generated_start(stim_rate, 0, 0, 2, 4);
+    generated_finish();
+    $display("%s: traffic resumed", what);
+  endtask
+
+  task automatic reset_core_alone();
+    logic [31:0] status;
+    wait_random(200);
+    @(negedge core_clk);
+    rst_core_n = 1'b0;
+    stim_on = 1'b0;
+    sync_on = 1'b0;
+    score_on = 1'b0;
+    wait_ps(core_reset_ps());
+    rst_core_n = 1'b1;
+
+    // sched_sync in the first cycle after the reset, which may be ignored
+    fork
+      begin
+        @(negedge core_clk);
+        sync_extra = 1'b1;
+        @(negedge core_clk);
+        sync_extra = 1'b0;
+      end
+      access_after(ADDR_CTRL, 32'h0000_0420, "rst_core_n alone");
+    join
+    reg_read(ADDR_STATUS, status);
+    if (status[STATUS_RATE] !== stim_rate) begin
+      fail($sformatf("rst_core_n alone: STATUS.rate_in_use is %0d, the links were trained at %0d", status[STATUS_RATE], stim_rate));
+    end
+    restart_stream("rst_core_n alone");
+  endtask
+
+  task automatic reset_all_together();
+    logic [31:0] status;
+    longint core_length;
+    longint link_length;
+    longint reg_length;
+    longint elapsed;
+    wait_random(200);
+    core_length = core_reset_ps();
+    link_length = link_reset_ps(stim_rate);
+    reg_length = reg_reset_ps();
+    @(negedge core_clk);
+    wait_ps(random_below(int'(core_ps)));
+    rst_core_n = 1'b0;
+    rst_reg_n = 1'b0;
+    rst_lnk_n = '0;
+    stim_on = 1'b0;
+    sync_on = 1'b0;
+    score_on = 1'b0;
+    elapsed = 0;
+    for (int step = 0; step < 3; step++) begin
+      longint next;
+      next = reg_length;
+      if (core_length > elapsed && core_length < next) next = core_length;
+      if (link_length > elapsed && link_length < next) next = link_length;
+      wait_ps(next - elapsed);
+      elapsed = next;
+      if (elapsed >= core_length) rst_core_n = 1'b1;
+      if (elapsed >= link_length) rst_lnk_n = '1;
+      if (elapsed >= reg_length) rst_reg_n = 1'b1;
+    end
+    access_after(ADDR_CTRL, 32'h0000_0420, "all resets together");
+
+    // the link resets end before the core reset, so the rate latches stay closed
+    reg_read(ADDR_STATUS, status);
+    if (status[STATUS_RATE] !== stim_rate) begin
+      fail($sformatf("all resets together: STATUS.rate_in_use is %0d, the links were trained at %0d", status[STATUS_RATE], stim_rate));
+    end
+    restart_stream("all resets together");
+  endtask
+
+  // a register write with a reset asserted some time after its request rises
+  task automatic transfer_reset(input bit core_domain, input longint offset_ps, inout logic [4:0] enable);
+    logic [4:0] value;
+    logic [31:0] data;
+    real reset_start;
+    real reset_end;
+    real ack_rise;
+    bit acked;
+    value = 5'(random_next());
+    if (value == enable) begin
+      value = ~value;
+    end
+    acked = 1'b0;
+    reg_latency_free = 1'b1;
+    fork
+      begin
+        @(negedge reg_clk);
+        reg_we = 1'b1;
+        reg_addr = ADDR_IRQ_ENABLE;
+        reg_wdata = {27'd0, value};
+        reg_req = 1'b1;
+        while (!acked && !(rst_reg_n === 1'b0)) begin
+          @(negedge reg_clk or negedge rst_reg_n);
+          acked = reg_ack === 1'b1 && rst_reg_n === 1'b1;
+        end
+        reg_req = 1'b0;
+        if (acked) begin
+          int waited;
+          waited = 0;
+          @(negedge reg_clk);
+          while (reg_ack !== 1'b0 && waited < ACK_TIMEOUT) begin
+            @(negedge reg_clk);
+            waited++;
+          end
+        end
+      end
+      begin
+        wait (reg_req === 1'b1);
+        wait_ps(offset_ps + 137 * core_ps / 1000);
+        reset_start = $realtime;
+        if (core_domain) begin
+          rst_core_n = 1'b0;
+          wait_ps(core_reset_ps());
+          rst_core_n = 1'b1;
+        end else begin
+          rst_reg_n = 1'b0;
+          wait_ps(reg_reset_ps());
+          rst_reg_n = 1'b1;
+        end
+        reset_end = $realtime;
+      end
+    join
+    ack_rise = ack_rise_ns;
+    if (core_domain && !acked) begin
+      fail($sformatf("write held through a core reset %0d ps after its request was never acknowledged", offset_ps));
+    end
+    if (!core_domain) begin
+      wait (rst_reg_n === 1'b1);
+    end
+    reg_read(ADDR_IRQ_ENABLE, data);
+    reg_latency_free = 1'b0;
+    if (core_domain) begin
+      logic [4:0] expected;
+      expected = ack_rise < reset_end ? 5'd0 : value;
+      if (data[4:0] !== expected) begin
+        fail($sformatf("core reset %0d ps into a write of IRQ_ENABLE = 0x%02h: reads 0x%02h, expected 0x%02h", offset_ps, value,
+                       data[4:0], expected));
+      end
+    end else if (data[4:0] !== enable && data[4:0] !== value) begin
+      fail($sformatf("reg reset %0d ps into a write of IRQ_ENABLE = 0x%02h: reads 0x%02h, neither it nor the old 0x%02h",
+                     offset_ps, value, data[4:0], enable));
+    end
+    enable = data[4:0];
+    reg_write(ADDR_TABLE_ADDR, {24'd0, 8'(random_next())});
+  endtask
+
+  task automatic run_resets();
+    logic [4:0] enable;
+    bit rate;
+    rate = seed % 2 == 0;
+    stim_rate = rate;
+
+    // each reset alone in mid-traffic
+    generated_defaults();
+    gen_periods = 60;
+    generated_start(rate, 0, 0, 2, 4);
+    reset_reg_alone();
+    for (int q = 0; q < QUADS; q++) begin
+      reset_link_alone(q);
+    end
+    status_expect_clean();
+    generated_finish();
+    if (words_missing == 0) begin
+      fail("no output word was lost during the link resets");
+    end
+    reset_core_alone();
+    reset_all_together();
+
+    // the register crossing, a reset in each core cycle of a write
+    enable = 5'd0;
+    reg_write(ADDR_IRQ_ENABLE, 32'd0);
+    for (longint offset = 0; offset < reg_access_ps + reg_ps; offset += core_ps) begin
+      transfer_reset(1'b0, offset, enable);
+      transfer_reset(1'b1, offset, enable);
+    end
+  endtask
+
+  // registers, arming and errors
+  task automatic register_map_check();
+    reg_expect(ADDR_ID, '1, ID_VALUE, "ID");
+    reg_expect(ADDR_CTRL, '1, 32'h0000_0420, "CTRL reset value");
+    reg_expect(ADDR_SCHED, '1, 32'd0, "SCHED reset value");
+    reg_expect(ADDR_STATUS, 32'hFFFF_FBFF, 32'd0, "STATUS reset value");
+    reg_expect(ADDR_IRQ_STATUS, '1, 32'd0, "IRQ_STATUS reset value");
+    reg_expect(ADDR_IRQ_ENABLE, '1, 32'd0, "IRQ_ENABLE reset value");
+    reg_expect(ADDR_REFUSE, '1, 32'd0, "REFUSE reset value");
+    reg_expect(ADDR_TABLE_ADDR, '1, 32'd0, "TABLE_ADDR reset value");
+    reg_expect(ADDR_LANE_FAIL, '1, 32'd0, "LANE_FAIL reset value");
+
+    // reserved bits and addresses outside the map
+    reg_write(ADDR_CTRL, 32'hFFFF_FFF0);
+    reg_expect(ADDR_CTRL, '1, 32'h0000_FFF0, "CTRL reserved bits");
+    reg_write(ADDR_SCHED, 32'hFFFF_FFFF);
+    reg_expect(ADDR_SCHED, '1, 32'h01FF_00FF, "SCHED reserved bits");
+    reg_write(ADDR_SCHED, 32'd0);
+    reg_write(ADDR_CTRL, 32'h0000_0420);
+    reg_write(ADDR_TABLE_ADDR, 32'hFFFF_FFFF);
+    reg_expect(ADDR_TABLE_ADDR, '1, 32'h0000_00FF, "TABLE_ADDR reserved bits");
+    reg_write(16'h02C, 32'hFFFF_FFFF);
+    reg_expect(16'h02C, '1, 32'd0, "undefined address 0x02C");
+    reg_write(16'h005, 32'hFFFF_FFFF);
+    reg_expect(16'h005, '1, 32'd0, "unaligned address 0x005");
+    reg_expect(ADDR_CTRL, '1, 32'h0000_0420, "CTRL after a write to 0x005");
+    reg_expect(16'h140, '1, 32'd0, "undefined address 0x140");
+    reg_expect(16'h8004, '1, 32'd0, "undefined address 0x8004");
+  endtask
+
+  // both halves of rows in both tables, and a holding register that leaves the row alone
+  task automatic table_rows_check();
+    logic [63:0] rows [8];
+    logic [6:0] addresses [8];
+    logic [63:0] data;
+    for (int i = 0; i < 8; i++) begin
+      addresses[i] = 7'(random_next());
+      rows[i] = {random_next(), random_next()};
+      table_write(i[0], addresses[i], rows[i]);
+    end
+    for (int i = 0; i < 8; i++) begin
+      bit overwritten;
+      overwritten = 0;
+      for (int later = i + 1; later < 8; later++) begin
+        overwritten |= addresses[later] == addresses[i] && later % 2 == i % 2;
+      end
+      table_read(i[0], addresses[i], data);
+      if (!overwritten && data !== rows[i]) begin
+        fail($sformatf("table %0d row 0x%02h reads 0x%016h, written 0x%016h", i % 2, addresses[i], data, rows[i]));
+      end
+    end
+    reg_write(ADDR_TABLE_ADDR, {24'd0, 1'b0, addresses[6]});
+    reg_write(ADDR_TABLE_LO, ~rows[6][31:0]);
+    table_read(1'b0, addresses[6], data);
+    if (data !== rows[6]) begin
+      fail($sformatf("a TABLE_LO write alone changed table 0 row 0x%02h to 0x%016h from 0x%016h", addresses[6], data, rows[6]));
+    end
+    table_write(1'b1, addresses[7], {rows[7][63:32], ~rows[7][31:0]});
+    table_read(1'b1, addresses[7], data);
+    if (data !== {rows[7][63:32], ~rows[7][31:0]}) begin
+      fail($sformatf("table 1 row 0x%02h reads 0x%016h after a change of its low half", addresses[7], data));
+    end
+  endtask
+
+  // reg_irq follows IRQ_STATUS and IRQ_ENABLE within 3 reg_clk cycles
+  task automatic irq_check(input string what);
+    logic [31:0] irq;
+    logic [31:0] enable;
+    reg_read(ADDR_IRQ_STATUS, irq);
+    reg_read(ADDR_IRQ_ENABLE, enable);
+    reg_cycles(3);
+    if (reg_irq !== |(irq[4:0] & enable[4:0])) begin
+      fail($sformatf("%s: reg_irq is %b with IRQ_STATUS 0x%02h and IRQ_ENABLE 0x%02h", what, reg_irq, irq[4:0], enable[4:0]));
+    end
+  endtask
+
+  task automatic refuse_expect(input int reason, input string what);
+    logic [31:0] refuse;
+    logic [31:0] irq;
+    reg_read(ADDR_REFUSE, refuse);
+    reg_read(ADDR_IRQ_STATUS, irq);
+    if (refuse[1:0] !== 2'(reason) || irq[IRQ_ARM_REFUSED] !== 1'b1) begin
+      fail($sformatf("%s: REFUSE 0x%08h and IRQ_STATUS 0x%08h, expected reason %0d and arm_refused", what, refuse, irq, reason));
+    end
+    irq_check(what);
+    reg_write(ADDR_IRQ_STATUS, 32'(1 << IRQ_ARM_REFUSED));
+    reg_expect(ADDR_IRQ_STATUS, 32'(1 << IRQ_ARM_REFUSED), 32'd0, {what, ", after the W1C clear"});
+    irq_check({what, ", after the W1C clear"});
+  endtask
+
+  function automatic int read_index_at(longint count);
+    int read_index;
+    read_index = 0;
+    while (read_count(read_index) < count) begin
+      read_index++;
+    end
+    return read_index;
+  endfunction
+
+  task automatic arm_refusals();
+    logic [31:0] cycle;
+    logic [31:0] status;
+    logic [31:0] previous;
+    int valid_switch;
+
+    reg_read(ADDR_STATUS, previous);
+    // S in the past, and too little lead
+    reg_read(ADDR_CYCLE, cycle);
+    reg_write(ADDR_ARM, {2'b00, 1'b0, 5'd1, cycle[23:0] - 24'd100});
+    refuse_expect(REFUSE_LEAD, "arm with S in the past");
+    reg_write(ADDR_ARM, {2'b00, 1'b0, 5'd1, 24'(count_of(core_count) + 12)});
+    refuse_expect(REFUSE_LEAD, "arm with less than MIN_LEAD");
+
+    // an invalid config
+    valid_switch = select_count(first_switch_read(read_index_at(count_of(core_count) + 100)));
+    reg_write(ADDR_ARM, {2'b00, 1'b0, 5'd17, 24'(valid_switch)});
+    refuse_expect(REFUSE_CONFIG, "arm of config 17");
+
+    // S not on a phase-0 data read, refused when S comes
+    valid_switch = select_count(first_switch_read(read_index_at(count_of(core_count) + 100)));
+    reg_write(ADDR_ARM, {2'b00, 1'b0, 5'd2, 24'(valid_switch + 1)});
+    reg_read(ADDR_STATUS, status);
+    if (status[STATUS_ARMED] !== 1'b1 || status[STATUS_SHADOW] !== 1'b1) begin
+      fail($sformatf("arm for S = %0d off the phase-0 reads: STATUS 0x%08h before S, expected armed and shadow_valid",
+                     valid_switch + 1, status));
+    end
+    while (count_of(core_count) < valid_switch + 4) begin
+      @(negedge core_clk);
+    end
+    refuse_expect(REFUSE_PHASE, "arm for S off the phase-0 reads");
+    reg_read(ADDR_STATUS, status);
+    if (status[STATUS_ARMED] !== 1'b0 || status[STATUS_SHADOW] !== 1'b0 || status[9:4] !== previous[9:4]) begin
+      fail($sformatf("after a refusal in cycle S STATUS is 0x%08h, expected not armed, no shadow and the configuration of 0x%08h",
+                     status, previous));
+    end
+  endtask
+
+  // two failed lanes under an armed switch, arm refusals and register collisions
+  task automatic second_failure();
+    int first_lane;
+    int second_lane;
+    logic [31:0] status;
+    logic [31:0] irq;
+    logic [31:0] failed;
+    logic [31:0] counts;
+    logic [63:0] row;
+    int last_count;
+
+    generated_defaults();
+    first_lane = random_below(NUM_LANES);
+    second_lane = (first_lane + 1 + random_below(NUM_LANES - 1)) % NUM_LANES;
+    crc_fault_period[first_lane] = 64 + 1;
+    crc_fault_period[second_lane] = 64 + 15;
+    gen_periods = 56;
+    switch_plan(first_lane + 1, 20 * PERIOD, 1'b0);
+    generated_start(1'b0, 0, 0, 2, 1);
+    status_value[first_lane] = 32'h0300_0001;
+    status_value[second_lane] = 32'h0300_0001;
+    reg_write(ADDR_IRQ_ENABLE, 32'h1F);
+
+    // a count read in the cycle of its update returns the value before or after it
+    last_count = 0;
+    while (count_of(core_count) < read_count(3 * PERIOD)) begin
+      reg_read(ADDR_LANE_COUNT + 16'(4 * first_lane), counts);
+      if (counts[7:0] != last_count && counts[7:0] != last_count + 1) begin
+        fail($sformatf("CRC count of lane %0d read %0d after %0d", first_lane, counts[7:0], last_count));
+      end
+      last_count = counts[7:0];
+    end
+    if (last_count != 1) begin
+      fail($sformatf("lane %0d counts %0d CRC errors after one bad period", first_lane, last_count));
+    end
+    reg_read(ADDR_LANE_FAIL, failed);
+    reg_read(ADDR_STATUS, status);
+    reg_read(ADDR_IRQ_STATUS, irq);
+    if (failed[15:0] !== 16'(1 << first_lane) || status[STATUS_NO_ROW] !== 1'b0 || irq[IRQ_LANE_FAILED] !== 1'b1) begin
+      fail($sformatf("one failed lane %0d: LANE_FAIL 0x%08h STATUS 0x%08h IRQ_STATUS 0x%08h", first_lane, failed, status, irq));
+    end
+    reg_write(ADDR_IRQ_STATUS, 32'h1F);
+
+    // the switch, a second arm while armed and a table write after the fetch
+    arm_switch(select_count(gen_switch_read[0]), gen_switch_config[0], 1'b0);
+    reg_write(ADDR_ARM, {2'b00, 1'b1, 5'd0, 24'(select_count(gen_switch_read[0]) + 64)});
+    refuse_expect(REFUSE_CONFIG, "second arm while armed");
+    table_write(1'b0, table_row(1'b0, 1'b0, gen_switch_config[0]), canonical_map(0));
+    table_write(1'b1, table_row(1'b0, 1'b0, gen_switch_config[0]), 64'h0123_4567_89AB_CDEF);
+
+    // the second failure before S
+    while (count_of(core_count) < read_count(17 * PERIOD)) begin
+      @(negedge core_clk);
+    end
+    reg_read(ADDR_LANE_FAIL, failed);
+    reg_read(ADDR_STATUS, status);
+    reg_read(ADDR_IRQ_STATUS, irq);
+    if (failed[15:0] !== 16'((1 << first_lane) | (1 << second_lane)) || status[STATUS_NO_ROW] !== 1'b1
+        || status[STATUS_ARMED] !== 1'b1 || irq[IRQ_NO_ROW] !== 1'b1) begin
+      fail($sformatf("second failed lane %0d: LANE_FAIL 0x%08h STATUS 0x%08h IRQ_STATUS 0x%08h, expected both lanes, no_row and armed",
+                     second_lane, failed, status, irq));
+    end
+    irq_check("second failure");
+    reg_write(ADDR_IRQ_STATUS, 32'h1F & ~32'(1 << IRQ_SWITCH_DONE));
+    while (count_of(core_count) < select_count(gen_switch_read[0]) + 2) begin
+      @(negedge core_clk);
+    end
+    switch_check(gen_switch_config[0], 1'b0);
+
+    // refusals after the switch, while the stream goes on
+    arm_refusals();
+    status_snapshot(read_count(PERIOD * (gen_periods + 1)));
+    wait_expected();
+    stream_report();
+    table_read(1'b1, table_row(1'b0, 1'b0, gen_switch_config[0]), row);
+    if (row !== 64'h0123_4567_89AB_CDEF) begin
+      fail($sformatf("phase program row written after the fetch reads 0x%016h", row));
+    end
+    score_on = 1'b0;
+  endtask
+
+  task automatic run_errors();
+    register_map_check();
+    table_rows_check();
+    second_failure();
+    stream_stop();
+    case_run("crc_error", 0);
+    stream_stop();
+    case_run("marker_loss", 0);
+    stream_stop();
+    case_run("lock_three", 0);
+  endtask
