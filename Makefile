@@ -127,11 +127,12 @@ QUAD_CHECK_DIR := $(shell readlink -m $(QUAD_DIR))/eqcheck
 QUAD_CHECK_NETLIST ?= $(QUAD_DIR)/placed.v
 
 $(QUAD_DIR)/eqcheck.stamp: $(QUAD_DIR)/placed.def FORCE
-	$(call stamp,$(QUAD_FILES) $(QUAD_CHECK_NETLIST) $(QUAD_DIR)/stages/ladder.txt tools/eqcheck_quad.yml tools/flow.mk,'$(QUAD_SCAN_OUTPUTS)' $(QUAD_LIBS))
+	$(call stamp,$(QUAD_FILES) $(QUAD_CHECK_NETLIST) $(QUAD_DIR)/stages/ladder.txt tools/eqcheck_quad.yml tools/eqcheck_clock_mux.yml tools/rewire_scan_enable.py tools/flow.mk,'$(QUAD_SCAN_OUTPUTS)' $(QUAD_LIBS))
 
 $(QUAD_DIR)/eqcheck.json: $(QUAD_DIR)/eqcheck.stamp
 	@rm -f $@
-	$(call check_equivalence,$(QUAD_CHECK_DIR),$(QUAD_TOP),$(QUAD_LIBS),$(QUAD_SCAN_OUTPUTS),$(QUAD_FILES),$(QUAD_CHECK_NETLIST),$(QUAD_DIR)/stages,tools/eqcheck_quad.yml)
+	$(call check_equivalence,$(QUAD_CHECK_DIR),$(QUAD_TOP),$(QUAD_LIBS),$(QUAD_SCAN_OUTPUTS),$(QUAD_FILES),$(QUAD_CHECK_NETLIST),$(QUAD_DIR)/stages,tools/eqcheck_quad.yml,\
+	  u_link_mux.g_input[2].g_scan.u_scan_state/QN,scan_en_core,lrm_clock_mux,scan_en_out,tools/eqcheck_clock_mux.yml)
 	cp $(QUAD_CHECK_DIR)/report.json $@
 
 # sign-off on the sources and on the placed layout
