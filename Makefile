@@ -31,7 +31,7 @@ TOP_BLOCKS :=
 
 -include flow/top/top.mk
 
-.PHONY: all synth-quad floorplan-quad global-quad place-quad report-quad eqcheck-quad early-quad design-quad model clean-quad FORCE
+.PHONY: all synth-quad floorplan-quad global-quad place-quad report-quad eqcheck-quad early-quad design-quad model clean-quad bench-quad bench-top ci FORCE
 FORCE:
 
 all: place-quad
@@ -144,4 +144,17 @@ early-quad: $(QUAD_DIR)/placed.def
 
 clean-quad:
 	rm -rf $(QUAD_DIR)
+
+# sign-off design and bench checks; the partition is tested where it stands,
+# by the top's bench
+bench-quad:
+	$(run_signoff) signoff/lrm_quad.toml --only lock,design,bench --out $(BUILD)/signoff/quad_bench
+
+bench-top:
+	$(run_signoff) signoff/salalah_lrm.toml --only lock,design,bench --out $(BUILD)/signoff/top_bench
+
+# the test command of continuous integration
+ci:
+	scripts/ci.sh
+
 -include flow/quad_backend.mk

@@ -28,33 +28,143 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "lnk_full_clk_0", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "lnk_full_clk_1", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "lnk_full_clk_2", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "lnk_full_clk_3", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "lnk_red_clk_0", "period_ns": 1.6, "target_ns": 1.6},
-    {"port": "lnk_red_clk_1", "period_ns": 1.6, "target_ns": 1.6},
-    {"port": "lnk_red_clk_2", "period_ns": 1.6, "target_ns": 1.6},
-    {"port": "lnk_red_clk_3", "period_ns": 1.6, "target_ns": 1.6},
-    {"port": "reg_clk", "period_ns": 4.0, "target_ns": 4.0},
-    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "lnk_full_clk_0",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "lnk_full_clk_1",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "lnk_full_clk_2",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "lnk_full_clk_3",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "lnk_red_clk_0",
+      "period_ns": 1.6,
+      "target_ns": 1.6
+    },
+    {
+      "port": "lnk_red_clk_1",
+      "period_ns": 1.6,
+      "target_ns": 1.6
+    },
+    {
+      "port": "lnk_red_clk_2",
+      "period_ns": 1.6,
+      "target_ns": 1.6
+    },
+    {
+      "port": "lnk_red_clk_3",
+      "period_ns": 1.6,
+      "target_ns": 1.6
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_reg_n", "active": "low", "sync": false},
-    {"port": "rst_lnk_n_0", "active": "low", "sync": false},
-    {"port": "rst_lnk_n_1", "active": "low", "sync": false},
-    {"port": "rst_lnk_n_2", "active": "low", "sync": false},
-    {"port": "rst_lnk_n_3", "active": "low", "sync": false},
-    {"port": "rst_por_n", "active": "low", "sync": false}
+    {
+      "port": "rst_reg_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_lnk_n_0",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_lnk_n_1",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_lnk_n_2",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_lnk_n_3",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_por_n",
+      "active": "low",
+      "sync": false
+    }
   ],
-  "bench": {"top": "salalah_lrm_tb", "files": ["tb/salalah_lrm_tb.sv"], "inc": [], "data": ["tests/cases"], "seconds": 40, "plusargs": ["+test=workload"]},
+  "bench": {
+    "top": "salalah_lrm_tb",
+    "files": [
+      "tb/salalah_lrm_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 5,
+    "plusargs": [
+      "+test=workload",
+      "+test=switch",
+      "+test=reduced",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=errors",
+      "+test=wraps",
+      "+test=wraps +seed=2"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": null,
-  "macros": ["fakeram_256x128", "fakeram7_128x64", "fakeregfile_32x46", "lrm_quad"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_128x64",
+    "fakeregfile_32x46",
+    "lrm_quad"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/top/top.mk", "sdc": ["sdc/salalah_lrm.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/top/top.mk",
+    "sdc": [
+      "sdc/salalah_lrm.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

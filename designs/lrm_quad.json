@@ -82,9 +82,11 @@
       "+test=workload",
       "+test=switch",
       "+test=reduced",
-      "+test=resets",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
       "+test=errors",
-      "+test=wraps"
+      "+test=wraps",
+      "+test=wraps +seed=2"
     ]
   },
   "spec": null,

@@ -1,0 +1,40 @@
+#!/usr/bin/env bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "== $name"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "== $name: passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "== $name: FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+# a signoff verdict of FAIL or ERROR exits non-zero; OPEN and PARTIAL exit 0
+step "reference model" python3 -m pytest -q -p no:cacheprovider tests/test_refmodel.py
+step "sign-off design and bench, partition" make bench-quad
+step "sign-off design and bench, top" make bench-top
+step "partition flow through placement" make place-quad
+step "partition floorplan and scan targets" python3 scripts/check_floorplan.py quad build/quad/placed.def
+step "floorplan check on bad inputs" python3 -m pytest -q -p no:cacheprovider tests/test_check_floorplan.py
+step "partition equivalence" make eqcheck-quad
+step "sign-off early, partition" make early-quad
+step "sign-off early, top" make early-top-synth
+
+echo
+if [ "$failed" -ne 0 ]; then
+  printf 'failed step: %s\n' "${failures[@]}"
+fi
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
