@@ -75,8 +75,25 @@
     loaded = 1;
   endtask
 
-  // one case from reset to its last expected word; the links are in reset on entry
+  // case run
+  bit case_pending;
+  string case_request;
+  int case_window;
+
   task automatic case_run(input string name, input int window_periods);
+    case_request = name;
+    case_window = window_periods;
+    case_pending = 1'b1;
+    wait (!case_pending);
+  endtask
+
+  always begin
+    wait (case_pending);
+    case_body(case_request, case_window);
+    case_pending = 1'b0;
+  end
+
+  task automatic case_body(input string name, input int window_periods);
     bit loaded;
     int data_reads;
 
@@ -92,7 +109,7 @@
     links_release();
     stream_plan(24);
 
-    // configurations in use before and after the switch read
+    // configurations in use
     segments_clear();
     if (case_params[PARAM_ARM] != 0) begin
       int switch_read;

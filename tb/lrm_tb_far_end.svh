@@ -65,7 +65,7 @@
     end
   endfunction
 
-  // periods start at first_period, so that period 64 carries tag 0
+  // far-end words, tag 0 in period 64
   function automatic void far_end_build(int first_period, int periods);
     far_first_period = first_period;
     far_words = periods * PERIOD;
@@ -109,7 +109,7 @@
     return far_stream[lane][index];
   endfunction
 
-  // pin word n of a lane delayed by 32*whole + part bits, after idle lines
+  // pin words with lane skew
   function automatic void far_end_lines(int idle_lines);
     int longest;
     longest = 0;

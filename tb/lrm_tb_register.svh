@@ -41,13 +41,28 @@
   longint reg_ack_cycle;
   bit reg_latency_free;
 
-  // one four-phase access, driven on the falling edge of reg_clk and sampled on the rising edge
+  // long procedures run in one process each, so each is compiled once and not at every call
+  bit host_pending;
+  bit host_write;
+  logic [15:0] host_address;
+  logic [31:0] host_data;
+
   task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] data);
+    host_write = write;
+    host_address = address;
+    host_data = data;
+    host_pending = 1'b1;
+    wait (!host_pending);
+  endtask
+
+  // register host
+  always begin
     int waited;
+    wait (host_pending);
     @(negedge reg_clk);
-    reg_we = write;
-    reg_addr = address;
-    reg_wdata = data;
+    reg_we = host_write;
+    reg_addr = host_address;
+    reg_wdata = host_data;
     reg_req = 1'b1;
     @(posedge reg_clk);
     reg_sample_cycle = core_count;
@@ -60,10 +75,11 @@
     end
     reg_ack_cycle = core_count;
     if (reg_ack !== 1'b1) begin
-      fail($sformatf("register %s of 0x%03h got no reg_ack in %0d reg_clk cycles", write ? "write" : "read", address, ACK_TIMEOUT));
-    end else if (waited > ACK_LATENCY + (address inside {ADDR_TABLE_LO, ADDR_TABLE_HI} ? 1 : 0) && !reg_latency_free) begin
-      fail($sformatf("register %s of 0x%03h acknowledged on reg_clk edge %0d after the request", write ? "write" : "read",
-                     address, waited));
+      fail($sformatf("register %s of 0x%03h got no reg_ack in %0d reg_clk cycles", host_write ? "write" : "read",
+                     host_address, ACK_TIMEOUT));
+    end else if (waited > ACK_LATENCY + (host_address inside {ADDR_TABLE_LO, ADDR_TABLE_HI} ? 1 : 0) && !reg_latency_free) begin
+      fail($sformatf("register %s of 0x%03h acknowledged on reg_clk edge %0d after the request", host_write ? "write" : "read",
+                     host_address, waited));
     end
     reg_last_read = reg_rdata;
     reg_req = 1'b0;
@@ -75,9 +91,10 @@
       waited++;
     end
     if (reg_ack !== 1'b0) begin
-      fail($sformatf("reg_ack stayed high after reg_req fell, address 0x%03h", address));
+      fail($sformatf("reg_ack stayed high after reg_req fell, address 0x%03h", host_address));
     end
-  endtask
+    host_pending = 1'b0;
+  end
 
   task automatic reg_write(input logic [15:0] address, input logic [31:0] data);
     reg_access(1'b1, address, data);

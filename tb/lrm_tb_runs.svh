@@ -1,4 +1,4 @@
-  // streams of the bench's own far end
+  // own far end
   localparam int IDLE_LINES = 16;
 
   int gen_periods;
@@ -30,8 +30,31 @@
     gen_switches++;
   endfunction
 
-  // build the far end, the tables, the expected words and the schedule, then start; the links are in reset
+  // stream start
+  bit start_pending;
+  bit start_rate;
+  int start_deskew;
+  int start_hold;
+  int start_lock_count;
+  int start_fail_limit;
+
   task automatic generated_start(input bit rate, input int deskew, input int hold, input int lock_count, input int fail_limit);
+    start_rate = rate;
+    start_deskew = deskew;
+    start_hold = hold;
+    start_lock_count = lock_count;
+    start_fail_limit = fail_limit;
+    start_pending = 1'b1;
+    wait (!start_pending);
+  endtask
+
+  always begin
+    wait (start_pending);
+    generated_start_body(start_rate, start_deskew, start_hold, start_lock_count, start_fail_limit);
+    start_pending = 1'b0;
+  end
+
+  task automatic generated_start_body(input bit rate, input int deskew, input int hold, input int lock_count, input int fail_limit);
     int lead;
     if (rate) begin
       stream_name = "reduced rate stream";
@@ -62,7 +85,7 @@
     stream_go();
   endtask
 
-  // arm each switch once the one before has landed
+  // switches in order
   task automatic generated_switches();
     for (int k = 0; k < gen_switches; k++) begin
       if (k > 0) begin
@@ -81,8 +104,21 @@
     end
   endtask
 
-  // read the lane state before the far end stops, and check every word
+  // stream finish
+  bit finish_pending;
+
   task automatic generated_finish();
+    finish_pending = 1'b1;
+    wait (!finish_pending);
+  endtask
+
+  always begin
+    wait (finish_pending);
+    generated_finish_body();
+    finish_pending = 1'b0;
+  end
+
+  task automatic generated_finish_body();
     generated_switches();
     status_snapshot(read_count(PERIOD * (gen_periods + 1)));
     wait_expected();
@@ -118,7 +154,7 @@
     end
   endfunction
 
-  // sustained traffic, throughput and activity for power
+  // workload
   task automatic run_workload();
     real full_rate;
     real degraded;
@@ -152,7 +188,7 @@
     figure_check("reduced_rate_words_per_cycle", reduced, real'(NUM_LANES) * 5.0 / 128.0);
   endtask
 
-  // switchover on its cycle, and the worst latency
+  // switchover
   task automatic run_switch();
     int failed_lane;
 
@@ -162,7 +198,7 @@
     latency_check("switch_reduced");
     stream_stop();
 
-    // full rate, to one lane failed and back, in bank 1
+    // full rate, out and back
     generated_defaults();
     failed_lane = random_below(NUM_LANES);
     gen_periods = 16;
@@ -172,7 +208,7 @@
     generated_finish();
     stream_stop();
 
-    // reduced rate with one lane failed, the worst latency
+    // worst latency
     generated_defaults();
     failed_lane = random_below(NUM_LANES);
     gen_periods = 12;
@@ -197,7 +233,7 @@
     latency_check("reduced rate stream with skew");
   endtask
 
-  // release buffer and FIFO wrap with holds of both parities
+  // buffer wraps
   task automatic run_wraps();
     logic [31:0] status;
     logic [31:0] irq;
@@ -252,7 +288,7 @@
     wait_ps(random_below(int'(core_ps)));
   endtask
 
-  // wait for every lane to be locked and reading, then for the words in flight
+  // relock
   task automatic wait_recovered(input string what);
     logic [31:0] locked;
     int polls;
@@ -267,7 +303,7 @@
     core_cycles(RELEASE_BASE + cfg_hold + 24);
   endtask
 
-  // a register access in the first reg_clk cycle after a reset port rises
+  // access after a reset
   task automatic access_after(input logic [15:0] address, input logic [31:0] expected, input string what);
     logic [31:0] data;
     reg_latency_free = 1'b1;
@@ -304,7 +340,7 @@
     end
   endtask
 
-  // a fresh far end after a reset; the link ports are high or released here
+  // fresh far end
   task automatic restart_stream(input string what);
     generated_defaults();
     gen_periods = 12;
@@ -324,7 +360,7 @@
     wait_ps(core_reset_ps());
     rst_core_n = 1'b1;
 
-    // sched_sync in the first cycle after the reset, which may be ignored
+    // early sched_sync
     fork
       begin
         @(negedge core_clk);
@@ -373,7 +409,7 @@
     end
     access_after(ADDR_CTRL, 32'h0000_0420, "all resets together");
 
-    // the link resets end before the core reset, so the rate latches stay closed
+    // the link resets end before the core reset does, so the rate latches stay closed
     reg_read(ADDR_STATUS, status);
     if (status[STATUS_RATE] !== stim_rate) begin
       fail($sformatf("all resets together: STATUS.rate_in_use is %0d, the links were trained at %0d", status[STATUS_RATE], stim_rate));
@@ -381,7 +417,7 @@
     restart_stream("all resets together");
   endtask
 
-  // a register write with a reset asserted some time after its request rises
+  // reset inside a write
   task automatic transfer_reset(input bit core_domain, input longint offset_ps, inout logic [4:0] enable);
     logic [4:0] value;
     logic [31:0] data;
@@ -402,7 +438,7 @@
         reg_addr = ADDR_IRQ_ENABLE;
         reg_wdata = {27'd0, value};
         reg_req = 1'b1;
-        while (!acked && !(rst_reg_n === 1'b0)) begin
+        for (int waited = 0; waited < ACK_TIMEOUT && !acked && rst_reg_n !== 1'b0; waited++) begin
           @(negedge reg_clk or negedge rst_reg_n);
           acked = reg_ack === 1'b1 && rst_reg_n === 1'b1;
         end
@@ -479,7 +515,7 @@
     reset_core_alone();
     reset_all_together();
 
-    // the register crossing, a reset in each core cycle of a write
+    // resets across a register write
     enable = 5'd0;
     reg_write(ADDR_IRQ_ENABLE, 32'd0);
     for (longint offset = 0; offset < reg_access_ps + reg_ps; offset += core_ps) begin
@@ -500,7 +536,7 @@
     reg_expect(ADDR_TABLE_ADDR, '1, 32'd0, "TABLE_ADDR reset value");
     reg_expect(ADDR_LANE_FAIL, '1, 32'd0, "LANE_FAIL reset value");
 
-    // reserved bits and addresses outside the map
+    // reserved bits and addresses
     reg_write(ADDR_CTRL, 32'hFFFF_FFF0);
     reg_expect(ADDR_CTRL, '1, 32'h0000_FFF0, "CTRL reserved bits");
     reg_write(ADDR_SCHED, 32'hFFFF_FFFF);
@@ -518,7 +554,7 @@
     reg_expect(16'h8004, '1, 32'd0, "undefined address 0x8004");
   endtask
 
-  // both halves of rows in both tables, and a holding register that leaves the row alone
+  // table rows
   task automatic table_rows_check();
     logic [63:0] rows [8];
     logic [6:0] addresses [8];
@@ -552,7 +588,7 @@
     end
   endtask
 
-  // reg_irq follows IRQ_STATUS and IRQ_ENABLE within 3 reg_clk cycles
+  // interrupt line
   task automatic irq_check(input string what);
     logic [31:0] irq;
     logic [31:0] enable;
@@ -594,7 +630,7 @@
     int valid_switch;
 
     reg_read(ADDR_STATUS, previous);
-    // S in the past, and too little lead
+    // past S and short lead
     reg_read(ADDR_CYCLE, cycle);
     reg_write(ADDR_ARM, {2'b00, 1'b0, 5'd1, cycle[23:0] - 24'd100});
     refuse_expect(REFUSE_LEAD, "arm with S in the past");
@@ -606,7 +642,7 @@
     reg_write(ADDR_ARM, {2'b00, 1'b0, 5'd17, 24'(valid_switch)});
     refuse_expect(REFUSE_CONFIG, "arm of config 17");
 
-    // S not on a phase-0 data read, refused when S comes
+    // S off the phase-0 reads
     valid_switch = select_count(first_switch_read(read_index_at(count_of(core_count) + 100)));
     reg_write(ADDR_ARM, {2'b00, 1'b0, 5'd2, 24'(valid_switch + 1)});
     reg_read(ADDR_STATUS, status);
@@ -625,7 +661,7 @@
     end
   endtask
 
-  // two failed lanes under an armed switch, arm refusals and register collisions
+  // second failure
   task automatic second_failure();
     int first_lane;
     int second_lane;
@@ -648,7 +684,7 @@
     status_value[second_lane] = 32'h0300_0001;
     reg_write(ADDR_IRQ_ENABLE, 32'h1F);
 
-    // a count read in the cycle of its update returns the value before or after it
+    // count reads racing updates
     last_count = 0;
     while (count_of(core_count) < read_count(3 * PERIOD)) begin
       reg_read(ADDR_LANE_COUNT + 16'(4 * first_lane), counts);
@@ -668,7 +704,7 @@
     end
     reg_write(ADDR_IRQ_STATUS, 32'h1F);
 
-    // the switch, a second arm while armed and a table write after the fetch
+    // armed switch collisions
     arm_switch(select_count(gen_switch_read[0]), gen_switch_config[0], 1'b0);
     reg_write(ADDR_ARM, {2'b00, 1'b1, 5'd0, 24'(select_count(gen_switch_read[0]) + 64)});
     refuse_expect(REFUSE_CONFIG, "second arm while armed");
@@ -694,7 +730,7 @@
     end
     switch_check(gen_switch_config[0], 1'b0);
 
-    // refusals after the switch, while the stream goes on
+    // arm refusals
     arm_refusals();
     status_snapshot(read_count(PERIOD * (gen_periods + 1)));
     wait_expected();

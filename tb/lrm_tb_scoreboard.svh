@@ -15,7 +15,7 @@
   longint first_out_cycle;
   longint last_out_cycle;
 
-  // throughput window, opened by the word of one index
+  // throughput window
   int window_word;
   int window_delay;
   longint window_length;
@@ -67,7 +67,7 @@
     return 1;
   endfunction
 
-  // one valid output word in the cycle that it is on out_data
+  // output word check
   function automatic void score_word(logic [OUT_W-1:0] data, logic [15:0] slot, longint cycle);
     longint count;
     count = count_of(cycle);
@@ -123,7 +123,7 @@
     expect_next++;
   endfunction
 
-  // wait until the last expected word is due, then count what never came
+  // end of stream
   task automatic wait_expected();
     longint due;
     due = longint'(expect_slot[expect_total - 1]) + RELEASE_BASE + cfg_hold + 8;
@@ -148,7 +148,7 @@
              expect_pins_known ? $sformatf(", worst latency %0d cycles (word %0d)", latency_worst, latency_worst_word) : "");
   endfunction
 
-  // a window of whole marker periods that opens a little after the word of index first_word
+  // window plan
   function automatic void window_plan(int periods, int first_word);
     window_word = first_word;
     window_delay = 64;

@@ -99,7 +99,7 @@ module salalah_lrm_tb;
 
   int unsigned noise_state;
 
-  // idle phy words use their own sequence, so that the test's draws do not depend on event order
+  // idle phy words draw from a sequence of their own, so the test's draws do not depend on event order
   function automatic logic [31:0] noise_next();
     noise_state ^= noise_state << 13;
     noise_state ^= noise_state >> 17;
@@ -111,7 +111,7 @@ module salalah_lrm_tb;
     return int'(random_next() % limit);
   endfunction
 
-  // clock periods in ps, all scaled from core_clk
+  // clock periods in ps
   longint core_ps;
   longint full_ps;
   longint red_ps;
@@ -141,7 +141,7 @@ module salalah_lrm_tb;
   longint reg_access_ps;
   string case_name;
 
-  // count value of the sequencer in the bench cycle that ends at a core edge
+  // sequencer count of a bench cycle
   function automatic longint count_of(longint cycle);
     return cycle - sync_edge - 1;
   endfunction
@@ -220,7 +220,7 @@ module salalah_lrm_tb;
     core_count <= core_count + 1;
   end
 
-  // phy lanes, driven on the falling edge of the quad's active link clock
+  // phy drivers
   for (genvar q = 0; q < QUADS; q++) begin : g_quad_drive
     longint full_edges;
     longint red_edges;
@@ -256,7 +256,7 @@ module salalah_lrm_tb;
     end
   endfunction
 
-  // sched_sync in the core cycle that ends at edge sync_edge
+  // schedule start
   bit sync_extra;
 
   always @(negedge core_clk) begin
@@ -276,7 +276,7 @@ module salalah_lrm_tb;
   int reg_reset_edges;
   bit idle_checks_on;
 
-  // edges counted while each reset port is low
+  // edges in reset
   always @(posedge core_clk) begin
     core_reset_edges = rst_core_n === 1'b0 ? core_reset_edges + 1 : 0;
   end
@@ -327,7 +327,7 @@ module salalah_lrm_tb;
     #(duration * 1ps);
   endtask
 
-  // minimum reset lengths of the interface, in ps
+  // minimum reset lengths
   function automatic longint core_reset_ps();
     return stim_rate ? 6 * red_ps : 8 * core_ps;
   endfunction
@@ -380,7 +380,7 @@ module salalah_lrm_tb;
     end
   endtask
 
-  // stop the stream and hold every domain but the register front end in reset
+  // stream stop
   task automatic stream_stop();
     score_on = 1'b0;
     @(negedge core_clk);
@@ -393,7 +393,7 @@ module salalah_lrm_tb;
     core_cycles(12);
   endtask
 
-  // registers, rate and resets of a new stream; the links are in reset
+  // stream registers and rate
   task automatic stream_setup(input bit rate, input int deskew, input int hold, input int lock_count, input int fail_limit);
     cfg_deskew = deskew;
     cfg_hold = hold;
@@ -408,7 +408,7 @@ module salalah_lrm_tb;
     rst_lnk_n = '1;
   endtask
 
-  // core cycle whose closing edge comes at or before the link edge that takes a line
+  // pin cycle of a line
   function automatic longint pin_cycle(int q, int line);
     longint link_ps;
     link_ps = stim_rate ? red_ps : full_ps;
@@ -426,7 +426,7 @@ module salalah_lrm_tb;
     return earliest;
   endfunction
 
-  // sched_sync on a core edge that is a multiple of 8, so that both link rates line up with it
+  // the sync edge is a multiple of 8 core cycles, where both link rates line up with it
   task automatic stream_plan(input int lead_cycles);
     longint link_ps;
     longint edge_index;
@@ -483,7 +483,7 @@ module salalah_lrm_tb;
     return read_index;
   endfunction
 
-  // the read whose lane words stand in the crossbar input register in cycle S, or -1
+  // switch read of a cycle S
   function automatic int switch_read_at(int switch_count);
     for (int read_index = 0; read_index < 4 * 4096; read_index++) begin
       if (select_count(read_index) == switch_count) begin
@@ -496,7 +496,7 @@ module salalah_lrm_tb;
     return -1;
   endfunction
 
-  // configurations in use, each from the data read at which it goes into use
+  // configurations in use
   localparam int SEGMENT_MAX = 4;
 
   int segment_total;
@@ -526,7 +526,7 @@ module salalah_lrm_tb;
     return found;
   endfunction
 
-  // data read that carries a word of the output stream
+  // data read of a stream word
   function automatic int stream_read(int stream_index);
     int words_before;
     words_before = 0;
@@ -565,7 +565,7 @@ module salalah_lrm_tb;
     expect_pins_known = 1;
   endfunction
 
-  // expected words of the bench's own far end
+  // expected words
   function automatic void expect_pack(int data_reads);
     logic [OUT_W-1:0] word;
     int fill;
@@ -615,39 +615,40 @@ module salalah_lrm_tb;
     reg_write(ADDR_IRQ_STATUS, 32'h1F);
   endtask
 
-  // lane state and counts, read before the far end stops
+  // lane state
   logic [31:0] status_value [NUM_LANES];
   logic [31:0] status_mask [NUM_LANES];
 
-  // the far end stops after the deadline: FIFO errors and LANE_FAIL follow at once, marker losses a period later
+  // once the far end stops, FIFO errors and LANE_FAIL change at once and marker losses a period later
   localparam int LOSS_MARGIN = 48;
 
+  logic [31:0] status_reads [NUM_LANES + 2];
+  logic [15:0] status_addresses [NUM_LANES + 2];
+  longint status_acked [NUM_LANES + 2];
+
   task automatic status_snapshot(input longint deadline_count);
-    logic [31:0] values [NUM_LANES + 2];
-    logic [15:0] addresses [NUM_LANES + 2];
-    longint acknowledged [NUM_LANES + 2];
     int placed;
     int late;
     int first;
     longint step;
 
-    // lanes expected clean first, then the lanes with an expected count and the lane state, ending at the deadline
+    // read order
     placed = 0;
     for (int pass = 0; pass < 2; pass++) begin
       for (int lane = 0; lane < NUM_LANES; lane++) begin
         bit counted;
         counted = (status_value[lane] & status_mask[lane] & 32'h00FF_FFFF) != 0;
         if (counted == (pass == 1)) begin
-          addresses[placed] = ADDR_LANE_COUNT + 16'(4 * lane);
+          status_addresses[placed] = ADDR_LANE_COUNT + 16'(4 * lane);
           placed++;
         end
       end
     end
-    addresses[NUM_LANES] = ADDR_LANE_FAIL;
-    addresses[NUM_LANES + 1] = ADDR_LANE_LOCK;
+    status_addresses[NUM_LANES] = ADDR_LANE_FAIL;
+    status_addresses[NUM_LANES + 1] = ADDR_LANE_LOCK;
     late = NUM_LANES + 2;
     for (int i = 0; i < NUM_LANES; i++) begin
-      if (late == NUM_LANES + 2 && (status_value[(addresses[i] - ADDR_LANE_COUNT) / 4] & status_mask[(addresses[i] - ADDR_LANE_COUNT) / 4]
+      if (late == NUM_LANES + 2 && (status_value[(status_addresses[i] - ADDR_LANE_COUNT) / 4] & status_mask[(status_addresses[i] - ADDR_LANE_COUNT) / 4]
                                     & 32'h00FF_FFFF) != 0) begin
         late = i;
       end
@@ -656,7 +657,7 @@ module salalah_lrm_tb;
       late = NUM_LANES;
     end
 
-    // a short stream reads the clean lanes early, one period into it, as far as the later reads leave time
+    // short streams read clean lanes early
     step = (reg_access_ps + reg_ps) / core_ps;
     if (count_of(core_count) + (NUM_LANES + 3) * step <= deadline_count) begin
       late = 0;
@@ -667,8 +668,8 @@ module salalah_lrm_tb;
         @(negedge core_clk);
       end
       while (first < late && count_of(core_count) + (NUM_LANES + 4 - late) * step <= deadline_count) begin
-        reg_read(addresses[first], values[first]);
-        acknowledged[first] = count_of(reg_ack_cycle);
+        reg_read(status_addresses[first], status_reads[first]);
+        status_acked[first] = count_of(reg_ack_cycle);
         first++;
       end
     end
@@ -676,49 +677,53 @@ module salalah_lrm_tb;
       @(negedge core_clk);
     end
     for (int i = late; i < NUM_LANES + 2; i++) begin
-      reg_read(addresses[i], values[i]);
-      acknowledged[i] = count_of(reg_ack_cycle);
+      reg_read(status_addresses[i], status_reads[i]);
+      status_acked[i] = count_of(reg_ack_cycle);
     end
     for (int i = first; i < late; i++) begin
-      reg_read(addresses[i], values[i]);
-      acknowledged[i] = count_of(reg_ack_cycle);
+      reg_read(status_addresses[i], status_reads[i]);
+      status_acked[i] = count_of(reg_ack_cycle);
     end
 
+    status_compare(deadline_count);
+  endtask
+
+  function automatic void status_compare(longint deadline_count);
     for (int i = 0; i < NUM_LANES + 2; i++) begin
       logic [31:0] mask;
-      if (acknowledged[i] > deadline_count + LOSS_MARGIN) begin
+      if (status_acked[i] > deadline_count + LOSS_MARGIN) begin
         $display("%s: register 0x%03h read in cycle count %0d, too late to compare, the stream ended in %0d", stream_name,
-                 addresses[i], acknowledged[i], deadline_count);
+                 status_addresses[i], status_acked[i], deadline_count);
         continue;
       end
-      mask = acknowledged[i] > deadline_count ? 32'h0000_FFFF : 32'hFFFF_FFFF;
-      if (addresses[i] == ADDR_LANE_LOCK || addresses[i] == ADDR_LANE_FAIL) begin
+      mask = status_acked[i] > deadline_count ? 32'h0000_FFFF : 32'hFFFF_FFFF;
+      if (status_addresses[i] == ADDR_LANE_LOCK || status_addresses[i] == ADDR_LANE_FAIL) begin
         int bit_index;
-        bit_index = addresses[i] == ADDR_LANE_LOCK ? 24 : 25;
+        bit_index = status_addresses[i] == ADDR_LANE_LOCK ? 24 : 25;
         if (mask != '1) begin
           continue;
         end
         for (int lane = 0; lane < NUM_LANES; lane++) begin
-          if (status_mask[lane][bit_index] && values[i][lane] !== status_value[lane][bit_index]) begin
+          if (status_mask[lane][bit_index] && status_reads[i][lane] !== status_value[lane][bit_index]) begin
             fail($sformatf("%s: lane %0d %s is %0d, expected %0d", stream_name, lane,
-                           bit_index == 24 ? "locked" : "failed", values[i][lane], status_value[lane][bit_index]));
+                           bit_index == 24 ? "locked" : "failed", status_reads[i][lane], status_value[lane][bit_index]));
           end
-          if (bit_index == 24 && status_mask[lane][24] && values[i][16 + lane] !== status_value[lane][24]) begin
-            fail($sformatf("%s: LANE_LOCK.reading of lane %0d is %0d, expected %0d", stream_name, lane, values[i][16 + lane],
+          if (bit_index == 24 && status_mask[lane][24] && status_reads[i][16 + lane] !== status_value[lane][24]) begin
+            fail($sformatf("%s: LANE_LOCK.reading of lane %0d is %0d, expected %0d", stream_name, lane, status_reads[i][16 + lane],
                            status_value[lane][24]));
           end
         end
       end else begin
         int lane;
-        lane = (addresses[i] - ADDR_LANE_COUNT) / 4;
+        lane = (status_addresses[i] - ADDR_LANE_COUNT) / 4;
         mask = mask & status_mask[lane] & 32'h00FF_FFFF;
-        if ((values[i] & mask) !== (status_value[lane] & mask)) begin
+        if ((status_reads[i] & mask) !== (status_value[lane] & mask)) begin
           fail($sformatf("%s: lane %0d counts FIFO errors %0d, losses %0d, CRC errors %0d, expected 0x%06h under mask 0x%06h",
-                         stream_name, lane, values[i][23:16], values[i][15:8], values[i][7:0], status_value[lane] & mask, mask));
+                         stream_name, lane, status_reads[i][23:16], status_reads[i][15:8], status_reads[i][7:0], status_value[lane] & mask, mask));
         end
       end
     end
-  endtask
+  endfunction
 
   function automatic void status_expect_clean();
     for (int lane = 0; lane < NUM_LANES; lane++) begin
@@ -727,7 +732,7 @@ module salalah_lrm_tb;
     end
   endfunction
 
-  // cycle count of the first read of a tag that the far end never sent
+  // end of a case stream
   function automatic longint stream_end_count(int data_reads);
     return read_count(data_read_tag(data_reads - 1) + 5);
   endfunction
@@ -767,6 +772,7 @@ module salalah_lrm_tb;
              link_phase_ps[0], link_phase_ps[1], link_phase_ps[2], link_phase_ps[3]);
 
     power_up();
+    $display("a register access takes %0d core cycles", reg_access_ps / core_ps);
     case (test_name)
       "workload": run_workload();
       "switch": run_switch();
@@ -787,7 +793,7 @@ module salalah_lrm_tb;
   end
 
   // watchdog
-  localparam longint WATCHDOG_PS = 400_000_000;
+  localparam longint WATCHDOG_PS = 100_000_000;
 
   initial begin
     wait (options_ready);
