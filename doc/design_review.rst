@@ -2,13 +2,14 @@
 Salalah-LRM design review
 =========================
 
-The plan was reviewed before design work by readers who had only the
-requirements and the plan. Each finding was worked through as a concrete case,
-and the plan was changed as the fix column says. No requirement was eased.
-Findings DR-1 to DR-18 come from that review. A second review of the plan found
-cases SR-1 to SR-6. No test or run exists yet, so every entry in the last
-column is planned. Test names are those of Salalah-LRM specification, Test
-plan.
+The table lists the failing cases found in the plan before design work
+(DR-1 to DR-18) and in its second review (SR-1 to SR-6), the fix, and the
+test or run that checks each case now. Each case was worked through as a
+concrete example, and no requirement was eased. Test runs are those of
+Salalah-LRM specification, Verification, and model runs those of the protocol
+models. A run named here exercises the case, and the runs whose checks do not
+yet all pass are listed with the testbench. Entries marked planned have no
+run yet.
 
 .. list-table::
    :header-rows: 1
@@ -18,26 +19,23 @@ plan.
      - Failing case
      - Severity
      - Fix, or reason for none
-     - Covered by
+     - Checked by
    * - DR-1
-     - With ``core_clk`` entering on the west edge, the east partition's pin
-       is about 450 um from the root. Its flops land near 550 ps while top
-       sinks are capped at 350 ps, which breaks the 100 ps skew across the
-       hierarchy.
+     - With ``core_clk`` entering on the west edge, the east partition's pin is
+       about 450 um from the root. Its flops land near 550 ps while top sinks
+       are capped at 350 ps, which breaks the 100 ps skew across the hierarchy.
      - serious
-     - Root at the middle of the north edge with a trunk to the block centre
-       and each partition pin at the centre of its north edge. Every core sink
-       is planned between 300 and 400 ps.
-     - planned: clock tree check on the routed top, every mode, both corners
+     - Root at the middle of the north edge with a trunk to the block centre,
+       and each partition pin at the centre of its north edge.
+     - quad_full (partition tree 121 to 136 ps). Planned: clock tree check on
+       the routed top, every mode, both corners.
    * - DR-2
      - The output stream cannot meet its 500 ps output delay at the 350 ps
        insertion cap, since 1.05 x (350 + 104) ps is 477 ps against 470 ps
        before any route.
      - serious
-     - The ``out_*`` registers hang on an early branch at no more than
-       320 ps.
-     - planned: routed top timing in ``full`` and ``reduced``, output paths
-       in the run record
+     - The ``out_*`` registers hang on an early branch at no more than 320 ps.
+     - Planned: routed top timing in ``full`` and ``reduced``.
    * - DR-3
      - A link reset alone cleared the FIFO write pointer while the read side
        ran on. Several Gray bits changed at once under the synchronizer, stale
@@ -45,19 +43,18 @@ plan.
        did the same from the other side.
      - serious
      - Joint FIFO reset. Each reset holds both sides, the pointers restart
-       together and the read side is armed again on a marker after relock.
-     - planned: ``reset_link_alone``, ``reset_core_alone``,
-       ``reset_min_length``
+       together and the read side is armed again on a marker slot after relock.
+     - ``resets``, seeds 1 and 2.
    * - DR-4
      - A glitch-free mux cannot leave an input that has stopped, and its
-       enables power up unknown. A stopped ``scan_clk`` or PHY clock could
-       lock a domain, and the four-state check fails.
+       enables power up unknown. A stopped ``scan_clk`` or PHY clock could lock
+       a domain, and the four-state check fails.
      - serious
-     - Enables cleared asynchronously by a reset, after which only the
-       selected clock is needed. The clearing reset is now ``rst_por_n``
-       (SR-1, SR-2). The tester protocol is stated.
-     - planned: switch simulation with stopped inputs and from power-up,
-       four-state simulation, ``power_up``
+     - Enables cleared asynchronously by ``rst_por_n`` (SR-1, SR-2), after
+       which only the selected clock is needed. The tester protocol is stated.
+     - Power-up of every testbench run, and the mux proof of the equivalence
+       step. Planned: switch simulation with stopped inputs, four-state
+       simulation.
    * - DR-5
      - ``scan_en`` reached the flops while the mux changed clocks one to three
        edges later, so each domain shifted or captured at the functional rate
@@ -65,18 +62,18 @@ plan.
      - serious
      - The mux sequences its domain's scan enable with the clock source, and
        the protocol gives fixed pulse counts for shift.
-     - planned: scan shift simulation at random phase
+     - Planned: scan shift simulation at random phase.
    * - DR-6
      - A failure seen in the cycle before a scheduled switch overwrote a shadow
-       register that still held the previous fetch, so the block switched to
-       a stale map.
+       register that still held the previous fetch, so the block switched to a
+       stale map.
      - serious
      - A switch is armed by register with its configuration and cycle S. The
        fetch starts at the arm and sets a shadow-valid flag, the lead is at
        least 16 cycles, refusals are reported and the fetch has priority over
        register access.
-     - planned: ``arm_lead_window``, ``table_fetch_collision``,
-       ``second_failure``
+     - ``switchover`` model. ``errors`` (lead refusals, a second arm, rows
+       written after the fetch, a second failure).
    * - DR-7
      - Markers passed through the descrambler and the CRC as data. The bits
        after each marker descrambled wrong and every lane counted a CRC error
@@ -84,135 +81,138 @@ plan.
      - serious
      - The aligner flags marker words, the descrambler passes them outside its
        history and the CRC reads the flagged M1 word.
-     - planned: ``workload`` with no error counted,
-       ``crc_and_marker_errors``
+     - ``workload`` with no error counted. ``errors`` (cases ``crc_error`` and
+       ``marker_loss``).
    * - DR-8
-     - On the switch cycle the crossbar selects came from the old map one
-       cycle longer than the phase program, so one word per switch was wrong.
+     - On the switch cycle the crossbar selects came from the old map one cycle
+       longer than the phase program, so one word per switch was wrong.
      - moderate
      - Selects computed one cycle ahead from the configuration in use in the
-       next cycle.
-     - planned: ``switchover_schedule``
+       select stage.
+     - ``switch``. ``pipeline`` model and its fault variant
+       ``pipeline_old_map``.
    * - DR-9
      - With an AO222 combining stage the 1 GHz mux output had a 473 ps low
        phase without any switch, under the 500 ps bound.
      - moderate
-     - Gating and combining stages built of inverting pairs of the same cells,
-       with the input duty stated.
-     - planned: switch simulation reporting the residual duty-cycle error
+     - Gating and combining stages built of NAND gates of one cell, with the
+       input duty stated.
+     - Planned: switch simulation reporting the residual duty-cycle error.
    * - DR-10
      - One staging register in a slot-parity release buffer held only for
-       releases in tag order. An out-of-order schedule lost a word on the
-       third read in one bank.
+       releases in tag order. An out-of-order schedule lost a word on the third
+       read in one bank.
      - moderate
-     - Releases in tag order, flagged by the sequencer. Replaced by the
-       time-addressed buffer of SR-5.
-     - planned: ``release_schedule``, protocol model check
+     - Replaced by the time-addressed buffer of SR-5.
+     - ``pipeline`` model. ``wraps``, seeds 1 and 2.
    * - DR-11
-     - The kit's macro models OR writes, fail to compile or are empty, so
-       every lane corrupted from its 33rd word.
+     - The kit's macro models OR writes, fail to compile or are empty, so every
+       lane corrupted from its 33rd word.
      - moderate
-     - The project's own macro models with plain overwrite, two clocks for
-       the 32x46.
-     - planned: ``workload`` (every FIFO wraps), ``release_schedule`` (over
-       512 words)
+     - The project's own macro models with plain overwrite, two clocks for the
+       32x46.
+     - ``workload`` and ``wraps`` (every FIFO and the release buffer wrap).
    * - DR-12
-     - The latency total was given as 22.4 cycles while its items added to
-       16.0 and 18.4, and the waits for the read strobe and the degraded
-       gearbox were missing.
+     - The latency total was given as 22.4 cycles while its items added to 16.0
+       and 18.4, and the waits for the read strobe and the degraded gearbox
+       were missing.
      - moderate
-     - Table corrected. The specification also counts the gearbox wait across
-       the marker slots, which leaves an open item at reduced rate.
-     - planned: ``latency_worst``
+     - Table corrected, with the wait across the marker slots. The shortened
+       pipeline brings the worst case to 23 cycles.
+     - ``switch`` (worst case at reduced rate with one lane failed),
+       ``reduced``.
    * - DR-13
-     - With markers in every period, a count over whole periods stays below
-       the ideal rate, so the throughput goals could not reach 1.0.
+     - With markers in every period, a count over whole periods stays below the
+       ideal rate, so the throughput goals could not reach 1.0.
      - moderate
-     - Throughput counted over the data slots of whole marker periods, with
-       the marker share stated.
-     - planned: ``workload`` printing the four FIGURE lines
+     - Throughput counted over the data slots of whole marker periods, with the
+       marker share stated.
+     - ``workload`` (FIGURE lines).
    * - DR-14
      - The partition's ``scan_clk`` pin was on the north edge, far from the
-       mux, so the tree was about 50 ps longer in shift. At 420 ps the
-       PHY-input hold at SS was short by about 40 ps.
+       mux, so the tree was about 50 ps longer in shift. At 420 ps the PHY-
+       input hold at SS was short by about 40 ps.
      - moderate
-     - ``scan_clk`` pin at the south centre beside the link clocks, link tree
-       planned at 360 ps.
-     - planned: clock tree check per mode, PHY-input hold in sign-off at both
-       corners
+     - ``scan_clk`` pin at the south centre beside the link clocks. The link
+       tree is built at about 204 ps.
+     - quad_full (trees per mode, PHY-input hold at SS and FF).
    * - DR-15
      - A 32-bit register write to a 64-bit table row rewrote the other half,
        since the macro has no write mask.
      - minor
-     - 64-bit holding register, and the write of the high half commits the
-       row.
-     - planned: ``table_rows``
+     - 64-bit holding register, and the write of the high half commits the row.
+     - ``errors`` (both halves, a TABLE_LO write alone).
    * - DR-16
-     - The top was only four partitions and three channels wide, with no
-       room for its power ring, so the end partitions fell outside the core.
+     - The top was only four partitions and three channels wide, with no room
+       for its power ring, so the end partitions fell outside the core.
      - minor
-     - Width 4W + 3C + 2E with an edge margin of about 5 um.
-     - planned: floorplan check in CI
+     - Width 4W + 3C + 2E with an edge margin of 5 um.
+     - Top floorplan check in top_first_place.
    * - DR-17
      - Hold buffers on about 2,950 macro inputs were in neither the cell nor
        the area estimate.
      - minor
-     - Counted when ``LANES`` and the outline are set.
-     - planned: cell count and utilization in the first placed run's record
+     - The partition outline reserves two hold buffers per macro input.
+     - first_synthesis (outline), quad_first_route (1,721 hold buffers added).
    * - DR-18
      - With a lock count of one, the descrambler history and the CRC of the
-       lock period come from the old alignment, so every training counted a
-       CRC error.
+       lock period come from the old alignment, so every training counted a CRC
+       error.
      - minor
      - Lock count at least two, and the first period after lock is not judged.
-     - planned: ``lock_sequence``
+     - ``errors`` (case ``lock_three``), ``reduced`` (lock count 3). Planned:
+       lock counts 0 and 1.
    * - SR-1
      - The mux enables were cleared by the domain reset, so ``rst_core_n``
        stopped ``core_clk`` inside the block. Synchronously reset outputs kept
        their values (``out_valid`` stayed 1), and a FIFO write pointer stayed
        uncleared until its link clock came back.
      - serious
-     - Enables cleared by ``rst_por_n`` only, so the selected clock runs
-       through every domain reset.
-     - planned: ``reset_core_alone``, ``reset_link_alone``,
-       ``reset_reg_alone``
+     - Fixed by the power-on reset ``rst_por_n``, which alone clears the
+       enables, so the selected clock runs through every domain reset.
+     - ``resets``, seeds 1 and 2 (each reset alone, with the ``out_valid``
+       monitor).
    * - SR-2
-     - A domain reset cleared an enable flop asynchronously and cut the
-       running clock phase short, for example at every rate change. Static
-       timing does not see such a pulse.
+     - A domain reset cleared an enable flop asynchronously and cut the running
+       clock phase short, for example at every rate change. Static timing does
+       not see such a pulse.
      - serious
-     - Domain resets removed from the muxes. Clocks change only through the
-       synchronized enables, and ``rst_por_n`` is asserted at power-up only.
-     - planned: switch simulation with domain resets asserted at random phase
+     - Fixed by ``rst_por_n``. Domain resets no longer reach the muxes, and
+       clocks change only through the synchronized enables.
+     - Planned: switch simulation with domain resets asserted at random phase.
    * - SR-3
-     - The rate lived in a core register, so a core reset alone set the
-       default rate and switched running links under live traffic.
+     - The rate lived in a core register, so a core reset alone set the default
+       rate and switched running links under live traffic.
      - serious
-     - Rate held in a latch in each partition that is open only under link
-       reset.
-     - planned: ``reset_core_alone`` at reduced rate, ``rate_change``
+     - Fixed by the rate hold flop ``lrm_rate_hold`` in each partition, which
+       loads CTRL.rate only while its link reset is low.
+     - ``resets``, seed 2 (core reset alone at reduced rate). ``workload``
+       (rate change under link reset).
    * - SR-4
      - In capture the functional clocks run free, so the number of capture
        edges after ``scan_en`` falls depends on phase and differs between
        domains. Responses cannot be compared with a pattern's expected ones.
      - serious
-     - Not built. The rule of one functional pulse per capture is an open
-       item of the specification.
-     - planned: ``scan_capture_pulse_count``
+     - Open. The rule of one functional pulse per capture is an open item of
+       the specification and is not built.
+     - Planned: scan capture pulse count.
    * - SR-5
-     - With banks chosen by slot parity, tags 4, 6 and 8 released in
-       successive cycles while new words arrived gave three conflicts in one
-       bank and lost a word, although the schedule was in tag order.
+     - With banks chosen by slot parity, tags 4, 6 and 8 released in successive
+       cycles while new words arrived gave three conflicts in one bank and lost
+       a word, although the schedule was in tag order.
      - serious
-     - The buffer is addressed by write cycle, so successive writes and reads
-       alternate banks whatever the tags, and one staging register is enough.
-     - planned: ``release_schedule`` with tag gaps, protocol model check
+     - The release buffer is time-addressed and releases at a fixed delay, so
+       the case cannot arise. The pipeline model also passes with tag
+       addressing, since the case needs a schedule that closes gaps, which this
+       design does not have.
+     - ``pipeline`` model and its variant ``pipeline_tag``. ``wraps``, seeds 1
+       and 2.
    * - SR-6
-     - Fixed-cadence FIFO reads assume equal average link and core
-       frequencies. A 100 ppm offset made reads overtake writes within tens of
-       thousands of cycles, and old entries left as data with no CRC error.
+     - Fixed-cadence FIFO reads assume equal average link and core frequencies.
+       A 100 ppm offset made reads overtake writes within tens of thousands of
+       cycles, and old entries left as data with no CRC error.
      - serious
-     - A common frequency reference with at most 2 ns of wander is required
-       of the chip, deskew covers the wander, and a read outside the FIFO
-       window is reported as a lane failure.
-     - planned: ``clock_wander``
+     - A common frequency reference with at most 2 ns of wander is required of
+       the chip, deskew covers the wander, and a read outside the FIFO window
+       is reported as a lane failure.
+     - Planned: clock wander run.

@@ -2,12 +2,17 @@
 Salalah-LRM integration notes
 =============================
 
-Salalah-LRM is placed once per chip-to-chip link, eight times on the chip. Each
-instance is a hard block of 510 um by 215 um that sits on the PHY side of its
-link with its south edge facing its four PHY quads, quad q under partition
-``u_quad<q>`` and ``u_quad0`` at the west. The output stream leaves on the
-north edge and the register port, resets, schedule input and test pins on the
-west edge.
+Salalah-LRM is placed once per chip-to-chip link, eight times on the chip.
+Each instance is a hard block on the PHY side of its link, with its south edge
+facing its four PHY quads, quad q under partition ``u_quad<q>`` and
+``u_quad0`` at the west. The output stream leaves on the north edge, and the
+register port, resets, schedule input and test pins on the west edge.
+
+The block is 214.9 um high, and its width follows the partition width W as
+4W + 3 x 11.34 + 10 um (Salalah-LRM specification, Floorplan). The first top
+placement (run top_first_place), made on the plan's partition outline, came
+to 508.4 x 214.9 um. With the routed partition (W = 89.64 um) the rule gives
+402.6 x 214.9 um, which no recorded run has placed yet.
 
 The block routes on M1 to M7. One third of the M7 tracks across the whole
 block, over the partitions too, is left free for chip routes in vertical
@@ -24,38 +29,22 @@ module without logic whose outputs drive the block's south-edge pins of one
 quad, in the pin order given below, with the timing that the block's
 constraints assume.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 24 8 10 58
-
-   * - View port
-     - Dir
-     - Width
-     - Drives
-   * - ``rx_data``
-     - out
-     - 128
-     - ``phy<q>_rx_data``, lane i in bits 32i+31:32i, bit 0 the earliest bit
-   * - ``rx_valid``
-     - out
-     - 4
-     - ``phy<q>_rx_valid``
-   * - ``lnk_full_clk``
-     - out
-     - 1
-     - ``lnk_full_clk_<q>``, 1.0 GHz
-   * - ``lnk_red_clk``
-     - out
-     - 1
-     - ``lnk_red_clk_<q>``, 625 MHz
+=================  ====  =====  ======================================================
+View port          Dir   Width  Drives
+=================  ====  =====  ======================================================
+``rx_data``        out   128    ``phy<q>_rx_data``, lane i in bits 32i+31:32i, bit 0
+                                the earliest bit
+``rx_valid``       out   4      ``phy<q>_rx_valid``
+``lnk_full_clk``   out   1      ``lnk_full_clk_<q>``, 1.0 GHz
+``lnk_red_clk``    out   1      ``lnk_red_clk_<q>``, 625 MHz
+=================  ====  =====  ======================================================
 
 ``rx_data`` and ``rx_valid`` are launched by the quad's selected link clock.
 At the block's pins they change no earlier than the clock edge and settle no
-later than 40% of the link period after it, 0.40 ns at full rate and 0.64 ns at
-reduced rate. ``rst_lnk_n_<q>`` comes from the chip's link training control,
-not from the PHY. The lane numbering of the link is physical lane 4q + i for
-lane i of quad q. The far end's framing is given in Salalah-LRM interface,
-Link framing.
+later than 40% of the link period after it, 0.40 ns at full rate and 0.64 ns
+at reduced rate. ``rst_lnk_n_<q>`` comes from the chip's link training
+control, not from the PHY. Physical lane 4q + i is lane i of quad q. The far
+end's framing is given in Salalah-LRM interface, Link framing.
 
 
 Pin order
@@ -64,133 +53,89 @@ Pin order
 Partition
 ---------
 
-Signal pins of ``lrm_quad`` are on M5 and its supply pins on M6. The partition
-is 116 um wide and is sliced by lane, so lane i owns the 29 um of edge from
-29i um to 29(i+1) um. A lane's pins are spread over the middle of its slice,
-bit 0 at the west.
+Signal pins of ``lrm_quad`` are on M5 and its supply pins on M6. The
+partition is 89.64 um wide and is sliced by lane, so each lane owns a quarter
+of the core width (21.87 um) and its pins are spread over its slice in bit
+order, bit 0 at the west. The positions below are those of the abstract of
+run quad_first_route.
 
-.. list-table:: South edge, west to east
-   :header-rows: 1
-   :widths: 12 58 30
-
-   * - Group
-     - Pins
-     - Position
-   * - 1
-     - ``phy_rx_data[0]`` to ``[31]``, ``phy_rx_valid[0]``
-     - slice 0
-   * - 2
-     - ``phy_rx_data[32]`` to ``[63]``, ``phy_rx_valid[1]``
-     - slice 1
-   * - 3
-     - ``rst_lnk_n``, ``lnk_red_clk``, ``lnk_full_clk``, ``scan_clk``,
-       ``rst_por_n``
-     - centre, ``lnk_full_clk`` at 58 um
-   * - 4
-     - ``phy_rx_data[64]`` to ``[95]``, ``phy_rx_valid[2]``
-     - slice 2
-   * - 5
-     - ``phy_rx_data[96]`` to ``[127]``, ``phy_rx_valid[3]``
-     - slice 3
+=====================  =============================================================
+South edge             Pins, west to east
+=====================  =============================================================
+slices 0 and 1         ``phy_rx_data[32i]`` to ``[32i+31]``, then ``phy_rx_valid[i]``
+                       (1.4 to 43.8 um)
+centre                 ``rst_lnk_n``, ``lnk_full_clk``, ``scan_clk``,
+                       ``lnk_red_clk``, ``rst_por_n`` (44.3 to 45.4 um)
+slices 2 and 3         as slices 0 and 1 (45.8 to 88.2 um)
+=====================  =============================================================
 
 The three mux inputs lie next to each other at the centre, beside the mux, so
 that their paths to it are equal without padding.
 
-.. list-table:: North edge, west to east
-   :header-rows: 1
-   :widths: 12 58 30
-
-   * - Group
-     - Pins
-     - Position
-   * - 1
-     - ``lane_data[0]`` to ``[31]``, ``lane_valid[0]``
-     - slice 0
-   * - 2
-     - ``lane_data[32]`` to ``[63]``, ``lane_valid[1]``
-     - slice 1
-   * - 3
-     - ``core_rst_sync_n``, ``scan_en``, ``scan_en_core``, ``scan_in[0]``,
-       ``scan_in[1]``, ``seq_rd``, ``seq_tag[0]`` to ``[11]``, ``cfg_rate``,
-       ``cfg_lock_count[0]`` to ``[3]``, ``cfg_fail_limit[0]`` to ``[7]``
-     - centre, west of ``core_clk``
-   * - 4
-     - ``core_clk``
-     - centre, 58 um
-   * - 5
-     - ``sts_locked[0]`` to ``[3]``, ``sts_failed[0]`` to ``[3]``,
-       ``sts_fifo_err[0]`` to ``[3]``, ``sts_crc_count[0]`` to ``[31]``,
-       ``sts_loss_count[0]`` to ``[31]``, ``sts_rate``, ``scan_out[0]``,
-       ``scan_out[1]``
-     - centre, east of ``core_clk``
-   * - 6
-     - ``lane_data[64]`` to ``[95]``, ``lane_valid[2]``
-     - slice 2
-   * - 7
-     - ``lane_data[96]`` to ``[127]``, ``lane_valid[3]``
-     - slice 3
+=====================  =============================================================
+North edge             Pins, west to east
+=====================  =============================================================
+slices 0 and 1         for each lane i, ``lane_data[32i]`` to ``[32i+31]``,
+                       ``lane_valid[i]``, ``sts_locked[i]``, ``sts_failed[i]``,
+                       ``sts_fifo_err[i]``, ``sts_crc_count[8i]`` to ``[8i+7]`` and
+                       ``sts_loss_count[8i]`` to ``[8i+7]`` (1.3 to 41.0 um)
+centre, west           ``cfg_fail_limit``, ``cfg_lock_count``, ``cfg_rate``,
+                       ``core_rst_sync_n``, ``scan_en``, ``scan_en_core``,
+                       ``scan_in[0]`` (41.3 to 44.4 um)
+centre                 ``core_clk`` (44.8 um)
+centre, east           ``scan_in[1]``, ``scan_out``, ``seq_rd``, ``seq_tag``,
+                       ``sts_rate`` (45.3 to 48.4 um)
+slices 2 and 3         as slices 0 and 1 (48.6 to 88.3 um)
+=====================  =============================================================
 
 Top
 ---
 
 Signal pins of ``salalah_lrm`` are on M5 on the north and south edges and on
-M4 on the west edge. Its supply pins are M7 straps. The partitions' origins are
-at x = 5, 133, 261 and 389 um and y = 5 um.
+M4 on the west edge. Its supply pins are M7 straps. The partitions sit in a
+row about 5.7 um above the south edge, with channels of 11.34 um.
 
 South edge
-   The pins of quad q lie directly under the matching pins of ``u_quad<q>``
-   and in the same order: ``phy<q>_rx_data`` and ``phy<q>_rx_valid`` by lane,
-   and ``rst_lnk_n_<q>``, ``lnk_red_clk_<q>`` and ``lnk_full_clk_<q>`` at the
-   partition's centre. The partitions' ``scan_clk`` and ``rst_por_n`` are
-   driven from the west edge.
+   Each pin that feeds a single partition pin lies directly under it:
+   ``phy<q>_rx_data`` and ``phy<q>_rx_valid`` by lane, and ``rst_lnk_n_<q>``,
+   ``lnk_full_clk_<q>`` and ``lnk_red_clk_<q>`` at the partition's centre. The
+   partitions' ``scan_clk`` and ``rst_por_n`` are driven from the west edge.
 
 North edge, west to east
-   ``out_data[0]`` to ``[127]`` over ``u_quad0``, ``out_data[128]`` to
-   ``[255]`` over ``u_quad1``, then ``out_slot[0]`` to ``[15]``,
-   ``out_valid`` and ``core_clk`` at the middle (``core_clk`` at 255 um),
-   then ``out_data[256]`` to ``[383]`` over ``u_quad2`` and ``out_data[384]``
-   to ``[511]`` over ``u_quad3``.
+   ``out_data[0]`` to ``[127]``, ``[128]`` to ``[255]``, ``[256]`` to
+   ``[383]`` and ``[384]`` to ``[511]``, each quarter over its quarter of the
+   core width, then ``core_clk`` at the middle and ``out_valid`` and
+   ``out_slot[0]`` to ``[15]`` in the 12 um east of it, where the third
+   quarter starts.
 
-West edge, south to north
-   ``scan_clk``, ``rst_por_n``, ``scan_en``, ``scan_in[0]`` to ``[9]``,
-   ``scan_out[0]`` to ``[9]``, ``rst_core_n``, ``sched_sync``,
-   ``rst_reg_n``, ``reg_clk``, ``reg_req``, ``reg_we``, ``reg_addr[0]`` to
-   ``[15]``, ``reg_wdata[0]`` to ``[31]``, ``reg_ack``, ``reg_rdata[0]`` to
-   ``[31]``, ``reg_irq``.
+West edge, south to north, from above the partitions
+   ``scan_out[0]`` to ``[9]``, ``scan_in[0]`` to ``[9]``, ``scan_en``,
+   ``scan_clk``, ``rst_por_n``, ``sched_sync``, ``rst_core_n``, ``reg_irq``,
+   ``reg_rdata[0]`` to ``[31]``, ``reg_ack``, ``reg_wdata[0]`` to ``[31]``,
+   ``reg_addr[0]`` to ``[15]``, ``reg_we``, ``reg_req``, ``rst_reg_n``,
+   ``reg_clk``.
 
 
 Clock requirements
 ==================
 
-.. list-table::
-   :header-rows: 1
-   :widths: 24 16 60
-
-   * - Clock
-     - Frequency
-     - Requirement
-   * - ``core_clk``
-     - 1.0 GHz
-     - From the core PLL. Runs whenever the block is out of power-on reset.
-   * - ``lnk_full_clk_<q>``
-     - 1.0 GHz
-     - From quad q's source. Runs whenever the link runs at full rate and
-       through each rate change.
-   * - ``lnk_red_clk_<q>``
-     - 625 MHz
-     - From the same source as ``lnk_full_clk_<q>``. Runs whenever the link
-       runs at reduced rate and through each rate change.
-   * - ``reg_clk``
-     - 250 MHz
-     - Asynchronous to the others. Runs whenever the block is out of
-       power-on reset.
-   * - ``scan_clk``
-     - 100 MHz
-     - Shift only. Pulsed as the scan protocol requires.
+====================  =========  ============================================================
+Clock                 Frequency  Requirement
+====================  =========  ============================================================
+``core_clk``          1.0 GHz    From the core PLL. Runs whenever the block is out of
+                                 power-on reset.
+``lnk_full_clk_<q>``  1.0 GHz    From quad q's source. Runs whenever the link runs at full
+                                 rate and through each rate change.
+``lnk_red_clk_<q>``   625 MHz    From the same source as ``lnk_full_clk_<q>``. Runs whenever
+                                 the link runs at reduced rate and through each rate change.
+``reg_clk``           250 MHz    Asynchronous to the others. Runs whenever the block is out
+                                 of power-on reset.
+``scan_clk``          100 MHz    Shift only. Pulsed as the scan protocol requires.
+====================  =========  ============================================================
 
 Each clock reaches its port with 50% duty. The clock muxes keep the duty of
 their inputs, so a source's duty error passes into the block and adds to the
-block's own residual error, which the switch simulation reports.
+block's own residual error.
 
 Common frequency reference
 --------------------------
@@ -202,34 +147,34 @@ reads overtake the writes within tens of thousands of cycles. The chip must
 therefore meet these rules:
 
 * ``core_clk`` and all link clocks are derived from one frequency reference,
-  so that each link clock's average frequency is exactly 1.0 or 0.625 times
-  that of ``core_clk``. Asynchronous here means an unknown and wandering
-  phase, not a frequency offset.
+  so that each link clock's average frequency is 1.0 or 0.625 times that of
+  ``core_clk``. Asynchronous here means an unknown and wandering phase, not a
+  frequency offset.
 * The phase of each link clock against ``core_clk`` stays within 2 ns either
   way of its phase at the end of the link reset, at both rates.
 * The lane-to-lane skew at the PHY pins is at most 16 core cycles.
 * SCHED.deskew is set to the largest lane skew in core cycles, rounded up,
   plus 2 for the wander, so it lies between 2 and 18.
 
-These rules keep each read inside the FIFO window of 1 to 28 entries. At
-full rate, where the window is tightest, a zero-skew lane at zero deskew leads
-the read by about 1 entry (R0 = 8 against 7 cycles of link pipeline and
+These rules keep each read inside the FIFO window of 1 to 28 entries. At full
+rate, where the window is tightest, a zero-skew lane at zero deskew leads the
+read by about 1 entry (R0 = 8 against 7 cycles of link pipeline and
 crossing). With deskew d = s + 2 for a largest skew s, and 2 ns of wander
 (2 entries at full rate), the earliest lane leads by at most about
 1 + d + 2 = s + 5 entries, 21 at s = 16, and the latest by at least
-1 + d - s - 2 = 1 entry. At reduced rate one entry spans
-1.6 core cycles, so the same settings leave more room. A read outside the
-window is a FIFO error, reported as a lane failure (LANE_FAIL and
-IRQ_STATUS.lane_failed), and no stale word reaches the output.
+1 + d - s - 2 = 1 entry. At reduced rate one entry spans 1.6 core cycles, so
+the same settings leave more room. A read outside the window is a FIFO error,
+reported as a lane failure (LANE_FAIL and IRQ_STATUS.lane_failed), and no
+stale word reaches the output.
 
 Rate and shift
 --------------
 
 The rate changes only while the link resets and the core reset are asserted,
 with both link clocks of the quad running, as given in Salalah-LRM interface,
-Rate change. A link clock that is not selected may stop at other times, because
-a mux needs only its selected input. Scan entry and exit follow Salalah-LRM
-interface, Scan, with all functional clocks running.
+Rate change. A link clock that is not selected may stop at other times,
+because a mux needs only its selected input. Scan entry and exit follow
+Salalah-LRM interface, Scan, with all functional clocks running.
 
 
 Reset requirements
@@ -242,10 +187,11 @@ The chip drives four kinds of reset, all active low and asynchronous.
 * ``rst_core_n``, ``rst_reg_n`` and each ``rst_lnk_n_<q>`` may be asserted at
   any time, alone or together, and each is held for at least its minimum
   length.
-* At power-up the resets follow the sequence in Salalah-LRM interface,
+* At power-up the resets follow the sequence of Salalah-LRM interface,
   Power-up, with ``scan_en`` low.
 * ``sched_sync`` is asserted in the core cycle in which the tag-0 word of a
-  zero-skew lane is at the PHY pins, once after each core reset.
+  zero-skew lane is at the PHY pins, once after each core reset. The block
+  registers it at the pin, and the schedule is defined from that cycle.
 * A rate change is made under the core reset and the link resets together.
 
 What each reset alone does, the minimum lengths and the port behaviour during
@@ -255,46 +201,36 @@ reset are given in Salalah-LRM interface, Resets.
 Hand-off views
 ==============
 
-The Makefile builds all hand-off views from a clean checkout and the routed
-databases. No view is kept in the repository.
+The Makefile builds the hand-off views from a clean checkout and the routed
+databases, and no view is kept in the repository. The flow builds those
+marked as built today, and the others are planned.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 26 26 48
-
-   * - View
-     - Levels
-     - Variants
-   * - GDS
-     - partition, top with the partitions merged
-     - one each
-   * - abstract (LEF)
-     - partition, top
-     - one each. The top's abstract shows the reserved M7 stripes as free.
-   * - timing model (Liberty)
-     - partition, top
-     - one per mode (``full``, ``reduced``, ``shift``) at SS and at FF
-   * - netlist (Verilog)
-     - partition, top with the partitions as instances
-     - one each
-   * - parasitics (SPEF)
-     - partition, top
-     - one per corner
-   * - constraints (SDC)
-     - partition, top
-     - one per mode
-   * - PHY black-box view
-     - PHY quad
-     - one
-   * - run record
-     - block
-     - the runs table and the records
+=========================  ==================================  ==========================================
+View                       Levels                              Variants
+=========================  ==================================  ==========================================
+GDS                        partition, top with the partitions  one each, built
+                           merged
+abstract (LEF)             partition, top                      one each, built for the partition. The
+                                                               top's shows the reserved M7 stripes as
+                                                               free.
+timing model (Liberty)     partition, top                      one per mode (``full``, ``reduced``,
+                                                               ``shift``) and one with the arcs of all
+                                                               modes, at SS, TT and FF, built for the
+                                                               partition
+netlist (Verilog)          partition, top with the partitions  one each, built
+                           as instances
+parasitics (SPEF)          partition, top                      one per corner, planned
+constraints (SDC)          partition, top                      one file per level with the mode as a
+                                                               variable, in the repository
+PHY black-box view         PHY quad                            one, planned
+run record                 block                               the runs table and the records
+=========================  ==================================  ==========================================
 
 The macros have typical-only timing views, derated by 10% for the corners.
 Arcs to and from macro pins in the timing models, and the hold margins on
 macro inputs, rest on those views and are estimates. The top's sign-off uses
-partition views that hold the arcs of all modes. The per-mode models are for
-chip timing, which runs one mode at a time.
+the partition view that holds the arcs of all modes. The per-mode models are
+for chip timing, which runs one mode at a time.
 
 
 Run record
@@ -304,7 +240,7 @@ The run record keeps one table of the runs, with the stage reached, WNS, TNS,
 hold, overflow, DRC count and area of each, and a short record of each run
 that decided something, failed runs included. A record gives the failing paths
 or the sign-off report's lines, the diagnosis, the fix that followed and the
-figures before and after, and it says what was not run or not checked.
-Measured figures appear in the run record and the README, not in the
-specification. A target that is still missed stands in ``signoff/pending``
-with its best figure. The README says whether the block is signed off.
+figures before and after, and it says what was not run or not checked. A
+figure that the specification takes from a run names that run. A target that
+is still missed stands in the pending list with its best figure, and the
+README says whether the block is signed off.
