@@ -27,6 +27,7 @@ module lrm_csr
   input  logic                     sts_rate,
   input  logic [NUM_LANES-1:0]     lane_ok,
   input  logic                     write_lost,
+  input  logic                     hold_error,
 
   input  logic [CYCLE_W-1:0]       cycle,
   input  logic                     armed,
@@ -283,6 +284,7 @@ module lrm_csr
         end else begin
           arm_accept <= 1'b1;
           fetch_start <= 1'b1;
+          refuse <= '0;
         end
       end
       if (switch_refused) begin
@@ -371,7 +373,7 @@ module lrm_csr
       lane_fail_q <= lane_fail;
       no_row <= fail_multiple;
       no_row_q <= no_row;
-      schedule_error <= (hold > 9'(HOLD_LIMIT));
+      schedule_error <= hold_error;
       schedule_error_q <= schedule_error;
     end
   end

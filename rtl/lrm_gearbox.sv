@@ -32,8 +32,6 @@ module lrm_gearbox
   logic [SLOTS-1:0] partial_valid;
   logic [OUT_W-1:0] merge_data;
   logic [SLOTS-1:0] merge_valid;
-  logic [OUT_W-1:0] stage_data;
-  logic             stage_valid;
 
   // phase of the read now in the crossbar
   always_ff @(posedge clk) begin
@@ -102,28 +100,16 @@ module lrm_gearbox
     end
   end
 
+  // word complete in the cycle after the crossbar
   always_ff @(posedge clk) begin
-    stage_data <= merge_data;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stage_valid <= 1'b0;
-    end else begin
-      stage_valid <= emit & (&merge_valid);
-    end
-  end
-
-  // output register beside the release buffer
-  always_ff @(posedge clk) begin
-    word_data <= stage_data;
+    word_data <= merge_data;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       word_valid <= 1'b0;
     end else begin
-      word_valid <= stage_valid;
+      word_valid <= emit & (&merge_valid);
     end
   end
 

@@ -3,9 +3,10 @@ module lrm_release
 (
   input  logic               clk,
   input  logic               rst_n,
-  input  logic               sched_sync,
+  input  logic               restart,
   input  logic [15:0]        cycle,
   input  logic [8:0]         hold,
+  output logic               hold_error,
 
   input  logic [OUT_W-1:0]   word_data,
   input  logic               word_valid,
@@ -18,8 +19,12 @@ module lrm_release
 
   localparam int AW = RELEASE_AW;
 
+  logic                     mode_pass;
+  logic                     mode_ram;
+  logic                     store;
   logic [15:0]              ahead_offset;
   logic [15:0]              restart_offset;
+  logic [15:0]              read_next;
   logic [15:0]              read_ahead;
   logic [15:0]              read_slot;
   logic [AW-1:0]            read_addr;
@@ -67,20 +72,36 @@ module lrm_release
   logic                     read_bank_q;
   logic [15:0]              read_slot_q2;
 
-  // read pointer, cycle count minus hold, prepared one cycle ahead of the lookup
-  // a sched_sync restarts the count, so the pointer is wrong for the one cycle after it
+  // release mode
+  // at hold 0 the word goes from the gearbox straight to the output register, and from hold 2 on
+  // through the macros, whose shortest path is three cycles; hold 1 has no path and is an error
   always_ff @(posedge clk) begin
-    ahead_offset <= 16'd2 - {7'd0, hold};
-    restart_offset <= 16'd1 - {7'd0, hold};
+    if (!rst_n) begin
+      mode_pass <= 1'b1;
+      mode_ram <= 1'b0;
+    end else begin
+      mode_pass <= (hold == '0);
+      mode_ram <= (hold >= 9'd2) & (hold <= 9'(HOLD_LIMIT));
+    end
+  end
+
+  assign hold_error = !mode_pass & !mode_ram;
+
+  assign store = word_valid & mode_ram;
+
+  // read pointer, cycle count minus hold plus two, prepared one cycle ahead of the lookup
+  always_ff @(posedge clk) begin
+    ahead_offset <= 16'd4 - {7'd0, hold};
+    restart_offset <= 16'd3 - {7'd0, hold};
   end
 
   always_ff @(posedge clk) begin
-    if (sched_sync) begin
-      read_ahead <= restart_offset;
-    end else begin
-      read_ahead <= cycle + ahead_offset;
-    end
+    read_next <= cycle + ahead_offset;
   end
+
+  // the pointer prepared in the pin cycle of sched_sync comes from the old count, so the cycle of the
+  // registered sched_sync takes the restart value instead
+  assign read_ahead = restart ? restart_offset : read_next;
 
   // the clear decoder has its own copy of the pointer to keep its load off the lookup
   always_ff @(posedge clk) begin
@@ -93,7 +114,7 @@ module lrm_release
   assign write_addr = cycle[AW-1:0];
 
   // valid flags, looked up in two steps with the updates of the first step forwarded
-  assign present_set = word_valid ? (RELEASE_DEPTH'(1) << write_addr) : '0;
+  assign present_set = store ? (RELEASE_DEPTH'(1) << write_addr) : '0;
   assign present_clear = RELEASE_DEPTH'(1) << clear_addr;
 
   always_ff @(posedge clk) begin
@@ -106,12 +127,12 @@ module lrm_release
 
   always_ff @(posedge clk) begin
     group <= present[8*ahead_addr[AW-1:3] +: 8];
-    group_set <= word_valid & (write_addr == ahead_addr);
+    group_set <= store & (write_addr == ahead_addr);
     group_clear <= (read_addr == ahead_addr);
   end
 
   // a word read in the cycle it is written is taken at once
-  assign lookup = ((group[read_addr[2:0]] | group_set) & !group_clear) | (word_valid & (write_addr == read_addr));
+  assign lookup = ((group[read_addr[2:0]] | group_set) & !group_clear) | (store & (write_addr == read_addr));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -132,8 +153,8 @@ module lrm_release
   assign write_bank = write_addr[0];
   assign bypass = read_hit & stage_valid & (stage_addr == read_addr_q);
   assign stage_go = stage_valid & !(read_hit & (stage_addr[0] == read_bank));
-  assign direct = word_valid & !(read_hit & (write_bank == read_bank)) & !(stage_valid & stage_go);
-  assign to_stage = word_valid & !direct & (!stage_valid | stage_go);
+  assign direct = store & !(read_hit & (write_bank == read_bank)) & !(stage_valid & stage_go);
+  assign to_stage = store & !direct & (!stage_valid | stage_go);
 
   assign ram_write = stage_go | direct;
   assign ram_write_bank = stage_go ? stage_addr[0] : write_bank;
@@ -147,7 +168,7 @@ module lrm_release
       write_lost <= 1'b0;
     end else begin
       stage_valid <= to_stage | (stage_valid & !stage_go);
-      write_lost <= word_valid & !direct & !to_stage;
+      write_lost <= store & !direct & !to_stage;
     end
   end
 
@@ -191,7 +212,7 @@ module lrm_release
       out_valid <= 1'b0;
     end else begin
       read_hit_q <= read_hit;
-      out_valid <= read_hit_q;
+      out_valid <= (word_valid & mode_pass) | read_hit_q;
     end
   end
 
@@ -199,12 +220,21 @@ module lrm_release
     bypass_q <= bypass;
     read_bank_q <= read_bank;
     read_slot_q2 <= read_slot_q;
-    out_slot <= read_slot_q2;
+  end
+
+  always_ff @(posedge clk) begin
+    if (mode_pass) begin
+      out_slot <= cycle;
+    end else begin
+      out_slot <= read_slot_q2;
+    end
   end
 
   // the staging register keeps a bypassed word until the read after it
   always_ff @(posedge clk) begin
-    if (bypass_q) begin
+    if (mode_pass) begin
+      out_data <= word_data;
+    end else if (bypass_q) begin
       out_data <= stage_data;
     end else if (read_bank_q) begin
       out_data <= bank1_rdata;

@@ -7,7 +7,10 @@ module lrm_sequencer
   input  logic                   sched_sync,
   input  logic                   rate,
   input  logic [7:0]             deskew,
+  input  logic [8:0]             hold,
   output logic [CYCLE_W-1:0]     cycle,
+  output logic                   restart,
+  output logic [8:0]             hold_use,
 
   output logic [QUADS-1:0]       seq_rd,
   output logic [QUADS*TAG_W-1:0] seq_tag,
@@ -36,6 +39,7 @@ module lrm_sequencer
   localparam logic [7:0] CADENCE_REDUCED = 8'b1011_0101;
   localparam logic [TABLE_W-1:0] IDENTITY_MAP = 64'hFEDC_BA98_7654_3210;
 
+  logic [7:0]       deskew_use;
   logic             started;
   logic             waiting;
   logic             reading;
@@ -55,6 +59,7 @@ module lrm_sequencer
   logic [SEL_W-1:0] event2_phase;
   logic [SEL_W-1:0] event3_phase;
 
+  logic [CYCLE_W-1:0]  count;
   logic [TABLE_W-1:0]  prog_use;
   logic [TABLE_W-1:0]  map_use;
   logic                full_use;
@@ -66,25 +71,51 @@ module lrm_sequencer
   logic                switch_check;
   logic                landing_ok;
 
-  // cycle count
+  // sched_sync input register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cycle <= '0;
-    end else if (sched_sync) begin
-      cycle <= '0;
+      restart <= 1'b0;
     end else begin
-      cycle <= cycle + 1'b1;
+      restart <= sched_sync;
+    end
+  end
+
+  // cycle count
+  // the registered sched_sync comes one cycle after the pin, so the count restarts at 1 and the
+  // cycle of the register is forced to 0, as if the pin had cleared the count
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= '0;
+    end else if (restart) begin
+      count <= CYCLE_W'(1);
+    end else begin
+      count <= count + 1'b1;
+    end
+  end
+
+  assign cycle = restart ? '0 : count;
+
+  // schedule in use
+  // deskew and hold follow SCHED until the sched_sync that starts the reads, and keep the value of
+  // its pin cycle until the next core reset, so that no SCHED write moves words already in flight
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      deskew_use <= '0;
+      hold_use <= '0;
+    end else if (!started && !restart) begin
+      deskew_use <= deskew;
+      hold_use <= hold;
     end
   end
 
   // read start after the first sched_sync
-  // the strobe decided at count R0 - 3 + deskew reaches the partition read two cycles later, which is
-  // the cycle R0 + deskew after the sched_sync cycle
+  // the start count, loaded from the registered sched_sync, runs out in the cycle R0 - 2 + deskew after
+  // the pin cycle, and its strobe takes two more cycles to the partition read
   always_comb begin
     if (rate) begin
-      start_delay = 9'(READ_LEAD_REDUCED - 3) + {1'b0, deskew};
+      start_delay = 9'(READ_LEAD_REDUCED - 4) + {1'b0, deskew_use};
     end else begin
-      start_delay = 9'(READ_LEAD_FULL - 3) + {1'b0, deskew};
+      start_delay = 9'(READ_LEAD_FULL - 4) + {1'b0, deskew_use};
     end
   end
 
@@ -98,7 +129,7 @@ module lrm_sequencer
       start_count <= '0;
       cadence <= '0;
     end else begin
-      if (sched_sync && !started) begin
+      if (restart && !started) begin
         started <= 1'b1;
         waiting <= 1'b1;
         start_count <= start_delay;

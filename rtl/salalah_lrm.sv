@@ -78,6 +78,9 @@ module salalah_lrm
   logic [7:0]                  cfg_fail_limit;
   logic [7:0]                  deskew;
   logic [8:0]                  hold;
+  logic [8:0]                  hold_use;
+  logic                        hold_error;
+  logic                        sched_restart;
   logic                        rate_in_use;
 
   logic [CYCLE_W-1:0]          cycle;
@@ -291,7 +294,10 @@ module salalah_lrm
     .sched_sync     (sched_sync),
     .rate           (rate_in_use),
     .deskew         (deskew),
+    .hold           (hold),
     .cycle          (cycle),
+    .restart        (sched_restart),
+    .hold_use       (hold_use),
     .seq_rd         (seq_rd),
     .seq_tag        (seq_tag),
     .arm_accept     (arm_accept),
@@ -343,9 +349,10 @@ module salalah_lrm
   lrm_release u_release (
     .clk        (clk_core),
     .rst_n      (unit_rst_n[4]),
-    .sched_sync (sched_sync),
+    .restart    (sched_restart),
     .cycle      (cycle[15:0]),
-    .hold       (hold),
+    .hold       (hold_use),
+    .hold_error (hold_error),
     .word_data  (word_data),
     .word_valid (word_valid),
     .out_valid  (out_valid),
@@ -397,6 +404,7 @@ module salalah_lrm
     .sts_rate       (sts_rate[0]),
     .lane_ok        (lane_ok),
     .write_lost     (write_lost),
+    .hold_error     (hold_error),
     .cycle          (cycle),
     .armed          (armed),
     .shadow_valid   (shadow_valid),
