@@ -18,6 +18,7 @@ module lrm_csr
   output logic [7:0]               deskew,
   output logic [8:0]               hold,
   output logic                     rate_in_use,
+  input  logic                     rate_use,
 
   input  logic [NUM_LANES-1:0]     sts_locked,
   input  logic [NUM_LANES-1:0]     sts_failed,
@@ -295,7 +296,7 @@ module lrm_csr
 
   always_ff @(posedge clk) begin
     if (state == CSR_ARM) begin
-      fetch_row <= {arm_bank, rate_in_use, arm_config};
+      fetch_row <= {arm_bank, rate_use, arm_config};
     end
   end
 
@@ -408,7 +409,7 @@ module lrm_csr
   assign read_value = ({32{sel_id}} & BLOCK_ID)
                     | ({32{sel_ctrl}} & {16'd0, cfg_fail_limit, cfg_lock_count, 3'd0, cfg_rate})
                     | ({32{sel_sched}} & {7'd0, hold, 8'd0, deskew})
-                    | ({32{sel_status}} & {21'd0, rate_in_use, active_bank, active_config, schedule_error, no_row, armed, shadow_valid})
+                    | ({32{sel_status}} & {21'd0, rate_use, active_bank, active_config, schedule_error, no_row, armed, shadow_valid})
                     | ({32{sel_arm}} & {2'd0, arm_value})
                     | ({32{sel_cycle}} & 32'(cycle))
                     | ({32{sel_lane_lock}} & {16'(lane_ok), 16'(locked)})

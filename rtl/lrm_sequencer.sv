@@ -11,6 +11,7 @@ module lrm_sequencer
   output logic [CYCLE_W-1:0]     cycle,
   output logic                   restart,
   output logic [8:0]             hold_use,
+  output logic                   rate_use,
 
   output logic [QUADS-1:0]       seq_rd,
   output logic [QUADS*TAG_W-1:0] seq_tag,
@@ -96,15 +97,19 @@ module lrm_sequencer
   assign cycle = restart ? '0 : count;
 
   // schedule in use
-  // deskew and hold follow SCHED until the sched_sync that starts the reads, and keep the value of
-  // its pin cycle until the next core reset, so that no SCHED write moves words already in flight
+  // deskew, hold and rate follow their sources until the sched_sync that starts the reads, and keep
+  // the value of its pin cycle until the next core reset, so that no SCHED write moves words already
+  // in flight and a link reset of one partition, whose status then reads full rate, cannot change
+  // the cadence of the others
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       deskew_use <= '0;
       hold_use <= '0;
+      rate_use <= 1'b0;
     end else if (!started && !restart) begin
       deskew_use <= deskew;
       hold_use <= hold;
+      rate_use <= rate;
     end
   end
 
@@ -112,7 +117,7 @@ module lrm_sequencer
   // the start count, loaded from the registered sched_sync, runs out in the cycle R0 - 2 + deskew after
   // the pin cycle, and its strobe takes two more cycles to the partition read
   always_comb begin
-    if (rate) begin
+    if (rate_use) begin
       start_delay = 9'(READ_LEAD_REDUCED - 4) + {1'b0, deskew_use};
     end else begin
       start_delay = 9'(READ_LEAD_FULL - 4) + {1'b0, deskew_use};
@@ -149,7 +154,7 @@ module lrm_sequencer
   end
 
   // read cadence, tag and phase index
-  assign read_now = first_read | (reading & (!rate | CADENCE_REDUCED[cadence]));
+  assign read_now = first_read | (reading & (!rate_use | CADENCE_REDUCED[cadence]));
   assign data_now = read_now & (tag[5:1] != '0);
 
   always_ff @(posedge clk) begin

@@ -82,6 +82,7 @@ module salalah_lrm
   logic                        hold_error;
   logic                        sched_restart;
   logic                        rate_in_use;
+  logic                        rate_use;
 
   logic [CYCLE_W-1:0]          cycle;
   logic                        arm_accept;
@@ -298,6 +299,7 @@ module salalah_lrm
     .cycle          (cycle),
     .restart        (sched_restart),
     .hold_use       (hold_use),
+    .rate_use       (rate_use),
     .seq_rd         (seq_rd),
     .seq_tag        (seq_tag),
     .arm_accept     (arm_accept),
@@ -396,6 +398,7 @@ module salalah_lrm
     .deskew         (deskew),
     .hold           (hold),
     .rate_in_use    (rate_in_use),
+    .rate_use       (rate_use),
     .sts_locked     (sts_locked),
     .sts_failed     (sts_failed),
     .sts_fifo_err   (sts_fifo_err),
