@@ -141,7 +141,8 @@
       "+test=resets +seed=2",
       "+test=errors",
       "+test=wraps",
-      "+test=wraps +seed=2"
+      "+test=wraps +seed=2",
+      "+test=lanes"
     ]
   },
   "spec": "doc/specification.rst",

@@ -86,7 +86,8 @@
       "+test=resets +seed=2",
       "+test=errors",
       "+test=wraps",
-      "+test=wraps +seed=2"
+      "+test=wraps +seed=2",
+      "+test=lanes"
     ]
   },
   "spec": null,

@@ -24,15 +24,15 @@ REDUCED = 1
 LINK_PERIOD_NS = (1.0, 1.6)
 REDUCED_STEPS = (0, 2, 4, 5, 7)
 
-# cycle count of read 0 after sched_sync, before the programmed deskew (full, reduced)
+# core cycles from sched_sync to read 0, before the programmed deskew (full, reduced)
 READ_START = (8, 11)
 
-# the cycle count of a read is taken as the cycle in which it is at the crossbar select
-# stage, which is what the S of a switch names. its word leaves the gearbox three cycles
-# later (crossbar register and two gearbox stages).
-SELECT_DELAY = 0
-GEARBOX_DELAY = 3
-RELEASE_DELAY = 3
+# the cycle of a read is its read cycle R, a value of the cycle count, which is 0 in the cycle
+# after sched_sync. the select stage, which the S of a switch names, is R + 3, and the word
+# is complete in the gearbox in t = R + 5. a word leaves at t + 1 + hold.
+SELECT_DELAY = 3
+GEARBOX_DELAY = 2
+RELEASE_DELAY = 1
 
 LINK_PIPELINE = 4
 POINTER_CROSSING = 3
@@ -288,7 +288,7 @@ def cadence(read, rate):
 
 
 def read_cycle(read, rate, deskew):
-    return READ_START[rate] + deskew + cadence(read, rate)
+    return READ_START[rate] - 1 + deskew + cadence(read, rate)
 
 
 def is_data_read(read):
@@ -391,9 +391,11 @@ class OutputWord:
         return sum(word << (32 * slot) for slot, word in enumerate(self.slots))
 
 
-def core_run(lane_data, reads, rate, deskew, switch=None):
+def core_run(lane_data, reads, rate, deskew, switch=None, dropped=None):
     gearbox = Gearbox()
     words = []
+    if dropped is None:
+        dropped = []
     for read in range(reads):
         if not is_data_read(read):
             continue
@@ -404,16 +406,22 @@ def core_run(lane_data, reads, rate, deskew, switch=None):
         emitted = gearbox.read(crossbar(lane_words, lanes, phase), phase, len(lanes))
         if emitted is None:
             continue
-        slots = [word if checked else 0 for word, checked in emitted]
-        checked = sum(1 << slot for slot, (_, ok) in enumerate(emitted) if ok)
+
+        # a word with an invalid slot is not released, and one whose lane may be invalid is
+        # expected with that slot unchecked
         cycle = read_cycle(read, rate, deskew) + SELECT_DELAY + GEARBOX_DELAY
+        if any(ok is False for _, ok in emitted):
+            dropped.append(cycle)
+            continue
+        slots = [word if ok else 0 for word, ok in emitted]
+        checked = sum(1 << slot for slot, (_, ok) in enumerate(emitted) if ok)
         words.append(OutputWord(slots, checked, cycle))
     return words
 
 
 def release(words, hold):
-    if hold > HOLD_MAX:
-        raise ValueError(f"hold {hold} is over {HOLD_MAX}")
+    if hold == 1 or hold > HOLD_MAX:
+        raise ValueError(f"hold {hold} is a schedule error, the buffer serves 0 and 2 to {HOLD_MAX}")
     delay = RELEASE_DELAY + hold
     buffer = {}
     released = []
@@ -505,6 +513,7 @@ class LinkRun:
     lanes: list
     stream: list
     words: list
+    dropped: list = field(default_factory=list)
 
     @property
     def reads(self):
@@ -515,15 +524,17 @@ class LinkRun:
         framed = setup.lead_periods * PERIOD + read - setup.start_slot
         return framed + setup.channels[lane].skew + 1
 
+    # valid is None where the receiver's handling of missing markers decides it
     def lane_data(self, lane, read):
         index = self.word_index(lane, read)
         result = self.lanes[lane]
         entry = result.entries.get(index)
+        word = 0 if entry is None else entry.word
+        if result.losses and index >= result.losses[0]:
+            return word, None
         if entry is None:
-            return 0, False
-        uncertain = bool(result.losses) and index >= result.losses[0]
-        ok = not entry.marker and entry.tag == read & TAG_MASK and not uncertain
-        return entry.word, ok
+            return word, False
+        return word, not entry.marker and entry.tag == read & TAG_MASK
 
 
 def stripe(stream, reads, switch):
@@ -604,7 +615,7 @@ def simulate(setup):
 
     sync_line = setup.idle_lines + sync_position - setup.start_slot
     run = LinkRun(setup, sync_line, lines, valid, line_of, results, stream, [])
-    run.words = core_run(run.lane_data, reads, setup.rate, setup.deskew, setup.switch)
+    run.words = core_run(run.lane_data, reads, setup.rate, setup.deskew, setup.switch, run.dropped)
     return run
 
 

@@ -98,7 +98,7 @@ def crc_error():
 def marker_loss():
     rng = random.Random(606)
     channels = spread_channels(rng, 2)
-    setup = link(rng, FULL, channels, hold=1, fail_limit=3, periods=10, sync_period=0x7C0)
+    setup = link(rng, FULL, channels, hold=3, fail_limit=3, periods=10, sync_period=0x7C0)
     setup.faults = [model.MarkerLoss(13, 4 * PERIOD)]
     return setup
 
@@ -142,6 +142,8 @@ def check(name, run):
     partial = [word for word in run.words if word.checked != 0xFFFF]
     if partial and not any(isinstance(fault, model.MarkerLoss) for fault in setup.faults):
         problems.append(f"{len(partial)} expected words have unchecked slots")
+    if run.dropped:
+        problems.append(f"{len(run.dropped)} words have an invalid slot, the first in cycle {run.dropped[0]}")
 
     if setup.switch is not None:
         read = setup.switch.read

@@ -9,14 +9,22 @@
   int line_total;
   int sync_line;
 
+  // a loop to a variable bound stays a loop in the compiled bench, where a constant bound unrolls it
+  int lane_total = NUM_LANES;
+
   logic [31:0] far_stream [NUM_LANES][FAR_WORD_MAX];
   int far_words;
   int far_first_period;
   int lane_delay [NUM_LANES];
+
+  // line after the idle lines in which a lane is not valid, which delays its later words by one line
+  int lane_gap [NUM_LANES];
   logic [31:0] payload_salt;
 
-  // period whose closing M1 is corrupted, per lane
+  // period whose closing M1 is corrupted, and periods without M0, per lane
   int crc_fault_period [NUM_LANES];
+  int marker_fault_first [NUM_LANES];
+  int marker_fault_last [NUM_LANES];
 
   function automatic logic [31:0] payload(int lane, int period, int slot);
     logic [31:0] mixed;
@@ -61,7 +69,10 @@
   function automatic void far_end_clear();
     for (int lane = 0; lane < NUM_LANES; lane++) begin
       lane_delay[lane] = 0;
+      lane_gap[lane] = -1;
       crc_fault_period[lane] = -1;
+      marker_fault_first[lane] = -1;
+      marker_fault_last[lane] = -2;
     end
   endfunction
 
@@ -69,7 +80,7 @@
   function automatic void far_end_build(int first_period, int periods);
     far_first_period = first_period;
     far_words = periods * PERIOD;
-    for (int lane = 0; lane < NUM_LANES; lane++) begin
+    for (int lane = 0; lane < lane_total; lane++) begin
       logic [63:0] history;
       logic [31:0] crc;
       logic [31:0] closing_crc;
@@ -83,6 +94,9 @@
         slot = index % PERIOD;
         if (slot == 0) begin
           far_stream[lane][index] = {period[11:0], ALIGN_MARKER};
+          if (period >= marker_fault_first[lane] && period <= marker_fault_last[lane]) begin
+            far_stream[lane][index] = {period[11:0], ~ALIGN_MARKER};
+          end
         end else if (slot == 1) begin
           far_stream[lane][index] = closing_crc;
           if (period - 1 == crc_fault_period[lane]) begin
@@ -112,32 +126,44 @@
   // pin words with lane skew
   function automatic void far_end_lines(int idle_lines);
     int longest;
+    int gaps;
     longest = 0;
-    for (int lane = 0; lane < NUM_LANES; lane++) begin
+    gaps = 0;
+    for (int lane = 0; lane < lane_total; lane++) begin
       if (lane_delay[lane] > longest) begin
         longest = lane_delay[lane];
       end
+      if (lane_gap[lane] >= 0) begin
+        gaps = 1;
+      end
     end
-    line_total = idle_lines + far_words + longest / 32 + 1;
+    line_total = idle_lines + far_words + longest / 32 + 1 + gaps;
     sync_line = idle_lines + (64 - far_first_period) * PERIOD;
     for (int n = 0; n < idle_lines; n++) begin
       phy_line[n] = '0;
       phy_line_valid[n] = '0;
     end
     for (int n = idle_lines; n < line_total; n++) begin
-      for (int lane = 0; lane < NUM_LANES; lane++) begin
+      for (int lane = 0; lane < lane_total; lane++) begin
         int whole;
         int part;
+        int index;
         logic [31:0] word;
         whole = lane_delay[lane] / 32;
         part = lane_delay[lane] % 32;
-        word = far_word(lane, n - idle_lines - whole);
+        index = n - idle_lines - whole;
+        if (lane_gap[lane] >= 0 && n - idle_lines >= lane_gap[lane]) begin
+          index--;
+        end
+        word = far_word(lane, index);
         if (part != 0) begin
-          word = (word << part) | (far_word(lane, n - idle_lines - whole - 1) >> (32 - part));
+          word = (word << part) | (far_word(lane, index - 1) >> (32 - part));
         end
         phy_line[n][32*lane +: 32] = word;
+
+        // a lane is valid until its last far-end bit has left, except in its gap
+        phy_line_valid[n][lane] = n - idle_lines != lane_gap[lane] && index < far_words + (part != 0 ? 1 : 0);
       end
-      phy_line_valid[n] = '1;
     end
   endfunction
 

@@ -41,6 +41,9 @@
   longint reg_ack_cycle;
   bit reg_latency_free;
 
+  // reg_clk cycles for which the host keeps reg_req high after reg_ack
+  int reg_hold_cycles;
+
   // long procedures run in one process each, so each is compiled once and not at every call
   bit host_pending;
   bit host_write;
@@ -82,6 +85,13 @@
                      host_address, waited));
     end
     reg_last_read = reg_rdata;
+    for (int held = 0; held < reg_hold_cycles; held++) begin
+      @(negedge reg_clk);
+      if (reg_ack !== 1'b1) begin
+        fail($sformatf("reg_ack fell %0d reg_clk cycles after it rose while reg_req was still high, address 0x%03h", held + 1,
+                       host_address));
+      end
+    end
     reg_req = 1'b0;
 
     waited = 0;

@@ -228,43 +228,67 @@
     generated_defaults();
     random_delays(3);
     gen_periods = 10;
-    generated_start(1'b1, deskew_for_delays(1'b1), 1 + 2 * random_below(8), 3, 4);
+    generated_start(1'b1, deskew_for_delays(1'b1), 3 + 2 * random_below(7), 3, 4);
     generated_finish();
     latency_check("reduced rate stream with skew");
   endtask
 
   // buffer wraps
   task automatic run_wraps();
-    logic [31:0] status;
-    logic [31:0] irq;
-
     generated_defaults();
     random_delays(2);
     gen_periods = 10;
-    generated_start(1'b0, deskew_for_delays(1'b0), 2 * random_below(250) + 1, 2, 4);
+    generated_start(1'b0, deskew_for_delays(1'b0), 2 * random_below(249) + 3, 2, 4);
     generated_finish();
     check_wrapped();
     stream_stop();
 
+    // schedule errors before the start
+    schedule_error_check(HOLD_LIMIT + 1, HOLD_LIMIT);
+    schedule_error_check(1, 0);
+
     generated_defaults();
     random_delays(2);
-    gen_periods = 10;
+    gen_periods = 12;
     generated_start(1'b0, deskew_for_delays(1'b0), HOLD_LIMIT, 2, 4);
+    sched_write_in_traffic();
     generated_finish();
     check_wrapped();
+  endtask
 
-    // schedule error above the hold limit
+  task automatic schedule_error_check(input int bad_hold, input int good_hold);
+    logic [31:0] status;
+    logic [31:0] irq;
     reg_write(ADDR_IRQ_STATUS, 32'h1F);
-    reg_write(ADDR_SCHED, {7'd0, 9'(HOLD_LIMIT + 1), 16'd0});
+    reg_write(ADDR_SCHED, {7'd0, 9'(bad_hold), 16'd0});
     reg_read(ADDR_STATUS, status);
     reg_read(ADDR_IRQ_STATUS, irq);
     if (status[STATUS_SCHEDULE_ERROR] !== 1'b1 || irq[IRQ_SCHEDULE_ERROR] !== 1'b1) begin
-      fail($sformatf("hold %0d: STATUS 0x%08h, IRQ_STATUS 0x%08h, expected schedule_error in both", HOLD_LIMIT + 1, status, irq));
+      fail($sformatf("hold %0d: STATUS 0x%08h, IRQ_STATUS 0x%08h, expected schedule_error in both", bad_hold, status, irq));
     end
-    reg_write(ADDR_SCHED, {7'd0, 9'(HOLD_LIMIT), 16'd0});
+    reg_write(ADDR_SCHED, {7'd0, 9'(good_hold), 16'd0});
     reg_read(ADDR_STATUS, status);
     if (status[STATUS_SCHEDULE_ERROR] !== 1'b0) begin
-      fail($sformatf("hold %0d: STATUS 0x%08h still shows schedule_error", HOLD_LIMIT, status));
+      fail($sformatf("hold %0d: STATUS 0x%08h still shows schedule_error", good_hold, status));
+    end
+  endtask
+
+  // SCHED write in traffic
+  // the schedule keeps the deskew and hold of its sched_sync, so the words stay on their cycles
+  task automatic sched_write_in_traffic();
+    logic [31:0] sched;
+    logic [31:0] status;
+    logic [31:0] irq;
+    logic [31:0] written;
+    written = {7'd0, 9'(HOLD_LIMIT + 1), 8'd0, 8'(cfg_deskew + 1)};
+    reg_write(ADDR_IRQ_STATUS, 32'h1F);
+    reg_write(ADDR_SCHED, written);
+    reg_read(ADDR_SCHED, sched);
+    reg_read(ADDR_STATUS, status);
+    reg_read(ADDR_IRQ_STATUS, irq);
+    if (sched !== written || status[STATUS_SCHEDULE_ERROR] !== 1'b0 || irq[IRQ_SCHEDULE_ERROR] !== 1'b0) begin
+      fail($sformatf("SCHED write of 0x%08h in traffic: SCHED 0x%08h, STATUS 0x%08h, IRQ_STATUS 0x%08h, expected the new value and no schedule_error",
+                     written, sched, status, irq));
     end
   endtask
 
@@ -342,10 +366,15 @@
 
   // fresh far end
   task automatic restart_stream(input string what);
+    logic [31:0] status;
     generated_defaults();
     gen_periods = 12;
     generated_start(stim_rate, 0, 0, 2, 4);
     generated_finish();
+    reg_read(ADDR_STATUS, status);
+    if (status[STATUS_RATE] !== stim_rate) begin
+      fail($sformatf("%s: STATUS.rate_in_use is %0d after the restart at rate %0d", what, status[STATUS_RATE], stim_rate));
+    end
     $display("%s: traffic resumed", what);
   endtask
 
@@ -409,10 +438,16 @@
     end
     access_after(ADDR_CTRL, 32'h0000_0420, "all resets together");
 
-    // the link resets end before the core reset does, so the rate latches stay closed
+    // the rate hold flops load CTRL.rate, which the core reset has cleared, while the link resets are low
     reg_read(ADDR_STATUS, status);
-    if (status[STATUS_RATE] !== stim_rate) begin
-      fail($sformatf("all resets together: STATUS.rate_in_use is %0d, the links were trained at %0d", status[STATUS_RATE], stim_rate));
+    if (status[STATUS_RATE] !== 1'b0) begin
+      fail($sformatf("all resets together: STATUS.rate_in_use is %0d, expected the full rate of CTRL after a core reset",
+                     status[STATUS_RATE]));
+    end
+
+    // retrain as in a rate change
+    if (stim_rate) begin
+      stream_stop();
     end
     restart_stream("all resets together");
   endtask
@@ -526,8 +561,10 @@
 
   // registers, arming and errors
   task automatic register_map_check();
+    reg_hold_cycles = 3;
     reg_expect(ADDR_ID, '1, ID_VALUE, "ID");
     reg_expect(ADDR_CTRL, '1, 32'h0000_0420, "CTRL reset value");
+    reg_hold_cycles = 0;
     reg_expect(ADDR_SCHED, '1, 32'd0, "SCHED reset value");
     reg_expect(ADDR_STATUS, 32'hFFFF_FBFF, 32'd0, "STATUS reset value");
     reg_expect(ADDR_IRQ_STATUS, '1, 32'd0, "IRQ_STATUS reset value");
@@ -740,6 +777,148 @@
       fail($sformatf("phase program row written after the fetch reads 0x%016h", row));
     end
     score_on = 1'b0;
+  endtask
+
+  // lanes
+  task automatic run_lanes();
+    offset_sweep();
+    lane_errors();
+
+    // stream, then a stopped far end
+    generated_defaults();
+    gen_periods = 12;
+    generated_start(1'b0, 0, 0, 2, 4);
+    generated_finish();
+    decode_aliases();
+    fifo_saturation(read_count(PERIOD * (gen_periods + 1 + 260)));
+  endtask
+
+  // link side alone, no schedule
+  bit link_pending;
+  int link_periods;
+
+  task automatic link_run(input int periods);
+    link_periods = periods;
+    link_pending = 1'b1;
+    wait (!link_pending);
+  endtask
+
+  always begin
+    wait (link_pending);
+    link_run_body(link_periods);
+    link_pending = 1'b0;
+  end
+
+  task automatic link_run_body(input int periods);
+    stim_on = 1'b0;
+    rst_lnk_n = '0;
+    far_end_build(0, periods);
+    far_end_lines(IDLE_LINES);
+    wait_ps(link_reset_ps(stim_rate));
+    @(negedge core_clk);
+    rst_lnk_n = '1;
+    for (int q = 0; q < QUADS; q++) begin
+      stim_start[q] = core_count + 1;
+    end
+    stim_on = 1'b1;
+    while (core_count < stim_start[0] + line_total + 8) begin
+      @(negedge core_clk);
+    end
+  endtask
+
+  // every lane at every bit offset
+  // an odd stride gives each lane each offset once in 32 steps
+  localparam int OFFSET_STRIDE = 7;
+
+  task automatic offset_sweep();
+    logic [31:0] locked;
+    logic [31:0] failed;
+    stim_rate = 1'b0;
+    rst_lnk_n = '0;
+    reg_write(ADDR_CTRL, {16'd0, 8'd1, 4'd2, 4'd0});
+    for (int step = 0; step < 32; step++) begin
+      far_end_clear();
+      for (int lane = 0; lane < lane_total; lane++) begin
+        lane_delay[lane] = (step + OFFSET_STRIDE * lane) % 32;
+        marker_fault_first[lane] = 2;
+        marker_fault_last[lane] = 2;
+      end
+      link_run(3);
+      reg_read(ADDR_LANE_LOCK, locked);
+      reg_read(ADDR_LANE_FAIL, failed);
+      for (int lane = 0; lane < lane_total; lane++) begin
+        if (locked[lane] !== 1'b1 || failed[lane] !== 1'b1) begin
+          fail($sformatf("lane %0d at bit offset %0d: locked %b and failed %b after one missing marker at fail limit 1, expected both",
+                         lane, lane_delay[lane], locked[lane], failed[lane]));
+        end
+      end
+    end
+  endtask
+
+  // CRC error, gap and lock loss on every lane
+  // the gap falls between the first two missing markers, so that the loss count must skip it
+  task automatic lane_errors();
+    logic [31:0] locked;
+    logic [31:0] failed;
+    stim_on = 1'b0;
+    rst_lnk_n = '0;
+    reg_write(ADDR_CTRL, {16'd0, 8'd3, 4'd2, 4'd0});
+    far_end_clear();
+    for (int lane = 0; lane < lane_total; lane++) begin
+      lane_delay[lane] = random_below(32);
+      lane_gap[lane] = 4 * PERIOD + 2 + random_below(PERIOD - 2);
+      crc_fault_period[lane] = 2;
+      marker_fault_first[lane] = 4;
+      marker_fault_last[lane] = 6;
+    end
+    link_run(7);
+    for (int lane = 0; lane < lane_total; lane++) begin
+      reg_expect(ADDR_LANE_COUNT + 16'(4 * lane), '1, 32'h0000_0301, $sformatf("lane %0d after a CRC error and three missing markers", lane));
+    end
+    reg_read(ADDR_LANE_LOCK, locked);
+    reg_read(ADDR_LANE_FAIL, failed);
+    if (locked[15:0] !== 16'h0000 || failed[15:0] !== 16'hFFFF) begin
+      fail($sformatf("after three missing markers LANE_LOCK is 0x%08h and LANE_FAIL 0x%08h, expected no lane locked and all failed",
+                     locked, failed));
+    end
+    stim_on = 1'b0;
+    rst_lnk_n = '0;
+  endtask
+
+  // addresses one bit from a register
+  // run while every lane counts FIFO errors and has failed, so that an alias would read nonzero
+  task automatic decode_aliases();
+    logic [15:0] registers [15];
+    registers = '{ADDR_ID, ADDR_CTRL, ADDR_SCHED, ADDR_STATUS, ADDR_ARM, ADDR_CYCLE, ADDR_LANE_LOCK, ADDR_LANE_FAIL,
+                  ADDR_IRQ_STATUS, ADDR_IRQ_ENABLE, ADDR_REFUSE, ADDR_TABLE_ADDR, ADDR_TABLE_LO, ADDR_TABLE_HI, ADDR_LANE_COUNT};
+    for (int k = 0; k < 15 * 16; k++) begin
+      logic [15:0] address;
+      address = registers[k / 16] ^ 16'(1 << (k % 16));
+      if (!address_defined(address)) begin
+        reg_expect(address, '1, 32'd0, $sformatf("address 0x%04h, one bit from register 0x%03h", address, registers[k / 16]));
+      end
+    end
+  endtask
+
+  function automatic bit address_defined(logic [15:0] address);
+    if (address[1:0] != 2'd0) begin
+      return 0;
+    end
+    if (address >= ADDR_LANE_COUNT && address < ADDR_LANE_COUNT + 16'(4 * NUM_LANES)) begin
+      return 1;
+    end
+    return address <= ADDR_TABLE_HI && address != 16'h02C;
+  endfunction
+
+  // FIFO error counts at saturation
+  // a stopped far end gives one FIFO error per read of slot 0
+  task automatic fifo_saturation(input longint due_count);
+    while (count_of(core_count) < due_count) begin
+      @(negedge core_clk);
+    end
+    for (int lane = 0; lane < lane_total; lane++) begin
+      reg_expect(ADDR_LANE_COUNT + 16'(4 * lane), '1, 32'h00FF_0000, $sformatf("lane %0d after 260 periods without the far end", lane));
+    end
   endtask
 
   task automatic run_errors();

@@ -122,8 +122,8 @@ module salalah_lrm_tb;
 
   // schedule of the specification
   localparam int SELECT_AFTER_READ = 3;
-  localparam int GEARBOX_AFTER_SELECT = 3;
-  localparam int RELEASE_BASE = 3;
+  localparam int GEARBOX_AFTER_SELECT = 2;
+  localparam int RELEASE_BASE = 1;
   localparam int LATENCY_LIMIT = 24;
   localparam int HOLD_LIMIT = 500;
 
@@ -619,26 +619,57 @@ module salalah_lrm_tb;
   logic [31:0] status_value [NUM_LANES];
   logic [31:0] status_mask [NUM_LANES];
 
-  // once the far end stops, FIFO errors and LANE_FAIL change at once and marker losses a period later
+  // once the far end stops, FIFO errors and LANE_FAIL follow at once. its lanes carry no valid word after their
+  // last one, so the CRC and loss counts hold, and a read up to LOSS_MARGIN cycles late still compares them.
   localparam int LOSS_MARGIN = 48;
+  localparam int STATUS_READS = NUM_LANES + 2;
 
-  logic [31:0] status_reads [NUM_LANES + 2];
-  logic [15:0] status_addresses [NUM_LANES + 2];
-  longint status_acked [NUM_LANES + 2];
+  logic [31:0] status_reads [STATUS_READS];
+  logic [15:0] status_addresses [STATUS_READS];
+  longint status_acked [STATUS_READS];
+
+  // a variable bound, as lane_total
+  int status_total = STATUS_READS;
+
+  bit snapshot_pending;
+  longint snapshot_deadline;
 
   task automatic status_snapshot(input longint deadline_count);
+    snapshot_deadline = deadline_count;
+    snapshot_pending = 1'b1;
+    wait (!snapshot_pending);
+  endtask
+
+  always begin
+    wait (snapshot_pending);
+    status_snapshot_body(snapshot_deadline);
+    snapshot_pending = 1'b0;
+  end
+
+  function automatic bit lane_counted(int lane);
+    return (status_value[lane] & status_mask[lane] & 32'h00FF_FFFF) != 0;
+  endfunction
+
+  task automatic status_read(input int index);
+    reg_read(status_addresses[index], status_reads[index]);
+    status_acked[index] = count_of(reg_ack_cycle);
+  endtask
+
+  task automatic status_snapshot_body(input longint deadline_count);
     int placed;
     int late;
     int first;
     longint step;
 
-    // read order
+    // clean lanes, then lanes with counts, LANE_FAIL and LANE_LOCK
     placed = 0;
+    late = 0;
     for (int pass = 0; pass < 2; pass++) begin
-      for (int lane = 0; lane < NUM_LANES; lane++) begin
-        bit counted;
-        counted = (status_value[lane] & status_mask[lane] & 32'h00FF_FFFF) != 0;
-        if (counted == (pass == 1)) begin
+      if (pass == 1) begin
+        late = placed;
+      end
+      for (int lane = 0; lane < lane_total; lane++) begin
+        if (lane_counted(lane) == (pass == 1)) begin
           status_addresses[placed] = ADDR_LANE_COUNT + 16'(4 * lane);
           placed++;
         end
@@ -646,16 +677,6 @@ module salalah_lrm_tb;
     end
     status_addresses[NUM_LANES] = ADDR_LANE_FAIL;
     status_addresses[NUM_LANES + 1] = ADDR_LANE_LOCK;
-    late = NUM_LANES + 2;
-    for (int i = 0; i < NUM_LANES; i++) begin
-      if (late == NUM_LANES + 2 && (status_value[(status_addresses[i] - ADDR_LANE_COUNT) / 4] & status_mask[(status_addresses[i] - ADDR_LANE_COUNT) / 4]
-                                    & 32'h00FF_FFFF) != 0) begin
-        late = i;
-      end
-    end
-    if (late == NUM_LANES + 2) begin
-      late = NUM_LANES;
-    end
 
     // short streams read clean lanes early
     step = (reg_access_ps + reg_ps) / core_ps;
@@ -668,28 +689,25 @@ module salalah_lrm_tb;
         @(negedge core_clk);
       end
       while (first < late && count_of(core_count) + (NUM_LANES + 4 - late) * step <= deadline_count) begin
-        reg_read(status_addresses[first], status_reads[first]);
-        status_acked[first] = count_of(reg_ack_cycle);
+        status_read(first);
         first++;
       end
     end
     while (count_of(core_count) + (NUM_LANES + 3 - late) * step < deadline_count) begin
       @(negedge core_clk);
     end
-    for (int i = late; i < NUM_LANES + 2; i++) begin
-      reg_read(status_addresses[i], status_reads[i]);
-      status_acked[i] = count_of(reg_ack_cycle);
+    for (int i = late; i < status_total; i++) begin
+      status_read(i);
     end
     for (int i = first; i < late; i++) begin
-      reg_read(status_addresses[i], status_reads[i]);
-      status_acked[i] = count_of(reg_ack_cycle);
+      status_read(i);
     end
 
     status_compare(deadline_count);
   endtask
 
   function automatic void status_compare(longint deadline_count);
-    for (int i = 0; i < NUM_LANES + 2; i++) begin
+    for (int i = 0; i < status_total; i++) begin
       logic [31:0] mask;
       if (status_acked[i] > deadline_count + LOSS_MARGIN) begin
         $display("%s: register 0x%03h read in cycle count %0d, too late to compare, the stream ended in %0d", stream_name,
@@ -698,20 +716,8 @@ module salalah_lrm_tb;
       end
       mask = status_acked[i] > deadline_count ? 32'h0000_FFFF : 32'hFFFF_FFFF;
       if (status_addresses[i] == ADDR_LANE_LOCK || status_addresses[i] == ADDR_LANE_FAIL) begin
-        int bit_index;
-        bit_index = status_addresses[i] == ADDR_LANE_LOCK ? 24 : 25;
-        if (mask != '1) begin
-          continue;
-        end
-        for (int lane = 0; lane < NUM_LANES; lane++) begin
-          if (status_mask[lane][bit_index] && status_reads[i][lane] !== status_value[lane][bit_index]) begin
-            fail($sformatf("%s: lane %0d %s is %0d, expected %0d", stream_name, lane,
-                           bit_index == 24 ? "locked" : "failed", status_reads[i][lane], status_value[lane][bit_index]));
-          end
-          if (bit_index == 24 && status_mask[lane][24] && status_reads[i][16 + lane] !== status_value[lane][24]) begin
-            fail($sformatf("%s: LANE_LOCK.reading of lane %0d is %0d, expected %0d", stream_name, lane, status_reads[i][16 + lane],
-                           status_value[lane][24]));
-          end
+        if (mask == '1) begin
+          lane_flags_compare(status_addresses[i] == ADDR_LANE_LOCK ? 24 : 25, status_reads[i]);
         end
       end else begin
         int lane;
@@ -721,6 +727,20 @@ module salalah_lrm_tb;
           fail($sformatf("%s: lane %0d counts FIFO errors %0d, losses %0d, CRC errors %0d, expected 0x%06h under mask 0x%06h",
                          stream_name, lane, status_reads[i][23:16], status_reads[i][15:8], status_reads[i][7:0], status_value[lane] & mask, mask));
         end
+      end
+    end
+  endfunction
+
+  // locked and reading from LANE_LOCK, failed from LANE_FAIL
+  function automatic void lane_flags_compare(int bit_index, logic [31:0] value);
+    for (int lane = 0; lane < lane_total; lane++) begin
+      if (status_mask[lane][bit_index] && value[lane] !== status_value[lane][bit_index]) begin
+        fail($sformatf("%s: lane %0d %s is %0d, expected %0d", stream_name, lane,
+                       bit_index == 24 ? "locked" : "failed", value[lane], status_value[lane][bit_index]));
+      end
+      if (bit_index == 24 && status_mask[lane][24] && value[16 + lane] !== status_value[lane][24]) begin
+        fail($sformatf("%s: LANE_LOCK.reading of lane %0d is %0d, expected %0d", stream_name, lane, value[16 + lane],
+                       status_value[lane][24]));
       end
     end
   endfunction
@@ -780,6 +800,7 @@ module salalah_lrm_tb;
       "resets": run_resets();
       "errors": run_errors();
       "wraps": run_wraps();
+      "lanes": run_lanes();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -229,6 +229,25 @@ def test_reduced_cadence():
         assert [step % 8 for step in steps[5 * block:5 * block + 5]] == [0, 2, 4, 5, 7]
 
 
+def test_switch_cycle_is_the_select_stage_of_the_read():
+    first = model.first_switch_read(0)
+    assert first == 2
+    assert model.switch_cycle(first, FULL, 0) == 12
+    for read in (2, 66, 200):
+        assert model.switch_cycle(read, FULL, 0) == 10 + read
+        assert model.switch_cycle(read, REDUCED, 3) == 11 + 2 + 3 + model.cadence(read, REDUCED)
+        assert model.switch_cycle(read, FULL, 0) == model.read_cycle(read, FULL, 0) + 3
+
+
+# counted from the pin cycle of sched_sync, in which the tag-0 word is at the pins
+@pytest.mark.parametrize("rate, cycles", [(FULL, 14), (REDUCED, 17)])
+def test_release_at_hold_zero_after_sched_sync(rate, cycles):
+    _, words = stripe_round_trip(rate, 0)
+    reads = [read for read in range(3 * PERIOD) if model.is_data_read(read)]
+    for read, (cycle, _, _) in zip(reads, model.release(words, 0)):
+        assert cycle + 1 - model.cadence(read, rate) == cycles
+
+
 def test_switch_read_has_phase_index_zero():
     read = model.first_switch_read(6 * PERIOD + 20)
     assert model.is_data_read(read)
@@ -248,9 +267,55 @@ def test_release_keeps_tag_order():
     _, words = stripe_round_trip(REDUCED, 3)
     released = model.release(words, 77)
     assert [cycle for cycle, _, _ in released] == sorted(cycle for cycle, _, _ in released)
-    assert all(cycle - slot == 80 for cycle, slot, _ in released if cycle < 0x10000)
+    assert all(cycle - slot == 78 for cycle, slot, _ in released if cycle < 0x10000)
+
+
+@pytest.mark.parametrize("hold, delay", [(0, 1), (2, 3), (3, 4), (500, 501)])
+def test_release_delay_is_one_plus_hold(hold, delay):
+    _, words = stripe_round_trip(FULL, 0, periods=1)
+    assert all(cycle - word.cycle == delay for cycle, _, word in model.release(words, hold))
+
+
+@pytest.mark.parametrize("hold", [1, model.HOLD_MAX + 1, 511])
+def test_hold_one_and_over_the_limit_are_schedule_errors(hold):
+    _, words = stripe_round_trip(FULL, 0, periods=1)
     with pytest.raises(ValueError):
-        model.release(words, model.HOLD_MAX + 1)
+        model.release(words, hold)
+
+
+# valid gating
+
+def gated_run(bad_read, valid):
+    rng = random.Random(21)
+    reads = 2 * PERIOD
+    stream = model.stream_words(NUM_LANES * reads, rng)
+    payload = model.stripe(stream, reads, None)
+
+    def lane_data(lane, read):
+        if lane == 5 and read == bad_read:
+            return payload[lane][read], valid
+        return payload[lane][read], True
+
+    dropped = []
+    words = model.core_run(lane_data, reads, FULL, 0, None, dropped)
+    return words, dropped
+
+
+def test_word_with_an_invalid_slot_leaves_a_gap():
+    words, dropped = gated_run(20, False)
+    assert len(words) == 2 * model.DATA_SLOTS - 1
+    assert dropped == [model.read_cycle(20, FULL, 0) + 5]
+    assert dropped[0] not in [word.cycle for word in words]
+    assert all(word.checked == 0xFFFF for word in words)
+
+
+def test_word_with_an_uncertain_slot_is_expected_unchecked():
+    words, dropped = gated_run(20, None)
+    assert not dropped
+    assert len(words) == 2 * model.DATA_SLOTS
+    partial = [word for word in words if word.checked != 0xFFFF]
+    assert len(partial) == 1 and partial[0].checked == 0xFFFF & ~(1 << 5)
+    assert partial[0].cycle == model.read_cycle(20, FULL, 0) + 5
 
 
 # whole link
