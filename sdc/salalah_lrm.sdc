@@ -67,6 +67,11 @@ set resets [get_ports {rst_core_n rst_reg_n rst_por_n rst_lnk_n_*}]
 set_max_delay 1000 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
+# the same resets at the partition pins, where the partition synchronizes them on its link tree and core pin
+set partition_resets [get_pins {u_quad*/rst_lnk_n u_quad*/rst_por_n}]
+set_max_delay 1000 -ignore_clock_latency -to $partition_resets
+set_false_path -hold -to $partition_resets
+
 if {$mode eq "shift"} {
 
   # ports while shifting
@@ -127,4 +132,12 @@ if {$mode eq "shift"} {
   set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
   set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
+
+  # core to link crossings at the partition pins
+  # the lock count and fail limit are static settings, written only while the link is held in reset, and the
+  # synchronized core reset is released through the partition's link reset synchronizer; each bit enters a
+  # synchronizer on the link tree, so the bound keeps it within one core period of its register
+  set link_inputs [get_pins {u_quad*/cfg_lock_count[*] u_quad*/cfg_fail_limit[*] u_quad*/core_rst_sync_n}]
+  set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to $link_inputs
+  set_false_path -hold -from [get_clocks core_clk] -to $link_inputs
 }

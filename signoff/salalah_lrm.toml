@@ -74,17 +74,43 @@ reason = "the chains are stitched after global placement; the RTL ties the scan 
 
 # crossings
 
+# into the partitions, whose synchronizers stand behind their pins and are listed in their own configuration
+
+[[crossing]]
+scheme = "static"
+from = ["rst_por_n"]
+to = ["u_quad*.rst_por_n"]
+modes = ["full", "reduced"]
+reason = "the power-on reset clears each partition's link clock mux enables and is released before any clock is selected"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_lnk_n_*"]
+to = ["u_quad*.rst_lnk_n"]
+modes = ["full", "reduced"]
+reason = "each link reset goes straight to its partition, which releases it through a reset synchronizer on its link tree"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core_reset.quad_rst_n"]
+to = ["u_quad*.core_rst_sync_n"]
+modes = ["full", "reduced"]
+reason = "the synchronized core reset enters the partition's link reset synchronizer, which releases the link side of the lane FIFOs"
+
+[[crossing]]
+scheme = "static"
+from = ["u_csr.cfg_lock_count", "u_csr.cfg_fail_limit"]
+to = ["u_quad*.cfg_lock_count", "u_quad*.cfg_fail_limit"]
+modes = ["full", "reduced"]
+reason = "settings written only while the links are held in reset; each bit enters a two-flop synchronizer on the partition's link tree"
+
+# at the top
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_reg_n", "rst_por_n"]
 modes = ["full", "reduced"]
-reason = "asynchronous resets, each released through a reset synchronizer on the clock that it clears; rst_por_n clears the clock mux enables"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_core_reset.unit_rst_n[6]"]
-modes = ["full", "reduced"]
-reason = "the register port learns that the core is out of reset through a two-flop synchronizer on reg_clk"
+reason = "asynchronous resets, each released through a reset synchronizer on the clock that it clears, rst_core_n also through the register port's own on reg_clk; rst_por_n clears the clock mux enables"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -104,3 +130,15 @@ from = ["u_csr.rdata"]
 to = ["u_reg_port.reg_rdata"]
 modes = ["full", "reduced"]
 reason = "held from the done level until the request drops, and taken by the register port only after the synchronized done level"
+
+# coverage
+
+[[coverage.exclude]]
+module = "lrm_release"
+text = ["end else if (bypass_q) begin"]
+reason = "a staged word is in its row two cycles after the gearbox made it and is read at least three cycles after, so the staging bypass never fires (protocol model pipeline, finding 13)"
+
+[[coverage.exclude]]
+module = "lrm_sequencer"
+text = ["refuse_reason <= shadow_valid ? 2'd2 : 2'd1;"]
+reason = "reason 1 needs the check in S - 3 before the rows land in A + 5; an accepted arm has S - 3 at A + 13 or later, and only a second sched_sync with the count above 2^23 at the arm could bring S - 3 sooner"

@@ -37,6 +37,28 @@ proc size_of {master_name} {
   list [expr {[$master getWidth] / double($::microns)}] [expr {[$master getHeight] / double($::microns)}]
 }
 
+# a memory's pins lie on the horizontal tracks of their layer, or the router finds no access to them; rows
+# and tracks meet every 2.16 um, and a macro flipped about x needs another half track
+proc align_pins {inst} {
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set layer [[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer]
+    if {[$layer getDirection] ne "HORIZONTAL"} {
+      continue
+    }
+    lassign [[$::block findTrackGrid $layer] getGridPatternY 0] origin count step
+    set box [$iterm getBBox]
+    set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+    set shift [expr {$origin + round(double($centre - $origin) / $step) * $step - $centre}]
+    lassign [$inst getOrigin] x y
+    $inst setOrigin $x [expr {$y + $shift}]
+    return
+  }
+}
+
 # outline
 set partitions [instances_of $::env(TOP_PARTITION)]
 lassign [size_of $::env(TOP_PARTITION)] partition_width partition_height
@@ -84,6 +106,8 @@ foreach inst [instances_of $::env(TOP_RELEASE_RAM)] {
     set orientation MX
   }
   place_macro -macro_name [$inst getName] -location [list [snap $x $quad_step] $ram_y] -orientation $orientation -exact
+  $inst setPlacementStatus PLACED
+  align_pins $inst
   $inst setPlacementStatus FIRM
   dict lappend pairs $quarter $inst
 }
@@ -104,6 +128,8 @@ set table_x [snap [expr {$core_left + $::env(TOP_WEST_BAND)}] $quad_step]
 set table_y $ram_y
 foreach inst [instances_of $::env(TOP_TABLE_RAM)] {
   place_macro -macro_name [$inst getName] -location [list $table_x $table_y] -orientation MY -exact
+  $inst setPlacementStatus PLACED
+  align_pins $inst
   $inst setPlacementStatus FIRM
   set strip_west [expr {$table_x + $table_width + $halo + 4 * $site_width}]
   create_blockage -region [list $strip_west $table_y [expr {$strip_west + 3.0}] [expr {$table_y + $table_height}]] \

@@ -81,7 +81,9 @@ $(TOP_OUTLINE) $(TOP_BUDGET) &: $(TOP_FLOW)/quad_abstract.py $(TOP_DESIGN)
 # synthesis, the partition kept as an instance
 synth-top: $(TOP_DIR)/synth.v
 
-$(TOP_DIR)/synth.stamp: $(TOP_BLOCK_LEF) $(TOP_BLOCK_LIB) FORCE
+# the partition's views come from its own flow; the top only reads them, and makes the outline and budget
+# model alone
+$(TOP_DIR)/synth.stamp: $(filter $(TOP_OUTLINE) $(TOP_BUDGET),$(TOP_BLOCK_LEF) $(TOP_BLOCK_LIB)) FORCE
 	$(call stamp,$(TOP_FILES) $(TOP_SDC) $(TOP_BLOCK_LEF) $(TOP_BLOCK_LIB) tools/synth.tcl tools/flow.mk tools/top.mk,'$(DONT_USE)' $(SYNTH_EFFORT) $(TOP_LIBS))
 
 $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.stamp
@@ -122,20 +124,20 @@ $(TOP_DIR)/global.odb: $(TOP_DIR)/global.stamp
 	! $(call unmatched_layout,$(TOP_DIR)/global.log)
 
 $(TOP_DIR)/placed.stamp: $(TOP_DIR)/global.odb FORCE
-	$(call stamp,$< flow/detail_place.tcl flow/checks.tcl,)
+	$(call stamp,$< $(TOP_FLOW)/detail_place.tcl $(TOP_FLOW)/checks.tcl flow/checks.tcl,)
 
 $(TOP_DIR)/placed.def: $(TOP_DIR)/placed.stamp
-	$(top_env) MODE=full $(run_layout) -log $(TOP_DIR)/placed.log flow/detail_place.tcl > /dev/null
+	$(top_env) MODE=full $(run_layout) -log $(TOP_DIR)/placed.log $(TOP_FLOW)/detail_place.tcl > /dev/null
 	! $(call unmatched_layout,$(TOP_DIR)/placed.log)
 
 # placed timing in every mode, and a picture
 report-top: $(foreach mode,$(MODES),$(TOP_DIR)/timing_$(mode).txt) $(TOP_DIR)/placed.png
 
 $(TOP_DIR)/report.stamp: $(TOP_DIR)/placed.def FORCE
-	$(call stamp,$< $(TOP_SDC) flow/report.tcl flow/checks.tcl,)
+	$(call stamp,$< $(TOP_SDC) $(TOP_FLOW)/report.tcl $(TOP_FLOW)/checks.tcl flow/checks.tcl,)
 
 $(TOP_DIR)/timing_%.txt: $(TOP_DIR)/report.stamp
-	$(top_env) MODE=$* $(run_layout) -log $(TOP_DIR)/report_$*.log flow/report.tcl > /dev/null
+	$(top_env) MODE=$* $(run_layout) -log $(TOP_DIR)/report_$*.log $(TOP_FLOW)/report.tcl > /dev/null
 	! $(call unmatched_layout,$(TOP_DIR)/report_$*.log)
 
 $(TOP_DIR)/picture.stamp: $(TOP_DIR)/placed.def FORCE
@@ -158,3 +160,5 @@ early-top-synth: $(TOP_DIR)/synth.v
 
 clean-top:
 	rm -rf $(TOP_DIR)
+
+-include flow/top/backend.mk

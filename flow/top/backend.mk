@@ -1,0 +1,125 @@
+include tools/backend.mk
+
+# clock cells, SLVT throughout: RVT at SS took 270 ps below each branch root alone
+TOP_ROOT_BUFFER := BUFx4f_ASAP7_75t_SL
+TOP_TRUNK_BUFFER := BUFx16f_ASAP7_75t_SL
+TOP_TREE_BUFFERS := BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+TOP_MACRO_CLOCK_BUFFER := BUFx16f_ASAP7_75t_SL
+TOP_DELAY_BUFFER := BUFx4f_ASAP7_75t_SL
+TOP_DELAY_STEP := 12
+TOP_REPEATER_STEP := 90
+TOP_CLOCK_SKEW := 50
+
+# latency aims at SS: the partitions' core pins early by their own tree (121 to 136 ps, quad_full), the
+# output stream's registers on an early branch. They are set on the tree stage's wire estimate, which the
+# extracted layout reads 12 to 17% lower below the branch roots (layout 1: partition pins 259 to 218 ps,
+# registers 348 to 308, output registers 308 to 280).
+TOP_PARTITION_LATENCY := 303
+TOP_REGISTER_LATENCY := 380
+TOP_PORT_LATENCY := 333
+
+# in shift the partition's link tree (204 ps, quad_full) is 73 ps longer than its core tree
+TOP_PARTITION_TREE_GAP := 73
+
+# repair margins, routing and fill; sign-off's extraction read a scan enable net that the flow's own had at
+# the limit 19% over it (layout 4)
+TOP_SETUP_MARGIN := 20
+TOP_HOLD_MARGIN := 15
+TOP_SLEW_MARGIN := 20
+TOP_SIGNAL_LAYERS := M2-M7
+TOP_CLOCK_LAYERS := M4-M6
+TOP_FILL_CELLS := $(foreach vt,$(VT_TAGS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+# views at the fast corner: the kit's cells, the memories' typical view and the partition's fast view
+TOP_MACRO_LIBS := $(foreach macro,$(TOP_MACROS),$(MACRO_LIB_DIR)/$(macro).lib)
+TOP_FAST_LIBS := $(FAST_LIB_FILES) $(TOP_MACRO_LIBS) $(QUAD_DIR)/$(TOP_BLOCKS)_FF.lib
+TOP_BLOCK_GDS := $(QUAD_DIR)/$(TOP_BLOCKS).gds
+
+top_backend_env = $(top_env) FAST_LIB_FILES="$(TOP_FAST_LIBS)" MODES="$(MODES)" EXTRACTION_RULES=$(EXTRACTION_RULES) \
+  SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) SLEW_MARGIN=$(TOP_SLEW_MARGIN)
+top_backend_settings = $(TOP_ROOT_BUFFER) $(TOP_TRUNK_BUFFER) '$(TOP_TREE_BUFFERS)' $(TOP_MACRO_CLOCK_BUFFER) \
+  $(TOP_CLOCK_SKEW) $(TOP_PARTITION_LATENCY) $(TOP_REGISTER_LATENCY) $(TOP_PORT_LATENCY) $(TOP_DELAY_BUFFER) $(TOP_DELAY_STEP) $(TOP_REPEATER_STEP) \
+  $(TOP_PARTITION_TREE_GAP) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_SLEW_MARGIN) '$(DONT_USE)' $(TOP_FAST_LIBS)
+
+.PHONY: cts-top groute-top route-top finish-top gds-top backend-top timing-top signoff-top
+
+backend-top: gds-top $(TOP_DIR)/congestion.png $(TOP_DIR)/routed.png
+
+# clock trees, the scan clock's distribution, and repair in every mode
+cts-top: $(TOP_DIR)/cts.odb
+
+$(TOP_DIR)/cts.stamp: $(TOP_DIR)/placed.def FORCE
+	$(call stamp,$(TOP_DIR)/placed.odb $(TOP_SDC) $(addprefix $(TOP_FLOW)/,cts.tcl clocks.tcl checks.tcl) flow/scenes.tcl \
+	  flow/checks.tcl,$(top_backend_settings))
+
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.stamp
+	$(top_backend_env) ROOT_BUFFER=$(TOP_ROOT_BUFFER) TRUNK_BUFFER=$(TOP_TRUNK_BUFFER) TREE_BUFFERS='$(TOP_TREE_BUFFERS)' \
+	  MACRO_CLOCK_BUFFER=$(TOP_MACRO_CLOCK_BUFFER) \
+	  CLOCK_SKEW=$(TOP_CLOCK_SKEW) PARTITION_LATENCY=$(TOP_PARTITION_LATENCY) REGISTER_LATENCY=$(TOP_REGISTER_LATENCY) \
+	  PORT_LATENCY=$(TOP_PORT_LATENCY) DELAY_BUFFER=$(TOP_DELAY_BUFFER) DELAY_STEP=$(TOP_DELAY_STEP) \
+	  REPEATER_STEP=$(TOP_REPEATER_STEP) PARTITION_TREE_GAP=$(TOP_PARTITION_TREE_GAP) MODE=full \
+	  $(run_backend) -log $(TOP_DIR)/cts.log $(TOP_FLOW)/cts.tcl > /dev/null
+	! $(call unmatched_layout,$(TOP_DIR)/cts.log)
+
+# global route, judged for overflow with a picture of its congestion before the wires are drawn
+groute-top: $(TOP_DIR)/groute.odb $(TOP_DIR)/congestion.png
+
+$(TOP_DIR)/groute.stamp: $(TOP_DIR)/cts.odb FORCE
+	$(call stamp,$< $(addprefix $(TOP_FLOW)/,groute.tcl clocks.tcl checks.tcl) flow/scenes.tcl,$(top_backend_settings) \
+	  $(TOP_SIGNAL_LAYERS) $(TOP_CLOCK_LAYERS))
+
+$(TOP_DIR)/groute.odb: $(TOP_DIR)/groute.stamp
+	$(top_backend_env) SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \
+	  $(run_backend) -log $(TOP_DIR)/groute.log $(TOP_FLOW)/groute.tcl > /dev/null
+	! $(call unmatched_layout,$(TOP_DIR)/groute.log)
+
+$(TOP_DIR)/congestion.png: $(TOP_DIR)/groute.odb $(TOP_FLOW)/congestion.tcl $(TOP_FLOW)/heatmap.py
+	$(top_env) DEF_FILE=$(TOP_DIR)/groute.def SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) MAP=$(TOP_DIR)/congestion.csv \
+	  $(run_window) $(TOP_FLOW)/congestion.tcl > $(TOP_DIR)/congestion.log 2>&1
+	$(run_python) $(TOP_FLOW)/heatmap.py --map $(TOP_DIR)/congestion.csv --output $@ >> $(TOP_DIR)/congestion.log
+
+# detailed route
+route-top: $(TOP_DIR)/route.odb
+
+$(TOP_DIR)/route.stamp: $(TOP_DIR)/groute.odb FORCE
+	$(call stamp,$< $(TOP_FLOW)/route.tcl flow/scenes.tcl,$(TOP_SIGNAL_LAYERS) $(TOP_CLOCK_LAYERS))
+
+$(TOP_DIR)/route.odb: $(TOP_DIR)/route.stamp
+	$(top_backend_env) SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \
+	  $(run_backend) -log $(TOP_DIR)/route.log $(TOP_FLOW)/route.tcl > /dev/null
+	! $(call unmatched_layout,$(TOP_DIR)/route.log)
+
+# fill, final database, DEF and netlist, timing on extracted wires
+finish-top: $(TOP_DIR)/final.def
+
+$(TOP_DIR)/finish.stamp: $(TOP_DIR)/route.odb FORCE
+	$(call stamp,$< $(addprefix $(TOP_FLOW)/,finish.tcl clocks.tcl checks.tcl) flow/scenes.tcl,'$(TOP_FILL_CELLS)')
+
+$(TOP_DIR)/final.def: $(TOP_DIR)/finish.stamp
+	$(top_backend_env) FILL_CELLS='$(TOP_FILL_CELLS)' $(run_backend) -log $(TOP_DIR)/finish.log $(TOP_FLOW)/finish.tcl > /dev/null
+	! $(call unmatched_layout,$(TOP_DIR)/finish.log)
+
+# the layout merged with the cells' and the partition's own
+gds-top: $(TOP_DIR)/final.gds
+
+$(TOP_DIR)/gds.stamp: $(TOP_DIR)/final.def FORCE
+	$(call stamp,$< $(TOP_BLOCK_GDS) $(TOP_FLOW)/gds.py,$(CELL_GDS_FILES) $(STREAM_TECH))
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/gds.stamp
+	$(run_stream) $(TOP_FLOW)/gds.py -rd tech=$(STREAM_TECH) -rd lefs="$(TOP_LEFS)" -rd design=$(TOP_DIR)/final.def \
+	  -rd cells="$(CELL_GDS_FILES)" -rd blocks="$(TOP_BLOCK_GDS)" -rd allow_empty='fake.*' -rd output=$@ \
+	  > $(TOP_DIR)/gds.log 2>&1 || { tail -5 $(TOP_DIR)/gds.log; exit 1; }
+
+# a picture of the routed top
+$(TOP_DIR)/routed.png: $(TOP_DIR)/final.def $(TOP_FLOW)/routed_picture.tcl
+	$(top_env) DEF_FILE=$(TOP_DIR)/final.def IMAGE=$@ $(run_picture) $(TOP_FLOW)/routed_picture.tcl > $(TOP_DIR)/routed_picture.log 2>&1
+
+# sign-off: timing between layouts, and the whole run; name each run's folder
+TOP_TIMING_RUN ?= top_timing
+TOP_SIGNOFF_RUN ?= top_full
+
+timing-top: $(TOP_DIR)/final.gds
+	$(run_backend_signoff) signoff/salalah_lrm.toml --only slack,electrical,clocks --out $(BUILD)/signoff/$(TOP_TIMING_RUN)
+
+signoff-top: backend-top
+	$(run_backend_signoff) signoff/salalah_lrm.toml --out $(BUILD)/signoff/$(TOP_SIGNOFF_RUN)

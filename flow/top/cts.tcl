@@ -1,0 +1,222 @@
+source $::env(TOP_FLOW_DIR)/checks.tcl
+source $::env(TOP_FLOW_DIR)/clocks.tcl
+source flow/scenes.tcl
+
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(OUTPUT_DIR)/placed.odb
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set centre_x [microns_of [expr {([$core xMin] + [$core xMax]) / 2}]]
+set centre_y [microns_of [expr {([$core yMin] + [$core yMax]) / 2}]]
+set core_top [microns_of [$core yMax]]
+
+# core clock mux under its pin at the middle of the north edge; the placer had drawn it to the scan and reset
+# pins on the west edge
+set pin_box [[$block findBTerm core_clk] getBBox]
+set mux_x [microns_of [$pin_box xMin]]
+set mux_y [expr {$core_top - 2.0}]
+set offset 0
+foreach inst [$block getInsts] {
+  if {[string match u_core_mux.* [$inst getName]]} {
+    $inst setLocation [expr {round(($mux_x - 3.0 + ($offset % 6)) * $dbu)}] \
+      [expr {round(($mux_y - 0.27 * ($offset / 6)) * $dbu)}]
+    incr offset
+  }
+}
+detailed_placement
+
+# the mux's enable and scan state nets now run back to the logic placed by the west edge
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
+detailed_placement
+
+# each mux's functional clock input gets a buffer, so that the enable flops behind it hang on a tree; the
+# scan input gets its own below
+foreach port {core_clk reg_clk} {
+  set loads [get_pins -of_objects [get_nets -of_objects [get_ports $port]] -filter "direction == input"]
+  buffer_loads $loads $::env(TRUNK_BUFFER) clkbuf_${port}_input
+}
+detailed_placement
+estimate_parasitics -placement
+
+# core clock: the memories' clock pins leave the tree while it is built, or the tree builder gives them a
+# branch of their own, clocked apart from the registers
+set core_root [get_nets -of_objects [get_pins u_core_mux.g_two.u_combine/Y]]
+set memory_clocks {}
+foreach iterm [[sta::sta_to_db_net $core_root] getITerms] {
+  set master [[$iterm getInst] getMaster]
+  if {[$master isBlock] && [$master getName] ne $::env(TOP_PARTITION)} {
+    lappend memory_clocks $iterm
+    $iterm disconnect
+  }
+}
+
+# the registers of the output stream and of sched_sync hang on an early branch from the mux, so that the
+# outputs leave early; the partitions' core pins and the other registers share a trunk down to the block
+# centre
+set port_pins {}
+foreach pin [get_fanin -to [get_ports out_*] -startpoints_only] {
+  if {[get_property $pin direction] eq "input"} {
+    lappend port_pins $pin
+  }
+}
+foreach pin [get_fanout -from [get_ports sched_sync] -endpoints_only] {
+  lappend port_pins [clock_pin_of [get_property $pin instance]]
+}
+set port_pins [lsort -unique $port_pins]
+set partition_pins [get_pins -of_objects [get_cells -filter "ref_name == $::env(TOP_PARTITION)"] -filter "name == core_clk"]
+
+set ports_root [buffer_loads $port_pins $::env(TRUNK_BUFFER) clkbuf_core_ports [list $mux_x [expr {$mux_y - 6.0}]]]
+set partitions_root [buffer_loads $partition_pins $::env(TRUNK_BUFFER) clkbuf_core_partitions \
+  [list $centre_x [expr {$centre_y - 4.0}]]]
+set register_pins {}
+foreach pin [get_pins -of_objects $core_root -filter "direction == input"] {
+  if {[get_property $pin instance] ni [list $ports_root $partitions_root]} {
+    lappend register_pins $pin
+  }
+}
+set registers_root [buffer_loads $register_pins $::env(TRUNK_BUFFER) clkbuf_core_registers [list $centre_x $centre_y]]
+set trunk [buffer_loads [get_pins [list [get_full_name $registers_root]/A [get_full_name $partitions_root]/A]] \
+  $::env(TRUNK_BUFFER) clkbuf_core_trunk [list $centre_x [expr {($centre_y + $mux_y) / 2}]]]
+
+# the mux's last gate is a small NAND: a small buffer beside it takes the branch and the trunk
+buffer_loads [get_pins [list [get_full_name $ports_root]/A [get_full_name $trunk]/A]] $::env(ROOT_BUFFER) \
+  clkbuf_core_root [list $mux_x [expr {$mux_y - 1.0}]]
+puts "core clock: [llength $port_pins] port registers, [llength $register_pins] registers, [llength $partition_pins] partitions, [llength $memory_clocks] memories"
+
+# trees below the branch roots, and the register clock's from its mux; the trees' nets get no wider rule,
+# on which the repair after the tree stops
+set reg_mux_output [get_nets -of_objects [get_pins u_reg_mux.g_two.u_combine/Y]]
+set reg_register_pins [get_pins -of_objects $reg_mux_output -filter "direction == input"]
+set reg_root [get_nets -of_objects [get_pins [get_full_name [buffer_loads $reg_register_pins $::env(ROOT_BUFFER) \
+  clkbuf_reg_root [centre_of [get_pins u_reg_mux.g_two.u_combine/Y]]]]/Y]]
+set tree_roots [list [get_nets -of_objects [get_pins [get_full_name $ports_root]/Y]] \
+  [get_nets -of_objects [get_pins [get_full_name $registers_root]/Y]] \
+  [get_nets -of_objects [get_pins [get_full_name $partitions_root]/Y]] $reg_root]
+clock_tree_synthesis -clk_nets [lmap net $tree_roots {get_full_name $net}] \
+  -root_buf $::env(TRUNK_BUFFER) \
+  -buf_list $::env(TREE_BUFFERS) \
+  -max_skew $::env(CLOCK_SKEW) \
+  -apply_ndr none
+report_cts
+
+# each memory clock pin gets a buffer of its own beside the register tree's nearest leaf buffer
+set memory_pins {}
+foreach iterm $memory_clocks {
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest ""
+  set best 1e30
+  foreach leaf [tree_leaves [sta::sta_to_db_net [lindex $tree_roots 1]]] {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $leaf
+    }
+  }
+  $iterm connect [[$nearest findITerm A] getNet]
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  buffer_loads $pin $::env(MACRO_CLOCK_BUFFER) clkbuf_macro_[regsub -all {[^A-Za-z0-9]+} [get_full_name $pin] _] \
+    [list [expr {double($x) / $dbu - 1.0}] [expr {double($y) / $dbu}]]
+  lappend memory_pins $pin
+}
+
+# latencies at SS: the partitions' pins early by their own tree, the output stream's registers ahead of the rest
+set ::clock_tree_built 1
+estimate_parasitics -placement
+set groups [dict create \
+  ports [dict create clock core_clk root $ports_root members $port_pins] \
+  registers [dict create clock core_clk root $registers_root members $register_pins] \
+  partitions [dict create clock core_clk root $partitions_root members $partition_pins] \
+  memories [dict create clock core_clk root {} members $memory_pins]]
+set report [report_groups built "" core_clk]
+delay_group partitions core_clk "" $::env(PARTITION_LATENCY) $::env(DELAY_STEP) $::env(DELAY_BUFFER)
+delay_group registers core_clk "" $::env(REGISTER_LATENCY) $::env(DELAY_STEP) $::env(DELAY_BUFFER)
+delay_group ports core_clk "" $::env(PORT_LATENCY) $::env(DELAY_STEP) $::env(DELAY_BUFFER)
+detailed_placement
+
+# scan clock: the core mux's scan input is carried from the west pin in repeaters; the register mux sits
+# beside that pin
+set scan_port [get_ports scan_clk]
+set scan_pin_box [[$block findBTerm scan_clk] getBBox]
+set scan_source [list [microns_of [$scan_pin_box xMax]] [microns_of [expr {([$scan_pin_box yMin] + [$scan_pin_box yMax]) / 2}]]]
+set mux_scan_pins [get_pins -of_objects [get_nets -of_objects $scan_port] -filter "direction == input"]
+set core_scan_pins [lsearch -all -inline -glob [lmap pin $mux_scan_pins {get_full_name $pin}] u_core_mux.*]
+set reg_scan_pins [lsearch -all -inline -glob [lmap pin $mux_scan_pins {get_full_name $pin}] u_reg_mux.*]
+set core_scan [buffer_loads [get_pins $core_scan_pins] $::env(TRUNK_BUFFER) clkbuf_scan_core]
+repeat_towards $core_scan $scan_source $::env(TRUNK_BUFFER) $::env(REPEATER_STEP) clkbuf_scan_core
+set reg_scan [buffer_loads [get_pins $reg_scan_pins] $::env(TRUNK_BUFFER) clkbuf_scan_reg]
+
+# the partitions' scan pins face the south edge: an H along the margin below them, fed from the west pin
+set scan_partition_pins [get_pins -of_objects [get_cells -filter "ref_name == $::env(TOP_PARTITION)"] -filter "name == scan_clk"]
+set margin_y [expr {[microns_of [$core yMin]] + 1.0}]
+set pairs {}
+foreach pin $scan_partition_pins {
+  lassign [centre_of $pin] x
+  dict lappend pairs [expr {$x < $centre_x ? "west" : "east"}] $pin
+}
+set halves {}
+dict for {side pins} $pairs {
+  lassign [centre_of $pins] x
+  lappend halves [buffer_loads $pins $::env(TRUNK_BUFFER) clkbuf_scan_$side [list $x $margin_y]]
+}
+set scan_partitions [buffer_loads [get_pins [lmap half $halves {concat [get_full_name $half]/A}]] \
+  $::env(TRUNK_BUFFER) clkbuf_scan_partitions [list $centre_x $margin_y]]
+repeat_towards $scan_partitions $scan_source $::env(TRUNK_BUFFER) $::env(REPEATER_STEP) clkbuf_scan_partitions
+detailed_placement
+
+# repair in every mode at both corners at once, against the constraints read again over the built trees
+read_scenes
+estimate_parasitics -placement
+
+# in shift every tree takes scan_clk: the register mux's scan input is delayed to the core registers'
+# latency, and the partitions' scan pins to their core pins' less the difference of their own trees
+dict set groups scan_registers [dict create clock scan_clk root $reg_scan members $reg_register_pins]
+dict set groups scan_partitions [dict create clock scan_clk root $scan_partitions members $scan_partition_pins]
+dict set groups scan_core [dict create clock scan_clk root {} members $partition_pins]
+set core_in_shift [lindex [group_latency registers scan_clk shift_slow 400] 2]
+set partitions_in_shift [lindex [group_latency scan_core scan_clk shift_slow] 2]
+delay_group scan_registers scan_clk shift_slow $core_in_shift $::env(DELAY_STEP) $::env(DELAY_BUFFER)
+delay_group scan_partitions scan_clk shift_slow [expr {$partitions_in_shift - $::env(PARTITION_TREE_GAP)}] \
+  $::env(DELAY_STEP) $::env(DELAY_BUFFER)
+detailed_placement
+estimate_parasitics -placement
+
+lappend report {*}[report_stage tree]
+
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+global_connect
+detailed_placement
+check_placement -verbose
+
+check_macros
+check_supplies
+foreach mode $::env(MODES) {
+  set_mode $mode
+  check_endpoints
+}
+
+# figures and paths after the repair
+estimate_parasitics -placement
+lappend report {*}[report_stage repaired]
+set file [open $::env(OUTPUT_DIR)/cts_timing.txt w]
+puts $file [join $report \n]
+close $file
+foreach mode $::env(MODES) {
+  report_checks -path_delay max -scenes ${mode}_slow -group_path_count 2 >> $::env(OUTPUT_DIR)/cts_timing.txt
+  report_checks -path_delay min -scenes [list ${mode}_slow ${mode}_fast] -group_path_count 2 >> $::env(OUTPUT_DIR)/cts_timing.txt
+}
+report_design_area
+
+write_db $::env(OUTPUT_DIR)/cts.odb
