@@ -31,7 +31,7 @@ TOP_BLOCKS :=
 
 -include flow/top/top.mk
 
-.PHONY: all synth-quad floorplan-quad global-quad place-quad report-quad eqcheck-quad early-quad design-quad model clean-quad bench-quad bench-top ci FORCE
+.PHONY: all synth-quad floorplan-quad global-quad place-quad report-quad eqcheck-quad early-quad design-quad model clean-quad bench-quad bench-top signoff ci FORCE
 FORCE:
 
 all: place-quad
@@ -145,13 +145,18 @@ early-quad: $(QUAD_DIR)/placed.def
 clean-quad:
 	rm -rf $(QUAD_DIR)
 
-# sign-off design and bench checks; the partition is tested where it stands,
+# sign-off design, bench and mutant checks; the partition is tested where it stands,
 # by the top's bench
 bench-quad:
-	$(run_signoff) signoff/lrm_quad.toml --only lock,design,bench --out $(BUILD)/signoff/quad_bench
+	$(run_signoff) signoff/lrm_quad.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/quad_bench
 
 bench-top:
-	$(run_signoff) signoff/salalah_lrm.toml --only lock,design,bench --out $(BUILD)/signoff/top_bench
+	$(run_signoff) signoff/salalah_lrm.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/top_bench
+
+# every level to GDS and the whole sign-off, the partition first since the
+# top reads its views and its run; -k lets the top run after a partition failure
+signoff:
+	$(MAKE) -k signoff-quad signoff-top
 
 # the test command of continuous integration
 ci:

@@ -98,13 +98,7 @@ reason = "settings written while the link is held in reset, into two-stage synch
 [[crossing]]
 scheme = "reset"
 from = ["rst_lnk_n", "core_rst_sync_n", "u_link_reset.*"]
-reason = "the partition reset is released through a reset synchronizer on the link tree, and the link side's reset through another on core_clk, so the read side leaves reset last"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["rst_lnk_n"]
-to = ["u_rate_hold.u_reset_sync*"]
-reason = "the raw link reset enables the rate hold flop on core_clk through a two-stage synchronizer"
+reason = "the partition reset is released through a reset synchronizer on the link tree, and the link side's reset through another on core_clk, so the read side leaves reset last; the raw link reset also enters the rate hold flop through a two-stage synchronizer on core_clk"
 
 [[crossing]]
 scheme = "static"
