@@ -783,6 +783,8 @@
   task automatic run_lanes();
     offset_sweep();
     lane_errors();
+    lock_count_five();
+    relock_after_loss();
 
     // stream, then a stopped far end
     generated_defaults();
@@ -881,6 +883,69 @@
       fail($sformatf("after three missing markers LANE_LOCK is 0x%08h and LANE_FAIL 0x%08h, expected no lane locked and all failed",
                      locked, failed));
     end
+    stim_on = 1'b0;
+    rst_lnk_n = '0;
+  endtask
+
+  // lane state after a link run
+  task automatic lane_state_expect(input logic [31:0] counts, input string what);
+    logic [31:0] locked;
+    logic [31:0] failed;
+    for (int lane = 0; lane < lane_total; lane++) begin
+      reg_expect(ADDR_LANE_COUNT + 16'(4 * lane), '1, counts, $sformatf("lane %0d %s", lane, what));
+    end
+    reg_read(ADDR_LANE_LOCK, locked);
+    reg_read(ADDR_LANE_FAIL, failed);
+    if (locked[15:0] !== 16'hFFFF || failed[15:0] !== 16'h0000) begin
+      fail($sformatf("%s: LANE_LOCK 0x%08h and LANE_FAIL 0x%08h, expected every lane locked and none failed", what, locked, failed));
+    end
+  endtask
+
+  // lock count 5
+  // the lane has seen four good markers when period 4 lacks its M0, so it is not locked and counts no loss; it locks
+  // again on periods 5 to 9, and the bad CRC in M1 of period 10 closes period 9, the first period after lock
+  task automatic lock_count_five();
+    stim_on = 1'b0;
+    rst_lnk_n = '0;
+    reg_write(ADDR_CTRL, {16'd0, 8'd4, 4'd5, 4'd0});
+    far_end_clear();
+    for (int lane = 0; lane < lane_total; lane++) begin
+      lane_delay[lane] = random_below(32);
+      marker_fault_first[lane] = 4;
+      marker_fault_last[lane] = 4;
+      crc_fault_period[lane] = 9;
+    end
+    link_run(13);
+    lane_state_expect(32'd0, "at lock count 5 after a missing fifth marker and a bad CRC in the first period after lock");
+
+    // locked on periods 0 to 4, so the M0 of period 5 is the first that can be lost
+    far_end_clear();
+    for (int lane = 0; lane < lane_total; lane++) begin
+      lane_delay[lane] = random_below(32);
+      marker_fault_first[lane] = 5;
+      marker_fault_last[lane] = 5;
+    end
+    link_run(8);
+    lane_state_expect(32'h0000_0100, "at lock count 5 after a missing sixth marker");
+    stim_on = 1'b0;
+    rst_lnk_n = '0;
+  endtask
+
+  // relock after three missing markers
+  // locked on periods 0 to 4 and carrying data from period 5, the lane loses lock at the M0 of period 8 and locks
+  // again on periods 9 to 13; the M1 of period 9 is seen before lock and is not judged
+  task automatic relock_after_loss();
+    stim_on = 1'b0;
+    rst_lnk_n = '0;
+    reg_write(ADDR_CTRL, {16'd0, 8'd4, 4'd5, 4'd0});
+    far_end_clear();
+    for (int lane = 0; lane < lane_total; lane++) begin
+      lane_delay[lane] = random_below(32);
+      marker_fault_first[lane] = 6;
+      marker_fault_last[lane] = 8;
+    end
+    link_run(16);
+    lane_state_expect(32'h0000_0300, "after three missing markers at lock count 5 and a relock");
     stim_on = 1'b0;
     rst_lnk_n = '0;
   endtask
