@@ -12,11 +12,12 @@ TOP_CLOCK_SKEW := 50
 
 # latency aims at SS: the partitions' core pins early by their own tree (121 to 136 ps, quad_full), the
 # output stream's registers on an early branch. They are set on the tree stage's wire estimate, which the
-# extracted layout reads 12 to 17% lower below the branch roots (layout 1: partition pins 259 to 218 ps,
-# registers 348 to 308, output registers 308 to 280).
-TOP_PARTITION_LATENCY := 303
-TOP_REGISTER_LATENCY := 380
-TOP_PORT_LATENCY := 333
+# extracted layout reads about 10% lower (layout 5: partition pins 304 to 272 ps, registers 384 to 348,
+# output registers 330 to 297), and hold the partitions' flops and the output registers within the 100 ps
+# that the hierarchy may spread.
+TOP_PARTITION_LATENCY := 285
+TOP_REGISTER_LATENCY := 375
+TOP_PORT_LATENCY := 345
 
 # in shift the partition's link tree (204 ps, quad_full) is 73 ps longer than its core tree
 TOP_PARTITION_TREE_GAP := 73
