@@ -485,7 +485,9 @@ that straddles the two marker slots of a period waits for its last slot,
 because the two marker reads carry no data. That read comes up to 3 reads
 later, 3 core cycles at full rate and about 4.8 at reduced rate plus the
 cadence wait, so the worst case is 23 cycles at reduced rate with one lane
-failed. The testbench measures it in its switch run.
+failed. The testbench measures it in its switch run: 14 cycles at full rate
+and full width, 17 with one lane failed, 18 at reduced rate and 23 at reduced
+rate with one lane failed (sign-off bench check of commit 624f4de).
 
 
 Throughput and marker share
@@ -791,13 +793,16 @@ Run                      Main checks
                          rate (seed 1) and reduced rate (seed 2)
 ``errors``               register map, table rows, lane errors and failures, no_row,
                          arm refusals with each reason and ``reg_irq``
-``wraps``, seeds 1, 2    release buffer and FIFO wraps, hold 500 and hold 501
+``wraps``, seeds 1, 2    release buffer and FIFO wraps, hold 500, schedule errors of
+                         hold 1 and 501 before the start, a SCHED write in traffic
+``lanes``                every bit offset on every lane, a CRC error, a valid gap and a
+                         lock loss on every lane, lock count 5 with missing markers,
+                         a bad CRC in the first period after lock, register decode
 =======================  ==============================================================
 
 Still planned in the testbench are lock counts 0, 1 and 15, lane skews up to
-16 core cycles, clock wander within and beyond the allowed range, CTRL and
-SCHED writes during traffic, hold 1, switches to every single-lane
-configuration, power-up with late clocks and the scan capture pulse count of
+16 core cycles, clock wander within and beyond the allowed range, CTRL writes
+during traffic, switches to every single-lane configuration, power-up with late clocks and the scan capture pulse count of
 Open items. A table access cannot meet a fetch at the ports, so that case
 rests on the protocol model.
 
@@ -835,10 +840,6 @@ Scan capture
    functional clock pulse and no further edge until ``scan_clk`` is selected
    again, for example through a test-mode input and a pulse limiter in each
    mux. It is not built, so only chain shift tests are defined.
-
-Measured latency
-   The worst case of 23 cycles at reduced rate with one lane failed stays open
-   until the run record holds the testbench's switch run on this pipeline.
 
 Shift balance across the levels
    No flat run has yet checked shift timing across the partition and the top
