@@ -36,15 +36,15 @@ both in. Lines from the flow's reports::
     layout 6  final full_slow core_clk partitions 4 latency_ps 245.1 to 249.7 mean 247.6 skew_ps 4.6
     layout 6  final full_slow core_clk ports 530 latency_ps 304.8 to 318.0 mean 310.6 skew_ps 13.2
 
-==========================  ============  ============  ===========
-stage                       setup (ps)    hold (ps)     overflow
-==========================  ============  ============  ===========
-placed, ideal clocks        -130.5        +11.2         --
-global route                -6.8          -42.3         10 edges
-layout 5, flow report       +38.9         +2.5          0
-layout 6, flow report       +58.9         +3.4          0
-layout 6, sign-off top_full +64.8         +3.7          0
-==========================  ============  ============  ===========
+============================  ============  ============  ===========
+stage                         setup (ps)    hold (ps)     overflow
+============================  ============  ============  ===========
+placed, ideal clocks          -130.5        +11.2         --
+global route                  -6.8          -42.3         10 edges
+layout 5, flow report         +38.9         +2.5          0
+layout 6, flow report         +58.9         +3.4          0
+layout 6, sign-off top_full   +64.8         +3.7          0
+============================  ============  ============  ===========
 
 Layout 5 put the top's registers at 338 to 363 ps, over the 350 ps cap. The
 tree aims of layout 6 (``flow/top/backend.mk``) were set from layout 5's
