@@ -41,6 +41,8 @@ run_module_synthesis = gatesyn --same-polarity --threads $(THREADS)
 run_netlist_json = gatesyn json --threads $(THREADS)
 run_cell_models = gatesyn models
 run_equivalence = eqcheck --config
+EQUIVALENCE_JOB := tools/eqcheck_quad.yml
+EQUIVALENCE_MUX_JOB := tools/eqcheck_clock_mux.yml
 run_rewire = python3 tools/rewire_scan_enable.py
 
 comma := ,
