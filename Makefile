@@ -31,7 +31,7 @@ TOP_BLOCKS :=
 
 -include flow/top/top.mk
 
-.PHONY: all synth-quad floorplan-quad global-quad place-quad report-quad eqcheck-quad early-quad design-quad model clean-quad bench-quad bench-top signoff ci FORCE
+.PHONY: all synth-quad floorplan-quad global-quad place-quad report-quad equivalence-quad early-quad design-quad model clean-quad bench-quad bench-top signoff ci FORCE
 FORCE:
 
 all: place-quad
@@ -121,18 +121,18 @@ $(QUAD_DIR)/placed.png: $(QUAD_DIR)/picture.stamp
 	$(quad_env) DEF_FILE=$(QUAD_DIR)/placed.def IMAGE=$@ $(run_picture) flow/picture.tcl > $(QUAD_DIR)/picture.log 2>&1
 
 # equivalence of the placed netlist with the rtl
-eqcheck-quad: $(QUAD_DIR)/eqcheck.json
+equivalence-quad: $(QUAD_DIR)/equivalence.json
 
-QUAD_CHECK_DIR := $(shell readlink -m $(QUAD_DIR))/eqcheck
+QUAD_CHECK_DIR := $(shell readlink -m $(QUAD_DIR))/equivalence
 QUAD_CHECK_NETLIST ?= $(QUAD_DIR)/placed.v
 
-$(QUAD_DIR)/eqcheck.stamp: $(QUAD_DIR)/placed.def FORCE
-	$(call stamp,$(QUAD_FILES) $(QUAD_CHECK_NETLIST) $(QUAD_DIR)/stages/ladder.txt tools/eqcheck_quad.yml tools/eqcheck_clock_mux.yml tools/rewire_scan_enable.py tools/flow.mk,'$(QUAD_SCAN_OUTPUTS)' $(QUAD_LIBS))
+$(QUAD_DIR)/equivalence.stamp: $(QUAD_DIR)/placed.def FORCE
+	$(call stamp,$(QUAD_FILES) $(QUAD_CHECK_NETLIST) $(QUAD_DIR)/stages/ladder.txt $(EQUIVALENCE_JOB) $(EQUIVALENCE_MUX_JOB) tools/rewire_scan_enable.py tools/flow.mk,'$(QUAD_SCAN_OUTPUTS)' $(QUAD_LIBS))
 
-$(QUAD_DIR)/eqcheck.json: $(QUAD_DIR)/eqcheck.stamp
+$(QUAD_DIR)/equivalence.json: $(QUAD_DIR)/equivalence.stamp
 	@rm -f $@
-	$(call check_equivalence,$(QUAD_CHECK_DIR),$(QUAD_TOP),$(QUAD_LIBS),$(QUAD_SCAN_OUTPUTS),$(QUAD_FILES),$(QUAD_CHECK_NETLIST),$(QUAD_DIR)/stages,tools/eqcheck_quad.yml,\
-	  u_link_mux.g_input[2].g_scan.u_scan_state/QN,scan_en_core,lrm_clock_mux,scan_en_out,tools/eqcheck_clock_mux.yml)
+	$(call check_equivalence,$(QUAD_CHECK_DIR),$(QUAD_TOP),$(QUAD_LIBS),$(QUAD_SCAN_OUTPUTS),$(QUAD_FILES),$(QUAD_CHECK_NETLIST),$(QUAD_DIR)/stages,$(EQUIVALENCE_JOB),\
+	  u_link_mux.g_input[2].g_scan.u_scan_state/QN,scan_en_core,lrm_clock_mux,scan_en_out,$(EQUIVALENCE_MUX_JOB))
 	cp $(QUAD_CHECK_DIR)/report.json $@
 
 # sign-off on the sources and on the placed layout

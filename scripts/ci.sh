@@ -28,7 +28,7 @@ step "sign-off design, bench and mutants, top" make bench-top
 step "partition flow through placement" make place-quad
 step "partition floorplan and scan targets" python3 scripts/check_floorplan.py quad build/quad/placed.def
 step "floorplan check on bad inputs" python3 -m pytest -q -p no:cacheprovider tests/test_check_floorplan.py
-step "partition equivalence" make eqcheck-quad
+step "partition equivalence" make equivalence-quad
 step "sign-off early, partition" make early-quad
 step "sign-off early, top" make early-top-synth
 
