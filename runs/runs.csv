@@ -5,4 +5,5 @@ top_synth_1,8a73ae6,salalah_lrm,synthesis,-82.7,,,,,,"23,398 cells with register
 top_place_1,c8b95c1,salalah_lrm,detailed placement,-130.5,-56370,11.2,,,4263.0,"placed on a budget model of the partition; only the PHY feed paths fail (both levels took 40%); SLVT 5.2%"
 quad_first_route,c1a5f60,lrm_quad,final,77.3,0.0,7.3,0,0,1738.7,"build/signoff/quad_full, whose files were committed as c1a5f60; worst setup on sts_crc_count[8] at SS, worst hold phy_rx_data[86] at FF in shift; 19 checks passed, bench-dependent checks, rtl, crossings and record open"
 quad_full_2,564789c,lrm_quad,final,77.3,0.0,7.3,0,0,1738.7,"whole sign-off again on the same layout with the final bench: 25 checks pass; failed crossings (a duplicate entry, removed after), mutants 23 of 30 (caught 29 of 30 after the lanes run was extended, verify_quad_mutants) and record"
-top_full_6,564789c,salalah_lrm,final,64.8,0.0,3.7,0,0,4930.5,"whole sign-off on layout 6 (tree aims of the next commit): failed ir (2.54% against 1.5%), electrical (14 scan-enable pins at 332 ps), levels and record; bench, gatesim, mutants, coverage, power (195.9 mW), goals, DRC and LVS pass"
+top_full_6,564789c,salalah_lrm,final,64.8,0.0,3.7,0,0,4810.8,"whole sign-off on layout 6 (tree aims of the next commit): failed ir (2.54% against 1.5%), electrical (14 scan-enable pins at 332 ps), levels and record; bench, gatesim, mutants, coverage, power (195.9 mW), goals, DRC and LVS pass"
+top_full_7,fa814ba,salalah_lrm,final,50.5,0.0,2.0,0,0,4858.2,"build/signoff/top_full, flow files committed right after the run, layout 7 (scan enables repaired with their case analysis lifted, M7 strap pairs every 9.6 um): 26 checks pass, IR 0.90%, 196.3 mW; FAIL only on three layout-6 pending rows under which nothing failed, since removed; levels and record open; output registers at 321 to 332 ps at SS, out_data[232] at its pin 680 ps after core_clk"

@@ -70,7 +70,7 @@ $(TOP_DIR)/groute.stamp: $(TOP_DIR)/cts.odb FORCE
 	  $(TOP_SIGNAL_LAYERS) $(TOP_CLOCK_LAYERS))
 
 $(TOP_DIR)/groute.odb: $(TOP_DIR)/groute.stamp
-	$(top_backend_env) SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \
+	$(top_backend_env) SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) MODE=full \
 	  $(run_backend) -log $(TOP_DIR)/groute.log $(TOP_FLOW)/groute.tcl > /dev/null
 	! $(call unmatched_layout,$(TOP_DIR)/groute.log)
 
@@ -86,7 +86,7 @@ $(TOP_DIR)/route.stamp: $(TOP_DIR)/groute.odb FORCE
 	$(call stamp,$< $(TOP_FLOW)/route.tcl flow/scenes.tcl,$(TOP_SIGNAL_LAYERS) $(TOP_CLOCK_LAYERS))
 
 $(TOP_DIR)/route.odb: $(TOP_DIR)/route.stamp
-	$(top_backend_env) SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \
+	$(top_backend_env) SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) MODE=full \
 	  $(run_backend) -log $(TOP_DIR)/route.log $(TOP_FLOW)/route.tcl > /dev/null
 	! $(call unmatched_layout,$(TOP_DIR)/route.log)
 

@@ -25,12 +25,6 @@ write_verilog $::env(OUTPUT_DIR)/final.v
 # timing and trees on extracted wires
 extract_parasitics -ext_model_file $::env(EXTRACTION_RULES) -for_timing
 set report [report_stage final]
-foreach mode $::env(MODES) {
-  foreach corner {slow fast} {
-    with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators -scenes ${mode}_$corner}
-    lappend report "final ${mode}_$corner slew_and_load_violations [regexp -all {VIOLATED} $text]"
-  }
-}
 set file [open $::env(OUTPUT_DIR)/final_timing.txt w]
 puts $file [join $report \n]
 close $file

@@ -8,6 +8,17 @@ foreach lib $::env(LIB_FILES) {
 read_db $::env(OUTPUT_DIR)/cts.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE)
+
+# the scan enables and the clock mux states are constant in every mode, so the timer carries no slew on
+# their nets and the repair passes them by, while sign-off reads the slew all the same (330 ps on 14 scan
+# enable pins of layout 6): they are repaired once with the case analysis lifted
+read_sdc $::env(SDC_FILE)
+unset_case_analysis [get_ports {scan_en scan_in*}]
+unset_case_analysis [get_pins -hierarchical {*g_func.u_enable/QN *g_scan.u_enable/QN *g_scan.u_scan_state/QN}]
+estimate_parasitics -placement
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
+detailed_placement
+
 read_scenes
 set block [ord::get_db_block]
 find_groups

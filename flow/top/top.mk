@@ -34,8 +34,10 @@ TOP_MACRO_HALO := 2
 TOP_WEST_PINS := scan_out* scan_in* scan_en scan_clk rst_por_n sched_sync rst_core_n reg_irq reg_rdata* reg_ack \
   reg_wdata* reg_addr* reg_we reg_req rst_reg_n reg_clk
 
-# power grid, with a third of the M7 tracks left to chip routes
-TOP_M7_PITCH := 19.2
+# power grid, with a third of the M7 tracks left to chip routes; the strap pairs stand 9.6 um apart, since
+# at 19.2 the partitions' supply dropped 2.5% in sign-off's static analysis (layout 6), and 0.9% at 9.6 in a
+# floorplan trial with each partition's 30.9 mW
+TOP_M7_PITCH := 9.6
 
 # synthesis keeps the wrappers as modules and the clock muxes' kit cells as written
 TOP_WRAPPERS := lrm_sync lrm_reset_sync
