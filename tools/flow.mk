@@ -27,8 +27,6 @@ run_synthesis = gatesyn tools/synth.tcl
 run_layout = laypnr -exit -no_splash -threads $(THREADS)
 run_picture = env QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads 1
 run_signoff = signoff run -j $(THREADS)
-run_simulation = poppy sim
-run_verilate = poppy verilate
 
 # a constraint that names nothing is only a warning to the tools, so their logs are read
 unmatched_synthesis = grep -E 'SDC-002.*(nothing is named|matches nothing)' $(1)
