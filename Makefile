@@ -3,6 +3,7 @@ BUILD := build
 MODES := full reduced shift
 
 include tools/flow.mk
+include tools/verify.mk
 
 # partition
 QUAD_TOP := lrm_quad
@@ -163,3 +164,6 @@ ci:
 	scripts/ci.sh
 
 -include flow/quad_backend.mk
+
+# the project's own measurements on the final layouts
+-include $(wildcard verify/*.mk)
