@@ -107,6 +107,10 @@ def main():
     merged = [pins(cell.items) for cell in cells]
     for head, pin in merged[0].items():
         kept = [item for item in pin.items if not (isinstance(item, Group) and item.head.startswith("timing"))]
+
+        # each mode's view marks only the clocks of that mode
+        if any("clock : true;" in view[head].items for view in merged) and "clock : true;" not in kept:
+            kept.insert(0, "clock : true;")
         seen = set()
         for view in merged:
             for timing in groups(view[head].items, "timing"):
