@@ -14,10 +14,12 @@ TOP_CLOCK_SKEW := 50
 # output stream's registers on an early branch. They are set on the tree stage's wire estimate, which the
 # extracted layout reads about 10% lower (layout 5: partition pins 304 to 272 ps, registers 384 to 348,
 # output registers 330 to 297), and hold the partitions' flops and the output registers within the 100 ps
-# that the hierarchy may spread.
+# that the hierarchy may spread. Layout 7 read 0.91 of the estimate at the registers (328 to 356 ps for an aim
+# of 375) and 0.93 at the output registers (321 to 332 for 345), over the plan's 350 and 320. With the output
+# registers held under their pins, an aim of 325 gave 290 to 304 ps, below the plan's 300.
 TOP_PARTITION_LATENCY := 285
-TOP_REGISTER_LATENCY := 375
-TOP_PORT_LATENCY := 345
+TOP_REGISTER_LATENCY := 355
+TOP_PORT_LATENCY := 340
 
 # in shift the partition's link tree (204 ps, quad_full) is 73 ps longer than its core tree
 TOP_PARTITION_TREE_GAP := 73
@@ -27,6 +29,7 @@ TOP_PARTITION_TREE_GAP := 73
 TOP_SETUP_MARGIN := 20
 TOP_HOLD_MARGIN := 15
 TOP_SLEW_MARGIN := 20
+TOP_ECO_HOLD_MARGIN := 10
 TOP_SIGNAL_LAYERS := M2-M7
 TOP_CLOCK_LAYERS := M4-M6
 TOP_FILL_CELLS := $(foreach vt,$(VT_TAGS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
@@ -42,7 +45,7 @@ top_backend_settings = $(TOP_ROOT_BUFFER) $(TOP_TRUNK_BUFFER) '$(TOP_TREE_BUFFER
   $(TOP_CLOCK_SKEW) $(TOP_PARTITION_LATENCY) $(TOP_REGISTER_LATENCY) $(TOP_PORT_LATENCY) $(TOP_DELAY_BUFFER) $(TOP_DELAY_STEP) $(TOP_REPEATER_STEP) \
   $(TOP_PARTITION_TREE_GAP) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_SLEW_MARGIN) '$(DONT_USE)' $(TOP_FAST_LIBS)
 
-.PHONY: cts-top groute-top route-top finish-top gds-top backend-top timing-top signoff-top
+.PHONY: cts-top groute-top route-top eco-top finish-top gds-top backend-top timing-top signoff-top
 
 backend-top: gds-top $(TOP_DIR)/congestion.png $(TOP_DIR)/routed.png
 
@@ -90,10 +93,22 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/route.stamp
 	  $(run_backend) -log $(TOP_DIR)/route.log $(TOP_FLOW)/route.tcl > /dev/null
 	! $(call unmatched_layout,$(TOP_DIR)/route.log)
 
+# hold repaired on the extracted wires of the routed database, and the changed nets routed again
+eco-top: $(TOP_DIR)/eco.odb
+
+$(TOP_DIR)/eco.stamp: $(TOP_DIR)/route.odb FORCE
+	$(call stamp,$< $(addprefix $(TOP_FLOW)/,eco.tcl clocks.tcl checks.tcl) flow/scenes.tcl,$(TOP_ECO_HOLD_MARGIN) \
+	  $(TOP_SIGNAL_LAYERS) $(TOP_CLOCK_LAYERS) '$(DONT_USE)' $(TOP_FAST_LIBS))
+
+$(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.stamp
+	$(top_backend_env) SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	  MODE=full $(run_backend) -log $(TOP_DIR)/eco.log $(TOP_FLOW)/eco.tcl > /dev/null
+	! $(call unmatched_layout,$(TOP_DIR)/eco.log)
+
 # fill, final database, DEF and netlist, timing on extracted wires
 finish-top: $(TOP_DIR)/final.def
 
-$(TOP_DIR)/finish.stamp: $(TOP_DIR)/route.odb FORCE
+$(TOP_DIR)/finish.stamp: $(TOP_DIR)/eco.odb FORCE
 	$(call stamp,$< $(addprefix $(TOP_FLOW)/,finish.tcl clocks.tcl checks.tcl) flow/scenes.tcl,'$(TOP_FILL_CELLS)')
 
 $(TOP_DIR)/final.def: $(TOP_DIR)/finish.stamp
@@ -123,4 +138,4 @@ timing-top: $(TOP_DIR)/final.gds
 	$(run_backend_signoff) signoff/salalah_lrm.toml --only slack,electrical,clocks --out $(BUILD)/signoff/$(TOP_TIMING_RUN)
 
 signoff-top: backend-top
-	$(run_backend_signoff) signoff/salalah_lrm.toml --out $(BUILD)/signoff/$(TOP_SIGNOFF_RUN)
+	$(run_backend_signoff) signoff/salalah_lrm.toml --out $(BUILD)/signoff/$(TOP_SIGNOFF_RUN) $(SIGNOFF_FLAGS)

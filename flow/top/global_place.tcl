@@ -7,6 +7,29 @@ read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE)
 
+# the output stream's registers stay in the band between the release buffer and their pins on the north
+# edge; spread below the memories they reached their pins 680 ps after the clock (layout 7)
+set core [$block getCoreArea]
+set band_bottom [$core yMin]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(TOP_RELEASE_RAM)} {
+    set band_bottom [expr {max($band_bottom, [[$inst getBBox] yMax])}]
+  }
+}
+set band_bottom [expr {$band_bottom + round($::env(MACRO_HALO) * [$block getDbUnitsPerMicron])}]
+set band [odb::dbRegion_create $block output_band]
+odb::dbBox_create $band [$core xMin] $band_bottom [$core xMax] [$core yMax]
+set output_group [odb::dbGroup_create $band output_registers]
+set output_registers {}
+foreach pin [get_fanin -to [get_ports out_*] -startpoints_only] {
+  if {[get_property $pin direction] eq "input"} {
+    set inst [$block findInst [get_full_name [get_property $pin instance]]]
+    $output_group addInst $inst
+    lappend output_registers $inst
+  }
+}
+puts "output band: [llength $output_registers] registers above [expr {double($band_bottom) / [$block getDbUnitsPerMicron]}] um"
+
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
 source $::env(TOP_FLOW_DIR)/scan_stitch.tcl

@@ -1,0 +1,38 @@
+source $::env(TOP_FLOW_DIR)/checks.tcl
+source $::env(TOP_FLOW_DIR)/clocks.tcl
+source flow/scenes.tcl
+
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(OUTPUT_DIR)/route.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE)
+read_scenes
+find_groups
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+
+# hold on extracted wires: the global route's estimate is slower than the drawn wires on the short PHY
+# input nets, which lost 15 ps of their 15 ps margin between global route and extraction
+extract_parasitics -ext_model_file $::env(EXTRACTION_RULES) -for_timing
+set report [report_stage routed]
+
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+
+# only the nets whose pins were added or moved lose their wires; the router keeps every sound wire
+global_route -verbose
+detailed_route -output_drc $::env(OUTPUT_DIR)/eco_drc.rpt -verbose 1
+set violations [detailed_route_num_drvs]
+
+extract_parasitics -ext_model_file $::env(EXTRACTION_RULES) -for_timing
+lappend report {*}[report_stage eco]
+lappend report "eco route violations $violations"
+set file [open $::env(OUTPUT_DIR)/eco_timing.txt w]
+puts $file [join $report \n]
+close $file
+
+check_macros
+check_supplies
+write_db $::env(OUTPUT_DIR)/eco.odb
