@@ -146,13 +146,13 @@ early-quad: $(QUAD_DIR)/placed.def
 clean-quad:
 	rm -rf $(QUAD_DIR)
 
-# sign-off design, bench and mutant checks; the partition is tested where it stands,
-# by the top's bench
+# sign-off design, bench, coverage and mutant checks; the partition is tested where
+# it stands, by the top's bench
 bench-quad:
-	$(run_signoff) signoff/lrm_quad.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/quad_bench
+	$(run_signoff) signoff/lrm_quad.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/quad_bench
 
 bench-top:
-	$(run_signoff) signoff/salalah_lrm.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/top_bench
+	$(run_signoff) signoff/salalah_lrm.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/top_bench
 
 # every level to GDS and the whole sign-off, the partition first since the
 # top reads its views and its run; -k lets the top run after a partition failure

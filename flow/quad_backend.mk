@@ -101,4 +101,4 @@ timing-quad: $(QUAD_DIR)/$(QUAD_TOP).gds
 	$(run_backend_signoff) signoff/lrm_quad.toml --only slack,electrical,clocks --out $(BUILD)/signoff/$(QUAD_TIMING_RUN)
 
 signoff-quad: backend-quad
-	$(run_backend_signoff) signoff/lrm_quad.toml --out $(BUILD)/signoff/$(QUAD_SIGNOFF_RUN)
+	$(run_backend_signoff) signoff/lrm_quad.toml --out $(BUILD)/signoff/$(QUAD_SIGNOFF_RUN) $(SIGNOFF_FLAGS)
