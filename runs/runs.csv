@@ -7,3 +7,5 @@ quad_first_route,c1a5f60,lrm_quad,final,77.3,0.0,7.3,0,0,1738.7,"build/signoff/q
 quad_full_2,564789c,lrm_quad,final,77.3,0.0,7.3,0,0,1738.7,"whole sign-off again on the same layout with the final bench: 25 checks pass; failed crossings (a duplicate entry, removed after), mutants 23 of 30 (caught 29 of 30 after the lanes run was extended, verify_quad_mutants) and record"
 top_full_6,564789c,salalah_lrm,final,64.8,0.0,3.7,0,0,4810.8,"whole sign-off on layout 6 (tree aims of the next commit): failed ir (2.54% against 1.5%), electrical (14 scan-enable pins at 332 ps), levels and record; bench, gatesim, mutants, coverage, power (195.9 mW), goals, DRC and LVS pass"
 top_full_7,fa814ba,salalah_lrm,final,50.5,0.0,2.0,0,0,4858.2,"build/signoff/top_full, flow files committed right after the run, layout 7 (scan enables repaired with their case analysis lifted, M7 strap pairs every 9.6 um): 26 checks pass, IR 0.90%, 196.3 mW; FAIL only on three layout-6 pending rows under which nothing failed, since removed; levels and record open; output registers at 321 to 332 ps at SS, out_data[232] at its pin 680 ps after core_clk"
+quad_full_3,f0a2aa6,lrm_quad,final,77.3,0.0,7.3,0,0,1738.7,"build/signoff/quad_full, the layout of c1a5f60 with views that mark every mode's clocks: SIGNOFF PASS, 28 checks; figures recorded in runs/signoff.csv by the run before, which failed only on its stale record pending row"
+top_full_8,f0a2aa6,salalah_lrm,final,38.2,0.0,6.1,0,0,4685.1,"build/signoff/top_full, layout 8 (output registers held in the band under their pins, aims 340 and 355 ps, hold ECO on the routed database): SIGNOFF PASS, 29 checks, recorded; 195.7 mW, IR 0.90%, outputs 303 to 318 ps and registers 305 to 334 ps at SS in the flow's extraction; RTL before the rate hold clear"

@@ -16,3 +16,23 @@ lrm_quad,setup_slack_ns,0.07732
 lrm_quad,synth_cells,8941
 lrm_quad,timed_endpoints,13154
 lrm_quad,wire_length_um,46560.6
+salalah_lrm,bench_degraded_words_per_cycle,0.9375
+salalah_lrm,bench_full_rate_words_per_cycle,1
+salalah_lrm,bench_lanes,16
+salalah_lrm,bench_reduced_rate_words_per_cycle,0.625
+salalah_lrm,cell_area_um2,4685.12
+salalah_lrm,core_area_um2,83215.1
+salalah_lrm,degraded_throughput,1
+salalah_lrm,die_area_um2,86520.3
+salalah_lrm,excepted_endpoints,1330
+salalah_lrm,exceptions,17
+salalah_lrm,full_rate_throughput,1
+salalah_lrm,hold_slack_ns,0.00609
+salalah_lrm,max_delays_ns,1
+salalah_lrm,period_ns,1
+salalah_lrm,power_mw,195.683
+salalah_lrm,reduced_rate_throughput,1
+salalah_lrm,setup_slack_ns,0.03816
+salalah_lrm,synth_cells,22976
+salalah_lrm,timed_endpoints,38878
+salalah_lrm,wire_length_um,598332
