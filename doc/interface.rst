@@ -500,8 +500,10 @@ Entering shift:
 #. ``scan_clk`` stays low for at least 20 ns, which covers 3 edges of
    ``reg_clk``, the slowest functional clock, so that each mux has disabled its
    functional input.
-#. The next 2 ``scan_clk`` pulses are absorbed by the muxes and reach no flop.
-#. The third pulse is the first shift.
+#. The next 3 ``scan_clk`` pulses are absorbed by the muxes and reach no flop.
+   The first two pass the mux's scan synchronizer and the third raises the
+   domain scan enable.
+#. The fourth pulse is the first shift.
 
 Leaving shift:
 
@@ -509,6 +511,8 @@ Leaving shift:
 #. The next 2 ``scan_clk`` pulses still reach the flops with the domain scan
    enable high, and shift. A load of n bits therefore takes n - 2 pulses with
    ``scan_en`` high and 2 after it falls.
+#. A third pulse reaches no flop and lowers the domain scan enable. Without
+   it the mux stays in scan and the functional clock does not return.
 #. ``scan_clk`` then stays low. Each domain's functional clock returns within
    3 of its own edges.
 
