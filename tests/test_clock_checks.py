@@ -1,0 +1,164 @@
+import os
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[1]
+CASES = ROOT / "tests" / "cases" / "clocks"
+REPORT = ROOT / "verify" / "clocks" / "report.py"
+TOP_NETLIST = ROOT / "build" / "top" / "final.v"
+KIT_MODELS = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "verilog" / "stdcell"
+SWITCHES = 20
+
+
+def top_text():
+    assert TOP_NETLIST.exists(), "the final top netlist is missing: run the top's flow first"
+    return TOP_NETLIST.read_text()
+
+
+def run_make(target, folder, **settings):
+    words = [f"{name}={value}" for name, value in settings.items()]
+    result = subprocess.run(["make", "--no-print-directory", target, f"CLOCKS_DIR={folder}", *words],
+                            cwd=ROOT, capture_output=True, text=True)
+    return result, result.stdout + result.stderr
+
+
+def row(report, name):
+    for line in report.splitlines():
+        if line.startswith(name + " "):
+            return line.split()
+    raise AssertionError(f"no row for {name} in the report")
+
+
+def add_before_end(text, lines):
+    assert text.rstrip().endswith("endmodule")
+    return text.rstrip()[: -len("endmodule")] + lines + "endmodule\n"
+
+
+def run_report(check, *runs):
+    words = []
+    for corner, log, status, annotation in runs:
+        words += ["--run", corner, str(log), str(status), str(annotation)]
+    return subprocess.run([sys.executable, str(REPORT), check, *words], capture_output=True, text=True)
+
+
+def test_truncated_switch_log_fails(tmp_path):
+    status = tmp_path / "exit"
+    status.write_text("1\n")
+    result = run_report("switch", ("SS", CASES / "switch_truncated.log", status, CASES / "applied.txt"))
+    assert result.returncode == 1
+    assert "FAIL SS: the testbench did not finish" in result.stdout
+    assert "FAIL SS: the simulation ended with status 1" in result.stdout
+
+
+def test_glitch_in_log_fails(tmp_path):
+    status = tmp_path / "exit"
+    status.write_text("0\n")
+    result = run_report("switch", ("FF", CASES / "switch_glitch.log", status, CASES / "applied.txt"))
+    assert result.returncode == 1
+    assert "FAIL FF: u_core_mux glitches: 1" in result.stdout
+    assert "clock switch: FAIL" in result.stdout
+
+
+def test_power_up_from_known_state_fails(tmp_path):
+    status = tmp_path / "exit"
+    status.write_text("0\n")
+    result = run_report("power-up", ("none", CASES / "power_up_known_start.log", status, CASES / "none.txt"))
+    assert result.returncode == 1
+    assert "FAIL none: the rate state starts at 0, not unknown" in result.stdout
+
+
+def test_bypassed_synchronizer_glitches(tmp_path):
+    # the core mux's gate takes its enable straight from scan_en, past the
+    # synchronizer and the falling-edge enable flop
+    text = top_text()
+    pattern = r"(NAND2x1_ASAP7_75t_R \\u_core_mux\.g_two\.g_gate\[0\]\.u_gate  \(\.A\([^)]*\),\s*\.B\()([^)]*)(\))"
+    bad, count = re.subn(pattern, r"\g<1>bypass_enable\g<3>", text, count=1)
+    assert count == 1
+    bad = add_before_end(bad, " wire bypass_enable;\n INVx1_ASAP7_75t_R bypass_inverter (.A(scan_en),\n    .Y(bypass_enable));\n")
+    netlist = tmp_path / "bypassed.v"
+    netlist.write_text(bad)
+
+    result, output = run_make("verify-clock-switch", tmp_path / "good", CLOCKS_CORNERS="none", CLOCKS_SWITCHES=SWITCHES)
+    good = (tmp_path / "good" / "switch" / "report.txt").read_text()
+    assert row(good, "u_core_mux")[4] == "0", output
+
+    result, output = run_make("verify-clock-switch", tmp_path / "bad", TOP_NETLIST=netlist, CLOCKS_CORNERS="none",
+                              CLOCKS_SWITCHES=SWITCHES)
+    assert result.returncode != 0
+    report = (tmp_path / "bad" / "switch" / "report.txt").read_text()
+    assert int(row(report, "u_core_mux")[4]) > 0, output
+    assert "FAIL none: u_core_mux glitches" in report
+    assert "clock switch: FAIL" in report
+
+
+def test_unknown_output_fails(tmp_path):
+    # reg_irq taken from a table macro output, which holds its unknown contents
+    text = top_text()
+    macro = re.search(r"fakeram7_128x64 \\u_tables\.u_map_ram\.u_macro  \(\.rd_out\(\{(\S+?),", text)
+    assert macro
+    bad, count = re.subn(r"\.A\([^)]*\),(\s*)\.Y\(reg_irq\)\)", rf".A({macro.group(1)}),\g<1>.Y(reg_irq))", text, count=1)
+    assert count == 1
+    netlist = tmp_path / "unknown_irq.v"
+    netlist.write_text(bad)
+
+    result, output = run_make("verify-power-up", tmp_path / "good", CLOCKS_POWER_UP_CORNER="none")
+    assert result.returncode == 0, output
+    assert "power-up: PASS" in output
+
+    result, output = run_make("verify-power-up", tmp_path / "bad", TOP_NETLIST=netlist, CLOCKS_POWER_UP_CORNER="none")
+    assert result.returncode != 0
+    assert "FAIL none: reg_irq unknown after reset" in output
+    assert "power-up: FAIL" in output
+
+
+def test_cell_missing_from_layout_fails(tmp_path):
+    # a cell that the layout does not hold has no SDF entry
+    bad = add_before_end(top_text(), " wire spare_output;\n INVx1_ASAP7_75t_R spare_inverter (.A(scan_en),\n    .Y(spare_output));\n")
+    netlist = tmp_path / "spare.v"
+    netlist.write_text(bad)
+    result, output = run_make("verify-clock-switch", tmp_path / "bad", TOP_NETLIST=netlist, CLOCKS_CORNERS="FF",
+                              CLOCKS_SWITCHES=2)
+    assert result.returncode != 0
+    assert "FAIL top: no SDF entry for spare_inverter (INVx1_ASAP7_75t_R)" in output
+    assert "FAIL missing SDF annotation" in output
+
+
+def test_first_stage_enable_glitches(tmp_path):
+    # the core gate's enable taken from the first synchronizer stage, which
+    # changes after the rising edge, rather than from the falling-edge flop
+    text = top_text()
+    stage = re.search(r"DFFASRHQNx1_ASAP7_75t_R \\u_core_mux\.g_input\[0\]\.g_func\.u_sync1  \((?:[^;]*?)\.QN\(([^)]*)\)", text)
+    assert stage
+    pattern = r"(NAND2x1_ASAP7_75t_R \\u_core_mux\.g_two\.g_gate\[0\]\.u_gate  \(\.A\([^)]*\),\s*\.B\()([^)]*)(\))"
+    bad, count = re.subn(pattern, rf"\g<1>{stage.group(1)}\g<3>", text, count=1)
+    assert count == 1
+    netlist = tmp_path / "first_stage.v"
+    netlist.write_text(bad)
+    result, output = run_make("verify-clock-switch", tmp_path / "bad", TOP_NETLIST=netlist, CLOCKS_CORNERS="FF",
+                              CLOCKS_SWITCHES=SWITCHES)
+    assert result.returncode != 0
+    report = (tmp_path / "bad" / "switch" / "report.txt").read_text()
+    assert "SDF applied" in report, output
+    assert "FAIL FF: u_core_mux glitches" in report
+
+
+def test_unapplied_sdf_fails(tmp_path):
+    # a copy of the kit's cell models whose NAND2 has lost one delay path, so
+    # that the SDF rows of every NAND2 cell find nothing to set
+    models = tmp_path / "cells"
+    models.mkdir()
+    for source in KIT_MODELS.glob("asap7sc7p5t_*.v"):
+        text = source.read_text()
+        if "module NAND2x1_ASAP7_75t_R " in text:
+            head, tail = text.split("module NAND2x1_ASAP7_75t_R ", 1)
+            body, rest = tail.split("endmodule", 1)
+            assert "(B => Y) = 0;" in body
+            text = head + "module NAND2x1_ASAP7_75t_R " + body.replace("(B => Y) = 0;", "") + "endmodule" + rest
+        (models / source.name).write_text(text)
+    result, output = run_make("verify-clock-switch", tmp_path / "bad", CLOCKS_CELL_MODELS=models, CLOCKS_CORNERS="FF",
+                              CLOCKS_SWITCHES=2)
+    assert result.returncode != 0
+    report = (tmp_path / "bad" / "switch" / "report.txt").read_text()
+    assert "FAIL FF: SDF annotation missing" in report
