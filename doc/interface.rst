@@ -324,9 +324,10 @@ Reset              While asserted                            After it ends
                    (aligner, descrambler, CRC, health        have relocked and their read side is
                    counts and failed flags, FIFO write       armed again, so output words that take
                    side) and the read side of its FIFOs.     one of them leave gaps. Their CRC and
-                   Its rate hold flop takes CTRL.rate. The   loss counts restart at 0. Their FIFO
-                   top and the other partitions are not      error counts keep their values.
-                   affected.
+                   Its rate hold flop takes CTRL.rate, or    loss counts restart at 0. Their FIFO
+                   full rate while the core reset is         error counts keep their values.
+                   asserted too. The top and the other
+                   partitions are not affected.
 ``rst_reg_n``      Holds the register front end (request     A request in flight may or may not have
                    level, ``reg_ack``, ``reg_rdata``,        been executed, and it is not
                    ``reg_irq``). The core domain and all     acknowledged. The port takes a new
@@ -408,10 +409,9 @@ Power-up
 
 #. From power-up, ``rst_por_n``, ``rst_core_n``, ``rst_reg_n`` and all
    ``rst_lnk_n_<q>`` are low and ``scan_en`` is low.
-#. ``core_clk``, ``reg_clk`` and all ``lnk_full_clk_<q>`` start. With the core
-   and link resets low, the rate hold flops take CTRL.rate, which the core
-   reset sets to 0, within 4 ``core_clk`` edges, so the link muxes will start
-   on ``lnk_full_clk``.
+#. ``core_clk``, ``reg_clk`` and all ``lnk_full_clk_<q>`` start. ``rst_por_n``
+   clears the rate hold flops, and the core reset keeps them at full rate, so
+   the link muxes will start on ``lnk_full_clk``.
 #. ``rst_por_n`` rises at least its minimum length after these clocks are
    stable.
 #. ``rst_core_n`` and ``rst_reg_n`` rise, each at least its minimum length

@@ -140,10 +140,14 @@ Rate select
 
 The rate is chosen at link training with the link held in reset. Each
 partition holds it in ``lrm_rate_hold``, a non-scan kit flop on ``core_clk``
-without reset. The flop loads ``cfg_rate`` (CTRL.rate) while ``rst_lnk_n``,
-seen through a two-stage synchronizer on ``core_clk``, is low, and holds its
-value otherwise. A core reset alone therefore cannot change the rate of a
-running link. The flop replaces the latch of the plan, which no timing mode
+that ``rst_por_n`` clears to full rate. The flop loads ``cfg_rate``
+(CTRL.rate) while ``rst_lnk_n``, seen through a two-stage synchronizer on
+``core_clk``, is low, and holds its value otherwise. While the partition's
+core reset is asserted as well, it loads full rate, the reset value of
+CTRL.rate. A core reset alone therefore cannot change the rate of a
+running link. The power-on clear is needed because ``core_clk`` reaches the
+flop only after ``rst_por_n`` has risen, so without it the link muxes would
+start on an unknown select. The flop replaces the latch of the plan, which no timing mode
 could clock. It drives the link mux select and, registered,
 ``sts_rate``.
 

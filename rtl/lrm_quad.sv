@@ -54,6 +54,8 @@ module lrm_quad
   // link clock and resets
   lrm_rate_hold u_rate_hold (
     .clk(core_clk),
+    .por_n(rst_por_n),
+    .core_rst_n(core_rst_sync_n),
     .rst_lnk_n(rst_lnk_n),
     .d(cfg_rate),
     .q(rate)

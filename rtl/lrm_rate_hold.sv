@@ -1,5 +1,7 @@
 module lrm_rate_hold (
   input  logic clk,
+  input  logic por_n,
+  input  logic core_rst_n,
   input  logic rst_lnk_n,
   input  logic d,
   output logic q
@@ -20,12 +22,15 @@ module lrm_rate_hold (
   );
 
   // the rate loads only while the link is held in reset, so a core reset alone
-  // cannot change it; the flop is a non-scan kit cell and has no reset
-  assign next = link_run ? q : d;
+  // cannot change it; rst_por_n clears the flop, since core_clk reaches it only
+  // after rst_por_n has risen and the link muxes must start at full rate
+  assign next = link_run ? q : d & core_rst_n;
 
-  DFFHQNx1_ASAP7_75t_R u_flop (
+  DFFASRHQNx1_ASAP7_75t_R u_flop (
     .QN(q_n),
     .D(next),
+    .RESETN(por_n),
+    .SETN(1'b1),
     .CLK(clk)
   );
 

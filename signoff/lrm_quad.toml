@@ -103,7 +103,7 @@ reason = "the partition reset is released through a reset synchronizer on the li
 [[crossing]]
 scheme = "static"
 from = ["rst_por_n"]
-reason = "the power-on reset clears the clock mux enables and is released before any clock is selected"
+reason = "the power-on reset clears the clock mux enables and the rate hold flop, and is released before any clock is selected, so core_clk reaches the rate hold flop only after its release"
 
 # scan is added in layout
 
