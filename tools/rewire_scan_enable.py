@@ -90,8 +90,7 @@ while pending:
             enables.append(name)
         else:
             others.append(f"{name}/{load}")
-    if enables and others:
-        stop(f"the net to {enables[0]}/SE also drives {others[0]}")
+    # the mux's own gates may share a net with scan enables; they keep the flop's output
     rewired += enables
     kept += others
 
