@@ -1,0 +1,26 @@
+# the top timed as one design with its partition copies: the top's constraints, the partitions' own
+# exceptions, and the top's exceptions at the partition pins taken through them, since a pin inside the
+# hierarchy ends no path
+source sdc/salalah_lrm.sdc
+
+foreach quad {0 1 2 3} {
+  set partition u_quad$quad
+
+  # asynchronous inputs of the partition, bounded as in the partition's own constraints
+  set partition_resets [get_pins [list $partition/rst_lnk_n $partition/rst_por_n]]
+  set_max_delay 1000 -ignore_clock_latency -through $partition_resets
+  set_false_path -hold -through $partition_resets
+  set partition_settings [get_pins [list $partition/cfg_lock_count[*] $partition/cfg_fail_limit[*]]]
+  set_max_delay 1000 -ignore_clock_latency -through $partition_settings
+  set_false_path -hold -through $partition_settings
+
+  # every crossing between the partition's link tree and core_clk lands in a synchronizer or a reset
+  # synchronizer, as in the partition's own constraints
+  if {$mode ne "shift"} {
+    set link_clock [expr {$mode eq "reduced" ? "lnk_red_clk_$quad" : "lnk_full_clk_$quad"}]
+    set_max_delay 1000 -ignore_clock_latency -from [get_clocks $link_clock] -to [get_clocks core_clk]
+    set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks $link_clock]
+    set_false_path -hold -from [get_clocks $link_clock] -to [get_clocks core_clk]
+    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks $link_clock]
+  }
+}
