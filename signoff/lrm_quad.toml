@@ -96,6 +96,12 @@ from = ["cfg_lock_count", "cfg_fail_limit"]
 reason = "settings written while the link is held in reset, into two-stage synchronizers on the link tree"
 
 [[crossing]]
+scheme = "other"
+from = ["core_rst_sync_n"]
+to = ["u_rate_hold.u_flop"]
+reason = "the synchronized core reset is released on core_clk by the top's reset synchronizer and timed as a core input, and the rate hold flop is on core_clk, so this path is synchronous and timed; it is named below only for its crossing into the link tree"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_lnk_n", "core_rst_sync_n", "u_link_reset.*"]
 reason = "the partition reset is released through a reset synchronizer on the link tree, and the link side's reset through another on core_clk, so the read side leaves reset last; the raw link reset also enters the rate hold flop through a two-stage synchronizer on core_clk"
