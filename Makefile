@@ -32,7 +32,7 @@ TOP_BLOCKS :=
 
 -include flow/top/top.mk
 
-.PHONY: all synth-quad floorplan-quad global-quad place-quad report-quad equivalence-quad early-quad design-quad model clean-quad bench-quad bench-top signoff ci FORCE
+.PHONY: verify verify-tests all synth-quad floorplan-quad global-quad place-quad report-quad equivalence-quad early-quad design-quad model clean-quad bench-quad bench-top signoff ci FORCE
 FORCE:
 
 all: place-quad
@@ -155,9 +155,18 @@ bench-top:
 	$(run_signoff) signoff/salalah_lrm.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/top_bench
 
 # every level to GDS and the whole sign-off, the partition first since the
-# top reads its views and its run; -k lets the top run after a partition failure
+# top reads its views and its run, then the project's own measurements on the
+# final layouts; -k lets each step run after a failure of one before
 signoff:
-	$(MAKE) -k signoff-quad signoff-top
+	$(MAKE) -k signoff-quad signoff-top verify
+
+# the project's own measurements, and their tests on damaged copies of the
+# final layouts
+verify: verify-layout verify-scan verify-power-up verify-clock-switch verify-timing verify-tests
+
+verify-tests:
+	$(run_python) -m pytest -q -p no:cacheprovider -m layout tests/test_layout_check.py tests/test_scan_check.py \
+	  tests/test_clock_checks.py tests/test_timing_checks.py
 
 # the test command of continuous integration
 ci:
