@@ -3,6 +3,7 @@ import re
 import subprocess
 import sys
 from pathlib import Path
+import pytest
 
 ROOT = Path(__file__).resolve().parents[1]
 CASES = ROOT / "tests" / "cases" / "clocks"
@@ -69,6 +70,7 @@ def test_power_up_from_known_state_fails(tmp_path):
     assert "FAIL none: the rate state starts at 0, not unknown" in result.stdout
 
 
+@pytest.mark.layout
 def test_bypassed_synchronizer_glitches(tmp_path):
     # the core mux's gate takes its enable straight from scan_en, past the
     # synchronizer and the falling-edge enable flop
@@ -93,6 +95,7 @@ def test_bypassed_synchronizer_glitches(tmp_path):
     assert "clock switch: FAIL" in report
 
 
+@pytest.mark.layout
 def test_unknown_output_fails(tmp_path):
     # reg_irq taken from a table macro output, which holds its unknown contents
     text = top_text()
@@ -113,6 +116,7 @@ def test_unknown_output_fails(tmp_path):
     assert "power-up: FAIL" in output
 
 
+@pytest.mark.layout
 def test_cell_missing_from_layout_fails(tmp_path):
     # a cell that the layout does not hold has no SDF entry
     bad = add_before_end(top_text(), " wire spare_output;\n INVx1_ASAP7_75t_R spare_inverter (.A(scan_en),\n    .Y(spare_output));\n")
@@ -125,6 +129,7 @@ def test_cell_missing_from_layout_fails(tmp_path):
     assert "FAIL missing SDF annotation" in output
 
 
+@pytest.mark.layout
 def test_first_stage_enable_glitches(tmp_path):
     # the core gate's enable taken from the first synchronizer stage, which
     # changes after the rising edge, rather than from the falling-edge flop
@@ -144,6 +149,7 @@ def test_first_stage_enable_glitches(tmp_path):
     assert "FAIL FF: u_core_mux glitches" in report
 
 
+@pytest.mark.layout
 def test_unapplied_sdf_fails(tmp_path):
     # a copy of the kit's cell models whose NAND2 has lost one delay path, so
     # that the SDF rows of every NAND2 cell find nothing to set

@@ -63,6 +63,7 @@ def top_def():
     return TOP_DEF.read_text()
 
 
+@pytest.mark.layout
 def test_final_layouts_measured(tmp_path):
     assert QUAD_ODB.exists() and TOP_ODB.exists(), "a final database is missing"
     result, rows = run_make(tmp_path, QUAD_ODB, TOP_ODB, strict=False)
@@ -71,6 +72,7 @@ def test_final_layouts_measured(tmp_path):
     assert all(verdict in ("met", "MISSED") for _, verdict in rows.values())
 
 
+@pytest.mark.layout
 def test_pin_on_wrong_edge_fails(tmp_path, quad_def):
     die_height = int(re.search(r"DIEAREA \( 0 0 \) \( \d+ (\d+) \)", quad_def).group(1))
     pattern = r"(- phy_rx_data\[5\] \+ NET .*?\+ FIXED \( )(\d+) (\d+)( \) N ;)"
@@ -86,6 +88,7 @@ def test_pin_on_wrong_edge_fails(tmp_path, quad_def):
     assert "phy_rx_data[5]" in rows[("partition", "PHY pins on the south edge")][0]
 
 
+@pytest.mark.layout
 def test_turned_macro_fails(tmp_path, quad_def):
     bad, count = re.subn(r"(g_lane\\\[1\\\]\.u_fifo\.u_ram\.u_macro fakeregfile_32x46 \+ FIXED \( \d+ \d+ \)) N",
                          r"\1 FN", quad_def, count=1)
@@ -99,6 +102,7 @@ def test_turned_macro_fails(tmp_path, quad_def):
     assert "MY pins east" in rows[("partition", "fakeregfile_32x46 placement")][0]
 
 
+@pytest.mark.layout
 def test_slvt_over_limit_fails(tmp_path, quad_def):
     turned = iter(range(10**6))
 
@@ -114,6 +118,7 @@ def test_slvt_over_limit_fails(tmp_path, quad_def):
     assert missed(rows) == [("partition", "SLVT share")]
 
 
+@pytest.mark.layout
 def test_removed_m7_blockage_fails(tmp_path, top_def):
     bad, count = re.subn(r"^    - LAYER M7 RECT \( \d+ 0 \) \( \d+ \d+ \) ;\n", "", top_def, count=1, flags=re.M)
     assert count == 1
@@ -126,6 +131,7 @@ def test_removed_m7_blockage_fails(tmp_path, top_def):
     assert missed(rows) == [("top", "M7 tracks reserved")]
 
 
+@pytest.mark.layout
 def test_wires_in_reserved_stripe_fail(tmp_path, top_def):
     stripe = re.search(r"^    - LAYER M7 RECT \( (\d+) 0 \) \( (\d+) (\d+) \) ;", top_def, flags=re.M)
     x = (int(stripe.group(1)) + int(stripe.group(2))) // 2 // 4 * 4

@@ -125,12 +125,14 @@ def final_cells(tmp_path_factory):
     return cells
 
 
+@pytest.mark.layout
 def test_final_netlists_pass(tmp_path, final_cells):
     result, chains = trace(tmp_path, TOP_NETLIST, QUAD_NETLIST, final_cells)
     assert result.returncode == 0, result.stdout + result.stderr
     assert len(chains) == 10
 
 
+@pytest.mark.layout
 def test_final_swapped_scan_inputs_fail(tmp_path, final_cells):
     _, chains = trace(tmp_path / "good", TOP_NETLIST, QUAD_NETLIST, final_cells)
     flops = [flop["name"].split("/", 1)[1] for flop in chains[0]["flops"] if "[" in flop["name"]]
@@ -142,6 +144,7 @@ def test_final_swapped_scan_inputs_fail(tmp_path, final_cells):
     assert bad[0]["length"] < chains[0]["length"]
 
 
+@pytest.mark.layout
 def test_final_cut_chain_fails(tmp_path, final_cells):
     quad = damaged(tmp_path, QUAD_NETLIST, "quad.v", r"\n assign scan_out\[0\] = [^;]*;", "\n assign scan_out[0] = 1'b0;")
     result, _ = trace(tmp_path, TOP_NETLIST, quad, final_cells)
@@ -151,6 +154,7 @@ def test_final_cut_chain_fails(tmp_path, final_cells):
 
 # the simulation on a partition whose link mux passes the full-rate link clock
 # in place of scan_clk; the chains are intact, so only the simulation sees it
+@pytest.mark.layout
 def test_simulation_fails_on_miswired_mux(tmp_path):
     assert QUAD_NETLIST.exists() and TOP_NETLIST.exists(), "the final netlists are missing: run the top and partition flows first"
     full_rate = re.search(r"\\u_link_mux\.g_three\.g_gate\[0\]\.u_gate\s+\(\.A\(([^)]*)\)", QUAD_NETLIST.read_text()).group(1)

@@ -6,6 +6,8 @@ import subprocess
 import sys
 from pathlib import Path
 
+import pytest
+
 ROOT = Path(__file__).resolve().parents[1]
 CASES = ROOT / "tests" / "cases" / "timing"
 CHECKER = ROOT / "verify" / "timing" / "check_timing.py"
@@ -214,6 +216,7 @@ def test_missing_signoff_report_is_told(tmp_path):
     assert "no sign-off report was named" in summary
 
 
+@pytest.mark.layout
 def test_missing_database_fails_through_make(tmp_path):
     result = subprocess.run(["make", "-s", "--no-print-directory", "verify-timing", f"QUAD_ODB={tmp_path}/none.odb",
                              f"VERIFY_TIMING_DIR={tmp_path}/out"], cwd=ROOT, capture_output=True, text=True)
