@@ -16,13 +16,17 @@ TOP_CLOCK_SKEW := 50
 # output registers 330 to 297), and hold the partitions' flops and the output registers within the 100 ps
 # that the hierarchy may spread. Layout 7 read 0.91 of the estimate at the registers (328 to 356 ps for an aim
 # of 375) and 0.93 at the output registers (321 to 332 for 345), over the plan's 350 and 320. With the output
-# registers held under their pins, an aim of 325 gave 290 to 304 ps, below the plan's 300.
+# registers held under their pins the output branch read 290 to 304 ps for 325 and 303 to 318 for 340 (layout
+# 8), but 326 to 335 for 340 once the branch's delay came mostly from its delay buffers (layout 9). The
+# registers' earliest sink read 298 ps in flat timing for an aim of 355 (layout 10).
+TOP_PORT_LATENCY := 325
 TOP_PARTITION_LATENCY := 285
-TOP_REGISTER_LATENCY := 355
-TOP_PORT_LATENCY := 340
+TOP_REGISTER_LATENCY := 360
 
-# in shift the partition's link tree (204 ps, quad_full) is 73 ps longer than its core tree
-TOP_PARTITION_TREE_GAP := 73
+# in shift the partition's link tree (204 ps, quad_full) is 73 ps longer than its core tree, but with that gap
+# the flat timing of layout 10 put the partitions' core flops 52 ps after their link flops at SS and 40 at FF,
+# and the link to core synchronizers missed hold in shift by 19 ps at FF
+TOP_PARTITION_TREE_GAP := 35
 
 # repair margins, routing and fill; sign-off's extraction read a scan enable net that the flow's own had at
 # the limit 19% over it (layout 4)
@@ -30,6 +34,9 @@ TOP_SETUP_MARGIN := 20
 TOP_HOLD_MARGIN := 15
 TOP_SLEW_MARGIN := 20
 TOP_ECO_HOLD_MARGIN := 10
+TOP_ECO_HOLD_STEP := 5
+TOP_ECO_HOLD_TARGET := 5
+TOP_ECO_ROUNDS := 3
 TOP_SIGNAL_LAYERS := M2-M7
 TOP_CLOCK_LAYERS := M4-M6
 TOP_FILL_CELLS := $(foreach vt,$(VT_TAGS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
@@ -97,11 +104,12 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/route.stamp
 eco-top: $(TOP_DIR)/eco.odb
 
 $(TOP_DIR)/eco.stamp: $(TOP_DIR)/route.odb FORCE
-	$(call stamp,$< $(addprefix $(TOP_FLOW)/,eco.tcl clocks.tcl checks.tcl) flow/scenes.tcl,$(TOP_ECO_HOLD_MARGIN) \
+	$(call stamp,$< $(addprefix $(TOP_FLOW)/,eco.tcl clocks.tcl checks.tcl) flow/scenes.tcl,$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_HOLD_STEP) $(TOP_ECO_HOLD_TARGET) $(TOP_ECO_ROUNDS) \
 	  $(TOP_SIGNAL_LAYERS) $(TOP_CLOCK_LAYERS) '$(DONT_USE)' $(TOP_FAST_LIBS))
 
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.stamp
 	$(top_backend_env) SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	  ECO_HOLD_STEP=$(TOP_ECO_HOLD_STEP) ECO_HOLD_TARGET=$(TOP_ECO_HOLD_TARGET) ECO_ROUNDS=$(TOP_ECO_ROUNDS) \
 	  MODE=full $(run_backend) -log $(TOP_DIR)/eco.log $(TOP_FLOW)/eco.tcl > /dev/null
 	! $(call unmatched_layout,$(TOP_DIR)/eco.log)
 

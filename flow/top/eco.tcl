@@ -12,23 +12,30 @@ read_scenes
 find_groups
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
+proc fast_hold {} {
+  tcl::mathfunc::min {*}[lmap mode $::env(MODES) {worst_slack -min -scene ${mode}_fast}]
+}
+
 # hold on extracted wires: the global route's estimate is slower than the drawn wires on the short PHY
-# input nets, which lost 15 ps of their 15 ps margin between global route and extraction
+# input nets, which lost their 15 ps margin between global route and extraction (layout 7). A repair on
+# extracted wires reached its 10 ps, and routing its buffers left 1.8 (layout 11), so each round is judged
+# again on the routed wires
 extract_parasitics -ext_model_file $::env(EXTRACTION_RULES) -for_timing
 set report [report_stage routed]
+set violations 0
+for {set round 1} {$round <= $::env(ECO_ROUNDS) && [fast_hold] < $::env(ECO_HOLD_TARGET)} {incr round} {
+  repair_timing -hold -hold_margin [expr {$::env(ECO_HOLD_MARGIN) + ($round - 1) * $::env(ECO_HOLD_STEP)}]
+  detailed_placement
+  check_placement -verbose
 
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-detailed_placement
-check_placement -verbose
-
-# only the nets whose pins were added or moved lose their wires; the router keeps every sound wire
-global_route -verbose
-detailed_route -output_drc $::env(OUTPUT_DIR)/eco_drc.rpt -verbose 1
-set violations [detailed_route_num_drvs]
-
-extract_parasitics -ext_model_file $::env(EXTRACTION_RULES) -for_timing
-lappend report {*}[report_stage eco]
-lappend report "eco route violations $violations"
+  # only the nets whose pins were added or moved lose their wires; the router keeps every sound wire
+  global_route -verbose
+  detailed_route -output_drc $::env(OUTPUT_DIR)/eco_drc.rpt -verbose 1
+  set violations [detailed_route_num_drvs]
+  extract_parasitics -ext_model_file $::env(EXTRACTION_RULES) -for_timing
+  lappend report {*}[report_stage eco_$round]
+  lappend report "eco round $round route violations $violations"
+}
 set file [open $::env(OUTPUT_DIR)/eco_timing.txt w]
 puts $file [join $report \n]
 close $file
