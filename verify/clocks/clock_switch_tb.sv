@@ -234,15 +234,23 @@ module clock_switch_tb;
     end
   endtask
 
+  // the power-on reset returns every link mux to full rate, so the full-rate
+  // clocks run through it, as at power-up, and CTRL is written again after it
   task automatic por_pulse();
     por_pulses++;
     step("rst_por_n pulse");
+    for (int q = 0; q < 4; q++) start_clock(q);
     hold_all(1'b0);
     rst_por_n = 1'b0;
     #(draw(8 * NS, 12 * NS));
+    for (int q = 0; q < 4; q++) select(q, FUNCTIONAL);
     rst_por_n = 1'b1;
     #(draw(15 * NS, 20 * NS));
     hold_all(1'b1);
+    if (rate) begin
+      rate = 1'b0;
+      write_ctrl();
+    end
   endtask
 
   // no switch: domain resets and rst_por_n at random phases; the count of
