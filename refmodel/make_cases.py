@@ -115,6 +115,22 @@ def lock_three():
     return setup
 
 
+@case
+def lock_nine():
+    rng = random.Random(909)
+    channels = spread_channels(rng, 1)
+    setup = link(rng, FULL, channels, hold=2, lock_count=9, periods=4, sync_period=0x5C0)
+    return setup
+
+
+@case
+def lock_one():
+    rng = random.Random(101)
+    channels = spread_channels(rng, 1)
+    setup = link(rng, FULL, channels, hold=2, lock_count=1, lead_periods=5, periods=4, sync_period=0x6C0)
+    return setup
+
+
 # checks on each case
 
 def check(name, run):

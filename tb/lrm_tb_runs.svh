@@ -996,4 +996,8 @@
     case_run("marker_loss", 0);
     stream_stop();
     case_run("lock_three", 0);
+    stream_stop();
+    case_run("lock_nine", 0);
+    stream_stop();
+    case_run("lock_one", 0);
   endtask
