@@ -5,6 +5,7 @@
     "rtl/lrm_sync.sv",
     "rtl/lrm_gray_sync.sv",
     "rtl/lrm_reset_sync.sv",
+    "rtl/lrm_sync_clear.sv",
     "rtl/lrm_rate_hold.sv",
     "rtl/lrm_clock_mux.sv",
     "rtl/lrm_fifo_ram.sv",

@@ -334,8 +334,9 @@ Reset              While asserted                            After it ends
                    registers keep their state.               request once the core side of the
                                                              handshake is idle.
 ``rst_por_n``      Clears the enable flops of all clock      Each mux starts on its selected input
-                   muxes, which stops all clocks inside the  within 3 edges of it. ``rst_por_n`` is
-                   block at once.                            for power-up only.
+                   muxes, which stops all clocks inside the  within 3 edges of it, every link mux on
+                   block at once, and sets every partition   ``lnk_full_clk``. ``rst_por_n`` is for
+                   to full rate.                             power-up only.
 =================  ========================================  ========================================
 
 No port accepts a transfer while the logic behind it is in reset.
@@ -386,8 +387,8 @@ Reset              Minimum                               Basis
 =================  ====================================  ==================================================
 ``rst_por_n``      2 ``reg_clk`` cycles (8 ns), with     No clock is needed to clear the enable flops. Two
                    each clock that a mux will select     falling edges of the slowest functional clock
-                   running                               leave no capture in flight in any enable
-                                                         synchronizer.
+                   running, ``lnk_full_clk_<q>``         leave no capture in flight in any enable
+                   included                              synchronizer.
 ``rst_core_n``     8 ``core_clk`` cycles and 6 cycles    The write side clears on the second edge of its
                    of the slowest link clock in use (8   link clock and its cleared count takes 3 core
                    ns at full rate, 9.6 ns when a        cycles to cross, 6.2 ns at reduced rate. The core
@@ -410,8 +411,9 @@ Power-up
 #. From power-up, ``rst_por_n``, ``rst_core_n``, ``rst_reg_n`` and all
    ``rst_lnk_n_<q>`` are low and ``scan_en`` is low.
 #. ``core_clk``, ``reg_clk`` and all ``lnk_full_clk_<q>`` start. ``rst_por_n``
-   clears the rate hold flops, and the core reset keeps them at full rate, so
-   the link muxes will start on ``lnk_full_clk``.
+   clears the rate hold flops and their link reset synchronizers, and the core
+   reset keeps them at full rate, so the link muxes will start on
+   ``lnk_full_clk``.
 #. ``rst_por_n`` rises at least its minimum length after these clocks are
    stable.
 #. ``rst_core_n`` and ``rst_reg_n`` rise, each at least its minimum length

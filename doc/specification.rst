@@ -147,7 +147,10 @@ core reset is asserted as well, it loads full rate, the reset value of
 CTRL.rate. A core reset alone therefore cannot change the rate of a
 running link. The power-on clear is needed because ``core_clk`` reaches the
 flop only after ``rst_por_n`` has risen, so without it the link muxes would
-start on an unknown select. The flop replaces the latch of the plan, which no timing mode
+start on an unknown select. ``rst_por_n`` also clears the flop's two-stage
+link reset synchronizer (``lrm_sync_clear``) to a running link, so the flop
+keeps its cleared value until the synchronizer has seen the link reset and a
+four-state simulation sees no unknown select. The flop replaces the latch of the plan, which no timing mode
 could clock. It drives the link mux select and, registered,
 ``sts_rate``.
 

@@ -11,12 +11,14 @@ module lrm_rate_hold (
   logic next;
   logic q_n;
 
-  // link reset seen on the core clock
-  lrm_sync #(
-    .WIDTH(1),
-    .STAGES(2)
+  // link reset seen on the core clock; rst_por_n clears the synchronizer to a
+  // running link, so that the flop holds its cleared value until the reset is
+  // seen
+  lrm_sync_clear #(
+    .CLEAR(1'b1)
   ) u_reset_sync (
     .clk(clk),
+    .clear_n(por_n),
     .d(rst_lnk_n),
     .q(link_run)
   );
