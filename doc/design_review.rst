@@ -7,9 +7,10 @@ The table lists the failing cases found in the plan before design work
 test or run that checks each case now. Each case was worked through as a
 concrete example, and no requirement was eased. Test runs are those of
 Salalah-LRM specification, Verification, and model runs those of the protocol
-models. A run named here exercises the case, and the runs whose checks do not
-yet all pass are listed with the testbench. Entries marked planned have no
-run yet.
+models. The project's own measurements on the final layouts are named by their
+make target (``verify-*``). A run named here exercises the case, and the runs
+whose checks do not yet all pass are listed with the testbench. Entries
+marked planned have no run yet.
 
 .. list-table::
    :header-rows: 1
@@ -27,15 +28,18 @@ run yet.
      - serious
      - Root at the middle of the north edge with a trunk to the block centre,
        and each partition pin at the centre of its north edge.
-     - quad_full (partition tree 121 to 136 ps). Planned: clock tree check on
-       the routed top, every mode, both corners.
+     - quad_full (partition tree). The flat clock measurement
+       ``verify-timing`` on the final layouts (``core_clk`` at every sink
+       across the hierarchy, every mode, SS and FF).
    * - DR-2
      - The output stream cannot meet its 500 ps output delay at the 350 ps
        insertion cap, since 1.05 x (350 + 104) ps is 477 ps against 470 ps
        before any route.
      - serious
-     - The ``out_*`` registers hang on an early branch at no more than 320 ps.
-     - Planned: routed top timing in ``full`` and ``reduced``.
+     - The ``out_*`` registers hang on an early branch at no more than 320 ps,
+       placed in a band under their pins.
+     - top_full (output setup and hold, every mode and corner).
+       ``verify-timing`` (``out_*`` registers against 320 ps, flat).
    * - DR-3
      - A link reset alone cleared the FIFO write pointer while the read side
        ran on. Several Gray bits changed at once under the synchronizer, stale
@@ -53,8 +57,11 @@ run yet.
      - Enables cleared asynchronously by ``rst_por_n`` (SR-1, SR-2), after
        which only the selected clock is needed. The tester protocol is stated.
      - Power-up of every testbench run, and the mux proof of the equivalence
-       step. Planned: switch simulation with stopped inputs, four-state
-       simulation.
+       step. ``verify-power-up`` (four-state from power-up on the final
+       netlists) and ``verify-clock-switch`` (stopped inputs and power-on
+       reset pulses). Their first runs found the link mux selects unknown
+       after the power-on reset, since fixed by clearing the rate hold flop
+       and its synchronizer with ``rst_por_n``.
    * - DR-5
      - ``scan_en`` reached the flops while the mux changed clocks one to three
        edges later, so each domain shifted or captured at the functional rate
@@ -62,7 +69,10 @@ run yet.
      - serious
      - The mux sequences its domain's scan enable with the clock source, and
        the protocol gives fixed pulse counts for shift.
-     - Planned: scan shift simulation at random phase.
+     - ``verify-scan`` (flush, and capture followed by an unload entering
+       shift at random phase, through all ten chains of the final netlists).
+       Its first run found the protocol one pulse short on entry and on exit,
+       and the interface was corrected.
    * - DR-6
      - A failure seen in the cycle before a scheduled switch overwrote a shadow
        register that still held the previous fetch, so the block switched to a
@@ -97,7 +107,8 @@ run yet.
      - moderate
      - Gating and combining stages built of NAND gates of one cell, with the
        input duty stated.
-     - Planned: switch simulation reporting the residual duty-cycle error.
+     - ``verify-clock-switch`` (duty-cycle error at every mux output, SS and
+       FF).
    * - DR-10
      - One staging register in a slot-parity release buffer held only for
        releases in tag order. An out-of-order schedule lost a word on the third
@@ -136,6 +147,7 @@ run yet.
      - ``scan_clk`` pin at the south centre beside the link clocks. The link
        tree is built at about 204 ps.
      - quad_full (trees per mode, PHY-input hold at SS and FF).
+       ``verify-timing`` (link insertion and skew per partition and mode).
    * - DR-15
      - A 32-bit register write to a 64-bit table row rewrote the other half,
        since the macro has no write mask.
@@ -147,7 +159,8 @@ run yet.
        for its power ring, so the end partitions fell outside the core.
      - minor
      - Width 4W + 3C + 2E with an edge margin of 5 um.
-     - Top floorplan check in top_first_place.
+     - Top floorplan check in top_first_place. ``verify-layout`` on the final
+       top.
    * - DR-17
      - Hold buffers on about 2,950 macro inputs were in neither the cell nor
        the area estimate.
@@ -160,8 +173,8 @@ run yet.
        error.
      - minor
      - Lock count at least two, and the first period after lock is not judged.
-     - ``errors`` (case ``lock_three``), ``reduced`` (lock count 3). Planned:
-       lock counts 0 and 1.
+     - ``errors`` (cases ``lock_three``, ``lock_nine`` and ``lock_one``),
+       ``reduced`` (lock count 3). Lock count 0 is not run.
    * - SR-1
      - The mux enables were cleared by the domain reset, so ``rst_core_n``
        stopped ``core_clk`` inside the block. Synchronously reset outputs kept
@@ -179,7 +192,8 @@ run yet.
      - serious
      - Fixed by ``rst_por_n``. Domain resets no longer reach the muxes, and
        clocks change only through the synchronized enables.
-     - Planned: switch simulation with domain resets asserted at random phase.
+     - ``verify-clock-switch`` (domain resets and power-on reset pulses at
+       random phase).
    * - SR-3
      - The rate lived in a core register, so a core reset alone set the default
        rate and switched running links under live traffic.
@@ -195,7 +209,8 @@ run yet.
      - serious
      - Open. The rule of one functional pulse per capture is an open item of
        the specification and is not built.
-     - Planned: scan capture pulse count.
+     - Open. ``verify-scan`` prints the functional edges that each domain
+       receives between leaving and entering shift, and does not judge them.
    * - SR-5
      - With banks chosen by slot parity, tags 4, 6 and 8 released in successive
        cycles while new words arrived gave three conflicts in one bank and lost

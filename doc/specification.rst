@@ -651,7 +651,9 @@ The output stream has an output delay of 500 ps and a setup uncertainty of
 about 104 ps of clock-to-output at SS (estimate) the left side is already
 477 ps with no route. The ``out_*`` registers therefore hang on an early
 branch at no more than 320 ps, which leaves 1.05 x (320 + 104) = 445 ps and
-about 23 ps for the route. They stand next to their pins on the north edge.
+about 23 ps for the route. They stand next to their pins on the north edge,
+held by a placement group in the band between the release buffer and the
+edge.
 
 Link clocks
 -----------
@@ -807,24 +809,48 @@ Run                      Main checks
                          a bad CRC in the first period after lock, register decode
 =======================  ==============================================================
 
-Still planned in the testbench are lock counts 0, 1 and 15, lane skews up to
-16 core cycles, clock wander within and beyond the allowed range, CTRL writes
-during traffic, switches to every single-lane configuration, power-up with late clocks and the scan capture pulse count of
-Open items. A table access cannot meet a fetch at the ports, so that case
-rests on the protocol model.
+The ``errors`` run also takes lock counts 9 and 1. Still planned in the
+testbench are lock counts 0 and 15, lane skews up to 16 core cycles, clock
+wander within and beyond the allowed range, CTRL writes during traffic,
+switches to every single-lane configuration and power-up with late clocks. The
+scan capture pulse count is an open item (Open items). A table access cannot
+meet a fetch at the ports, so that case rests on the protocol model.
 
 The flow adds these checks. The protocol models (``switchover`` and
 ``pipeline``) run outside CI, and their findings are recorded with the models.
 CI runs the floorplan and scan check on the placed partition (aspect,
 utilization, macro pin edges and grid, keep-outs, pin sides and lane order,
 pin and supply layers, and each scan chain closed on one clock with no
-synchronizer in it) and the equivalence step. The partition's sign-off run is
-quad_full. Planned are a switch simulation of the clock muxes on the final
-netlist (200 switches at random phase, domain resets at random phase, stopped
-inputs and power-up, reporting the shortest output phase and the residual
-duty-cycle error), a four-state simulation, a scan shift simulation entering
-shift at random phase, and the clock tree check and timing of the routed top,
-flat across the hierarchy in all modes at both corners.
+synchronizer in it) and the equivalence step. The whole sign-off runs are
+quad_full and top_full. After them ``make signoff`` runs the project's own
+measurements on the final layouts of both levels.
+
+=========================  ===================================================================
+Target                     What it measures
+=========================  ===================================================================
+``verify-layout``          SLVT share, partition outline and utilization, top width, channels
+                           and edge margins, M7 reservation and the wires in it, pin sides
+                           and lane order, macro orientation, grid and pin tracks
+``verify-timing``          flat timing of the top with its four partition copies in every
+                           mode at SS and FF, and insertion and skew of every clock tree
+                           against Clock trees
+``verify-scan``            every scan chain traced through both netlists, a flush of every
+                           chain, and a capture followed by an unload entering shift at a
+                           random phase (three seeds), from X without delays
+``verify-clock-switch``    200 switches of the six clock muxes at random phase between rates
+                           and into and out of shift, with stopped inputs and resets at
+                           random phase, on the final netlists with SDF at SS and FF; the
+                           shortest phases, glitches, unknowns and the duty-cycle error
+``verify-power-up``        four-state simulation from power-up with SDF at SS, in which no
+                           control output, mux enable or mux output may stay unknown
+``verify-tests``           each of these checks on damaged copies of the final layouts
+=========================  ===================================================================
+
+The flat timing reads the top's constraints with the partitions' own
+exceptions for each copy, and the top's exceptions at the partition pins are
+taken through the pins, since a pin inside the hierarchy ends no path. Each
+check's description lies beside it in ``verify/``, and CI runs each check's
+tests on hand-written inputs.
 
 The equivalence step proves the placed partition netlist, after scan swap and
 stitching, equal to the RTL from the power-on, link and core resets with scan

@@ -3,19 +3,19 @@ lrm_quad,bench_degraded_words_per_cycle,0.9375
 lrm_quad,bench_full_rate_words_per_cycle,1
 lrm_quad,bench_lanes,16
 lrm_quad,bench_reduced_rate_words_per_cycle,0.625
-lrm_quad,cell_area_um2,1725.99
+lrm_quad,cell_area_um2,1738.59
 lrm_quad,core_area_um2,3731.9
 lrm_quad,die_area_um2,4017.66
-lrm_quad,excepted_endpoints,616
+lrm_quad,excepted_endpoints,628
 lrm_quad,exceptions,13
-lrm_quad,hold_slack_ns,0.012075
+lrm_quad,hold_slack_ns,0.010424
 lrm_quad,max_delays_ns,1
 lrm_quad,period_ns,1
-lrm_quad,power_mw,30.8563
-lrm_quad,setup_slack_ns,0.089498
-lrm_quad,synth_cells,8927
-lrm_quad,timed_endpoints,13157
-lrm_quad,wire_length_um,46377.5
+lrm_quad,power_mw,30.8532
+lrm_quad,setup_slack_ns,0.083925
+lrm_quad,synth_cells,8925
+lrm_quad,timed_endpoints,13163
+lrm_quad,wire_length_um,46348.8
 salalah_lrm,bench_degraded_words_per_cycle,0.9375
 salalah_lrm,bench_full_rate_words_per_cycle,1
 salalah_lrm,bench_lanes,16
