@@ -156,7 +156,7 @@ module power_up_tb;
 
     // the netlist must start from unknown flops and macro contents
     #1;
-    $display("START rate=%b table=%b release=%b", dut.u_quad0.\u_rate_hold.u_flop .QN,
+    $display("START lane=%b table=%b release=%b", dut.u_quad0.\g_lane[0].u_align.in_word[0]$_DFF_P_ .QN,
              dut.\u_tables.u_map_ram.u_macro .mem[0][0], dut.\u_release.u_bank0.u_macro0 .mem[0][0]);
 
     #(draw(20 * NS, 25 * NS));
