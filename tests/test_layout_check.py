@@ -150,6 +150,7 @@ def test_wires_in_reserved_stripe_fail(tmp_path, top_def):
     assert missed(rows) == [("top", "power wires in M7 stripes"), ("top", "signal wires in M7 stripes")]
 
 
+@pytest.mark.layout
 def test_unreadable_layout_is_not_a_pass(tmp_path):
     result, rows = run_make(tmp_path, CASES / "broken.def", TOP_ODB, strict=False)
     assert result.returncode != 0
