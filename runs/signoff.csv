@@ -20,19 +20,19 @@ salalah_lrm,bench_degraded_words_per_cycle,0.9375
 salalah_lrm,bench_full_rate_words_per_cycle,1
 salalah_lrm,bench_lanes,16
 salalah_lrm,bench_reduced_rate_words_per_cycle,0.625
-salalah_lrm,cell_area_um2,4685.12
+salalah_lrm,cell_area_um2,4671.55
 salalah_lrm,core_area_um2,83215.1
 salalah_lrm,degraded_throughput,1
 salalah_lrm,die_area_um2,86520.3
 salalah_lrm,excepted_endpoints,1330
 salalah_lrm,exceptions,17
 salalah_lrm,full_rate_throughput,1
-salalah_lrm,hold_slack_ns,0.00609
+salalah_lrm,hold_slack_ns,0.008284
 salalah_lrm,max_delays_ns,1
 salalah_lrm,period_ns,1
-salalah_lrm,power_mw,195.683
+salalah_lrm,power_mw,195.458
 salalah_lrm,reduced_rate_throughput,1
-salalah_lrm,setup_slack_ns,0.03816
-salalah_lrm,synth_cells,22976
+salalah_lrm,setup_slack_ns,0.07909
+salalah_lrm,synth_cells,22966
 salalah_lrm,timed_endpoints,38878
-salalah_lrm,wire_length_um,598332
+salalah_lrm,wire_length_um,601622
