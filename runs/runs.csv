@@ -9,3 +9,6 @@ top_full_6,564789c,salalah_lrm,final,64.8,0.0,3.7,0,0,4810.8,"whole sign-off on 
 top_full_7,fa814ba,salalah_lrm,final,50.5,0.0,2.0,0,0,4858.2,"build/signoff/top_full, flow files committed right after the run, layout 7 (scan enables repaired with their case analysis lifted, M7 strap pairs every 9.6 um): 26 checks pass, IR 0.90%, 196.3 mW; FAIL only on three layout-6 pending rows under which nothing failed, since removed; levels and record open; output registers at 321 to 332 ps at SS, out_data[232] at its pin 680 ps after core_clk"
 quad_full_3,f0a2aa6,lrm_quad,final,77.3,0.0,7.3,0,0,1738.7,"build/signoff/quad_full, the layout of c1a5f60 with views that mark every mode's clocks: SIGNOFF PASS, 28 checks; figures recorded in runs/signoff.csv by the run before, which failed only on its stale record pending row"
 top_full_8,f0a2aa6,salalah_lrm,final,38.2,0.0,6.1,0,0,4685.1,"build/signoff/top_full, layout 8 (output registers held in the band under their pins, aims 340 and 355 ps, hold ECO on the routed database): SIGNOFF PASS, 29 checks, recorded; 195.7 mW, IR 0.90%, outputs 303 to 318 ps and registers 305 to 334 ps at SS in the flow's extraction; RTL before the rate hold clear"
+quad_full_4,c37cb5d,lrm_quad,final,88.3,0.0,14.0,0,0,,"build/signoff/quad_full, rate hold cleared by rst_por_n: SIGNOFF PASS after the synchronized core reset's path into the rate hold was named in the crossings; flow figures; replaced by quad_full_5"
+quad_full_5,f8d24af,lrm_quad,final,83.9,0.0,10.4,0,0,1738.6,"build/signoff/quad_full, final RTL (rate hold and its link reset synchronizer cleared by rst_por_n, lock cases 9 and 1): SIGNOFF PASS, 27 checks, recorded; IR 0.77%, 30.9 mW, 1,865 hold buffers"
+top_full_13,f8d24af,salalah_lrm,final,79.1,0.0,8.3,0,0,4671.5,"build/signoff/top_full, layout 13 on the final RTL: SIGNOFF PASS, 29 checks, levels PASS, recorded; IR 0.90%, 195.5 mW, 4,752 hold buffers; flat timing met in every mode at SS and FF (verify-timing), 73 of 75 clock and timing targets, the 300 ps floor missed at 288.6 ps"

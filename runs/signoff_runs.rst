@@ -1,0 +1,167 @@
+Salalah-LRM: whole sign-off and the project's measurements
+===========================================================
+
+Both levels were taken to GDS again and signed off whole, and the project's own
+measurements were run on the final layouts. Each whole run was started with
+``make signoff-quad`` or ``make signoff-top`` (``SIGNOFF_FLAGS=--record`` for
+the runs that wrote ``runs/signoff.csv``) on 6 or 8 threads, and the
+measurements with ``make verify-layout verify-timing verify-scan
+verify-power-up verify-clock-switch``. A partition layout takes about 4
+minutes to GDS and its whole sign-off 10 to 12, the top about 10 minutes to
+GDS and 38 minutes of sign-off. The layouts are numbered on from
+``runs/top_first_route.rst``.
+
+Final state
+-----------
+
+The partition of the final RTL (rate hold with its power-on clear) is quad_full
+of commit f8d24af, SIGNOFF PASS with 27 checks. The top is layout 13, top_full
+of the same commit, SIGNOFF PASS with 29 checks. The measurements below are of
+those two layouts.
+
+========================  =============  ======================  =====================
+figure                    limit          partition (quad_full)   top (top_full)
+========================  =============  ======================  =====================
+setup, worst mode, SS     >= 0           +83.9 ps                +79.1 ps
+hold, worst mode          >= 0           +10.4 ps (shift, FF)    +8.3 ps (reduced, FF)
+IR drop                   1.0% and 1.5%  0.77%                   0.90%
+power, workload at TT                    30.9 mW                 195.5 mW
+cells after synthesis                    8,925                   22,966
+hold buffers                             1,865                   4,752
+========================  =============  ======================  =====================
+
+Both runs pass bench, gatesim, coverage (100% of lines and branches), mutants
+(top 28 of 30 in its main draw and 19 of 20 in its control draw), crossings,
+equivalence, DRC, LVS, electrical and clock checks; the top's levels check
+reads the partition's PASS. The surviving mutants stand in ``tb/pending``
+with their reasons.
+
+Flat timing and clock trees (``verify-timing``, layout 13)
+------------------------------------------------------------
+
+The top with its four partition copies, each level's final netlist and
+extracted wires, in every mode at SS and FF. Slack in ps:
+
+=======  ======  ======  =========  ========  ============
+mode     corner  check   crossing   inside    top alone
+=======  ======  ======  =========  ========  ============
+full     SS      setup   138.7      139.7     77.5
+full     SS      hold    58.6       46.3      40.4
+full     FF      hold    14.2       14.1      15.1
+reduced  SS      setup   138.7      321.1     77.5
+reduced  FF      hold    11.6       14.1      15.1
+shift    SS      hold    117.7      46.3      40.4
+shift    FF      hold    47.6       6.3       15.1
+=======  ======  ======  =========  ========  ============
+
+Clock latency at SS in full mode, in ps: top registers 288.6 to 343.6
+(limit 350), ``out_*`` registers 290.2 to 302.0 (limit 320), memories 316.8
+to 334.6, partition ``core_clk`` pins 232.2 to 236.6, partition flops 351.6
+to 366.2 (limit 600), every core sink 288.6 to 366.2, a spread of 77.6 ps
+(limit 100). Link trees from the partition pin through the mux 191 to 217 ps
+in every mode (limit 420), skew within 15 ps (limit 80). 73 of 75 targets
+are met. The plan's floor of 300 ps for every core sink is missed by a top
+register at 288.6 ps and the output registers from 290.2 ps.
+
+Two constraint findings came from the first flat runs. Without the
+partitions' own crossing exceptions the flat view read 412 false hold misses
+and a 767 ps setup miss on the fail limit settings (layout 9), so
+``sdc/salalah_lrm_flat.sdc`` adds them for each copy and takes the top's
+exceptions at the partition pins through the pins. The flat view also found
+the partitions' registers for the PHY window's reference, which moved the
+window by the partitions' link tree and read a PHY input 13.7 ps short on
+layout 13. The flat constraints now count the window from the link clock at
+the top's pins, as the top's own timing does.
+
+Scan, clock switch and power-up (``verify-scan``, ``verify-clock-switch``, ``verify-power-up``)
+-----------------------------------------------------------------------------------------------
+
+``verify-scan`` traced ten chains: four link chains of 1,488 flops, four core
+chains of 361 through the partitions, the top's core chain of 5,147 and its
+register chain of 86, with no break, fork or mixed domain, and every one of
+the 12,629 scan flops on a chain. Flush and three rounds of capture and
+unload at random entry phase passed on every chain for seeds 1 to 3 (0
+mismatches, 0 unknown bits). The functional edges between leaving and
+entering shift are printed, 45 to 53 for the link and core muxes and 11 to 13
+for the register mux, of which exactly 2 come after ``scan_en`` rises.
+
+``verify-clock-switch`` ran 200 switch events (66 rate changes, 67 shifts in
+and out, 29 ``rst_por_n`` pulses and 211 domain resets) with SDF at SS and
+FF: no glitch and no unknown value at any mux output. Shortest phases and the
+worst duty-cycle error (steady high phase less half the input period):
+
+==================  ================  ================  =========================
+mux output          high / low, SS    high / low, FF    duty error SS, FF
+==================  ================  ================  =========================
+link muxes (4)      503.9 / 496.1     499.0 / 500.9     full +3.9, -0.9;
+                                                        reduced +1.3, -2.2;
+                                                        scan up to +25.0, +4.7
+``u_core_mux``      501.9 / 498.2     500.2 / 499.9     +1.8, +0.1; scan +12.7
+``u_reg_mux``       2004.8 / 1995.3   2003.7 / 1996.3   +4.7, +3.7; scan +40.7
+==================  ================  ================  =========================
+
+``verify-power-up`` started from unknown flops and memory contents, and every
+control output, mux enable and mux output was known after reset; the link mux
+outputs are known from the third ``core_clk`` cycle after ``rst_por_n`` rises.
+
+Two design findings came from these runs. The scan protocol of the
+interface was one pulse short on entry and on exit: the muxes absorb three
+pulses on entry, and a third pulse after leaving shift lowers the domain scan
+enable (the interface was corrected). Each link mux select was unknown for
+about 9 ns after ``rst_por_n`` rose, since ``core_clk`` reaches the rate hold
+flop only after the power-on reset, and for two more edges until its link
+reset synchronizer had a value. The flop and its synchronizer are now cleared
+by ``rst_por_n``, the flop loads full rate during a joint core and link reset,
+and a power-on reset requires ``lnk_full_clk`` (interface, Resets).
+
+Layout measurements (``verify-layout``)
+---------------------------------------
+
+31 of 31 targets met: SLVT 0.0% (partition) and 2.2% (top), partition 89.64 x
+44.82 um at 58.2% of the core with cells, channels 11.02 to 11.45 um, edge
+margins 5.18 and 4.91 um, 33.9% of the M7 tracks reserved in 41 full-height
+stripes with no top wire in them, every pin on its planned edge, every macro
+in its planned orientation, on the grid and with its pins on tracks.
+
+Top layouts
+-----------
+
+Figures from the flow's extraction of each layout (``build/top/final_timing.txt``):
+setup at SS and hold at FF in ps, worst over the modes, and latencies at SS in
+ps. Flat figures of the same layouts are given below the table.
+
+======  ==============================================  =====  =====  =======  =========  ===========
+layout  change                                          setup  hold   outputs  registers  whole run
+======  ==============================================  =====  =====  =======  =========  ===========
+8       output registers in a band under their pins,    30.9   8.3    303-318  305-334    top_full,
+        aims 340 and 355 ps, hold ECO on routed wires                                     PASS
+9       rate hold cleared by ``rst_por_n``              63.8   6.6    326-335  304-337    --
+10      output aim 325 ps                               33.5   7.0    314-322  305-341    --
+11      shift tree gap 35 ps, register aim 360 ps       74.3   1.4    311-321  317-351    --
+12      ECO in rounds judged on routed wires            74.2   11.4   311-321  317-351    --
+13      rate hold synchronizer cleared, lock cases      77.7   7.1    293-308  315-352    top_full,
+                                                                                          PASS
+======  ==============================================  =====  =====  =======  =========  ===========
+
+Layout 8 was signed off whole (SIGNOFF PASS, 29 checks, setup 38.2 ps, hold
+6.1 ps) on the RTL before the rate hold change; its run was stopped for
+layout 12, and layout 13 replaced both. In flat timing, layout 9 read the
+output registers at 320.5 to 329.5 ps, and layout 10 missed hold in shift
+inside the partitions by 19 ps at FF, its core flops 40 to 52 ps after the
+link flops, which the smaller tree gap of layout 11 closed. Layout 11 met
+every flat target, but its PHY inputs kept 1.4 ps of hold in the flow after
+one ECO round, so the ECO now repeats with a larger margin until the routed
+wires keep 5 ps (layout 12: 1.8 ps after the first round, 11.4 after the
+second; layout 13: 7.1 after the first). The flow's extraction reads the
+output registers about 5 ps later than flat timing. The output registers now
+sit at most 11 um below their pins, against up to 90 um in layout 7.
+
+What was not run
+----------------
+
+The TT corner is not in the flat or switch runs. The switch simulation has no
+coupling capacitance or jitter, and does not judge the timing checks of the
+synchronizers' first stages. The scan simulation has no delays, does not run
+at reduced rate, and compares captured values with the netlist's own flops
+rather than a model of the logic. ``make signoff`` from a clean checkout was
+not run end to end in one call; its steps were run one by one as listed here.
