@@ -183,7 +183,8 @@ Reset requirements
 The chip drives four kinds of reset, all active low and asynchronous.
 
 * ``rst_por_n`` is asserted at power-up only. Asserting it later stops all
-  clocks in the block at once and can cut a clock phase short.
+  clocks in the block at once, can cut a clock phase short and returns every
+  partition to full rate, so ``lnk_full_clk_<q>`` must run through it.
 * ``rst_core_n``, ``rst_reg_n`` and each ``rst_lnk_n_<q>`` may be asserted at
   any time, alone or together, and each is held for at least its minimum
   length.
