@@ -156,9 +156,15 @@ bench-top:
 
 # every level to GDS and the whole sign-off, the partition first since the
 # top reads its views and its run, then the project's own measurements on the
-# final layouts; -k lets each step run after a failure of one before
+# final layouts; each step is a make of its own, because the top chooses the
+# partition's views or its budget model when its rules are read, and each runs
+# after a failure of the one before
 signoff:
-	$(MAKE) -k signoff-quad signoff-top verify
+	status=0; \
+	$(MAKE) signoff-quad || status=1; \
+	$(MAKE) signoff-top || status=1; \
+	$(MAKE) -k verify || status=1; \
+	exit $$status
 
 # the project's own measurements, and their tests on damaged copies of the
 # final layouts
