@@ -163,5 +163,11 @@ The TT corner is not in the flat or switch runs. The switch simulation has no
 coupling capacitance or jitter, and does not judge the timing checks of the
 synchronizers' first stages. The scan simulation has no delays, does not run
 at reduced rate, and compares captured values with the netlist's own flops
-rather than a model of the logic. ``make signoff`` from a clean checkout was
-not run end to end in one call; its steps were run one by one as listed here.
+rather than a model of the logic.
+
+``make signoff`` was then run once on a clean clone of commit 3820015 (59
+minutes on 6 threads). quad_full and top_full said SIGNOFF PASS with the
+record check passed (19 and 22 figures within 2% of ``runs/signoff.csv``), the
+top's flow figures equalled layout 13's, ``verify-layout``, ``verify-timing``
+(2 targets missed, as above), ``verify-scan``, ``verify-power-up`` and
+``verify-clock-switch`` passed, and ``verify-tests`` passed 17 tests.
