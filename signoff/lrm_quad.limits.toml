@@ -45,3 +45,11 @@ uncertainty_ns = [0.010, 0.300]
 name = "phy_*"
 modes = ["full", "reduced"]
 input_pct = [0, 40]
+
+# outline at RTL freeze: the 2:1 die that 54% utilization gives the frozen
+# netlist is 89.64 x 44.82 um (4,018 um2); the budget keeps 2% for changes
+# that a report or a failing test calls for
+
+[[goal]]
+figure = "die_area_um2"
+max = 4100

@@ -113,3 +113,11 @@ min = 1.0
 figure = "reduced_rate_throughput"
 value = "bench_reduced_rate_words_per_cycle * 16 * 8 / (bench_lanes * 5)"
 min = 1.0
+
+# outline at RTL freeze: four partition widths, three channels of at most
+# 12 um and two edge margins wide, 86,520 um2 with the frozen partition; the
+# budget keeps 2% for changes that a report or a failing test calls for
+
+[[goal]]
+figure = "die_area_um2"
+max = 88300
