@@ -43,6 +43,9 @@ Port                           Dir     Width  Clock   Edge   Description
 ``scan_clk``                   in      1      clock   west   100 MHz shift clock.
 ``scan_en``                    in      1      async   west   Scan shift enable, synchronized by each
                                                              clock mux.
+``test_mode``                  in      1      async   west   Limits each functional clock to two capture
+                                                             pulses after shift. Changed only while
+                                                             ``scan_en`` is high.
 ``scan_in``, ``scan_out``      in/out  10     scan    west   Chain 2q is the link domain and chain 2q+1
                                                              the core domain of partition q. Chain 8 is
                                                              the top's core domain and chain 9 its reg
@@ -79,6 +82,7 @@ Port                                             Dir     Width  Clock  Descripti
                                                                        the enable of chain 0.
 ``scan_en_core``                                 in      1      core   Scan enable of the core-domain flops, from the
                                                                        top's core mux.
+``test_mode``                                    in      1      async  Test mode, to the link mux.
 ``scan_in``, ``scan_out``                        in/out  2      scan   Chain 0 is the link domain, chain 1 the core
                                                                        domain.
 ``seq_rd``                                       in      1      core   Read strobe.
@@ -519,7 +523,42 @@ Leaving shift:
    3 of its own edges.
 
 ``scan_in`` is captured and ``scan_out`` changes at the rising edge of
-``scan_clk`` at the chain's flops. Scan does not change the rate. The number
-of functional edges that a domain receives between leaving and entering shift
-is not yet defined, so capture patterns cannot be applied (Salalah-LRM
-specification, Open items).
+``scan_clk`` at the chain's flops. Scan does not change the rate.
+
+Capture
+-------
+
+Capture uses the functional clocks at their own period, and ``scan_clk``
+is a shift clock only. With ``test_mode`` high, each functional input of a
+clock mux passes exactly 2 full pulses after it is selected, a launch and a
+capture, and the mux output then stays low until ``scan_clk`` is selected
+again. With ``test_mode`` low the functional clocks run free between shifts,
+and the number of edges between leaving and entering shift depends on the
+phase between the clocks.
+
+#. ``test_mode`` rises while ``scan_en`` is high, at least 20 ns before
+   ``scan_en`` falls, and stays high for every capture of the test. It falls
+   only while ``scan_en`` is high, at least 20 ns before the last exit from
+   shift.
+#. The chains are loaded and shift is left as above. After the third pulse
+   that follows the fall of ``scan_en``, ``scan_clk`` stays low.
+#. Each domain's functional clock returns within 3 of its own edges and gives
+   exactly 2 pulses with the domain scan enable low, then stays low. The
+   ``reg_clk`` domain, the slowest, has captured 24 ns after the third
+   ``scan_clk`` pulse at the latest.
+#. ``scan_en`` stays low for at least 30 ns after the third ``scan_clk``
+   pulse, and then rises to enter shift as above. The first shift pulse then
+   unloads the captured state.
+
+The domains capture independently, each at its own phase. A flop whose
+input comes from another domain, such as the first stage of every
+synchronizer, can take either value and is masked in the response. A
+power-on reset during capture clears the counts with the enables, and after
+it each functional input gives 2 pulses once ``test_mode`` has passed its
+synchronizer, within 3 edges. If ``test_mode`` rises while the functional
+clocks run, each stops within 2 pulses of the synchronized change; if it
+falls while a clock is stopped, the clock returns at its next falling edge.
+During a test ``rst_por_n`` and every ``rst_lnk_n_<q>`` stay high, so the
+rate hold flop keeps its rate. A rate loaded during capture, with a link
+reset low, moves the link mux to the other input, which gives 2 pulses of
+its own, so the link domain then receives up to 4.

@@ -135,6 +135,24 @@ partition's link mux takes the raw ``scan_en`` and drives the enable of chain
 through the port ``scan_en_core``. The pulse counts that follow are part of
 the tester protocol in Salalah-LRM interface, Scan.
 
+Each functional input also has a pulse limiter for scan capture. Two
+non-scan flops on the input's rising edge count the pulses that pass while
+its enable is on, up to two, and are cleared while the input is not
+requested. With ``test_mode`` high, the enable flop loads 0 on the falling
+edge after the second pulse, so both pulses are full width and the output
+then stays low. Two pulses give a launch and a capture at the functional
+period, which serves stuck-at patterns and transition patterns alike, and
+more would only lengthen the sequential depth that pattern generation must
+follow. A stopped input stays held against the other inputs until its
+request is withdrawn, so ``scan_clk`` is passed only after the functional
+synchronizer has seen ``scan_en``, as without the limiter. ``test_mode``
+enters each functional input through a two-stage synchronizer of its own,
+cleared by ``rst_por_n``, since it is a chip pin with no timing to any of the
+clocks. With ``test_mode`` low the count has no effect and the mux behaves as
+described above. The limiter's gating path, from the count flops to the
+enable flop, is a half-cycle path on the input's own clock and is timed in
+the full and reduced modes.
+
 Rate select
 -----------
 
@@ -812,8 +830,7 @@ Run                      Main checks
 The ``errors`` run also takes lock counts 9 and 1. Still planned in the
 testbench are lock counts 0 and 15, lane skews up to 16 core cycles, clock
 wander within and beyond the allowed range, CTRL writes during traffic,
-switches to every single-lane configuration and power-up with late clocks. The
-scan capture pulse count is an open item (Open items). A table access cannot
+switches to every single-lane configuration and power-up with late clocks. A table access cannot
 meet a fetch at the ports, so that case rests on the protocol model.
 
 The flow adds these checks. The protocol models (``switchover`` and
@@ -863,16 +880,6 @@ The tools notes give the detail and name the tool that runs each step.
 
 Open items
 ==========
-
-Scan capture
-   Between leaving and entering shift the functional clocks run free, and on
-   entering shift each mux passes functional edges until its enable
-   synchronizer has seen ``scan_en``. The number of capture edges therefore
-   depends on the phase between the clocks and differs between domains (SR-4).
-   The rule is that after ``scan_en`` falls each domain receives one
-   functional clock pulse and no further edge until ``scan_clk`` is selected
-   again, for example through a test-mode input and a pulse limiter in each
-   mux. It is not built, so only chain shift tests are defined.
 
 Shift balance across the levels
    No flat run has yet checked shift timing across the partition and the top

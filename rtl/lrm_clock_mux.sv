@@ -4,6 +4,7 @@ module lrm_clock_mux #(
   input  logic [INPUTS-1:0] clk_in,
   input  logic [INPUTS-2:0] func_sel,
   input  logic              scan_en,
+  input  logic              test_mode,
   input  logic              por_n,
   output logic              clk_out,
   output logic              scan_en_out
@@ -12,6 +13,7 @@ module lrm_clock_mux #(
   localparam int SCAN = INPUTS - 1;
 
   logic [INPUTS-1:0] enable;
+  logic [INPUTS-1:0] held;
   logic [INPUTS-1:0] gated_n;
   logic              scan_state;
 
@@ -24,7 +26,7 @@ module lrm_clock_mux #(
     logic sync2_n;
     logic clock_n;
 
-    assign other_on = |(enable & OTHERS);
+    assign other_on = |(held & OTHERS);
 
     INVx1_ASAP7_75t_R u_clock_inv (
       .Y(clock_n),
@@ -33,6 +35,17 @@ module lrm_clock_mux #(
 
     // enable synchronizer, complement stored in alternate stages
     if (i < SCAN) begin : g_func
+      logic test_n;
+      logic test1;
+      logic test2_n;
+      logic sync2;
+      logic passed1;
+      logic passed2;
+      logic passed1_n_d;
+      logic passed2_n_d;
+      logic stop;
+      logic enable_n_d;
+
       assign request_n = ~(func_sel[i] & ~scan_en & ~scan_state & ~other_on);
 
       DFFASRHQNx1_ASAP7_75t_R u_sync1 (
@@ -51,9 +64,55 @@ module lrm_clock_mux #(
         .CLK(clk_in[i])
       );
 
+      // test mode synchronizer
+      assign test_n = ~test_mode;
+
+      DFFASRHQNx1_ASAP7_75t_R u_test1 (
+        .QN(test1),
+        .D(test_n),
+        .RESETN(1'b1),
+        .SETN(por_n),
+        .CLK(clk_in[i])
+      );
+
+      DFFASRHQNx1_ASAP7_75t_R u_test2 (
+        .QN(test2_n),
+        .D(test1),
+        .RESETN(por_n),
+        .SETN(1'b1),
+        .CLK(clk_in[i])
+      );
+
+      // pulse limiter: counts the pulses passed since the input was selected
+      assign sync2 = ~sync2_n;
+      assign passed1_n_d = ~(sync2 & (passed1 | enable[i]));
+      assign passed2_n_d = ~(sync2 & (passed2 | (passed1 & enable[i])));
+
+      DFFASRHQNx1_ASAP7_75t_R u_passed1 (
+        .QN(passed1),
+        .D(passed1_n_d),
+        .RESETN(1'b1),
+        .SETN(por_n),
+        .CLK(clk_in[i])
+      );
+
+      DFFASRHQNx1_ASAP7_75t_R u_passed2 (
+        .QN(passed2),
+        .D(passed2_n_d),
+        .RESETN(1'b1),
+        .SETN(por_n),
+        .CLK(clk_in[i])
+      );
+
+      // in test mode the enable drops after the second pulse; the input stays
+      // held against the others until its request is withdrawn
+      assign stop = ~test2_n & passed2;
+      assign enable_n_d = sync2_n | stop;
+      assign held[i] = enable[i] | (sync2 & stop);
+
       DFFASRHQNx1_ASAP7_75t_R u_enable (
         .QN(enable[i]),
-        .D(sync2_n),
+        .D(enable_n_d),
         .RESETN(1'b1),
         .SETN(por_n),
         .CLK(clock_n)
@@ -100,6 +159,8 @@ module lrm_clock_mux #(
         .SETN(por_n),
         .CLK(clock_n)
       );
+
+      assign held[i] = enable[i];
     end
   end
 

@@ -11,6 +11,7 @@ module lrm_quad
   input  logic                core_clk,
   input  logic                core_rst_sync_n,
   input  logic                scan_en,
+  input  logic                test_mode,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic                scan_en_core,
   input  logic [1:0]          scan_in,
@@ -67,6 +68,7 @@ module lrm_quad
     .clk_in({scan_clk, lnk_red_clk, lnk_full_clk}),
     .func_sel({rate, ~rate}),
     .scan_en(scan_en),
+    .test_mode(test_mode),
     .por_n(rst_por_n),
     .clk_out(link_clk),
     .scan_en_out(link_scan_en)

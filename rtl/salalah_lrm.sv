@@ -42,6 +42,7 @@ module salalah_lrm
 
   input  logic                    scan_clk,
   input  logic                    scan_en,
+  input  logic                    test_mode,
   // verilator lint_off UNUSEDSIGNAL
   input  logic [9:0]              scan_in,
   // verilator lint_on UNUSEDSIGNAL
@@ -136,6 +137,7 @@ module salalah_lrm
     .clk_in      ({scan_clk, core_clk}),
     .func_sel    (1'b1),
     .scan_en     (scan_en),
+    .test_mode   (test_mode),
     .por_n       (rst_por_n),
     .clk_out     (clk_core),
     .scan_en_out (scan_en_core)
@@ -147,6 +149,7 @@ module salalah_lrm
     .clk_in      ({scan_clk, reg_clk}),
     .func_sel    (1'b1),
     .scan_en     (scan_en),
+    .test_mode   (test_mode),
     .por_n       (rst_por_n),
     .clk_out     (clk_reg),
     .scan_en_out (scan_en_reg)
@@ -182,6 +185,7 @@ module salalah_lrm
     .core_clk        (clk_core),
     .core_rst_sync_n (quad_rst_n[0]),
     .scan_en         (scan_en),
+    .test_mode       (test_mode),
     .scan_en_core    (scan_en_core),
     .scan_in         (scan_in[1:0]),
     .scan_out        (quad_scan_out[1:0]),
@@ -211,6 +215,7 @@ module salalah_lrm
     .core_clk        (clk_core),
     .core_rst_sync_n (quad_rst_n[1]),
     .scan_en         (scan_en),
+    .test_mode       (test_mode),
     .scan_en_core    (scan_en_core),
     .scan_in         (scan_in[3:2]),
     .scan_out        (quad_scan_out[3:2]),
@@ -240,6 +245,7 @@ module salalah_lrm
     .core_clk        (clk_core),
     .core_rst_sync_n (quad_rst_n[2]),
     .scan_en         (scan_en),
+    .test_mode       (test_mode),
     .scan_en_core    (scan_en_core),
     .scan_in         (scan_in[5:4]),
     .scan_out        (quad_scan_out[5:4]),
@@ -269,6 +275,7 @@ module salalah_lrm
     .core_clk        (clk_core),
     .core_rst_sync_n (quad_rst_n[3]),
     .scan_en         (scan_en),
+    .test_mode       (test_mode),
     .scan_en_core    (scan_en_core),
     .scan_in         (scan_in[7:6]),
     .scan_out        (quad_scan_out[7:6]),

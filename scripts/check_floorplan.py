@@ -191,7 +191,7 @@ def main():
             "halo_um": 1.0,
             "south": [r"phy\d_rx_", r"lnk_full_clk_\d$", r"lnk_red_clk_\d$", r"rst_lnk_n_\d$"],
             "north": [r"out_valid$", r"out_data", r"out_slot", r"core_clk$"],
-            "west": [r"reg_", r"rst_core_n$", r"sched_sync$", r"scan_", r"rst_reg_n$", r"rst_por_n$"],
+            "west": [r"reg_", r"rst_core_n$", r"sched_sync$", r"scan_", r"test_mode$", r"rst_reg_n$", r"rst_por_n$"],
             "north_centre": [r"core_clk$"],
             "macro_pin_edge": {},
             "chains": 10,

@@ -113,7 +113,8 @@ set_output_delay {*}[at_mean_arrival $core_clock] -min 0 [get_ports {scan_out[1]
 # asynchronous inputs
 set resets [get_ports {rst_lnk_n rst_por_n}]
 set link_settings [get_ports {cfg_lock_count[*] cfg_fail_limit[*]}]
-set_input_delay 0 -clock $core_clock [concat $resets $link_settings]
+set test_mode [get_ports test_mode]
+set_input_delay 0 -clock $core_clock [concat $resets $link_settings $test_mode]
 
 # the resets assert at any time and are released through reset synchronizers;
 # the bound keeps the assertion within one core cycle of every flop
@@ -124,6 +125,12 @@ set_false_path -hold -from $resets
 # link tree through synchronizers; the bound keeps each bit within one core cycle
 set_max_delay 1000 -ignore_clock_latency -from $link_settings
 set_false_path -hold -from $link_settings
+
+# test_mode changes only while shifting and enters the link mux through a
+# two-flop synchronizer on each functional input; the bound keeps it within one
+# core cycle
+set_max_delay 1000 -ignore_clock_latency -from $test_mode
+set_false_path -hold -from $test_mode
 
 # link and core crossings
 if {$mode ne "shift"} {

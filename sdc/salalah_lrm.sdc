@@ -72,6 +72,12 @@ set partition_resets [get_pins {u_quad*/rst_lnk_n u_quad*/rst_por_n}]
 set_max_delay 1000 -ignore_clock_latency -to $partition_resets
 set_false_path -hold -to $partition_resets
 
+# test mode
+# test_mode changes only while shifting and enters each clock mux through a two-flop synchronizer on every
+# functional input, in the top's muxes and in each partition's link mux, so it is bounded like the resets
+set_max_delay 1000 -ignore_clock_latency -from [get_ports test_mode]
+set_false_path -hold -from [get_ports test_mode]
+
 if {$mode eq "shift"} {
 
   # ports while shifting

@@ -96,6 +96,11 @@ from = ["cfg_lock_count", "cfg_fail_limit"]
 reason = "settings written while the link is held in reset, into two-stage synchronizers on the link tree"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["test_mode"]
+reason = "test mode into the link clock mux, through a two-flop synchronizer on each functional input"
+
+[[crossing]]
 scheme = "other"
 from = ["core_rst_sync_n"]
 to = ["u_rate_hold.u_flop"]

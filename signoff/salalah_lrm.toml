@@ -104,7 +104,20 @@ to = ["u_quad*.cfg_lock_count", "u_quad*.cfg_fail_limit"]
 modes = ["full", "reduced"]
 reason = "settings written only while the links are held in reset; each bit enters a two-flop synchronizer on the partition's link tree"
 
+[[crossing]]
+scheme = "static"
+from = ["test_mode"]
+to = ["u_quad*.test_mode"]
+modes = ["full", "reduced"]
+reason = "test mode changes only while shifting and enters each partition's link clock mux through a two-flop synchronizer on every functional input"
+
 # at the top
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["test_mode"]
+modes = ["full", "reduced"]
+reason = "test mode into the core and register clock muxes, through a two-flop synchronizer on each functional input"
 
 [[crossing]]
 scheme = "reset"

@@ -31,7 +31,7 @@ TOP_RAM_PAIR_GAP := 14
 TOP_WEST_BAND := 8
 TOP_TABLE_GAP := 6
 TOP_MACRO_HALO := 2
-TOP_WEST_PINS := scan_out* scan_in* scan_en scan_clk rst_por_n sched_sync rst_core_n reg_irq reg_rdata* reg_ack \
+TOP_WEST_PINS := scan_out* scan_in* scan_en test_mode scan_clk rst_por_n sched_sync rst_core_n reg_irq reg_rdata* reg_ack \
   reg_wdata* reg_addr* reg_we reg_req rst_reg_n reg_clk
 
 # power grid, with a third of the M7 tracks left to chip routes; the strap pairs stand 9.6 um apart, since

@@ -35,14 +35,15 @@ QUAD_PINS = [
      ["lnk_full_clk", "lnk_red_clk", "scan_clk", "rst_lnk_n", "rst_por_n"]),
     ("core_clk at the north centre", "north", "centre", ["core_clk"]),
     ("core-side pins on the north edge", "north", None,
-     ["core_rst_sync_n", "seq_*", "cfg_*", "lane_*", "sts_*", "scan_en*", "scan_in*", "scan_out*"]),
+     ["core_rst_sync_n", "seq_*", "cfg_*", "lane_*", "sts_*", "scan_en*", "scan_in*", "scan_out*",
+      "test_mode"]),
 ]
 TOP_PINS = [
     ("PHY and link pins over their partition", "south", "partition", ["phy*", "lnk_*", "rst_lnk_n_*"]),
     ("output pins on the north edge", "north", None, ["out_*"]),
     ("core_clk at the north centre", "north", "centre", ["core_clk"]),
     ("register, reset and test pins on the west edge", "west", None,
-     ["reg_*", "rst_core_n", "sched_sync", "scan_*", "rst_reg_n", "rst_por_n"]),
+     ["reg_*", "rst_core_n", "sched_sync", "scan_*", "test_mode", "rst_reg_n", "rst_por_n"]),
 ]
 
 
