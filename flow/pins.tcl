@@ -38,7 +38,8 @@ dict for {bus names} $buses {
     lappend north_shared {*}$names
   }
 }
-set north_window [expr {([llength $north_shared] + 4) * $pin_pitch / 2.0}]
+# each half holds up to half the pins, rounded up
+set north_window [expr {(2 * (([llength $north_shared] + 1) / 2) + 4) * $pin_pitch / 2.0}]
 for {set lane 0} {$lane < $lanes} {incr lane} {
   foreach {edge lane_buses window} [list south $south_lane_buses $south_window north $north_lane_buses $north_window] {
     set names {}
