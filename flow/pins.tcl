@@ -71,7 +71,7 @@ foreach group $groups {
   set y [expr {$edge eq "south" ? 0 : $die_height}]
   set count [llength $names]
   set step [expr {($east - $west) / max($count, 1)}]
-  if {$count > 1 && $step < $pin_pitch} {
+  if {$count > 1 && $step < $pin_pitch - 1e-6} {
     error "pins of [lindex $names 0] need [expr {$count * $pin_pitch}] um, the span is [expr {$east - $west}] um"
   }
   for {set k 0} {$k < $count} {incr k} {
