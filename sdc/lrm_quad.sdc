@@ -54,6 +54,17 @@ dict for {input pin} $enable_pins {
 }
 set_case_analysis [expr {$mode ne "reduced"}] [get_pins u_rate_hold.u_flop/QN]
 
+# an unselected functional input is not requested, so its synchronizer holds
+# low and its pulse limiter holds nothing against the selected input
+set sync_pins [dict create \
+  full    [get_pins $mux.g_input\[0\].g_func.u_sync2/QN] \
+  reduced [get_pins $mux.g_input\[1\].g_func.u_sync2/QN]]
+dict for {input pin} $sync_pins {
+  if {$input ne $mode} {
+    set_case_analysis 1 $pin
+  }
+}
+
 # the domain scan enable follows scan_en, sequenced by the mux; it is low while
 # a functional input is passed and high once scan_clk is
 set scan_value [expr {$mode eq "shift"}]

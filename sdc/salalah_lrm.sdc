@@ -44,6 +44,11 @@ set_case_analysis [expr {!$functional}] [get_ports scan_en]
 set_case_analysis $functional [get_pins -hierarchical *g_func.u_enable/QN]
 set_case_analysis [expr {!$functional}] [get_pins -hierarchical *g_scan.u_enable/QN]
 set_case_analysis [expr {!$functional}] [get_pins -hierarchical *g_scan.u_scan_state/QN]
+# while shifting the functional inputs are not requested, so their synchronizers hold low and their pulse
+# limiters hold nothing against scan_clk
+if {!$functional} {
+  set_case_analysis 1 [get_pins -hierarchical *g_func.u_sync2/QN]
+}
 
 # port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -75,6 +80,9 @@ set_false_path -hold -to $partition_resets
 # test mode
 # test_mode changes only while shifting and enters each clock mux through a two-flop synchronizer on every
 # functional input, in the top's muxes and in each partition's link mux, so it is bounded like the resets
+if {$functional} {
+  set_input_delay 0 -clock core_clk [get_ports test_mode]
+}
 set_max_delay 1000 -ignore_clock_latency -from [get_ports test_mode]
 set_false_path -hold -from [get_ports test_mode]
 
