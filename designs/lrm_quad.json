@@ -88,7 +88,9 @@
       "+test=errors",
       "+test=wraps",
       "+test=wraps +seed=2",
-      "+test=lanes"
+      "+test=lanes",
+      "+test=wander",
+      "+test=wander_beyond"
     ]
   },
   "spec": null,

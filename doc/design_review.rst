@@ -230,4 +230,10 @@ marked planned have no run yet.
      - A common frequency reference with at most 2 ns of wander is required of
        the chip, deskew covers the wander, and a read outside the FIFO window
        is reported as a lane failure.
-     - Planned: clock wander run.
+     - ``wander``: each quad's link clocks wander 2 ns both ways, out of step,
+       at both rates with a lane 16 core cycles late and deskew 18, and every
+       word comes on its cycle. ``wander_beyond`` (deskew 18, seeds 1 to 5):
+       LANE_FAIL shows the lanes of a quad 16 cycles late failed once its
+       clocks lag by 2.6 to 2.8 ns more, and those of a quad without skew
+       once they lead by 9.3 to 9.5 ns, with FIFO errors, no_row and their
+       interrupts, no wrong word, and the words back once the phase returns.

@@ -343,6 +343,17 @@ Reset              While asserted                            After it ends
                    to full rate.                             power-up only.
 =================  ========================================  ========================================
 
+The core domain clears the CRC and loss counts of the lanes of partition q on
+the first rising ``core_clk`` edge after ``rst_lnk_n_<q>`` falls, or on the
+second when the fall comes close to the first. A LANE_COUNT read of such a
+lane that ``lrm_csr`` decodes in the core cycle that starts with that edge, or
+in a later one, returns 0 in crc_errors and marker_losses until the lane
+counts again after the reset. A read decoded earlier may return the counts
+from before the reset. A request reaches ``lrm_csr`` no earlier than the
+second ``core_clk`` edge after the ``reg_clk`` edge that first samples
+``reg_req`` high, so every LANE_COUNT read whose request is first sampled
+after ``rst_lnk_n_<q>`` falls returns 0 counts.
+
 No port accepts a transfer while the logic behind it is in reset.
 ``reg_ack`` stays low while the reg domain or the core domain is in reset, and
 a request that the host holds through a core reset is executed once the core

@@ -828,9 +828,8 @@ Run                      Main checks
 =======================  ==============================================================
 
 The ``errors`` run also takes lock counts 9 and 1. Still planned in the
-testbench are lock counts 0 and 15, lane skews up to 16 core cycles, clock
-wander within and beyond the allowed range, CTRL writes during traffic,
-switches to every single-lane configuration and power-up with late clocks. A table access cannot
+testbench are lock counts 0 and 15, CTRL writes during traffic, switches to
+every single-lane configuration and power-up with late clocks. A table access cannot
 meet a fetch at the ports, so that case rests on the protocol model.
 
 The flow adds these checks. The protocol models (``switchover`` and

@@ -1,7 +1,7 @@
   // far end of the link
-  localparam int LINE_MAX = 12288;
-  localparam int FAR_WORD_MAX = 12288;
-  localparam int EXPECT_MAX = 12288;
+  localparam int LINE_MAX = 16384;
+  localparam int FAR_WORD_MAX = 16384;
+  localparam int EXPECT_MAX = 16384;
   localparam logic [31:0] CRC_POLY = 32'hEDB88320;
 
   logic [OUT_W-1:0] phy_line [LINE_MAX];

@@ -557,6 +557,8 @@
       transfer_reset(1'b0, offset, enable);
       transfer_reset(1'b1, offset, enable);
     end
+
+    count_clear_sweep();
   endtask
 
   // registers, arming and errors
@@ -1000,4 +1002,373 @@
     case_run("lock_nine", 0);
     stream_stop();
     case_run("lock_one", 0);
+  endtask
+
+  // LANE_COUNT right after a link reset
+  // the link reset of a quad falls at a set time before or after the reg_clk edge that samples a LANE_COUNT request
+  localparam int CLEAR_BLOCKS = 16;
+
+  task automatic count_stream();
+    longint edge_index;
+    stim_on = 1'b0;
+    rst_lnk_n = '0;
+    far_end_clear();
+    for (int lane = 0; lane < lane_total; lane++) begin
+      lane_delay[lane] = random_below(32);
+      crc_fault_period[lane] = 2;
+      marker_fault_first[lane] = 4;
+      marker_fault_last[lane] = 4;
+    end
+    far_end_build(0, 12);
+    far_end_lines(IDLE_LINES);
+    wait_ps(link_reset_ps(stim_rate));
+    @(negedge core_clk);
+    rst_lnk_n = '1;
+    edge_index = (core_count + 8) / 8 * 8;
+    for (int q = 0; q < QUADS; q++) begin
+      stim_start[q] = stim_rate ? edge_index * 5 / 8 : edge_index;
+    end
+    stim_on = 1'b1;
+  endtask
+
+  // offset is the time from the fall of rst_lnk_n_<q> to the reg_clk edge that samples the request, and parity
+  // selects every other reg_clk edge, whose phase against the reduced-rate link clock differs
+  task automatic count_clear_trial(input int q, input int lane, input longint offset, input int parity, inout int stale);
+    logic [15:0] address;
+    logic [31:0] earlier;
+    logic [31:0] counts;
+    logic [31:0] later;
+    int polls;
+    address = ADDR_LANE_COUNT + 16'(4 * lane);
+
+    polls = 0;
+    do begin
+      reg_read(address, earlier);
+      polls++;
+    end while (earlier[15:0] == 16'd0 && polls < 40);
+    if (earlier[15:0] == 16'd0) begin
+      fail($sformatf("lane %0d counts no CRC error or marker loss before the link reset of quad %0d", lane, q));
+      return;
+    end
+
+    // the request is sampled two reg_clk edges after this one
+    @(posedge reg_clk);
+    if ((now_ps() - CLOCK_START_PS - core_ps / 4) / reg_ps % 2 != parity) begin
+      @(posedge reg_clk);
+    end
+    fork
+      begin
+        wait_ps(2 * reg_ps - offset);
+        rst_lnk_n[q] = 1'b0;
+        wait_ps(link_reset_ps(stim_rate));
+        rst_lnk_n[q] = 1'b1;
+      end
+      begin
+        @(posedge reg_clk);
+        reg_read(address, counts);
+      end
+    join
+    reg_read(address, later);
+
+    if (offset > 0 && counts[15:0] !== 16'd0) begin
+      fail($sformatf("lane %0d: LANE_COUNT sampled %0d ps after rst_lnk_n_%0d fell reads CRC errors %0d and losses %0d, expected 0",
+                     lane, offset, q, counts[7:0], counts[15:8]));
+    end else if (counts[15:0] !== 16'd0 && (counts[7:0] < earlier[7:0] || counts[15:8] < earlier[15:8])) begin
+      fail($sformatf("lane %0d: LANE_COUNT sampled %0d ps before rst_lnk_n_%0d fell reads 0x%04h, neither 0 nor the counts 0x%04h from before",
+                     lane, -offset, q, counts[15:0], earlier[15:0]));
+    end else if (counts[15:0] !== 16'd0) begin
+      stale++;
+    end
+    if (later[15:0] !== 16'd0) begin
+      fail($sformatf("lane %0d: LANE_COUNT reads 0x%04h after the link reset of quad %0d", lane, later[15:0], q));
+    end
+    if (counts[23:16] !== earlier[23:16] || later[23:16] !== earlier[23:16]) begin
+      fail($sformatf("lane %0d: FIFO error count %0d, then %0d, across the link reset, was %0d", lane, counts[23:16],
+                     later[23:16], earlier[23:16]));
+    end
+  endtask
+
+  // the first half of the blocks reads each lane of each quad with the fall just before the sampling edge, on both
+  // edge parities. the second half sweeps the fall from 2.5 core cycles before that edge to 1.5 after it
+  task automatic count_clear_sweep();
+    int offsets [9] = '{30, 200, 400, 700, 1000, 1500, 2500, -30, -1500};
+    int stale [9] = '{default: 0};
+    reg_write(ADDR_CTRL, {16'd0, 8'd4, 4'd2, 3'd0, stim_rate});
+    for (int block = 0; block < CLEAR_BLOCKS; block++) begin
+      int index;
+      int parity;
+      index = block < CLEAR_BLOCKS / 2 ? 0 : block - CLEAR_BLOCKS / 2 + 1;
+      parity = block < CLEAR_BLOCKS / 2 ? block / LANES : block % 2;
+      count_stream();
+      for (int q = 0; q < QUADS; q++) begin
+        count_clear_trial(q, LANES * q + (block + q) % LANES, longint'(offsets[index]) * core_ps / 1000, parity, stale[index]);
+      end
+    end
+    for (int k = 0; k < 9; k++) begin
+      string side;
+      side = "before";
+      if (offsets[k] < 0) begin
+        side = "after";
+      end
+      $display("link reset %0d ps %s the sampling edge of a LANE_COUNT read: %0d of %0d reads gave the counts from before",
+               offsets[k] < 0 ? -offsets[k] : offsets[k], side, stale[k], k == 0 ? QUADS * CLEAR_BLOCKS / 2 : QUADS);
+    end
+    stim_on = 1'b0;
+    rst_lnk_n = '0;
+  endtask
+
+  // clock wander
+  // deskew is the largest lane skew plus 2 cycles for the wander
+  localparam int WANDER_DESKEW = 2;
+
+  function automatic longint wander_limit_ps();
+    return 2 * core_ps;
+  endfunction
+
+  task automatic wait_release_cycles(input longint cycles);
+    while (core_count < wander_origin_count + cycles) begin
+      @(negedge core_clk);
+    end
+  endtask
+
+  // a triangle through both extremes with a dwell at each, at most 1 ps per ns
+  function automatic void wander_within(int q, int quarter_cycles, bit upward);
+    longint limit;
+    longint start;
+    longint quarter;
+    longint dwell;
+    limit = upward ? wander_limit_ps() : -wander_limit_ps();
+    start = core_ps * random_below(300);
+    quarter = core_ps * quarter_cycles;
+    dwell = core_ps * (20 + random_below(300));
+    wander_point(q, 0, 0);
+    wander_point(q, start, 0);
+    wander_point(q, start + quarter, limit);
+    wander_point(q, start + quarter + dwell, limit);
+    wander_point(q, start + 3 * quarter + dwell, -limit);
+    wander_point(q, start + 3 * quarter + 2 * dwell, -limit);
+    wander_point(q, start + 4 * quarter + 2 * dwell, 0);
+  endfunction
+
+  function automatic int wander_periods(bit rate);
+    longint longest;
+    longest = 0;
+    for (int q = 0; q < QUADS; q++) begin
+      if (wander_end_ps(q) > longest) begin
+        longest = wander_end_ps(q);
+      end
+    end
+    return int'(longest / (PERIOD * (rate ? red_ps : full_ps))) + 4;
+  endfunction
+
+  // one lane without skew and one 16 core cycles late, 10 words at reduced rate
+  function automatic void wander_skews(bit rate);
+    int most;
+    int early;
+    most = rate ? 320 : 512;
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      lane_delay[lane] = random_below(most + 1);
+    end
+    early = random_below(NUM_LANES);
+    lane_delay[early] = 0;
+    lane_delay[(early + 1 + random_below(NUM_LANES - 1)) % NUM_LANES] = most;
+  endfunction
+
+  function automatic void wander_extremes(string what, longint low [QUADS], longint high [QUADS]);
+    for (int q = 0; q < QUADS; q++) begin
+      $display("%s: link clocks of quad %0d from %0d to %0d ps against their phase at the end of the link reset", what, q,
+               wander_low_ps[q], wander_high_ps[q]);
+      if (wander_low_ps[q] != low[q] || wander_high_ps[q] != high[q]) begin
+        fail($sformatf("%s: link clocks of quad %0d wandered from %0d to %0d ps, planned from %0d to %0d ps", what, q,
+                       wander_low_ps[q], wander_high_ps[q], low[q], high[q]));
+      end
+    end
+  endfunction
+
+  // each quad out of step with the others, through both extremes at both rates
+  task automatic run_wander();
+    longint low [QUADS];
+    longint high [QUADS];
+    for (int q = 0; q < QUADS; q++) begin
+      low[q] = -wander_limit_ps();
+      high[q] = wander_limit_ps();
+    end
+    for (int rate = 0; rate < 2; rate++) begin
+      if (rate == 1) begin
+        stream_stop();
+      end
+      generated_defaults();
+      wander_skews(rate[0]);
+      wander_clear();
+      for (int q = 0; q < QUADS; q++) begin
+        wander_within(q, 2000 + random_below(500), (q + seed) % 2 == 0);
+      end
+      gen_periods = wander_periods(rate[0]);
+      generated_start(rate[0], deskew_for_delays(rate[0]) + WANDER_DESKEW, 0, 2, 4);
+      $display("%s: deskew %0d, %0d periods", stream_name, cfg_deskew, gen_periods);
+      generated_finish();
+      wander_extremes(stream_name, low, high);
+    end
+  endtask
+
+  // clock wander past the bound
+  // one quad carries the largest skew and drifts late until its reads overtake its writes. another, without skew,
+  // drifts early until its writes overrun the window. both come back, and the other two wander within the bound
+  task automatic run_wander_beyond();
+    int late_quad;
+    int early_quad;
+    longint limit;
+    longint low [QUADS];
+    longint high [QUADS];
+    bit failed_seen [QUADS];
+    logic [NUM_LANES-1:0] beyond;
+    logic [31:0] failed;
+    logic [31:0] status;
+    logic [31:0] irq;
+    logic [31:0] locked;
+    logic [31:0] counts;
+    logic [31:0] fifo_counts [NUM_LANES];
+    int mark;
+    int polls;
+
+    generated_defaults();
+    limit = wander_limit_ps();
+    late_quad = random_below(QUADS);
+    early_quad = (late_quad + 1 + random_below(QUADS - 1)) % QUADS;
+    beyond = '0;
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      lane_delay[lane] = lane / LANES == late_quad ? 512 : random_below(32);
+      if (lane / LANES == late_quad || lane / LANES == early_quad) begin
+        beyond[lane] = 1'b1;
+      end
+    end
+    lane_delay[LANES * early_quad] = 0;
+
+    wander_clear();
+    for (int q = 0; q < QUADS; q++) begin
+      failed_seen[q] = 1'b0;
+      if (q == late_quad) begin
+        wander_point(q, 0, 0);
+        wander_point(q, 2000 * core_ps, limit);
+        wander_point(q, 4000 * core_ps, 2 * limit);
+        wander_point(q, 4800 * core_ps, 2 * limit);
+        wander_point(q, 6800 * core_ps, 0);
+        low[q] = 0;
+        high[q] = 2 * limit;
+      end else if (q == early_quad) begin
+        wander_point(q, 0, 0);
+        wander_point(q, 2000 * core_ps, -limit);
+        wander_point(q, 4500 * core_ps, -6 * limit);
+        wander_point(q, 4800 * core_ps, -6 * limit);
+        wander_point(q, 7800 * core_ps, 0);
+        low[q] = -6 * limit;
+        high[q] = 0;
+      end else begin
+        wander_within(q, 1500 + random_below(300), (q + seed) % 2 == 0);
+        low[q] = -limit;
+        high[q] = limit;
+      end
+    end
+    gen_periods = wander_periods(1'b0) + 20;
+    generated_start(1'b0, deskew_for_delays(1'b0) + WANDER_DESKEW, 0, 2, 4);
+    $display("%s: deskew %0d, quad %0d drifts late to %0d ps, quad %0d early to %0d ps", stream_name, cfg_deskew,
+             late_quad, 2 * limit, early_quad, -6 * limit);
+    reg_write(ADDR_IRQ_ENABLE, 32'h1F);
+
+    // within the bound
+    wait_release_cycles(1900);
+    reg_read(ADDR_LANE_FAIL, failed);
+    reg_read(ADDR_IRQ_STATUS, irq);
+    if (failed !== 32'd0 || irq !== 32'd0) begin
+      fail($sformatf("within the bound: LANE_FAIL 0x%08h and IRQ_STATUS 0x%08h, expected 0", failed, irq));
+    end
+    wait_release_cycles(2000);
+    gaps_allowed = 1'b1;
+
+    // past it, until both quads dwell at their extremes
+    while (core_count < wander_origin_count + 4800) begin
+      reg_read(ADDR_LANE_FAIL, failed);
+      for (int q = 0; q < QUADS; q++) begin
+        if (!failed_seen[q] && failed[LANES * q +: LANES] != '0) begin
+          failed_seen[q] = 1'b1;
+          $display("%s: quad %0d shows failed lanes 0x%01h with its link clocks at %0d ps", stream_name, q,
+                   failed[LANES * q +: LANES], wander_offset(q, now_ps()));
+        end
+      end
+    end
+    if (failed[NUM_LANES-1:0] !== beyond) begin
+      fail($sformatf("past the bound: LANE_FAIL 0x%08h, expected the lanes of quads %0d and %0d, 0x%04h", failed,
+                     late_quad, early_quad, beyond));
+    end
+    reg_read(ADDR_STATUS, status);
+    reg_read(ADDR_IRQ_STATUS, irq);
+    if (status[STATUS_NO_ROW] !== 1'b1 || irq[IRQ_LANE_FAILED] !== 1'b1 || irq[IRQ_NO_ROW] !== 1'b1
+        || irq[IRQ_ARM_REFUSED] !== 1'b0 || irq[IRQ_SCHEDULE_ERROR] !== 1'b0) begin
+      fail($sformatf("past the bound: STATUS 0x%08h and IRQ_STATUS 0x%08h, expected no_row, lane_failed and no other event",
+                     status, irq));
+    end
+    irq_check("past the bound");
+    reg_read(ADDR_LANE_LOCK, locked);
+    if (locked[15:0] !== 16'hFFFF || locked[31:16] !== ~16'(beyond)) begin
+      fail($sformatf("past the bound: LANE_LOCK 0x%08h, expected every lane locked and reading 0x%04h", locked, ~16'(beyond)));
+    end
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      reg_read(ADDR_LANE_COUNT + 16'(4 * lane), counts);
+      fifo_counts[lane] = counts;
+      if (counts[15:0] !== 16'd0 || (counts[23:16] == 8'd0) == beyond[lane]) begin
+        fail($sformatf("past the bound: lane %0d counts FIFO errors %0d, losses %0d, CRC errors %0d, expected %s", lane,
+                       counts[23:16], counts[15:8], counts[7:0], beyond[lane] ? "FIFO errors alone" : "none"));
+      end
+    end
+
+    // back within the bound, every lane reads again and the words come back on their cycles
+    wait_release_cycles(7800 + 2 * PERIOD);
+    polls = 0;
+    do begin
+      reg_read(ADDR_LANE_LOCK, locked);
+      polls++;
+    end while (locked !== 32'hFFFF_FFFF && polls < 20);
+    if (locked !== 32'hFFFF_FFFF) begin
+      fail($sformatf("back within the bound: LANE_LOCK stays 0x%08h", locked));
+    end
+    mark = expect_next;
+    while (expect_next == mark && count_of(core_count) < read_count(PERIOD * gen_periods)) begin
+      @(negedge core_clk);
+    end
+    if (expect_next == mark) begin
+      fail($sformatf("%s: no word came after the link clocks returned within the bound", stream_name));
+    end
+    gaps_allowed = 1'b0;
+    $display("%s: words back from word %0d", stream_name, expect_next);
+    reg_read(ADDR_LANE_FAIL, failed);
+    if (failed[NUM_LANES-1:0] !== beyond) begin
+      fail($sformatf("back within the bound: LANE_FAIL 0x%08h, expected 0x%04h while the lanes stay locked", failed, beyond));
+    end
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      if (beyond[lane]) begin
+        reg_read(ADDR_LANE_COUNT + 16'(4 * lane), counts);
+        if (counts[23:16] < fifo_counts[lane][23:16]) begin
+          fail($sformatf("lane %0d FIFO error count fell from %0d to %0d", lane, fifo_counts[lane][23:16], counts[23:16]));
+        end
+        fifo_counts[lane] = counts;
+      end
+    end
+    core_cycles(2 * PERIOD);
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      if (beyond[lane]) begin
+        reg_read(ADDR_LANE_COUNT + 16'(4 * lane), counts);
+        if (counts[23:16] != fifo_counts[lane][23:16]) begin
+          fail($sformatf("lane %0d counts %0d FIFO errors two periods after its return within the bound, %0d before", lane,
+                         counts[23:16], fifo_counts[lane][23:16]));
+        end
+        status_value[lane][25] = 1'b1;
+        status_mask[lane][23:16] = 8'd0;
+      end
+    end
+
+    generated_finish();
+    if (words_missing == 0) begin
+      fail("no output word was lost past the bound");
+    end
+    wander_extremes(stream_name, low, high);
   endtask

@@ -66,6 +66,7 @@ module salalah_lrm_tb;
     .reg_irq        (reg_irq),
     .scan_clk       (scan_clk),
     .scan_en        (scan_en),
+    .test_mode      (1'b0),
     .scan_in        (scan_in),
     .scan_out       (scan_out),
     .rst_por_n      (rst_por_n)
@@ -165,28 +166,121 @@ module salalah_lrm_tb;
     end
   end
 
+  // link clock wander
+  // both link clocks of a quad move by one offset, linear between the points of a profile that starts at the end
+  // of the link reset. a positive offset delays the link edges against core_clk
+  localparam int WANDER_POINTS = 8;
+
+  int wander_total [QUADS];
+  int wander_plan_total [QUADS];
+  longint wander_origin_ps;
+  longint wander_origin_count;
+  longint wander_at_ps [QUADS][WANDER_POINTS];
+  longint wander_offset_ps [QUADS][WANDER_POINTS];
+  longint wander_low_ps [QUADS];
+  longint wander_high_ps [QUADS];
+  bit wander_planned;
+
+  function automatic longint now_ps();
+    return longint'($realtime * 1000.0);
+  endfunction
+
+  function automatic longint wander_offset(int q, longint time_ps);
+    longint offset;
+    longint after;
+    offset = 0;
+    after = time_ps - wander_origin_ps;
+    for (int k = 0; k < wander_total[q]; k++) begin
+      if (after >= wander_at_ps[q][k]) begin
+        offset = wander_offset_ps[q][k];
+        if (k + 1 < wander_total[q] && after < wander_at_ps[q][k + 1]) begin
+          offset += (wander_offset_ps[q][k + 1] - wander_offset_ps[q][k]) * (after - wander_at_ps[q][k])
+                    / (wander_at_ps[q][k + 1] - wander_at_ps[q][k]);
+        end
+      end
+    end
+    return offset;
+  endfunction
+
+  function automatic void wander_clear();
+    for (int q = 0; q < QUADS; q++) begin
+      wander_total[q] = 0;
+      wander_plan_total[q] = 0;
+    end
+    wander_planned = 1'b0;
+  endfunction
+
+  // point of a planned profile, in ps after the end of the link reset
+  function automatic void wander_point(int q, longint after_ps, longint offset_ps);
+    wander_at_ps[q][wander_plan_total[q]] = after_ps;
+    wander_offset_ps[q][wander_plan_total[q]] = offset_ps;
+    wander_plan_total[q]++;
+    wander_planned = 1'b1;
+  endfunction
+
+  function automatic void wander_begin();
+    wander_origin_ps = now_ps();
+    wander_origin_count = core_count;
+    for (int q = 0; q < QUADS; q++) begin
+      wander_total[q] = wander_plan_total[q];
+      wander_low_ps[q] = 0;
+      wander_high_ps[q] = 0;
+    end
+    wander_planned = 1'b0;
+  endfunction
+
+  function automatic longint wander_end_ps(int q);
+    return wander_plan_total[q] > 0 ? wander_at_ps[q][wander_plan_total[q] - 1] : 0;
+  endfunction
+
+  // offsets that the active link clock of the stream took
+  function automatic void wander_seen(int q, bit rate, longint offset);
+    if (stim_on && stim_rate == rate) begin
+      if (offset < wander_low_ps[q]) wander_low_ps[q] = offset;
+      if (offset > wander_high_ps[q]) wander_high_ps[q] = offset;
+    end
+  endfunction
+
   for (genvar q = 0; q < QUADS; q++) begin : g_link_clock
     initial begin
+      longint nominal;
+      longint rise;
+      longint next_rise;
       lnk_full_clk[q] = 1'b0;
       wait (options_ready);
-      #((CLOCK_START_PS + link_phase_ps[q]) * 1ps);
+      nominal = CLOCK_START_PS + link_phase_ps[q];
+      rise = nominal;
+      #(rise * 1ps);
       forever begin
+        nominal += full_ps;
+        next_rise = nominal + wander_offset(q, nominal);
+        wander_seen(q, 1'b0, next_rise - nominal);
         lnk_full_clk[q] = 1'b1;
-        #(full_ps * 0.5ps);
+        #((next_rise - rise) / 2 * 1ps);
         lnk_full_clk[q] = 1'b0;
-        #(full_ps * 0.5ps);
+        #((next_rise - rise + 1) / 2 * 1ps);
+        rise = next_rise;
       end
     end
 
     initial begin
+      longint nominal;
+      longint rise;
+      longint next_rise;
       lnk_red_clk[q] = 1'b0;
       wait (options_ready);
-      #((CLOCK_START_PS + link_phase_ps[q]) * 1ps);
+      nominal = CLOCK_START_PS + link_phase_ps[q];
+      rise = nominal;
+      #(rise * 1ps);
       forever begin
+        nominal += red_ps;
+        next_rise = nominal + wander_offset(q, nominal);
+        wander_seen(q, 1'b1, next_rise - nominal);
         lnk_red_clk[q] = 1'b1;
-        #(red_ps * 0.5ps);
+        #((next_rise - rise) / 2 * 1ps);
         lnk_red_clk[q] = 1'b0;
-        #(red_ps * 0.5ps);
+        #((next_rise - rise + 1) / 2 * 1ps);
+        rise = next_rise;
       end
     end
   end
@@ -406,6 +500,9 @@ module salalah_lrm_tb;
     wait_ps(link_reset_ps(1'b1));
     @(negedge core_clk);
     rst_lnk_n = '1;
+    if (wander_planned) begin
+      wander_begin();
+    end
   endtask
 
   // pin cycle of a line
@@ -801,6 +898,8 @@ module salalah_lrm_tb;
       "errors": run_errors();
       "wraps": run_wraps();
       "lanes": run_lanes();
+      "wander": run_wander();
+      "wander_beyond": run_wander_beyond();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
