@@ -80,8 +80,8 @@ Port                                             Dir     Width  Clock  Descripti
                                                                        ``rst_lnk_n``.
 ``scan_en``                                      in      1      async  Raw scan enable, to the link mux, which drives
                                                                        the enable of chain 0.
-``scan_en_core``                                 in      1      core   Scan enable of the core-domain flops, from the
-                                                                       top's core mux.
+``scan_en_core``                                 in      1      scan   Scan enable of the core-domain flops, from the
+                                                                       top's core mux, launched by ``scan_clk``.
 ``test_mode``                                    in      1      async  Test mode, to the link mux.
 ``scan_in``, ``scan_out``                        in/out  2      scan   Chain 0 is the link domain, chain 1 the core
                                                                        domain.
@@ -400,10 +400,13 @@ the end of the mux start-up, 3 edges of the selected clock after
 =================  ====================================  ==================================================
 Reset              Minimum                               Basis
 =================  ====================================  ==================================================
-``rst_por_n``      2 ``reg_clk`` cycles (8 ns), with     No clock is needed to clear the enable flops. Two
-                   each clock that a mux will select     falling edges of the slowest functional clock
-                   running, ``lnk_full_clk_<q>``         leave no capture in flight in any enable
-                   included                              synchronizer.
+``rst_por_n``      2 ``reg_clk`` cycles (8 ns), with     It clears every mux flop asynchronously: both
+                   each clock that a mux will select     synchronizer stages of every input, the enable
+                   running, ``lnk_full_clk_<q>``         flops, the domain scan enable flop, the
+                   included                              ``test_mode`` synchronizers and the pulse counts,
+                                                         with the rate hold flops and their link reset
+                                                         synchronizers. No clock is needed. The length
+                                                         covers the clears' recovery with margin.
 ``rst_core_n``     8 ``core_clk`` cycles and 6 cycles    The write side clears on the second edge of its
                    of the slowest link clock in use (8   link clock and its cleared count takes 3 core
                    ns at full rate, 9.6 ns when a        cycles to cross, 6.2 ns at reduced rate. The core
@@ -508,7 +511,12 @@ Scan
 The clock muxes synchronize ``scan_en`` to each clock and pass ``scan_clk``
 only after the functional clock is off and the domain scan enable is high.
 The functional clocks run throughout a switch, and ``scan_clk`` gives the
-pulses below.
+pulses below. ``scan_en`` changes only while ``scan_clk`` is low, at least
+2 ns after its falling edge and at least 2 ns before its next rising edge,
+so that every mux's scan synchronizer takes the change on the same
+``scan_clk`` edge. Once it rises it stays high until after the fourth
+``scan_clk`` pulse, the first shift. During a test ``rst_por_n``,
+``rst_core_n``, ``rst_reg_n`` and every ``rst_lnk_n_<q>`` stay high.
 
 Entering shift:
 
@@ -530,8 +538,9 @@ Leaving shift:
    ``scan_en`` high and 2 after it falls.
 #. A third pulse reaches no flop and lowers the domain scan enable. Without
    it the mux stays in scan and the functional clock does not return.
-#. ``scan_clk`` then stays low. Each domain's functional clock returns within
-   3 of its own edges.
+#. ``scan_clk`` then stays low. Each domain's functional clock returns with
+   its third rising edge after the third pulse, or its fourth when the domain
+   scan enable falls close to the first of them.
 
 ``scan_in`` is captured and ``scan_out`` changes at the rising edge of
 ``scan_clk`` at the chain's flops. Scan does not change the rate.
@@ -547,29 +556,46 @@ again. With ``test_mode`` low the functional clocks run free between shifts,
 and the number of edges between leaving and entering shift depends on the
 phase between the clocks.
 
-#. ``test_mode`` rises while ``scan_en`` is high, at least 20 ns before
-   ``scan_en`` falls, and stays high for every capture of the test. It falls
-   only while ``scan_en`` is high, at least 20 ns before the last exit from
-   shift.
+#. ``test_mode`` changes only while the muxes pass ``scan_clk``, that is
+   after the first shift pulse of a load and at least 20 ns before ``scan_en``
+   falls. It rises in the first load of the test and stays high for every
+   capture, and it falls in the last load, or after the last unload, before
+   shift is left.
 #. The chains are loaded and shift is left as above. After the third pulse
    that follows the fall of ``scan_en``, ``scan_clk`` stays low.
-#. Each domain's functional clock returns within 3 of its own edges and gives
-   exactly 2 pulses with the domain scan enable low, then stays low. The
-   ``reg_clk`` domain, the slowest, has captured 24 ns after the third
-   ``scan_clk`` pulse at the latest.
+#. Each domain's functional clock returns as above and gives exactly 2
+   pulses with the domain scan enable low, then stays low. The first pulse
+   leaves the mux no earlier than 2 functional periods after the third
+   ``scan_clk`` pulse, so the domain scan enable must reach every flop of the
+   domain within that time. The ``reg_clk`` domain, the slowest, has captured
+   24 ns after the third ``scan_clk`` pulse at the latest.
 #. ``scan_en`` stays low for at least 30 ns after the third ``scan_clk``
    pulse, and then rises to enter shift as above. The first shift pulse then
    unloads the captured state.
 
 The domains capture independently, each at its own phase. A flop whose
 input comes from another domain, such as the first stage of every
-synchronizer, can take either value and is masked in the response. A
-power-on reset during capture clears the counts with the enables, and after
-it each functional input gives 2 pulses once ``test_mode`` has passed its
-synchronizer, within 3 edges. If ``test_mode`` rises while the functional
-clocks run, each stops within 2 pulses of the synchronized change; if it
-falls while a clock is stopped, the clock returns at its next falling edge.
-During a test ``rst_por_n`` and every ``rst_lnk_n_<q>`` stay high, so the
-rate hold flop keeps its rate. A rate loaded during capture, with a link
-reset low, moves the link mux to the other input, which gives 2 pulses of
-its own, so the link domain then receives up to 4.
+synchronizer, can take either value and is masked in the response. The rate
+hold flops and their link reset synchronizers are non-scan and follow only
+the ``rst_lnk_n_<q>`` pins, so no pattern changes the rate.
+
+These outcomes lie outside the sequence above and are given so that a test
+can rely on them:
+
+* A ``scan_en`` pulse that ends before ``scan_clk`` is passed withdraws the
+  request of each functional input whose synchronizer sees it. Each such
+  domain then gives 2 more pulses, and a domain whose synchronizer misses the
+  pulse gives none.
+* ``test_mode`` rising while the functional clocks run stops each clock at
+  the falling edge after the synchronized change, since its count already
+  stands at 2. ``test_mode`` falling while a clock is stopped restarts it at
+  the falling edge after the synchronized change, and the first pulse follows
+  at the next rising edge. ``test_mode`` falling within 2 functional edges of
+  the rise of ``scan_en`` can therefore give a third pulse.
+* ``rst_por_n`` clears every mux flop at once, whatever the phase of the
+  clock it passes, so it can cut that clock's phase short. It is asserted at
+  power-up only, with the domain resets. After it, a capture is defined only
+  from the next load.
+* A domain reset asserted while the limiter holds its clock stopped takes
+  effect at the next edges that reach the domain, which are the shift pulses
+  of the next load.

@@ -115,11 +115,15 @@ Each input has an enable synchronizer clocked by that input, two stages on the
 rising edge and the enable flop on the falling edge. The enables are
 interlocked so that at most one is on. The gating and combining stages are
 NAND gates of one kit cell per mux (NAND2 in the top, NAND3 in the partition),
-so that rise and fall delays cancel and the output duty cycle follows the
-input. No output phase is then shorter than half the faster selected period.
+so that rise and fall delays largely cancel and the output duty cycle follows
+the input. The two stages drive different loads, the combining stage the
+clock tree root, so the cancelling is not exact. The duty-cycle error and the
+shortest phases are measured on the final netlists by the clock switch
+simulation (Verification).
 
-The enable flops are non-scan and are cleared asynchronously by ``rst_por_n``
-alone. No domain reset reaches them, so the selected clock keeps running
+The mux flops are non-scan and are cleared asynchronously by ``rst_por_n``
+alone: both synchronizer stages of every input, the enable flops, the domain
+scan enable flop and the pulse limiter's flops. No domain reset reaches them, so the selected clock keeps running
 through a domain reset and the synchronous resets behind it get their edges.
 In the plan a domain reset cleared them, which stopped the clock that its own
 reset needed and could cut a clock phase short.
