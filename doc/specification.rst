@@ -659,9 +659,16 @@ each partition pin is planned at about 270 ps (estimate).
 
 Inside the partition the tree is 121 to 136 ps at SS (quad_first_route). It
 was raised with one buffer at the pin to bring it nearer the link tree in
-shift. Partition flops then sit at about 390 to 406 ps, so the top's sinks
-must lie between about 306 and 350 ps to keep the skew across the hierarchy
-within 100 ps.
+shift. The plan placed every core sink between 300 and 400 ps, a window as
+wide as the 100 ps skew limit, with partition flops near its top. The built
+top reaches the partition pins at 232 to 237 ps (layout 13), so partition
+flops sit at 352 to 366 ps and at most 237 + 136 = 373 ps. The window is
+therefore moved down to 280 to 380 ps, which keeps that ceiling 7 ps inside
+it. The floor of 280 ps leaves the top's register tree 70 ps below its
+350 ps limit, against about 55 ps of skew in that tree, and the ``out_*``
+registers 40 ps below their 320 ps limit. The skew limit of 100 ps across the
+hierarchy and the insertion limits of 350, 320 and 600 ps stand as they are
+and are measured on every layout (``verify-timing``).
 
 Output register branch
 ----------------------
