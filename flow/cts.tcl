@@ -56,6 +56,20 @@ foreach port [get_ports $mux_inputs] {
   insert_buffer -net [get_nets -of_objects $port] -buffer_cell $::env(MUX_INPUT_BUFFER) \
     -buffer_name clkbuf_[get_name $port] -net_name clknet_[get_name $port]
 }
+
+# the mux's own flops hang on a second buffer, so that the gate that passes the
+# clock sees only its input buffer; with the limiter there are seven of them
+foreach port [get_ports $mux_inputs] {
+  set net [get_nets -of_objects [get_pins clkbuf_[get_name $port]/Y]]
+  set flop_pins {}
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    if {![string match *u_gate* [get_full_name $pin]]} {
+      lappend flop_pins $pin
+    }
+  }
+  insert_buffer -load_pins $flop_pins -buffer_cell $::env(MUX_INPUT_BUFFER) \
+    -buffer_name clkbuf_flops_[get_name $port] -net_name clknet_flops_[get_name $port]
+}
 detailed_placement
 
 # clock wires on M5, whose resistance is under half of the platform's clock estimate

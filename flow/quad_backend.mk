@@ -3,7 +3,9 @@ include tools/backend.mk
 # port buffers, clock trees, repair margins and fill
 QUAD_PORT_BUFFER := BUFx2_ASAP7_75t_R
 QUAD_MUX_INPUT_BUFFER := BUFx6f_ASAP7_75t_R
-QUAD_CLOCK_SKEW := 50
+# no skew on purpose: a useful-skew link tree came out a level deeper, about
+# 48 ps later, which the shift mode's balance against the core tree pays in hold
+QUAD_CLOCK_SKEW := 0
 QUAD_MACRO_CLOCK_BUFFER := BUFx16f_ASAP7_75t_R
 QUAD_CORE_INSERTION := 140
 QUAD_CORE_DELAY_BUFFER := BUFx6f_ASAP7_75t_R
