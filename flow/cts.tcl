@@ -60,7 +60,8 @@ foreach port [get_ports $mux_inputs] {
 # the mux's own flops hang on a second buffer, so that the gate that passes the
 # clock sees only its input buffer; with the limiter there are seven of them
 foreach port [get_ports $mux_inputs] {
-  set net [get_nets -of_objects [get_pins clkbuf_[get_name $port]/Y]]
+  set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"]]
+  set net [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
   set flop_pins {}
   foreach pin [get_pins -of_objects $net -filter "direction == input"] {
     if {![string match *u_gate* [get_full_name $pin]]} {
