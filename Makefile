@@ -32,7 +32,7 @@ TOP_BLOCKS :=
 
 -include flow/top/top.mk
 
-.PHONY: verify verify-tests all synth-quad floorplan-quad global-quad place-quad report-quad equivalence-quad early-quad design-quad model clean-quad bench-quad bench-top signoff ci FORCE
+.PHONY: verify verify-tests all synth-quad floorplan-quad global-quad place-quad report-quad equivalence-quad early-quad design-quad model clean-quad bench-quad bench-top signoff ci handoff handoff-check FORCE
 FORCE:
 
 all: place-quad
@@ -178,7 +178,19 @@ verify-tests:
 ci:
 	scripts/ci.sh
 
+# the hand-off views of both levels, then their read-back by the tools that consume them; as in signoff, the
+# partition's views come from a make of their own, since the top chooses them when its rules are read
+handoff:
+	$(if $(handoff_hold),,$(MAKE) gds-quad abstract-quad)
+	$(MAKE) $(handoff_hold) handoff-views
+	$(MAKE) handoff-check
+
+handoff-check: handoff-read-back
+
 -include flow/quad_backend.mk
 
 # the project's own measurements on the final layouts
 -include $(wildcard verify/*.mk)
+
+# the hand-off views
+-include flow/handoff.mk

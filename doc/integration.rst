@@ -202,37 +202,83 @@ reset are given in Salalah-LRM interface, Resets.
 Hand-off views
 ==============
 
-The Makefile builds the hand-off views from a clean checkout and the routed
-databases, and no view is kept in the repository. The flow builds those
-marked as built today, and the others are planned.
+``make handoff`` builds every hand-off view into one folder, ``build/handoff``,
+from a clean checkout and the routed layouts, which it takes through the
+flow's own rules, so a layout is rebuilt only where its sources have changed.
+It then reads each new view back with the tool that consumes it
+(``make handoff-check``), and it fails on any problem. No view is kept in the
+repository. ``manifest.csv`` in the folder names each file with its level,
+view, mode and corner, the layout and the commit that made it, and its
+sha256. The folder's ``README.rst`` says how the views were made.
 
-=========================  ==================================  ==========================================
-View                       Levels                              Variants
-=========================  ==================================  ==========================================
-GDS                        partition, top with the partitions  one each, built
-                           merged
-abstract (LEF)             partition, top                      one each, built for the partition. The
-                                                               top's shows the reserved M7 stripes as
-                                                               free.
-timing model (Liberty)     partition, top                      one per mode (``full``, ``reduced``,
-                                                               ``shift``) and one with the arcs of all
-                                                               modes, at SS, TT and FF, built for the
-                                                               partition
-netlist (Verilog)          partition, top with the partitions  one each, built
-                           as instances
-parasitics (SPEF)          partition, top                      one per corner, planned
-constraints (SDC)          partition, top                      one file per level with the mode as a
-                                                               variable, in the repository
-PHY black-box view         PHY quad                            one, planned
-run record                 block                               the runs table and the records
-=========================  ==================================  ==========================================
+===================  =========================  ==========================================================
+View                 Levels                     Files
+===================  =========================  ==========================================================
+GDS                  partition, top with the    ``<level>.gds``, the flow's own
+                     partitions merged
+abstract (LEF)       partition, top             ``<level>.lef``; the top's has its signal pins as placed,
+                                                its supply pins on the M7 straps, M1 to M7 blocked and the
+                                                reserved M7 stripes free
+timing model         partition, top             ``<level>_<mode>_<corner>.lib`` for ``full``, ``reduced``
+(Liberty)                                       and ``shift``, and ``<level>_<corner>.lib`` with the arcs
+                                                of all modes, at SS, TT and FF
+netlist (Verilog)    partition, top with the    ``<level>.v`` without fillers, taps and antenna cells,
+                     partitions as instances    ``<level>_physical.v`` with them
+parasitics (SPEF)    partition, top             ``<level>_rc<n>.spef`` for each model of the extraction
+                                                rules; the kit's rules hold one, which serves all corners
+constraints (SDC)    partition, top             ``<level>_<mode>.sdc``, one file a mode that stands alone
+PHY black-box view   PHY quad                   ``phy_quad.v``, a module without logic with the ports of
+                                                PHY black-box view above, and ``phy_quad.lib``, the timing
+                                                of its outputs at both rates
+run record           block                      the runs table and the records, in the repository
+===================  =========================  ==========================================================
+
+The partition's GDS, abstract and timing models are copies of the flow's own.
+The top's timing models are written one corner a session from the top's
+hand-off constraints without their driving cells, on the partition's merged
+view of the same corner. They hold the port checks, the arcs to the outputs
+and the clock tree latencies of each clock port, and they are timed with
+propagated clocks, as the constraints are. With ideal clocks the timing tool
+takes the clock tree latency off every check of a model: the hold slack at
+the PHY pins then read 262 ps at SS against the top's own 55 ps (run
+handoff). The top's sign-off uses the partition view that holds the arcs of
+all modes. The per-mode models are for chip timing, which runs one mode at a
+time.
+
+The hand-off constraints are expanded from ``sdc/`` by the flow. Each file
+holds one mode with every variable, loop and branch resolved and every
+sourced file read in place, and each command stands under the comments above
+it in the source, so every exception keeps its written reason. Where the
+constraints ask the sign-off helper for a port budget against the mean clock
+arrival, the register that it chose on the extracted final layout at SS and
+FF is written as the ``-reference_pin``, and the clocks are propagated.
+
+The PHY view takes its timing from the top's constraints: its data outputs
+change no earlier than the early input delay and settle no later than the late
+one after the selected link clock, and they are driven like the constraints'
+driving cell.
+
+The read-back loads the top's abstract into an empty database and checks its
+pins against the layout's ports, M1 to M7 closed and each reserved stripe free.
+It reads each level's constraints of every mode on the hand-off netlist with
+its SPEF at SS, TT and FF, and fails on any name that matches nothing, on a
+driver with loads and no parasitics, and on an exception without a reason. It
+reads each of the top's timing models, compares its pins with the layout's
+ports, and times the four PHY views driving it in ``full`` and ``reduced``,
+whose slack at the PHY pins must lie within 25 ps of the top's own. It also
+checks the manifest against the files. The stitched chip's own timing and
+routing over the abstract are not checked here.
 
 The macros have typical-only timing views, derated by 10% for the corners.
-Arcs to and from macro pins in the timing models, and the hold margins on
-macro inputs, rest on those views and are estimates. The top's sign-off uses
-the partition view that holds the arcs of all modes. The per-mode models are
-for chip timing, which runs one mode at a time.
+Arcs to and from macro pins in the timing models of both levels, the clock
+latencies at macro clock pins and the hold margins on macro inputs rest on
+those views and are estimates, as the folder's ``README.rst`` also states.
 
+A layout that its rules would rebuild, because its sources have moved on, can
+still be handed off as it stands: ``HANDOFF_REMAKE=0`` takes the layouts and
+the partition's views without their rules, and ``HANDOFF_SDC_COMMIT`` names
+the commit of the constraints that built them. The constraints must equal
+those recorded by the layout's clock tree stage, or the target stops.
 
 Run record
 ==========
