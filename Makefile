@@ -172,7 +172,7 @@ verify: verify-layout verify-scan verify-power-up verify-clock-switch verify-tim
 
 verify-tests:
 	$(run_python) -m pytest -q -p no:cacheprovider -m layout tests/test_layout_check.py tests/test_scan_check.py \
-	  tests/test_clock_checks.py tests/test_timing_checks.py
+	  tests/test_clock_checks.py tests/test_timing_checks.py tests/test_handoff.py
 
 # the test command of continuous integration
 ci:
