@@ -172,7 +172,7 @@ verify: verify-layout verify-scan verify-power-up verify-clock-switch verify-tim
 
 verify-tests:
 	$(run_python) -m pytest -q -p no:cacheprovider -m layout tests/test_layout_check.py tests/test_scan_check.py \
-	  tests/test_clock_checks.py tests/test_timing_checks.py tests/test_handoff.py
+	  tests/test_clock_checks.py tests/test_timing_checks.py
 
 # the test command of continuous integration
 ci:
@@ -184,6 +184,7 @@ handoff:
 	$(if $(handoff_hold),,$(MAKE) gds-quad abstract-quad)
 	$(MAKE) $(handoff_hold) handoff-views
 	$(MAKE) handoff-check
+	$(run_python) -m pytest -q -p no:cacheprovider -m layout tests/test_handoff.py
 
 handoff-check: handoff-read-back
 
