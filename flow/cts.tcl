@@ -68,8 +68,12 @@ foreach port [get_ports $mux_inputs] {
       lappend flop_pins $pin
     }
   }
+  # the mux cells are kept from synthesis on, so they are released for the edit
+  set flops [get_cells -of_objects $flop_pins]
+  unset_dont_touch $flops
   insert_buffer -load_pins $flop_pins -buffer_cell $::env(MUX_INPUT_BUFFER) \
     -buffer_name clkbuf_flops_[get_name $port] -net_name clknet_flops_[get_name $port]
+  set_dont_touch $flops
 }
 detailed_placement
 
