@@ -125,7 +125,11 @@ set_output_delay {*}[at_mean_arrival $core_clock] -min 0 [get_ports {scan_out[1]
 set resets [get_ports {rst_lnk_n rst_por_n}]
 set link_settings [get_ports {cfg_lock_count[*] cfg_fail_limit[*]}]
 set test_mode [get_ports test_mode]
-set_input_delay 0 -clock $core_clock [concat $resets $link_settings $test_mode]
+set_input_delay 0 -clock $core_clock [concat $resets $link_settings]
+# in shift test_mode reaches only the synchronizers of the stopped functional inputs
+if {$mode ne "shift"} {
+  set_input_delay 0 -clock $core_clock $test_mode
+}
 
 # the resets assert at any time and are released through reset synchronizers;
 # the bound keeps the assertion within one core cycle of every flop
