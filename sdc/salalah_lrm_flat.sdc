@@ -33,3 +33,38 @@ foreach quad {0 1 2 3} {
     set_false_path -hold -from [get_clocks core_clk] -to [get_clocks $link_clock]
   }
 }
+
+# in shift the top's own timing counts its output budgets from the register nearest the mean scan_clk arrival of
+# the top's registers, since the partitions are macros there; the flat view would take the mean over every
+# partition flop as well, 60 ps later at FF, and read a hold miss on every output that the top does not have
+if {$mode eq "shift"} {
+  set top_pins {}
+  dict for {corner pins} [::clock_arrival::sinks scan_clk] {
+    dict for {pin time} $pins {
+      if {![string match u_quad* [get_full_name $pin]]} {
+        dict set top_pins $pin $corner $time
+      }
+    }
+  }
+  set means {}
+  dict for {pin corners} $top_pins {
+    dict for {corner time} $corners {
+      dict lappend means $corner $time
+    }
+  }
+  set means [dict map {corner values} $means {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+  set nearest ""
+  set best 1e30
+  dict for {pin corners} $top_pins {
+    set off 0
+    dict for {corner time} $corners {
+      set off [expr {max($off, abs($time - [dict get $means $corner]))}]
+    }
+    if {$off < $best} {
+      set best $off
+      set nearest $pin
+    }
+  }
+  set_output_delay -clock scan_clk -reference_pin $nearest -max 2000 [all_outputs]
+  set_output_delay -clock scan_clk -reference_pin $nearest -min 0 [all_outputs]
+}
