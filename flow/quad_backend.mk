@@ -27,7 +27,7 @@ quad_backend_env = $(quad_env) FAST_LIB_FILES="$(quad_corner_libs_FF)" MODES="$(
 quad_backend_settings = $(QUAD_PORT_BUFFER) $(QUAD_MUX_INPUT_BUFFER) $(QUAD_CLOCK_SKEW) $(QUAD_MACRO_CLOCK_BUFFER) \
   $(QUAD_CORE_INSERTION) $(QUAD_CORE_DELAY_BUFFER) $(QUAD_CORE_DELAY_STEP) $(QUAD_SETUP_MARGIN) $(QUAD_HOLD_MARGIN) '$(DONT_USE)'
 
-.PHONY: cts-quad route-quad finish-quad gds-quad abstract-quad backend-quad timing-quad signoff-quad
+.PHONY: cts-quad route-quad finish-quad gds-quad abstract-quad backend-quad timing-quad signoff-quad picture-quad
 
 backend-quad: gds-quad abstract-quad
 
@@ -104,3 +104,9 @@ timing-quad: $(QUAD_DIR)/$(QUAD_TOP).gds
 
 signoff-quad: backend-quad
 	$(run_backend_signoff) signoff/lrm_quad.toml --out $(BUILD)/signoff/$(QUAD_SIGNOFF_RUN) $(SIGNOFF_FLAGS)
+
+# a picture of the routed partition, drawn as the top's
+picture-quad: $(QUAD_DIR)/routed.png
+
+$(QUAD_DIR)/routed.png: $(QUAD_DIR)/final.def flow/top/routed_picture.tcl
+	$(quad_env) DEF_FILE=$< IMAGE=$@ $(run_picture) flow/top/routed_picture.tcl > $(QUAD_DIR)/routed_picture.log 2>&1
