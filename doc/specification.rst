@@ -836,6 +836,15 @@ Run                      Main checks
 ``lanes``                every bit offset on every lane, a CRC error, a valid gap and a
                          lock loss on every lane, lock count 5 with missing markers,
                          a bad CRC in the first period after lock, register decode
+``wander``               link clock wander of 2 ns both ways at both rates, every word
+                         on its cycle
+``wander_beyond``        wander past the bound, the lanes that fail with their status and
+                         interrupts, and the return of the words
+``scan``                 scan tests in traffic at both rates, with the edges that reach
+                         the core, reg and link domains in each phase of a load, a
+                         capture with ``test_mode`` high, a ``scan_en`` pulse and a
+                         return with ``test_mode`` low, and ``test_mode`` changes in
+                         traffic
 =======================  ==============================================================
 
 The ``errors`` run also takes lock counts 9 and 1. Still planned in the

@@ -105,6 +105,9 @@
     if (!masked_equal(expect_word[expect_next], data, expect_mask[expect_next])) begin
       fail($sformatf("%s word %0d (out_slot %0d) differs:%s", stream_name, expect_next, slot,
                      slot_list(expect_word[expect_next], data, expect_mask[expect_next])));
+      if (edge_checks_on) begin
+        slip_report(expect_next, data);
+      end
     end
     if (slot !== expect_slot[expect_next]) begin
       fail($sformatf("%s word %0d has out_slot %0d, expected %0d", stream_name, expect_next, slot, expect_slot[expect_next]));

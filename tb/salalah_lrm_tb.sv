@@ -24,6 +24,7 @@ module salalah_lrm_tb;
   logic reg_irq;
   logic scan_clk;
   logic scan_en;
+  logic test_mode;
   logic [9:0] scan_in;
   logic [9:0] scan_out;
   logic rst_por_n;
@@ -66,7 +67,7 @@ module salalah_lrm_tb;
     .reg_irq        (reg_irq),
     .scan_clk       (scan_clk),
     .scan_en        (scan_en),
-    .test_mode      (1'b0),
+    .test_mode      (test_mode),
     .scan_in        (scan_in),
     .scan_out       (scan_out),
     .rst_por_n      (rst_por_n)
@@ -149,6 +150,7 @@ module salalah_lrm_tb;
 
   `include "lrm_tb_far_end.svh"
   `include "lrm_tb_register.svh"
+  `include "lrm_tb_edges.svh"
   `include "lrm_tb_scoreboard.svh"
 
   // clocks
@@ -181,8 +183,11 @@ module salalah_lrm_tb;
   longint wander_high_ps [QUADS];
   bit wander_planned;
 
+  // an inline $realtime is scaled as an integer time in Verilator, so the time goes through a real first
   function automatic longint now_ps();
-    return longint'($realtime * 1000.0);
+    real now_ns;
+    now_ns = $realtime;
+    return longint'(now_ns * 1000.0);
   endfunction
 
   function automatic longint wander_offset(int q, longint time_ps);
@@ -297,11 +302,14 @@ module salalah_lrm_tb;
     end
   end
 
+  // the scan run gives its own pulses
+  bit scan_clk_free;
+
   initial begin
     scan_clk = 1'b0;
     wait (options_ready);
     #(CLOCK_START_PS * 1ps);
-    forever begin
+    while (scan_clk_free) begin
       scan_clk = 1'b1;
       #(scan_ps * 0.5ps);
       scan_clk = 1'b0;
@@ -310,32 +318,67 @@ module salalah_lrm_tb;
   end
 
   // edge counts
+  // core_count counts the edges that reach the core domain, and core_edges those at the pin
+  bit core_due;
+
   always @(posedge core_clk) begin
-    core_count <= core_count + 1;
+    core_edges <= core_edges + 1;
+    if (functional_edge(DOMAIN_CORE)) begin
+      core_count <= core_count + 1;
+      core_due = 1'b1;
+    end
+  end
+
+  always @(posedge reg_clk) begin
+    void'(functional_edge(DOMAIN_REG));
+  end
+
+  always @(posedge scan_clk) begin
+    if (scan_edge()) begin
+      core_count <= core_count + 1;
+    end
   end
 
   // phy drivers
+  // a line is taken by each edge that reaches the link domain, and the next line follows on the fall of that edge
   for (genvar q = 0; q < QUADS; q++) begin : g_quad_drive
-    longint full_edges;
-    longint red_edges;
+    bit full_due;
+    bit red_due;
 
     always @(posedge lnk_full_clk[q]) begin
-      full_edges <= full_edges + 1;
+      link_edges[q][0] <= link_edges[q][0] + 1;
+      full_due = !stim_rate && functional_edge(DOMAIN_LINK + q);
+      if (stim_rate || full_due) begin
+        link_lines[q][0]++;
+      end
     end
 
     always @(posedge lnk_red_clk[q]) begin
-      red_edges <= red_edges + 1;
+      link_edges[q][1] <= link_edges[q][1] + 1;
+      red_due = stim_rate && functional_edge(DOMAIN_LINK + q);
+      if (!stim_rate || red_due) begin
+        link_lines[q][1]++;
+      end
     end
 
     always @(negedge lnk_full_clk[q]) begin
-      if (!stim_rate) begin
-        drive_quad(q, full_edges - stim_start[q]);
+      if (full_due) begin
+        full_due = 1'b0;
+        drive_quad(q, link_lines[q][0] - stim_start[q]);
       end
     end
 
     always @(negedge lnk_red_clk[q]) begin
-      if (stim_rate) begin
-        drive_quad(q, red_edges - stim_start[q]);
+      if (red_due) begin
+        red_due = 1'b0;
+        drive_quad(q, link_lines[q][1] - stim_start[q]);
+      end
+    end
+
+    always @(negedge scan_clk) begin
+      if (scan_due[DOMAIN_LINK + q]) begin
+        scan_due[DOMAIN_LINK + q] = 1'b0;
+        drive_quad(q, link_lines[q][stim_rate] - stim_start[q]);
       end
     end
   end
@@ -357,10 +400,22 @@ module salalah_lrm_tb;
     sched_sync <= (sync_on && core_count == sync_edge) || sync_extra;
   end
 
-  // output stream
+  // output stream, sampled once for each edge that reaches the core domain
   always @(negedge core_clk) begin
-    if (out_valid === 1'b1) begin
-      score_word(out_data, out_slot, core_count);
+    if (core_due) begin
+      core_due = 1'b0;
+      if (out_valid === 1'b1) begin
+        score_word(out_data, out_slot, core_count);
+      end
+    end
+  end
+
+  always @(negedge scan_clk) begin
+    if (scan_due[DOMAIN_CORE]) begin
+      scan_due[DOMAIN_CORE] = 1'b0;
+      if (out_valid === 1'b1) begin
+        score_word(out_data, out_slot, core_count);
+      end
     end
   end
 
@@ -445,6 +500,7 @@ module salalah_lrm_tb;
     reg_addr = '0;
     reg_wdata = '0;
     scan_en = 1'b0;
+    test_mode = 1'b0;
     scan_in = '0;
     stim_on = 1'b0;
     stim_rate = 1'b0;
@@ -505,11 +561,15 @@ module salalah_lrm_tb;
     end
   endtask
 
+  // edges of core_clk and of the stream's link clocks that did not reach their domains when the stream was planned
+  longint core_lost;
+  longint link_lost [QUADS];
+
   // pin cycle of a line
   function automatic longint pin_cycle(int q, int line);
     longint link_ps;
     link_ps = stim_rate ? red_ps : full_ps;
-    return (link_phase_ps[q] + (stim_start[q] + line) * link_ps) / core_ps;
+    return (link_phase_ps[q] + (stim_start[q] + line + link_lost[q]) * link_ps) / core_ps - core_lost;
   endfunction
 
   function automatic longint pin_cycle_first(int line);
@@ -524,16 +584,20 @@ module salalah_lrm_tb;
   endfunction
 
   // the sync edge is a multiple of 8 core cycles, where both link rates line up with it
+  // after a scan test the edge counts of the domains trail the pins by their lost edges, so the plan is made at
+  // the pins and moved back by them
   task automatic stream_plan(input int lead_cycles);
     longint link_ps;
     longint edge_index;
     link_ps = stim_rate ? red_ps : full_ps;
     @(negedge core_clk);
-    edge_index = core_count + lead_cycles + (longint'(sync_line) * link_ps + core_ps - 1) / core_ps;
+    core_lost = core_edges - core_count;
+    edge_index = core_edges + lead_cycles + (longint'(sync_line) * link_ps + core_ps - 1) / core_ps;
     edge_index = (edge_index + 7) / 8 * 8;
-    sync_edge = edge_index;
+    sync_edge = edge_index - core_lost;
     for (int q = 0; q < QUADS; q++) begin
-      stim_start[q] = (stim_rate ? edge_index * 5 / 8 : edge_index) - sync_line;
+      link_lost[q] = link_edges[q][stim_rate] - link_lines[q][stim_rate];
+      stim_start[q] = (stim_rate ? edge_index * 5 / 8 : edge_index) - sync_line - link_lost[q];
     end
   endtask
 
@@ -856,6 +920,7 @@ module salalah_lrm_tb;
 
   `include "lrm_tb_cases.svh"
   `include "lrm_tb_runs.svh"
+  `include "lrm_tb_scan.svh"
 
   // run
   initial begin
@@ -884,6 +949,7 @@ module salalah_lrm_tb;
     end
     payload_salt = random_next();
     crc_table_fill();
+    scan_clk_free = test_name != "scan";
     options_ready = 1'b1;
     $display("test %s, seed %0d, core_clk period %0d ps, link phases %0d %0d %0d %0d ps", test_name, seed, core_ps,
              link_phase_ps[0], link_phase_ps[1], link_phase_ps[2], link_phase_ps[3]);
@@ -900,6 +966,7 @@ module salalah_lrm_tb;
       "lanes": run_lanes();
       "wander": run_wander();
       "wander_beyond": run_wander_beyond();
+      "scan": run_scan();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
