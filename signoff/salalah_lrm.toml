@@ -120,10 +120,17 @@ modes = ["full", "reduced"]
 reason = "test mode into the core and register clock muxes, through a two-flop synchronizer on each functional input"
 
 [[crossing]]
-scheme = "reset"
-from = ["rst_core_n", "rst_reg_n", "rst_por_n"]
+scheme = "static"
+from = ["rst_por_n"]
+to = ["u_core_mux.*", "u_reg_mux.*"]
 modes = ["full", "reduced"]
-reason = "asynchronous resets, each released through a reset synchronizer on the clock that it clears, rst_core_n also through the register port's own on reg_clk; rst_por_n clears the clock mux enables"
+reason = "the power-on reset clears every flop of the core and register clock muxes, synchronizers, enables and pulse counts alike, and is released before any clock is selected"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["full", "reduced"]
+reason = "asynchronous resets, each released through a reset synchronizer on the clock that it clears, rst_core_n also through the register port's own on reg_clk"
 
 [[crossing]]
 scheme = "synchroniser"
