@@ -153,9 +153,14 @@ synchronizer has seen ``scan_en``, as without the limiter. ``test_mode``
 enters each functional input through a two-stage synchronizer of its own,
 cleared by ``rst_por_n``, since it is a chip pin with no timing to any of the
 clocks. With ``test_mode`` low the count has no effect and the mux behaves as
-described above. The limiter's gating path, from the count flops to the
-enable flop, is a half-cycle path on the input's own clock and is timed in
-the full and reduced modes.
+described above. The count reads a copy of the enable flop, because the
+constraints hold the enable flop itself by case analysis, which would leave
+the count untimed. The limiter's two paths, from the copy to the count flops
+and from the count flops to the enable flop, are half-cycle paths on the
+input's own clock and are timed in the full and reduced modes. Without the
+copy the core mux's count took the enable's change 33 ps after the rising
+edge at SS in layout 14, and the clock switch simulation saw 3 capture
+pulses there.
 
 Rate select
 -----------
@@ -709,6 +714,22 @@ short of hold in shift (quad_first_route). The partition's own shift timing
 takes ``core_clk`` and ``scan_clk`` as arriving together, while at the top the
 core pin is reached about 270 ps later, so the top's ``scan_clk`` route to the
 partitions must restore that balance.
+
+Hold buffers
+------------
+
+The partition of run quad_full_6 holds 2,069 hold buffers and the top of run
+top_full_14 4,831, against about 1,700 and 1,250 planned. Most have one of two
+causes. The PHY words may change at the rising edge of their link clock at
+the top's pins, while the capturing flop sits at the end of the partition's
+link tree, 116 ps later at FF, so every one of the 528 PHY bits is delayed by
+about 80 ps between the two levels: 1,419 of the top's buffers stand ahead of
+partition PHY pins, and about 530 of the partition's behind them. In shift
+the partition's core tree and link tree take ``scan_clk`` together, and the
+link tree is about 80 ps later behind its mux, so the paths between the two
+trees carry most of the rest of the partition's. Taking the PHY words on the
+falling edge would remove the first kind, and it is not done for the reasons
+in the run record Salalah-LRM: hold buffers on the PHY inputs.
 
 reg_clk and scan_clk
 --------------------

@@ -45,6 +45,7 @@ module lrm_clock_mux #(
       logic passed2_n_d;
       logic stop;
       logic enable_n_d;
+      logic counted;
 
       assign request_n = ~(func_sel[i] & ~scan_en & ~scan_state & ~other_on);
 
@@ -85,8 +86,8 @@ module lrm_clock_mux #(
 
       // pulse limiter: counts the pulses passed since the input was selected
       assign sync2 = ~sync2_n;
-      assign passed1_n_d = ~(sync2 & (passed1 | enable[i]));
-      assign passed2_n_d = ~(sync2 & (passed2 | (passed1 & enable[i])));
+      assign passed1_n_d = ~(sync2 & (passed1 | counted));
+      assign passed2_n_d = ~(sync2 & (passed2 | (passed1 & counted)));
 
       DFFASRHQNx1_ASAP7_75t_R u_passed1 (
         .QN(passed1),
@@ -112,6 +113,17 @@ module lrm_clock_mux #(
 
       DFFASRHQNx1_ASAP7_75t_R u_enable (
         .QN(enable[i]),
+        .D(enable_n_d),
+        .RESETN(1'b1),
+        .SETN(por_n),
+        .CLK(clock_n)
+      );
+
+      // the count reads a copy of the enable flop, because the constraints hold
+      // the enable flop's output by case analysis, which would leave the
+      // count's half-cycle path untimed
+      DFFASRHQNx1_ASAP7_75t_R u_count_enable (
+        .QN(counted),
         .D(enable_n_d),
         .RESETN(1'b1),
         .SETN(por_n),
