@@ -8,7 +8,8 @@ import pytest
 ROOT = Path(__file__).resolve().parents[1]
 CASES = ROOT / "tests" / "cases" / "clocks"
 REPORT = ROOT / "verify" / "clocks" / "report.py"
-TOP_NETLIST = ROOT / "build" / "top" / "final.v"
+# the make variables of the same names move the whole run to other final netlists
+TOP_NETLIST = Path(os.environ.get("TOP_NETLIST", ROOT / "build" / "top" / "final.v"))
 KIT_MODELS = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "verilog" / "stdcell"
 SWITCHES = 20
 
@@ -30,6 +31,15 @@ def row(report, name):
         if line.startswith(name + " "):
             return line.split()
     raise AssertionError(f"no row for {name} in the report")
+
+
+def capture_row(report, name, source):
+    table = report.split("Capture windows with test_mode high", 1)
+    assert len(table) == 2, "no capture table in the report"
+    for line in table[1].splitlines():
+        if line.split()[:2] == [name, source]:
+            return line.split()
+    raise AssertionError(f"no capture row for {name} {source} in the report")
 
 
 def add_before_end(text, lines):
@@ -60,6 +70,50 @@ def test_glitch_in_log_fails(tmp_path):
     assert result.returncode == 1
     assert "FAIL FF: u_core_mux glitches: 1" in result.stdout
     assert "clock switch: FAIL" in result.stdout
+
+
+def test_capture_figures_in_log_pass(tmp_path):
+    status = tmp_path / "exit"
+    status.write_text("0\n")
+    result = run_report("switch", ("SS", CASES / "switch_capture_pass.log", status, CASES / "applied.txt"))
+    assert result.returncode == 0, result.stdout
+    assert "2 scan tests with 3 captures" in result.stdout
+    assert capture_row(result.stdout, "u_reg_mux", "reg_clk")[2:] == ["3", "2", "2004.1", "1995.9", "+4.1"]
+    assert "clock switch: PASS" in result.stdout
+
+
+def test_capture_of_three_in_log_fails(tmp_path):
+    status = tmp_path / "exit"
+    status.write_text("0\n")
+    result = run_report("switch", ("SS", CASES / "switch_capture_three.log", status, CASES / "applied.txt"))
+    assert result.returncode == 1
+    assert "FAIL SS: u_core_mux capture windows with other than 2 pulses: 1, first: PULSES" in result.stdout
+    assert capture_row(result.stdout, "u_core_mux", "core_clk")[3] == "2-3"
+    assert "clock switch: FAIL" in result.stdout
+
+
+def test_shifting_capture_in_log_fails(tmp_path):
+    status = tmp_path / "exit"
+    status.write_text("0\n")
+    result = run_report("switch", ("SS", CASES / "switch_capture_shifting.log", status, CASES / "applied.txt"))
+    assert result.returncode == 1
+    assert "FAIL SS: u_reg_mux capture pulses with the domain scan enable not low: 1, first: SHIFTING" in result.stdout
+
+
+def test_missed_capture_window_fails(tmp_path):
+    status = tmp_path / "exit"
+    status.write_text("0\n")
+    result = run_report("switch", ("SS", CASES / "switch_capture_missing.log", status, CASES / "applied.txt"))
+    assert result.returncode == 1
+    assert "FAIL SS: u_quad2.u_link_mux saw 2 capture windows of 3" in result.stdout
+
+
+def test_run_without_capture_fails(tmp_path):
+    status = tmp_path / "exit"
+    status.write_text("0\n")
+    result = run_report("switch", ("SS", CASES / "switch_no_capture.log", status, CASES / "applied.txt"))
+    assert result.returncode == 1
+    assert "FAIL SS: no capture window in the run" in result.stdout
 
 
 def test_power_up_from_known_state_fails(tmp_path):
@@ -96,6 +150,35 @@ def test_bypassed_synchronizer_glitches(tmp_path):
 
 
 @pytest.mark.layout
+def test_third_capture_pulse_fails(tmp_path):
+    # the core mux's pulse count flops moved to the falling edge, where they
+    # count one pulse late, so that the limiter stops the clock after three
+    text = top_text()
+    inverter = re.search(r"INVx1_ASAP7_75t_R \\u_core_mux\.g_input\[0\]\.u_clock_inv  \(\.A\([^)]*\),\s*\.Y\(([^)]*)\)", text)
+    assert inverter
+    bad = text
+    for flop in ("u_passed1", "u_passed2"):
+        pattern = rf"(DFFASRHQNx1_ASAP7_75t_R \\u_core_mux\.g_input\[0\]\.g_func\.{flop}  \(\.CLK\()([^)]*)(\))"
+        bad, count = re.subn(pattern, rf"\g<1>{inverter.group(1)}\g<3>", bad, count=1)
+        assert count == 1
+    netlist = tmp_path / "three_pulses.v"
+    netlist.write_text(bad)
+
+    result, output = run_make("verify-clock-switch", tmp_path / "good", CLOCKS_CORNERS="none", CLOCKS_SWITCHES=SWITCHES)
+    good = (tmp_path / "good" / "switch" / "report.txt").read_text()
+    assert capture_row(good, "u_core_mux", "core_clk")[3] == "2", output
+    assert "u_core_mux capture windows" not in good
+
+    result, output = run_make("verify-clock-switch", tmp_path / "bad", TOP_NETLIST=netlist, CLOCKS_CORNERS="none",
+                              CLOCKS_SWITCHES=SWITCHES)
+    assert result.returncode != 0
+    report = (tmp_path / "bad" / "switch" / "report.txt").read_text()
+    assert capture_row(report, "u_core_mux", "core_clk")[3] == "3", output
+    assert "FAIL none: u_core_mux capture windows with other than 2 pulses" in report
+    assert "clock switch: FAIL" in report
+
+
+@pytest.mark.layout
 def test_unknown_output_fails(tmp_path):
     # reg_irq taken from a table macro output, which holds its unknown contents
     text = top_text()
@@ -113,6 +196,21 @@ def test_unknown_output_fails(tmp_path):
     result, output = run_make("verify-power-up", tmp_path / "bad", TOP_NETLIST=netlist, CLOCKS_POWER_UP_CORNER="none")
     assert result.returncode != 0
     assert "FAIL none: reg_irq unknown after reset" in output
+    assert "power-up: FAIL" in output
+
+
+@pytest.mark.layout
+def test_floating_test_mode_fails(tmp_path):
+    # the core mux's test mode synchronizer fed from an undriven wire, as with
+    # test_mode left unconnected, so that its flops and the enable go unknown
+    pattern = r"(DFFASRHQNx1_ASAP7_75t_R \\u_core_mux\.g_input\[0\]\.g_func\.u_test1  \((?:[^;]*?)\.D\()([^)]*)(\))"
+    bad, count = re.subn(pattern, r"\g<1>floating_test_mode\g<3>", top_text(), count=1)
+    assert count == 1
+    netlist = tmp_path / "floating_test_mode.v"
+    netlist.write_text(add_before_end(bad, " wire floating_test_mode;\n"))
+    result, output = run_make("verify-power-up", tmp_path / "bad", TOP_NETLIST=netlist, CLOCKS_POWER_UP_CORNER="none")
+    assert result.returncode != 0
+    assert "FAIL none: u_core_mux test mode and count core_clk unknown after reset" in output
     assert "power-up: FAIL" in output
 
 

@@ -52,26 +52,33 @@ module clock_switch_tb;
   realtime period [MUXES];
   realtime bound [MUXES];
   logic    steady [MUXES];
+  logic    capture = 1'b0;
   realtime tolerance;
 
   clock_watch #(.NAME("u_quad0.u_link_mux"), .INPUTS(3)) u_watch_link0 (
-    .clock(dut.u_quad0.\u_link_mux.g_three.u_combine .Y), .por_n(rst_por_n), .steady(steady[0]),
-    .selected(selected[0]), .period(period[0]), .bound(bound[0]));
+    .clock(dut.u_quad0.\u_link_mux.g_three.u_combine .Y),
+    .scan_state(dut.u_quad0.\u_link_mux.g_input[2].g_scan.u_scan_state .QN), .por_n(rst_por_n), .steady(steady[0]),
+    .capture(capture), .selected(selected[0]), .period(period[0]), .bound(bound[0]));
   clock_watch #(.NAME("u_quad1.u_link_mux"), .INPUTS(3)) u_watch_link1 (
-    .clock(dut.u_quad1.\u_link_mux.g_three.u_combine .Y), .por_n(rst_por_n), .steady(steady[1]),
-    .selected(selected[1]), .period(period[1]), .bound(bound[1]));
+    .clock(dut.u_quad1.\u_link_mux.g_three.u_combine .Y),
+    .scan_state(dut.u_quad1.\u_link_mux.g_input[2].g_scan.u_scan_state .QN), .por_n(rst_por_n), .steady(steady[1]),
+    .capture(capture), .selected(selected[1]), .period(period[1]), .bound(bound[1]));
   clock_watch #(.NAME("u_quad2.u_link_mux"), .INPUTS(3)) u_watch_link2 (
-    .clock(dut.u_quad2.\u_link_mux.g_three.u_combine .Y), .por_n(rst_por_n), .steady(steady[2]),
-    .selected(selected[2]), .period(period[2]), .bound(bound[2]));
+    .clock(dut.u_quad2.\u_link_mux.g_three.u_combine .Y),
+    .scan_state(dut.u_quad2.\u_link_mux.g_input[2].g_scan.u_scan_state .QN), .por_n(rst_por_n), .steady(steady[2]),
+    .capture(capture), .selected(selected[2]), .period(period[2]), .bound(bound[2]));
   clock_watch #(.NAME("u_quad3.u_link_mux"), .INPUTS(3)) u_watch_link3 (
-    .clock(dut.u_quad3.\u_link_mux.g_three.u_combine .Y), .por_n(rst_por_n), .steady(steady[3]),
-    .selected(selected[3]), .period(period[3]), .bound(bound[3]));
+    .clock(dut.u_quad3.\u_link_mux.g_three.u_combine .Y),
+    .scan_state(dut.u_quad3.\u_link_mux.g_input[2].g_scan.u_scan_state .QN), .por_n(rst_por_n), .steady(steady[3]),
+    .capture(capture), .selected(selected[3]), .period(period[3]), .bound(bound[3]));
   clock_watch #(.NAME("u_core_mux"), .INPUTS(3)) u_watch_core (
-    .clock(dut.\u_core_mux.g_two.u_combine .Y), .por_n(rst_por_n), .steady(steady[4]),
-    .selected(selected[4]), .period(period[4]), .bound(bound[4]));
+    .clock(dut.\u_core_mux.g_two.u_combine .Y),
+    .scan_state(dut.\u_core_mux.g_input[1].g_scan.u_scan_state .QN), .por_n(rst_por_n), .steady(steady[4]),
+    .capture(capture), .selected(selected[4]), .period(period[4]), .bound(bound[4]));
   clock_watch #(.NAME("u_reg_mux"), .INPUTS(3)) u_watch_reg (
-    .clock(dut.\u_reg_mux.g_two.u_combine .Y), .por_n(rst_por_n), .steady(steady[5]),
-    .selected(selected[5]), .period(period[5]), .bound(bound[5]));
+    .clock(dut.\u_reg_mux.g_two.u_combine .Y),
+    .scan_state(dut.\u_reg_mux.g_input[1].g_scan.u_scan_state .QN), .por_n(rst_por_n), .steady(steady[5]),
+    .capture(capture), .selected(selected[5]), .period(period[5]), .bound(bound[5]));
 
   bit          rate = 1'b0;
   int unsigned seed = 1;
@@ -79,6 +86,8 @@ module clock_switch_tb;
   int          events = 0;
   int          rate_changes = 0;
   int          shifts = 0;
+  int          capture_tests = 0;
+  int          captures = 0;
   int          por_pulses = 0;
   int          domain_resets = 0;
   int          failed_accesses = 0;
@@ -295,12 +304,23 @@ module clock_switch_tb;
     events++;
   endtask
 
-  task automatic scan_pulse();
+  // test_mode, where it changes, changes in the low half of a pulse, away
+  // from the shift edge
+  task automatic scan_pulse(input bit change_mode = 1'b0);
+    realtime moment;
     scan_in = 10'($urandom());
     scan_clk = 1'b1;
     #(SCAN_HALF);
     scan_clk = 1'b0;
-    #(SCAN_HALF);
+    if (change_mode) begin
+      moment = draw(0, SCAN_HALF);
+      #(moment);
+      test_mode = ~test_mode;
+      step($sformatf("test_mode %0d", test_mode));
+      #(SCAN_HALF - moment);
+    end else begin
+      #(SCAN_HALF);
+    end
   endtask
 
   int rises [MUXES];
@@ -318,21 +338,18 @@ module clock_switch_tb;
     rises[5] = u_watch_reg.rises;
   endfunction
 
-  // into shift, a few shift pulses with some functional clocks stopped, and out
-  task automatic shift_cycle();
-    int stopped [$];
-    int pulses;
+  // scan_en rises at a random phase and the muxes absorb the first pulses;
+  // an open capture window closes before the first of them
+  task automatic enter_shift();
     int earlier [MUXES];
     int passed [MUXES];
-    bit waiting;
 
     #(draw(1 * NS, 5 * NS));
     step("into shift");
     scan_en = 1'b1;
     for (int mux = 0; mux < MUXES; mux++) select(mux, SCAN);
     #(draw(20 * NS, 30 * NS));
-    events++;
-    shifts++;
+    capture = 1'b0;
 
     // pulses absorbed before the first shift
     for (int mux = 0; mux < MUXES; mux++) passed[mux] = -1;
@@ -349,6 +366,15 @@ module clock_switch_tb;
       if (passed[mux] < 0) passed[mux] = 4;
       if (passed[mux] > absorbed[mux]) absorbed[mux] = passed[mux];
     end
+  endtask
+
+  // shift pulses with some functional clocks stopped, which start again
+  // before the exit; test_mode changes at one of the pulses if asked, so that
+  // at least one pulse and the wait before the exit follow it
+  task automatic load_chains(input bit change_mode);
+    int stopped [$];
+    int pulses;
+    int change;
 
     for (int mux = 0; mux < MUXES; mux++) begin
       if ($urandom_range(0, 99) < 30) begin
@@ -358,12 +384,19 @@ module clock_switch_tb;
     foreach (stopped[i]) stop_clock(stopped[i]);
     hold_all(1'b1);
     pulses = $urandom_range(6, 12);
-    repeat (pulses) scan_pulse();
+    change = change_mode ? $urandom_range(0, pulses - 2) : -1;
+    for (int pulse = 0; pulse < pulses; pulse++) scan_pulse(pulse == change);
     hold_all(1'b0);
-
     foreach (stopped[i]) start_clock(stopped[i]);
+  endtask
+
+  // scan_en falls at a random phase and 2 pulses still shift
+  task automatic exit_shift(input bit capturing);
+    int earlier [MUXES];
+    bit waiting;
+
     #(draw(15 * NS, 25 * NS));
-    step("out of shift");
+    step(capturing ? "out of shift to capture" : "out of shift");
     scan_en = 1'b0;
     for (int mux = 0; mux < MUXES; mux++) select(mux, functional_input(mux));
     #(draw(3 * NS, 8 * NS));
@@ -375,7 +408,15 @@ module clock_switch_tb;
       if (rises[mux] - earlier[mux] < kept[mux]) kept[mux] = rises[mux] - earlier[mux];
     end
 
-    // a third pulse reaches no flop and lowers the domain scan enable
+    // a third pulse reaches no flop and lowers the domain scan enable, so a
+    // capture window opens before it; scan_en then stays low for at least 30 ns
+    if (capturing) begin
+      capture = 1'b1;
+      captures++;
+      scan_pulse();
+      #(draw(30 * NS, 40 * NS));
+      return;
+    end
     scan_pulse();
 
     // each functional clock must be back within a few of its own edges; where
@@ -399,7 +440,35 @@ module clock_switch_tb;
       step("extra scan_clk pulse");
       scan_pulse();
     end
-    events++;
+  endtask
+
+  // into shift, a few shift pulses, and out
+  task automatic shift_cycle();
+    shifts++;
+    enter_shift();
+    load_chains(1'b0);
+    exit_shift(1'b0);
+    events += 2;
+    recover = 1'b1;
+  endtask
+
+  // a scan test: test_mode rises in the first load and falls in the last,
+  // with one to three captures between the loads; like a shift it counts as
+  // two events, and its captures come in addition
+  task automatic capture_test();
+    int windows;
+    windows = $urandom_range(1, 3);
+    capture_tests++;
+    step($sformatf("scan test with %0d captures", windows));
+    enter_shift();
+    load_chains(1'b1);
+    for (int window = 0; window < windows; window++) begin
+      exit_shift(1'b1);
+      enter_shift();
+      load_chains(window == windows - 1);
+    end
+    exit_shift(1'b0);
+    events += 2;
     recover = 1'b1;
   endtask
 
@@ -408,6 +477,7 @@ module clock_switch_tb;
     string names_core [3];
     string names_reg [3];
     realtime ppm;
+    int      choice;
 
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("switches=%d", target));
@@ -432,11 +502,14 @@ module clock_switch_tb;
       bound[mux] = period[mux] / 2 - tolerance;
     end
 
+    // the first switch event is a capture test, so that a short run has one
     power_up();
     while (events < target) begin
       functional_window();
-      if ($urandom_range(0, 1)) change_rate();
-      else shift_cycle();
+      choice = events == 0 ? 3 : $urandom_range(0, 3);
+      if (choice < 2) change_rate();
+      else if (choice == 2) shift_cycle();
+      else capture_test();
     end
     functional_window();
 
@@ -453,8 +526,9 @@ module clock_switch_tb;
     u_watch_link3.report(names_link);
     u_watch_core.report(names_core);
     u_watch_reg.report(names_reg);
-    $display("DONE time=%.3f events=%0d rate_changes=%0d shifts=%0d por_pulses=%0d domain_resets=%0d failed_accesses=%0d",
-             $realtime, events, rate_changes, shifts, por_pulses, domain_resets, failed_accesses);
+    $display("DONE time=%.3f events=%0d rate_changes=%0d shifts=%0d capture_tests=%0d captures=%0d por_pulses=%0d",
+             $realtime, events, rate_changes, shifts, capture_tests, captures, por_pulses,
+             " domain_resets=%0d failed_accesses=%0d", domain_resets, failed_accesses);
     $finish;
   end
 

@@ -7,6 +7,8 @@ module clock_watch #(
   input logic    clock,
   input logic    por_n,
   input logic    steady,
+  input logic    capture,
+  input logic    scan_state,
   input int      selected,
   input var realtime period,
   input var realtime bound
@@ -15,6 +17,7 @@ module clock_watch #(
   localparam realtime POR_WINDOW = 1000.0;
   localparam realtime PERIOD_LIMIT = 2.0;
   localparam int      LISTED = 10;
+  localparam int      CAPTURE_PULSES = 2;
 
   realtime last_edge = -1.0;
   realtime last_rise = -1.0;
@@ -39,15 +42,39 @@ module clock_watch #(
   int      window_edges = 0;
   int      window_periods = 0;
 
+  // capture windows
+  realtime capture_start = -1.0;
+  realtime capture_period = 1.0;
+  int      capture_selected = -1;
+  int      capture_pulses = 0;
+  int      captures = 0;
+  int      wrong_captures = 0;
+  int      shifting = 0;
+
   realtime duty_low [INPUTS];
   realtime duty_high [INPUTS];
   int      duty_count [INPUTS];
+
+  int      capture_windows [INPUTS];
+  int      fewest_pulses [INPUTS];
+  int      most_pulses [INPUTS];
+  realtime capture_high [INPUTS];
+  realtime capture_low [INPUTS];
+  realtime capture_duty_low [INPUTS];
+  realtime capture_duty_high [INPUTS];
 
   initial begin
     for (int i = 0; i < INPUTS; i++) begin
       duty_low[i] = 1.0e12;
       duty_high[i] = -1.0e12;
       duty_count[i] = 0;
+      capture_windows[i] = 0;
+      fewest_pulses[i] = 1 << 30;
+      most_pulses[i] = 0;
+      capture_high[i] = 1.0e12;
+      capture_low[i] = 1.0e12;
+      capture_duty_low[i] = 1.0e12;
+      capture_duty_high[i] = -1.0e12;
     end
   end
 
@@ -94,6 +121,29 @@ module clock_watch #(
           if (error > duty_high[window_selected]) duty_high[window_selected] = error;
           duty_count[window_selected]++;
         end
+
+        // phases opened inside a capture window
+        if (capture && last_edge >= capture_start && capture_selected >= 0 && capture_selected < INPUTS) begin
+          if (level) begin
+            error = phase - capture_period / 2;
+            if (phase < capture_high[capture_selected]) capture_high[capture_selected] = phase;
+            if (error < capture_duty_low[capture_selected]) capture_duty_low[capture_selected] = error;
+            if (error > capture_duty_high[capture_selected]) capture_duty_high[capture_selected] = error;
+          end else if (phase < capture_low[capture_selected]) begin
+            capture_low[capture_selected] = phase;
+          end
+        end
+      end
+
+      // the capture pulses are consecutive pulses of the selected input
+      if (clock && capture && last_rise >= capture_start) begin
+        error = now - last_rise - capture_period;
+        if (error > PERIOD_LIMIT || -error > PERIOD_LIMIT) begin
+          if (wrong_periods < LISTED) begin
+            $display("PERIOD name=%s time=%.3f period=%.3f expected=%.3f", NAME, now, now - last_rise, capture_period);
+          end
+          wrong_periods++;
+        end
       end
 
       if (clock && steady && last_rise >= steady_start) begin
@@ -108,7 +158,16 @@ module clock_watch #(
       end
 
       if (steady) window_edges++;
-      if (clock && level === 1'b0) rises++;
+      if (clock && level === 1'b0) begin
+        rises++;
+        if (capture) capture_pulses++;
+
+        // the domain must capture, not shift
+        if (capture && scan_state !== 1'b0) begin
+          if (shifting < LISTED) $display("SHIFTING name=%s time=%.3f scan_state=%b", NAME, now, scan_state);
+          shifting++;
+        end
+      end
       if (clock) last_rise = now;
       last_edge = now;
     end
@@ -140,14 +199,45 @@ module clock_watch #(
     end
   end
 
+  always @(posedge capture) begin
+    capture_start = $realtime;
+    capture_selected = selected;
+    capture_period = period;
+    capture_pulses = 0;
+  end
+
+  always @(negedge capture) begin
+    captures++;
+    if (capture_selected >= 0 && capture_selected < INPUTS) begin
+      capture_windows[capture_selected]++;
+      if (capture_pulses < fewest_pulses[capture_selected]) fewest_pulses[capture_selected] = capture_pulses;
+      if (capture_pulses > most_pulses[capture_selected]) most_pulses[capture_selected] = capture_pulses;
+    end
+    if (capture_pulses != CAPTURE_PULSES) begin
+      if (wrong_captures < LISTED) begin
+        $display("PULSES name=%s time=%.3f start=%.3f pulses=%0d expected=%0d", NAME, $realtime, capture_start,
+                 capture_pulses, CAPTURE_PULSES);
+      end
+      wrong_captures++;
+    end
+  end
+
   function automatic void report(input string names [INPUTS]);
     $display("WATCH name=%s high=%.3f low=%.3f glitches=%0d unknowns=%0d first_unknown=%.3f cut=%0d switches=%0d",
              NAME, shortest_high, shortest_low, glitches, unknowns, first_unknown, cut, switches,
-             " stalls=%0d periods=%0d", stalls, wrong_periods);
+             " stalls=%0d periods=%0d captures=%0d wrong_captures=%0d shifting=%0d", stalls, wrong_periods,
+             captures, wrong_captures, shifting);
     for (int i = 0; i < INPUTS; i++) begin
       if (duty_count[i] > 0) begin
         $display("DUTY name=%s input=%s count=%0d low=%.3f high=%.3f", NAME, names[i], duty_count[i], duty_low[i],
                  duty_high[i]);
+      end
+    end
+    for (int i = 0; i < INPUTS; i++) begin
+      if (capture_windows[i] > 0) begin
+        $display("CAPTURE name=%s input=%s windows=%0d fewest=%0d most=%0d high=%.3f low=%.3f duty_low=%.3f",
+                 NAME, names[i], capture_windows[i], fewest_pulses[i], most_pulses[i], capture_high[i], capture_low[i],
+                 capture_duty_low[i], " duty_high=%.3f", capture_duty_high[i]);
       end
     end
   endfunction

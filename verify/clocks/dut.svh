@@ -8,6 +8,7 @@
   logic         rst_reg_n = 1'b0;
   logic         rst_por_n = 1'b0;
   logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
   logic [9:0]   scan_in = '0;
   logic         sched_sync = 1'b0;
   logic         reg_req = 1'b0;
@@ -61,6 +62,7 @@
     .reg_irq        (reg_irq),
     .scan_clk       (scan_clk),
     .scan_en        (scan_en),
+    .test_mode      (test_mode),
     .scan_in        (scan_in),
     .scan_out       (scan_out),
     .rst_por_n      (rst_por_n)

@@ -50,7 +50,8 @@ module power_up_tb;
 
   always @(posedge core_clk) cycle++;
 
-  // control outputs, then every mux output, enable and scan state, and the rate selects
+  // control outputs, then every mux output, enable, scan state, test mode synchronizer and pulse count,
+  // and the rate selects
   known_watch #(.NAME("out_valid"), .WIDTH(1)) u_out_valid (
     .value(out_valid), .check(check), .show(show), .cycle(cycle));
   known_watch #(.NAME("out_slot"), .WIDTH(16)) u_out_slot (
@@ -67,6 +68,12 @@ module power_up_tb;
     .value(dut.\u_core_mux.g_input[1].g_scan.u_enable .QN), .check(check), .show(show), .cycle(cycle));
   known_watch #(.NAME("u_core_mux scan state"), .WIDTH(1)) u_core_state (
     .value(dut.\u_core_mux.g_input[1].g_scan.u_scan_state .QN), .check(check), .show(show), .cycle(cycle));
+  known_watch #(.NAME("u_core_mux test mode and count core_clk"), .WIDTH(4)) u_core_limiter (
+    .value({dut.\u_core_mux.g_input[0].g_func.u_test1 .QN,
+            dut.\u_core_mux.g_input[0].g_func.u_test2 .QN,
+            dut.\u_core_mux.g_input[0].g_func.u_passed1 .QN,
+            dut.\u_core_mux.g_input[0].g_func.u_passed2 .QN}),
+    .check(check), .show(show), .cycle(cycle));
   known_watch #(.NAME("u_reg_mux clock"), .WIDTH(1)) u_reg_clock (
     .value(dut.\u_reg_mux.g_two.u_combine .Y), .check(check), .show(show), .cycle(cycle));
   known_watch #(.NAME("u_reg_mux enable reg_clk"), .WIDTH(1)) u_reg_functional (
@@ -75,6 +82,12 @@ module power_up_tb;
     .value(dut.\u_reg_mux.g_input[1].g_scan.u_enable .QN), .check(check), .show(show), .cycle(cycle));
   known_watch #(.NAME("u_reg_mux scan state"), .WIDTH(1)) u_reg_state (
     .value(dut.\u_reg_mux.g_input[1].g_scan.u_scan_state .QN), .check(check), .show(show), .cycle(cycle));
+  known_watch #(.NAME("u_reg_mux test mode and count reg_clk"), .WIDTH(4)) u_reg_limiter (
+    .value({dut.\u_reg_mux.g_input[0].g_func.u_test1 .QN,
+            dut.\u_reg_mux.g_input[0].g_func.u_test2 .QN,
+            dut.\u_reg_mux.g_input[0].g_func.u_passed1 .QN,
+            dut.\u_reg_mux.g_input[0].g_func.u_passed2 .QN}),
+    .check(check), .show(show), .cycle(cycle));
   known_watch #(.NAME("u_quad0.u_link_mux clock"), .WIDTH(1)) u_link0_clock (
     .value(dut.u_quad0.\u_link_mux.g_three.u_combine .Y), .check(check), .show(show), .cycle(cycle));
   known_watch #(.NAME("u_quad0.u_link_mux enable lnk_full_clk"), .WIDTH(1)) u_link0_full (
@@ -85,6 +98,18 @@ module power_up_tb;
     .value(dut.u_quad0.\u_link_mux.g_input[2].g_scan.u_enable .QN), .check(check), .show(show), .cycle(cycle));
   known_watch #(.NAME("u_quad0.u_link_mux scan state"), .WIDTH(1)) u_link0_state (
     .value(dut.u_quad0.\u_link_mux.g_input[2].g_scan.u_scan_state .QN), .check(check), .show(show), .cycle(cycle));
+  known_watch #(.NAME("u_quad0.u_link_mux test mode and count lnk_full_clk"), .WIDTH(4)) u_link0_full_limiter (
+    .value({dut.u_quad0.\u_link_mux.g_input[0].g_func.u_test1 .QN,
+            dut.u_quad0.\u_link_mux.g_input[0].g_func.u_test2 .QN,
+            dut.u_quad0.\u_link_mux.g_input[0].g_func.u_passed1 .QN,
+            dut.u_quad0.\u_link_mux.g_input[0].g_func.u_passed2 .QN}),
+    .check(check), .show(show), .cycle(cycle));
+  known_watch #(.NAME("u_quad0.u_link_mux test mode and count lnk_red_clk"), .WIDTH(4)) u_link0_reduced_limiter (
+    .value({dut.u_quad0.\u_link_mux.g_input[1].g_func.u_test1 .QN,
+            dut.u_quad0.\u_link_mux.g_input[1].g_func.u_test2 .QN,
+            dut.u_quad0.\u_link_mux.g_input[1].g_func.u_passed1 .QN,
+            dut.u_quad0.\u_link_mux.g_input[1].g_func.u_passed2 .QN}),
+    .check(check), .show(show), .cycle(cycle));
   known_watch #(.NAME("u_quad0.u_rate_hold rate"), .WIDTH(1)) u_link0_rate (
     .value(dut.u_quad0.\u_rate_hold.u_flop .QN), .check(check), .show(show), .cycle(cycle));
   known_watch #(.NAME("u_quad1.u_link_mux clock"), .WIDTH(1)) u_link1_clock (
@@ -97,6 +122,18 @@ module power_up_tb;
     .value(dut.u_quad1.\u_link_mux.g_input[2].g_scan.u_enable .QN), .check(check), .show(show), .cycle(cycle));
   known_watch #(.NAME("u_quad1.u_link_mux scan state"), .WIDTH(1)) u_link1_state (
     .value(dut.u_quad1.\u_link_mux.g_input[2].g_scan.u_scan_state .QN), .check(check), .show(show), .cycle(cycle));
+  known_watch #(.NAME("u_quad1.u_link_mux test mode and count lnk_full_clk"), .WIDTH(4)) u_link1_full_limiter (
+    .value({dut.u_quad1.\u_link_mux.g_input[0].g_func.u_test1 .QN,
+            dut.u_quad1.\u_link_mux.g_input[0].g_func.u_test2 .QN,
+            dut.u_quad1.\u_link_mux.g_input[0].g_func.u_passed1 .QN,
+            dut.u_quad1.\u_link_mux.g_input[0].g_func.u_passed2 .QN}),
+    .check(check), .show(show), .cycle(cycle));
+  known_watch #(.NAME("u_quad1.u_link_mux test mode and count lnk_red_clk"), .WIDTH(4)) u_link1_reduced_limiter (
+    .value({dut.u_quad1.\u_link_mux.g_input[1].g_func.u_test1 .QN,
+            dut.u_quad1.\u_link_mux.g_input[1].g_func.u_test2 .QN,
+            dut.u_quad1.\u_link_mux.g_input[1].g_func.u_passed1 .QN,
+            dut.u_quad1.\u_link_mux.g_input[1].g_func.u_passed2 .QN}),
+    .check(check), .show(show), .cycle(cycle));
   known_watch #(.NAME("u_quad1.u_rate_hold rate"), .WIDTH(1)) u_link1_rate (
     .value(dut.u_quad1.\u_rate_hold.u_flop .QN), .check(check), .show(show), .cycle(cycle));
   known_watch #(.NAME("u_quad2.u_link_mux clock"), .WIDTH(1)) u_link2_clock (
@@ -109,6 +146,18 @@ module power_up_tb;
     .value(dut.u_quad2.\u_link_mux.g_input[2].g_scan.u_enable .QN), .check(check), .show(show), .cycle(cycle));
   known_watch #(.NAME("u_quad2.u_link_mux scan state"), .WIDTH(1)) u_link2_state (
     .value(dut.u_quad2.\u_link_mux.g_input[2].g_scan.u_scan_state .QN), .check(check), .show(show), .cycle(cycle));
+  known_watch #(.NAME("u_quad2.u_link_mux test mode and count lnk_full_clk"), .WIDTH(4)) u_link2_full_limiter (
+    .value({dut.u_quad2.\u_link_mux.g_input[0].g_func.u_test1 .QN,
+            dut.u_quad2.\u_link_mux.g_input[0].g_func.u_test2 .QN,
+            dut.u_quad2.\u_link_mux.g_input[0].g_func.u_passed1 .QN,
+            dut.u_quad2.\u_link_mux.g_input[0].g_func.u_passed2 .QN}),
+    .check(check), .show(show), .cycle(cycle));
+  known_watch #(.NAME("u_quad2.u_link_mux test mode and count lnk_red_clk"), .WIDTH(4)) u_link2_reduced_limiter (
+    .value({dut.u_quad2.\u_link_mux.g_input[1].g_func.u_test1 .QN,
+            dut.u_quad2.\u_link_mux.g_input[1].g_func.u_test2 .QN,
+            dut.u_quad2.\u_link_mux.g_input[1].g_func.u_passed1 .QN,
+            dut.u_quad2.\u_link_mux.g_input[1].g_func.u_passed2 .QN}),
+    .check(check), .show(show), .cycle(cycle));
   known_watch #(.NAME("u_quad2.u_rate_hold rate"), .WIDTH(1)) u_link2_rate (
     .value(dut.u_quad2.\u_rate_hold.u_flop .QN), .check(check), .show(show), .cycle(cycle));
   known_watch #(.NAME("u_quad3.u_link_mux clock"), .WIDTH(1)) u_link3_clock (
@@ -121,6 +170,18 @@ module power_up_tb;
     .value(dut.u_quad3.\u_link_mux.g_input[2].g_scan.u_enable .QN), .check(check), .show(show), .cycle(cycle));
   known_watch #(.NAME("u_quad3.u_link_mux scan state"), .WIDTH(1)) u_link3_state (
     .value(dut.u_quad3.\u_link_mux.g_input[2].g_scan.u_scan_state .QN), .check(check), .show(show), .cycle(cycle));
+  known_watch #(.NAME("u_quad3.u_link_mux test mode and count lnk_full_clk"), .WIDTH(4)) u_link3_full_limiter (
+    .value({dut.u_quad3.\u_link_mux.g_input[0].g_func.u_test1 .QN,
+            dut.u_quad3.\u_link_mux.g_input[0].g_func.u_test2 .QN,
+            dut.u_quad3.\u_link_mux.g_input[0].g_func.u_passed1 .QN,
+            dut.u_quad3.\u_link_mux.g_input[0].g_func.u_passed2 .QN}),
+    .check(check), .show(show), .cycle(cycle));
+  known_watch #(.NAME("u_quad3.u_link_mux test mode and count lnk_red_clk"), .WIDTH(4)) u_link3_reduced_limiter (
+    .value({dut.u_quad3.\u_link_mux.g_input[1].g_func.u_test1 .QN,
+            dut.u_quad3.\u_link_mux.g_input[1].g_func.u_test2 .QN,
+            dut.u_quad3.\u_link_mux.g_input[1].g_func.u_passed1 .QN,
+            dut.u_quad3.\u_link_mux.g_input[1].g_func.u_passed2 .QN}),
+    .check(check), .show(show), .cycle(cycle));
   known_watch #(.NAME("u_quad3.u_rate_hold rate"), .WIDTH(1)) u_link3_rate (
     .value(dut.u_quad3.\u_rate_hold.u_flop .QN), .check(check), .show(show), .cycle(cycle));
 

@@ -5,6 +5,7 @@ import sys
 from pathlib import Path
 
 ID_VALUE = 0x4C524D01
+CAPTURE_PULSES = 2
 MUXES = ["u_quad0.u_link_mux", "u_quad1.u_link_mux", "u_quad2.u_link_mux", "u_quad3.u_link_mux",
          "u_core_mux", "u_reg_mux"]
 FAILURES = {
@@ -16,6 +17,8 @@ COUNTS = {
     "unknowns": ("UNKNOWN", "unknown values after rst_por_n rose"),
     "stalls": ("STALL", "steady windows with the output stopped"),
     "periods": ("PERIOD", "periods unlike the selected input's"),
+    "wrong_captures": ("PULSES", f"capture windows with other than {CAPTURE_PULSES} pulses"),
+    "shifting": ("SHIFTING", "capture pulses with the domain scan enable not low"),
 }
 
 
@@ -62,7 +65,13 @@ def picoseconds(value):
 def worst(low, high):
     low = float(low)
     high = float(high)
+    if low > high:
+        return "none"
     return f"{low:+.1f}" if abs(low) >= abs(high) else f"{high:+.1f}"
+
+
+def pulse_range(fewest, most):
+    return fewest if fewest == most else f"{fewest}-{most}"
 
 
 def switch_report(runs):
@@ -70,6 +79,7 @@ def switch_report(runs):
     seeds = set()
     watches = {}
     duties = {}
+    captures = {}
     shifts = {}
     for run in runs:
         problems += run["problems"]
@@ -83,20 +93,36 @@ def switch_report(runs):
         for line in lines.get("DUTY", []):
             values = fields(line)
             duties.setdefault((values["name"], values["input"]), {})[corner] = values
+        for line in lines.get("CAPTURE", []):
+            values = fields(line)
+            captures.setdefault((values["name"], values["input"]), {})[corner] = values
         for line in lines.get("SHIFT", []):
             values = fields(line)
             shifts[(values["name"], corner)] = values
         for word, meaning in FAILURES.items():
             if lines.get(word):
                 problems.append(f"{corner}: {meaning} {len(lines[word])} times, first: {lines[word][0]}")
+
+        # every watch must have seen each capture window of the testbench
+        windows = None
+        if "DONE" in lines:
+            windows = fields(lines["DONE"][0]).get("captures")
+            if windows is None:
+                problems.append(f"{corner}: the testbench gave no count of capture windows")
+            elif int(windows) == 0:
+                problems.append(f"{corner}: no capture window in the run")
         for name in MUXES:
             values = watches.get((name, corner))
             if values is None:
                 if "DONE" in lines:
                     problems.append(f"{corner}: no result for {name}")
                 continue
+            if windows is not None and values.get("captures") != windows:
+                problems.append(f"{corner}: {name} saw {values.get('captures', 'no')} capture windows of {windows}")
             for key, (word, meaning) in COUNTS.items():
-                if int(values[key]) > 0:
+                if key not in values:
+                    problems.append(f"{corner}: the result of {name} has no {key} count")
+                elif int(values[key]) > 0:
                     first = next((line for line in lines.get(word, []) if f"name={name} " in line + " "), "not listed")
                     problems.append(f"{corner}: {name} {meaning}: {values[key]}, first: {first}")
 
@@ -107,7 +133,8 @@ def switch_report(runs):
         if done:
             values = fields(done[0])
             print(f"{run['corner']}: {values['events']} switch events ({values['rate_changes']} rate changes, "
-                  f"{values['shifts']} shifts in and out), {values['por_pulses']} rst_por_n pulses, "
+                  f"{values['shifts']} shifts in and out, {values.get('capture_tests', 'no')} scan tests with "
+                  f"{values.get('captures', 'no')} captures), {values['por_pulses']} rst_por_n pulses, "
                   f"{values['domain_resets']} domain resets, {float(values['time']) / 1.0e6:.1f} us, "
                   f"SDF {run['annotation']}")
     print()
@@ -142,6 +169,29 @@ def switch_report(runs):
                 row.append("-" if values is None else f"{worst(values['low'], values['high'])} ({values['count']})")
             rows.append(row)
     print("Steady high phase minus half the input period in ps, worst sample (phases measured)")
+    print(table(header, rows))
+    print()
+
+    header = ["mux output", "input"]
+    for corner in corners:
+        header += [f"windows {corner}", f"pulses {corner}", f"high {corner}", f"low {corner}", f"duty error {corner}"]
+    rows = []
+    for name in MUXES:
+        for (mux, source), per_corner in captures.items():
+            if mux != name:
+                continue
+            row = [name, source]
+            for corner in corners:
+                values = per_corner.get(corner)
+                if values is None:
+                    row += ["-"] * 5
+                else:
+                    row += [values["windows"], pulse_range(values["fewest"], values["most"]),
+                            picoseconds(values["high"]), picoseconds(values["low"]),
+                            worst(values["duty_low"], values["duty_high"])]
+            rows.append(row)
+    print(f"Capture windows with test_mode high: pulses per window (expected {CAPTURE_PULSES}), shortest high and")
+    print("low phase in ps, and the high phase minus half the input period in ps, worst sample")
     print(table(header, rows))
     print()
 
