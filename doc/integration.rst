@@ -8,11 +8,14 @@ facing its four PHY quads, quad q under partition ``u_quad<q>`` and
 ``u_quad0`` at the west. The output stream leaves on the north edge, and the
 register port, resets, schedule input and test pins on the west edge.
 
-The block is 214.9 um high, and its width follows the partition width W as
-4W + 3 x 11.34 + 10 um (Salalah-LRM specification, Floorplan). The first top
-placement (run top_first_place), made on the plan's partition outline, came
-to 508.4 x 214.9 um. With the routed partition (W = 89.64 um) the rule gives
-402.6 x 214.9 um, which no recorded run has placed yet.
+The block is 402.57 x 214.92 um (86,520 um2), and each partition 89.64 x
+44.82 um (4,018 um2), the outlines of the released layouts (runs quad_full_6
+and top_full_14). The width follows the partition width W as
+4W + 3 x 11.34 + 10 um (Salalah-LRM specification, Floorplan), which gives
+402.57 um for W = 89.64 um. The partition's outline is set by its
+synthesized area at 54% utilization on a 2:1 die, so a change to the
+partition's logic can move W in steps of 1.08 um, and the block's width
+with it by 4.32 um.
 
 The block routes on M1 to M7. One third of the M7 tracks across the whole
 block, over the partitions too, is left free for chip routes in vertical
@@ -57,7 +60,7 @@ Signal pins of ``lrm_quad`` are on M5 and its supply pins on M6. The
 partition is 89.64 um wide and is sliced by lane, so each lane owns a quarter
 of the core width (21.87 um) and its pins are spread over its slice in bit
 order, bit 0 at the west. The positions below are those of the abstract of
-run quad_first_route.
+run quad_full_6.
 
 =====================  =============================================================
 South edge             Pins, west to east
@@ -78,14 +81,14 @@ North edge             Pins, west to east
 slices 0 and 1         for each lane i, ``lane_data[32i]`` to ``[32i+31]``,
                        ``lane_valid[i]``, ``sts_locked[i]``, ``sts_failed[i]``,
                        ``sts_fifo_err[i]``, ``sts_crc_count[8i]`` to ``[8i+7]`` and
-                       ``sts_loss_count[8i]`` to ``[8i+7]`` (1.3 to 41.0 um)
+                       ``sts_loss_count[8i]`` to ``[8i+7]`` (1.3 to 40.8 um)
 centre, west           ``cfg_fail_limit``, ``cfg_lock_count``, ``cfg_rate``,
                        ``core_rst_sync_n``, ``scan_en``, ``scan_en_core``,
-                       ``scan_in[0]`` (41.3 to 44.4 um)
+                       ``scan_in[0]`` (41.1 to 44.3 um)
 centre                 ``core_clk`` (44.8 um)
 centre, east           ``scan_in[1]``, ``scan_out``, ``seq_rd``, ``seq_tag``,
-                       ``sts_rate`` (45.3 to 48.4 um)
-slices 2 and 3         as slices 0 and 1 (48.6 to 88.3 um)
+                       ``sts_rate``, ``test_mode`` (45.3 to 48.6 um)
+slices 2 and 3         as slices 0 and 1 (48.8 to 88.3 um)
 =====================  =============================================================
 
 Top
@@ -110,7 +113,7 @@ North edge, west to east
 
 West edge, south to north, from above the partitions
    ``scan_out[0]`` to ``[9]``, ``scan_in[0]`` to ``[9]``, ``scan_en``,
-   ``scan_clk``, ``rst_por_n``, ``sched_sync``, ``rst_core_n``, ``reg_irq``,
+   ``test_mode``, ``scan_clk``, ``rst_por_n``, ``sched_sync``, ``rst_core_n``, ``reg_irq``,
    ``reg_rdata[0]`` to ``[31]``, ``reg_ack``, ``reg_wdata[0]`` to ``[31]``,
    ``reg_addr[0]`` to ``[15]``, ``reg_we``, ``reg_req``, ``rst_reg_n``,
    ``reg_clk``.
@@ -175,6 +178,19 @@ with both link clocks of the quad running, as given in Salalah-LRM interface,
 Rate change. A link clock that is not selected may stop at other times,
 because a mux needs only its selected input. Scan entry and exit follow
 Salalah-LRM interface, Scan, with all functional clocks running.
+
+Test
+----
+
+``test_mode`` is held low in the field. For a manufacturing test the tester
+raises it during the first load, with ``scan_en`` high and the muxes passing
+``scan_clk``, and every clock mux then gives exactly 2 functional pulses after
+each exit from shift, a launch and a capture at the functional period. The
+sequence, its times and the masked flops are given in Salalah-LRM interface,
+Scan. During a test ``rst_por_n``, ``rst_core_n``, ``rst_reg_n`` and every
+``rst_lnk_n_<q>`` stay high, and ``scan_en`` changes only in the middle of a
+``scan_clk`` low phase. The test's ten chains are listed in Salalah-LRM
+interface, Top ports.
 
 
 Reset requirements
