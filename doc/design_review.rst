@@ -3,7 +3,8 @@ Salalah-LRM design review
 =========================
 
 The table lists the failing cases found in the plan before design work
-(DR-1 to DR-18) and in its second review (SR-1 to SR-6), the fix, and the
+(DR-1 to DR-18), in its second review (SR-1 to SR-6) and in the review of
+the test mode and pulse limiter (TR-1 to TR-10), the fix, and the
 test or run that checks each case now. Each case was worked through as a
 concrete example, and no requirement was eased. Test runs are those of
 Salalah-LRM specification, Verification, and model runs those of the protocol
@@ -207,10 +208,13 @@ marked planned have no run yet.
        edges after ``scan_en`` falls depends on phase and differs between
        domains. Responses cannot be compared with a pattern's expected ones.
      - serious
-     - Open. The rule of one functional pulse per capture is an open item of
-       the specification and is not built.
-     - Open. ``verify-scan`` prints the functional edges that each domain
-       receives between leaving and entering shift, and does not judge them.
+     - Fixed by ``test_mode`` and a pulse limiter in every clock mux: with
+       ``test_mode`` high each functional input passes exactly 2 pulses after
+       it is selected (Salalah-LRM interface, Scan). The change was reviewed
+       again, and its findings are TR-1 to TR-10.
+     - ``scan`` (RTL, both rates, 40 seeds), ``verify-scan`` (capture patterns
+       on the final netlists with SDF at SS and FF), ``verify-clock-switch``
+       (capture windows among the 200 events).
    * - SR-5
      - With banks chosen by slot parity, tags 4, 6 and 8 released in successive
        cycles while new words arrived gave three conflicts in one bank and lost
@@ -237,3 +241,88 @@ marked planned have no run yet.
        clocks lag by 2.6 to 2.8 ns more, and those of a quad without skew
        once they lead by 9.3 to 9.5 ns, with FIFO errors, no_row and their
        interrupts, no wrong word, and the words back once the phase returns.
+   * - TR-1
+     - ``scan_en`` was asynchronous with no timing to ``scan_clk``, so a mux
+       whose synchronizer took the fall of ``scan_en`` one ``scan_clk``
+       edge later shifted one bit more and gave its domain no capture.
+     - serious
+     - ``scan_en`` changes only in the middle of a ``scan_clk`` low phase, at
+       least 2 ns from either edge (Salalah-LRM interface, Scan).
+     - ``scan`` and ``verify-scan`` keep to the rule at random phase. The route
+       of ``scan_en`` to the six muxes is not measured against the 2 ns
+       (Open).
+   * - TR-2
+     - The documents named only the enable flops as cleared by ``rst_por_n``. A
+       domain scan enable left at 1 would lock the functional clock at
+       power-up, and stale synchronizer stages could give 3 capture
+       pulses.
+     - serious
+     - Every mux flop is cleared asynchronously by ``rst_por_n`` (synchronizer
+       stages, enables, domain scan enable, test mode synchronizers,
+       counts), and the interface lists them.
+     - ``verify-power-up`` (every mux flop known after the power-on reset,
+       four-state with SDF).
+   * - TR-3
+     - ``test_mode`` falling just after ``scan_en`` rises could reach its
+       synchronizer before the request did, and give a third capture
+       pulse on the last pattern.
+     - serious
+     - ``test_mode`` changes only while the muxes pass ``scan_clk``, after the
+       first shift pulse of a load.
+     - ``scan``, ``verify-clock-switch`` (``test_mode`` changed only in loads).
+   * - TR-4
+     - The limiter's count clears whenever the request is withdrawn, so a
+       ``scan_en`` pulse shorter than the mux's settling gives the
+       domains that see it 2 more pulses.
+     - moderate
+     - ``scan_en`` stays high until after the first shift pulse; the outcome of
+       a short pulse is stated.
+     - ``scan`` (a ``scan_en`` pulse of 1.2 to 3.2 ns, 2 or 0 pulses per
+       domain).
+   * - TR-5
+     - A rate loaded during capture was said to give up to 4 pulses, an
+       undefined count.
+     - moderate
+     - The rate hold flops and their link reset synchronizers are non-scan and
+       follow only the ``rst_lnk_n_<q>`` pins, which stay high during a
+       test, so no pattern changes the rate.
+     - By structure (non-scan cells of the netlist, ``verify-scan`` chain
+       trace).
+   * - TR-6
+     - ``rst_por_n`` clears the enables at any phase and can cut a clock phase
+       short, and the documents disagreed on its use during a test.
+     - moderate
+     - ``rst_por_n`` is asserted at power-up only, with the domain resets;
+       after it a capture is defined only from the next load.
+     - Protocol only. No run asserts ``rst_por_n`` during a test.
+   * - TR-7
+     - The domain scan enable falls at the third ``scan_clk`` pulse, and the
+       first capture pulse can leave the mux 2 functional periods later,
+       a path that no mode times. ``scan_en_core`` was labelled a core
+       pin.
+     - moderate
+     - The budget is stated in the interface and the pin's clock corrected to
+       ``scan``.
+     - ``verify-scan`` with SDF at SS (capture responses equal the reference).
+       The budget itself is not measured by timing (Open).
+   * - TR-8
+     - The stated edge counts (within 3 edges, restart at the next falling
+       edge) did not match the synchronizers.
+     - minor
+     - The interface gives the counts as the synchronizers produce them.
+     - ``scan`` (counts per phase at random phase).
+   * - TR-9
+     - A domain reset asserted while the limiter holds its clock stopped gets
+       no edges.
+     - minor
+     - Stated: it takes effect with the next edges, the shift pulses of the
+       next load; resets stay high during a test.
+     - ``scan`` (``rst_reg_n`` pulsed while ``reg_clk`` is held stopped).
+   * - TR-10
+     - The duty-cycle claim assumed exact cancelling in the two NAND stages,
+       which drive different loads.
+     - minor
+     - The specification no longer claims exact cancelling; the duty error is
+       measured.
+     - ``verify-clock-switch`` (duty error and shortest phases, in the capture
+       windows too).
