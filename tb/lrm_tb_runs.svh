@@ -787,10 +787,18 @@
     lane_errors();
     lock_count_five();
     relock_after_loss();
+    verify_exit();
 
     // stream, then a stopped far end
+    // at lock count 2 the lead starts in period 59. the lane leaves VERIFY at the missing M0 of period 60 and locks on
+    // periods 61 and 62, so the bad CRC of period 62 closes the first period after lock and must not count
     generated_defaults();
     gen_periods = 12;
+    for (int lane = 0; lane < lane_total; lane++) begin
+      marker_fault_first[lane] = 60;
+      marker_fault_last[lane] = 60;
+      crc_fault_period[lane] = 62;
+    end
     generated_start(1'b0, 0, 0, 2, 4);
     generated_finish();
     decode_aliases();
@@ -891,11 +899,15 @@
 
   // lane state after a link run
   task automatic lane_state_expect(input logic [31:0] counts, input string what);
-    logic [31:0] locked;
-    logic [31:0] failed;
     for (int lane = 0; lane < lane_total; lane++) begin
       reg_expect(ADDR_LANE_COUNT + 16'(4 * lane), '1, counts, $sformatf("lane %0d %s", lane, what));
     end
+    lanes_locked_expect(what);
+  endtask
+
+  task automatic lanes_locked_expect(input string what);
+    logic [31:0] locked;
+    logic [31:0] failed;
     reg_read(ADDR_LANE_LOCK, locked);
     reg_read(ADDR_LANE_FAIL, failed);
     if (locked[15:0] !== 16'hFFFF || failed[15:0] !== 16'h0000) begin
@@ -948,6 +960,30 @@
     end
     link_run(16);
     lane_state_expect(32'h0000_0300, "after three missing markers at lock count 5 and a relock");
+    stim_on = 1'b0;
+    rst_lnk_n = '0;
+  endtask
+
+  // VERIFY left at lock count 2
+  // the lane verifies on period 0, returns to search at the missing M0 of period 1 and locks on periods 2 and 3. the
+  // bad CRC of period 3 closes the first period after lock and is not counted, that of period 4 is one error
+  task automatic verify_exit();
+    stim_on = 1'b0;
+    rst_lnk_n = '0;
+    reg_write(ADDR_CTRL, {16'd0, 8'd4, 4'd2, 4'd0});
+    far_end_clear();
+    for (int lane = 0; lane < lane_total; lane++) begin
+      lane_delay[lane] = random_below(32);
+      marker_fault_first[lane] = 1;
+      marker_fault_last[lane] = 1;
+      crc_fault_period[lane] = 3 + lane % 2;
+    end
+    link_run(7);
+    for (int lane = 0; lane < lane_total; lane++) begin
+      reg_expect(ADDR_LANE_COUNT + 16'(4 * lane), '1, 32'(lane % 2),
+                 $sformatf("lane %0d after leaving VERIFY at lock count 2 and a bad CRC in period %0d", lane, 3 + lane % 2));
+    end
+    lanes_locked_expect("after leaving VERIFY at lock count 2");
     stim_on = 1'b0;
     rst_lnk_n = '0;
   endtask
