@@ -37,6 +37,8 @@ TOP_ECO_HOLD_MARGIN := 10
 TOP_ECO_HOLD_STEP := 5
 TOP_ECO_HOLD_TARGET := 5
 TOP_ECO_ROUNDS := 3
+TOP_ECO_SETUP_MARGIN := 15
+TOP_ECO_SETUP_TARGET := 5
 TOP_SIGNAL_LAYERS := M2-M7
 TOP_CLOCK_LAYERS := M4-M6
 TOP_FILL_CELLS := $(foreach vt,$(VT_TAGS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
@@ -100,16 +102,18 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/route.stamp
 	  $(run_backend) -log $(TOP_DIR)/route.log $(TOP_FLOW)/route.tcl > /dev/null
 	! $(call unmatched_layout,$(TOP_DIR)/route.log)
 
-# hold repaired on the extracted wires of the routed database, and the changed nets routed again
+# hold, and setup where it is short, repaired on the extracted wires of the routed database, and the
+# changed nets routed again
 eco-top: $(TOP_DIR)/eco.odb
 
 $(TOP_DIR)/eco.stamp: $(TOP_DIR)/route.odb FORCE
-	$(call stamp,$< $(addprefix $(TOP_FLOW)/,eco.tcl clocks.tcl checks.tcl) flow/scenes.tcl,$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_HOLD_STEP) $(TOP_ECO_HOLD_TARGET) $(TOP_ECO_ROUNDS) \
+	$(call stamp,$< $(addprefix $(TOP_FLOW)/,eco.tcl clocks.tcl checks.tcl) flow/scenes.tcl,$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_HOLD_STEP) $(TOP_ECO_HOLD_TARGET) $(TOP_ECO_ROUNDS) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_SETUP_TARGET) \
 	  $(TOP_SIGNAL_LAYERS) $(TOP_CLOCK_LAYERS) '$(DONT_USE)' $(TOP_FAST_LIBS))
 
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.stamp
 	$(top_backend_env) SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	  ECO_HOLD_STEP=$(TOP_ECO_HOLD_STEP) ECO_HOLD_TARGET=$(TOP_ECO_HOLD_TARGET) ECO_ROUNDS=$(TOP_ECO_ROUNDS) \
+	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_SETUP_TARGET=$(TOP_ECO_SETUP_TARGET) \
 	  MODE=full $(run_backend) -log $(TOP_DIR)/eco.log $(TOP_FLOW)/eco.tcl > /dev/null
 	! $(call unmatched_layout,$(TOP_DIR)/eco.log)
 

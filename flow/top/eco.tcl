@@ -16,6 +16,10 @@ proc fast_hold {} {
   tcl::mathfunc::min {*}[lmap mode $::env(MODES) {worst_slack -min -scene ${mode}_fast}]
 }
 
+proc slow_setup {} {
+  tcl::mathfunc::min {*}[lmap mode $::env(MODES) {worst_slack -max -scene ${mode}_slow}]
+}
+
 # hold on extracted wires: the global route's estimate is slower than the drawn wires on the short PHY
 # input nets, which lost their 15 ps margin between global route and extraction (layout 7). A repair on
 # extracted wires reached its 10 ps, and routing its buffers left 1.8 (layout 11), so each round is judged
@@ -23,7 +27,15 @@ proc fast_hold {} {
 extract_parasitics -ext_model_file $::env(EXTRACTION_RULES) -for_timing
 set report [report_stage routed]
 set violations 0
-for {set round 1} {$round <= $::env(ECO_ROUNDS) && [fast_hold] < $::env(ECO_HOLD_TARGET)} {incr round} {
+# setup too: the register tree's own skew can leave a long compare in the register unit a few ps short
+# on the routed wires (layout 15, -7.8 ps), so a round also repairs setup when it is under its target
+set setup_target $::env(ECO_SETUP_TARGET)
+set hold_target $::env(ECO_HOLD_TARGET)
+for {set round 1} {$round <= $::env(ECO_ROUNDS) && ([fast_hold] < $hold_target || [slow_setup] < $setup_target)} \
+  {incr round} {
+  if {[slow_setup] < $setup_target} {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+  }
   repair_timing -hold -hold_margin [expr {$::env(ECO_HOLD_MARGIN) + ($round - 1) * $::env(ECO_HOLD_STEP)}]
   detailed_placement
   check_placement -verbose
