@@ -9,8 +9,8 @@ facing its four PHY quads, quad q under partition ``u_quad<q>`` and
 register port, resets, schedule input and test pins on the west edge.
 
 The block is 402.57 x 214.92 um (86,520 um2), and each partition 89.64 x
-44.82 um (4,018 um2), the outlines of the released layouts (runs quad_full_6
-and top_full_14). The width follows the partition width W as
+44.82 um (4,018 um2), the outlines of the released layouts (runs quad_full_7
+and top_full_15). The width follows the partition width W as
 4W + 3 x 11.34 + 10 um (Salalah-LRM specification, Floorplan), which gives
 402.57 um for W = 89.64 um. The partition's outline is set by its
 synthesized area at 54% utilization on a 2:1 die, so a change to the
@@ -60,7 +60,7 @@ Signal pins of ``lrm_quad`` are on M5 and its supply pins on M6. The
 partition is 89.64 um wide and is sliced by lane, so each lane owns a quarter
 of the core width (21.87 um) and its pins are spread over its slice in bit
 order, bit 0 at the west. The positions below are those of the abstract of
-run quad_full_6.
+run quad_full_7.
 
 =====================  =============================================================
 South edge             Pins, west to east

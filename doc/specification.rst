@@ -718,12 +718,12 @@ partitions must restore that balance.
 Hold buffers
 ------------
 
-The partition of run quad_full_6 holds 2,069 hold buffers and the top of run
-top_full_14 4,831, against about 1,700 and 1,250 planned. Most have one of two
+The partition of run quad_full_7 holds 2,079 hold buffers and the top of run
+top_full_15 4,923, against about 1,700 and 1,250 planned. Most have one of two
 causes. The PHY words may change at the rising edge of their link clock at
 the top's pins, while the capturing flop sits at the end of the partition's
 link tree, 116 ps later at FF, so every one of the 528 PHY bits is delayed by
-about 80 ps between the two levels: 1,419 of the top's buffers stand ahead of
+about 80 ps between the two levels: 1,127 of the top's buffers stand ahead of
 partition PHY pins, and about 530 of the partition's behind them. In shift
 the partition's core tree and link tree take ``scan_clk`` together, and the
 link tree is about 80 ps later behind its mux, so the paths between the two
@@ -891,15 +891,24 @@ Target                     What it measures
 ``verify-timing``          flat timing of the top with its four partition copies in every
                            mode at SS and FF, and insertion and skew of every clock tree
                            against Clock trees
-``verify-scan``            every scan chain traced through both netlists, a flush of every
-                           chain, and a capture followed by an unload entering shift at a
-                           random phase (three seeds), from X without delays
+``verify-scan``            every scan chain traced through both netlists and flushed without
+                           delays, then a random load, a capture with ``test_mode`` high and
+                           an unload entering shift at a random phase, from X without delays
+                           and with SDF at SS and FF (three seeds each). Each mux output must
+                           give exactly 2 pulses, and every unloaded bit must equal a
+                           reference with 2 pulses per domain, but for the flops that a
+                           crossing between domains masks
 ``verify-clock-switch``    200 switches of the six clock muxes at random phase between rates
                            and into and out of shift, with stopped inputs and resets at
-                           random phase, on the final netlists with SDF at SS and FF; the
-                           shortest phases, glitches, unknowns and the duty-cycle error
-``verify-power-up``        four-state simulation from power-up with SDF at SS, in which no
-                           control output, mux enable or mux output may stay unknown
+                           random phase, and scan tests in which every capture with
+                           ``test_mode`` high must give exactly 2 pulses at each mux output,
+                           on the final netlists with SDF at SS and FF. It reports the
+                           shortest phases, glitches, unknowns and the duty-cycle error, in
+                           the capture windows too
+``verify-power-up``        four-state simulation from power-up with SDF at SS and
+                           ``test_mode`` low, in which no control output, mux output, mux
+                           enable, test mode synchronizer or pulse count flop may stay
+                           unknown
 ``verify-tests``           each of these checks on damaged copies of the final layouts
 =========================  ===================================================================
 
