@@ -145,8 +145,7 @@
       "+test=wraps +seed=2",
       "+test=lanes",
       "+test=wander",
-      "+test=wander_beyond",
-      "+test=scan"
+      "+test=wander_beyond"
     ]
   },
   "spec": "doc/specification.rst",

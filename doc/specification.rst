@@ -868,7 +868,10 @@ Run                      Main checks
                          traffic
 =======================  ==============================================================
 
-The ``errors`` run also takes lock counts 9 and 1. Still planned in the
+The ``scan`` run is made by ``make bench-scan`` on the RTL alone, seeds 1 to 3,
+since sign-off also runs each of its bench runs on the final netlist, whose
+stitched chains shift chain data where the RTL clocks its logic. The
+``errors`` run also takes lock counts 9 and 1. Still planned in the
 testbench are lock counts 0 and 15, CTRL writes during traffic, switches to
 every single-lane configuration and power-up with late clocks. A table access cannot
 meet a fetch at the ports, so that case rests on the protocol model.

@@ -1,0 +1,23 @@
+# the bench's scan run on the RTL, outside sign-off's bench: on the final
+# netlist the stitched chains shift chain data where the RTL clocks its logic,
+# and sign-off runs every bench run on the final netlist too
+BENCH_SCAN_DIR ?= $(BUILD)/bench_scan
+BENCH_SCAN_SEEDS ?= 1 2 3
+BENCH_CELL_MODELS ?= $(PLATFORM_DIR)/verilog/stdcell
+
+bench_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+bench_macro_models = $(foreach macro,$(TOP_MACROS) $(QUAD_MACROS),models/$(macro).sv)
+
+.PHONY: bench-scan
+
+bench-scan:
+	rm -rf $(BENCH_SCAN_DIR) && mkdir -p $(BENCH_SCAN_DIR)
+	status=0; \
+	for seed in $(BENCH_SCAN_SEEDS); do \
+	  $(run_simulation) $(call simulation_options,2,salalah_lrm_tb,tb) $(call simulation_seed,$$seed) \
+	    $(bench_files) $(bench_macro_models) $(BENCH_CELL_MODELS)/asap7sc7p5t_*.v tb/salalah_lrm_tb.sv \
+	    +test=scan +seed=$$seed > $(BENCH_SCAN_DIR)/seed_$$seed.log 2>&1 || status=1; \
+	  grep -q '^BENCH PASS' $(BENCH_SCAN_DIR)/seed_$$seed.log || status=1; \
+	  echo "scan run, seed $$seed: $$(grep -m1 -E '^BENCH (PASS|FAIL)' $(BENCH_SCAN_DIR)/seed_$$seed.log || echo no verdict)"; \
+	done; \
+	exit $$status
