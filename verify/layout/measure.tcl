@@ -102,7 +102,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# ports, and the partition pins that each one feeds through port and hold buffers
+# ports, and the partition pins that each one feeds through port and hold buffers; the hold ECO can
+# leave more than eight in a row ahead of a PHY pin (layout 15)
 proc fed_pins {net depth} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -141,7 +142,7 @@ foreach bterm [$block getBTerms] {
   }
   set shape [lindex [[lindex $bpins 0] getBoxes] 0]
   set net [$bterm getNet]
-  set feeds [expr {$net eq "NULL" ? {} : [fed_pins $net 8]}]
+  set feeds [expr {$net eq "NULL" ? {} : [fed_pins $net 32]}]
   puts $report "pin [$bterm getName] [[$shape getTechLayer] getName] [corners $shape] [join $feeds]"
 }
 
