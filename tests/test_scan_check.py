@@ -1,6 +1,7 @@
 import json
 import os
 import re
+import shutil
 import subprocess
 import sys
 from pathlib import Path
@@ -9,7 +10,10 @@ import pytest
 
 ROOT = Path(__file__).resolve().parents[1]
 CASES = ROOT / "tests" / "cases" / "scan"
+CAPTURE_CASES = ROOT / "tests" / "cases" / "scan_capture"
 TRACER = ROOT / "verify" / "scan" / "trace_chains.py"
+CAPTURE_MODEL = ROOT / "verify" / "scan" / "capture_model.py"
+CAPTURE_CHECK = ROOT / "verify" / "scan" / "capture_check.py"
 KIT_CELLS = Path(os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")) / "verilog" / "stdcell"
 QUAD_NETLIST = ROOT / "build" / "quad" / "final.v"
 TOP_NETLIST = ROOT / "build" / "top" / "final.v"
@@ -110,6 +114,151 @@ def test_second_scan_enable_fails(tmp_path):
     assert "chain 3: 2 scan enables" in result.stdout
 
 
+# capture model of a hand-written partition and top: a link chain with a
+# synchronizer from the core domain, a reset synchronizer cleared from the core
+# domain, a memory written by the link domain and read by the core domain
+
+def capture_model(folder, top, partition, cells):
+    model = CAPTURE_CASES / "netlist" / "tiny_ram.sv"
+    command = [sys.executable, str(TRACER), "--top", str(top), "--partition", str(partition),
+               "--cells", *map(str, cells), "--models", str(model), "--out", str(folder)]
+    subprocess.run(command, cwd=ROOT, capture_output=True, text=True, check=True)
+    command = [sys.executable, str(CAPTURE_MODEL), "--top", str(top), "--partition", str(partition),
+               "--cells", *map(str, cells), "--models", str(model), "--chains", str(folder / "chains.json"),
+               "--reference-cells", str(folder / "reference_cells"), "--out", str(folder)]
+    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
+    state = json.loads((folder / "state.json").read_text()) if (folder / "state.json").exists() else None
+    return result, state
+
+
+def test_capture_model_case(tmp_path):
+    netlist = CAPTURE_CASES / "netlist"
+    result, state = capture_model(tmp_path, netlist / "top.v", netlist / "part.v", kit_files())
+    assert result.returncode == 0, result.stdout + result.stderr
+    elements = {element["name"]: element for element in state["elements"]}
+    names = [element["name"] for element in state["elements"]]
+
+    def sources(name, kind="sources"):
+        return {names[index] for index in elements[name][kind]}
+
+    assert [domain["name"] for domain in state["domains"]] == ["u_part/u_link_mux", "u_core_mux", "u_reg_mux"]
+    assert elements["u_part/f1$_DFF_P_"]["clock"] == "u_part/u_link_mux.g_two.u_combine/Y"
+    assert elements["u_part/g0$_DFF_P_"]["clock"] == "u_core_mux.g_two.u_combine/Y"
+    assert elements["u_part/u_link_mux.g_input[2].g_scan.u_scan_state"]["clock"] == "link_clk"
+    assert sources("u_part/u_sync.g_stage[0].u_flop") == {"u_part/g1$_DFF_P_"}
+    assert sources("u_part/u_reset.g_stage[0].u_flop") == set()
+    assert sources("u_part/u_reset.g_stage[0].u_flop", "async_sources") == {"u_part/g0$_DFF_P_"}
+    assert elements["u_part/u_reset.g_stage[0].u_flop"]["ports"] == ["rst_core_n"]
+    assert sources("k0$_DFF_P_") == {"u_part/f3$_DFF_P_", "u_part/g2$_DFF_P_"}
+    assert sources("u_part/u_ram.u_macro.rdata") == {"u_part/u_ram.u_macro.mem"}
+    assert elements["u_part/u_ram.u_macro.mem"]["clock"] == "u_part/u_link_mux.g_two.u_combine/Y"
+    assert sources("u_part/g2$_DFF_P_") == {"u_part/u_ram.u_macro.rdata"}
+    reference = (tmp_path / "reference.svh").read_text()
+    assert "dut.u_part.f1$_DFF_P_.u_state.q = states[" in reference
+    assert r"force dut.\u_core_mux.g_two.u_combine .Y = value;" in reference
+    assert r"force dut.\u_reg_mux.g_input[1].g_scan.u_scan_state .QN = 1'b0;" in reference
+    sequential = next((tmp_path / "reference_cells").glob("asap7sc7p5t_SEQ_*.v")).read_text()
+    assert "scan_state_dff u_state (int_fwire_IQN," in sequential
+    assert "scan_state_dff_sr_0 u_state (int_fwire_IQN," in sequential
+
+
+def test_capture_model_clock_in_data_fails(tmp_path):
+    netlist = CAPTURE_CASES / "netlist"
+    part = damaged(tmp_path, netlist / "part.v", "part.v", r"(\\f0\$_DFF_P_ .*?\.D\()data_in\)", r"\g<1>clk_link)")
+    result, state = capture_model(tmp_path, netlist / "top.v", part, kit_files())
+    assert result.returncode == 1
+    assert "u_part/f0$_DFF_P_: the data cone reaches the clock port link_clk" in result.stdout
+    assert "capture model: FAIL" in result.stdout
+    assert state is None
+
+
+# comparison of a hand-written capture: chain 0 (a0 to a4) on a_mux and chain 1
+# (b0 to b2) on b_mux; a2 reads b0, which changes, and a3 reads a2; b2 reads a
+# memory that domain a writes; a4 reads a flop that b1 clears
+
+def capture_check(run):
+    case = CAPTURE_CASES / "check"
+    command = [sys.executable, str(CAPTURE_CHECK), "--chains", str(case / "chains.json"),
+               "--state", str(case / "state.json"), "--run", str(run), "--label", "case"]
+    return subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
+
+
+def capture_copy(folder, changes=(), removed=()):
+    run = folder / "run"
+    shutil.copytree(CAPTURE_CASES / "check" / "run", run)
+    for name, pattern, replacement in changes:
+        damaged(run, run / name, name, pattern, replacement)
+    for name in removed:
+        (run / name).unlink()
+    return run
+
+
+def test_capture_check_case_passes():
+    result = capture_check(CAPTURE_CASES / "check" / "run")
+    assert result.returncode == 0, result.stdout + result.stderr
+    lines = result.stdout.splitlines()
+    assert "case round 0: pulses at the mux outputs, first rise after the load: a_mux 2 (5.000 ns), b_mux 2 (5.200 ns)" in lines
+    assert lines[1].split() == ["chain", "length", "compared", "masked", "crossing", "set/clear", "behind",
+                                "mismatches", "unknown"]
+    assert lines[2].split() == ["0", "5", "3", "2", "1", "0", "1", "0", "0"]
+    assert lines[3].split() == ["1", "3", "2", "1", "0", "0", "1", "0", "0"]
+    assert "masked flops by the changing domain that reaches them: a_mux crossing from b_mux 1" in lines
+    assert "the two reference orders differ on 1 masked and 0 compared flops" in lines
+    assert lines[-1] == "capture check case: PASS (1 rounds)"
+
+
+def test_capture_check_mismatch_fails(tmp_path):
+    run = capture_copy(tmp_path, [("round_0.unload", r"^0 01110", "0 01100")])
+    result = capture_check(run)
+    assert result.returncode == 1
+    assert "mismatch: chain 0 bit 3 (a1): unloaded 0, expected 1" in result.stdout
+    assert "error: 1 unloaded bits differ from the reference" in result.stdout
+    assert "capture check case: FAIL (1 rounds)" in result.stdout
+
+
+def test_capture_check_masked_difference_passes(tmp_path):
+    run = capture_copy(tmp_path, [("round_0.unload", r"^0 01110", "0 00010")])
+    result = capture_check(run)
+    assert result.returncode == 0, result.stdout
+
+
+def test_capture_check_pulse_count_fails(tmp_path):
+    run = capture_copy(tmp_path, [("round_0.pulses", r"\n1 2 ([^\n]*)", r"\n1 3 \1 7200.000 7700.000")])
+    result = capture_check(run)
+    assert result.returncode == 1
+    assert "error: b_mux gave 3 pulses, expected 2" in result.stdout
+
+
+def test_capture_check_asynchronous_clear_masks(tmp_path):
+    run = capture_copy(tmp_path, [("round_0.seen.changed", r"^((?:\d\n){8})0", r"\g<1>1")])
+    result = capture_check(run)
+    assert result.returncode == 0, result.stdout
+    lines = result.stdout.splitlines()
+    assert lines[2].split() == ["0", "5", "2", "3", "1", "1", "1", "0", "0"]
+    assert "a_mux set/clear from b_mux 1" in lines[5]
+
+
+def test_capture_check_orders_differ_fails(tmp_path):
+    run = capture_copy(tmp_path, [("round_0.serial.states", r"^0\n0\n", "0\n1\n")])
+    result = capture_check(run)
+    assert result.returncode == 1
+    assert "error: 1 compared bits differ between the two reference orders" in result.stdout
+
+
+def test_capture_check_unknown_fails(tmp_path):
+    run = capture_copy(tmp_path, [("round_0.unload", r"\n1 110", "\n1 1x0")])
+    result = capture_check(run)
+    assert result.returncode == 1
+    assert "error: 1 unloaded bits are unknown" in result.stdout
+
+
+def test_capture_check_missing_file_fails(tmp_path):
+    run = capture_copy(tmp_path, removed=["round_0.serial.states"])
+    result = capture_check(run)
+    assert result.returncode == 1
+    assert "error: round_0.serial.states is missing" in result.stdout
+
+
 # the final netlists
 
 @pytest.fixture(scope="module")
@@ -152,6 +301,12 @@ def test_final_cut_chain_fails(tmp_path, final_cells):
     assert re.search(r"chain 0: broken after u_quad0/", result.stdout)
 
 
+def run_scan_check(folder, quad, flags):
+    command = ["make", "-s", "--no-print-directory", "verify-scan", f"QUAD_NETLIST={quad}", f"TOP_NETLIST={TOP_NETLIST}",
+               f"VERIFY_SCAN_DIR={folder}", "SCAN_CORNERS=none", "SCAN_SEEDS=1", f"SCAN_FLAGS={flags}"]
+    return subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
+
+
 # the simulation on a partition whose link mux passes the full-rate link clock
 # in place of scan_clk; the chains are intact, so only the simulation sees it
 @pytest.mark.layout
@@ -161,11 +316,39 @@ def test_simulation_fails_on_miswired_mux(tmp_path):
     quad = damaged(tmp_path, QUAD_NETLIST, "quad.v", r"(\\u_link_mux\.g_three\.g_gate\[2\]\.u_gate\s+\(\.A\()[^)]*\)",
                    rf"\g<1>{full_rate})")
     folder = tmp_path / "run"
-    result = subprocess.run(["make", "-s", "--no-print-directory", "verify-scan", f"QUAD_NETLIST={quad}",
-                             f"TOP_NETLIST={TOP_NETLIST}", f"VERIFY_SCAN_DIR={folder}", "SCAN_SEEDS=1",
-                             "SCAN_FLAGS=+rounds=0"], cwd=ROOT, capture_output=True, text=True)
+    result = run_scan_check(folder, quad, "+rounds=0")
     assert result.returncode != 0
     assert "scan chains: PASS" in (folder / "chains.txt").read_text()
-    log = (folder / "seed_1.log").read_text()
+    log = (folder / "none" / "seed_1" / "shift.log").read_text()
     assert re.search(r"u_quad0/u_link_mux: \d+ functional edges during shift", log)
     assert "scan simulation: FAIL" in log
+
+
+# the capture on the final netlists without delays, and on a partition whose
+# pulse limiter counts its first pulse twice, so that the link muxes stop after
+# one pulse
+@pytest.mark.layout
+def test_capture_passes_on_final_netlists(tmp_path):
+    assert QUAD_NETLIST.exists() and TOP_NETLIST.exists(), "the final netlists are missing: run the top and partition flows first"
+    folder = tmp_path / "run"
+    result = run_scan_check(folder, QUAD_NETLIST, "+flush=0 +rounds=1")
+    assert result.returncode == 0, result.stdout[-3000:]
+    assert "capture check none seed 1: PASS (1 rounds)" in (folder / "none" / "seed_1" / "capture.txt").read_text()
+
+
+@pytest.mark.layout
+def test_capture_fails_on_limiter_off_by_one(tmp_path):
+    assert QUAD_NETLIST.exists() and TOP_NETLIST.exists(), "the final netlists are missing: run the top and partition flows first"
+    limiter = r"\\u_link_mux\.g_input\[0\]\.g_func\.u_passed{}\s+\(.*?\.D\("
+    first = re.search(limiter.format(1) + r"([^)]*)\)", QUAD_NETLIST.read_text(), re.S).group(1)
+    quad = damaged(tmp_path, QUAD_NETLIST, "quad.v", "(" + limiter.format(2) + r")[^)]*\)", rf"\g<1>{first})")
+    folder = tmp_path / "run"
+    result = run_scan_check(folder, quad, "+flush=0 +rounds=1")
+    assert result.returncode != 0
+    log = (folder / "none" / "seed_1" / "shift.log").read_text()
+    for number in range(4):
+        assert f"u_quad{number}/u_link_mux: 1 pulses at the mux output in capture, expected 2" in log
+    assert "u_core_mux: 1 pulses" not in log
+    report = (folder / "none" / "seed_1" / "capture.txt").read_text()
+    assert "error: u_quad0/u_link_mux gave 1 pulses, expected 2" in report
+    assert "capture check none seed 1: FAIL (1 rounds)" in report

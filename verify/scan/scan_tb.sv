@@ -1,8 +1,9 @@
-`timescale 1ps / 100fs
+`timescale 1ps / 1fs
 
 module scan_tb;
 
   `include "chains.svh"
+  `include "state.svh"
 
   localparam int CORE_PERIOD = 1000;
   localparam int LINK_FULL_PERIOD = 1000;
@@ -11,89 +12,25 @@ module scan_tb;
   localparam int SCAN_PERIOD = 10000;
   localparam int SHIFT_SETTLE = 20000;
   localparam int CAPTURE_LENGTH = 40000;
-  localparam int QUADS = 4;
   localparam int REPORTED = 4;
+  localparam int CAPTURE_PULSES = 2;
+  localparam int RECORDED = 8;
 
   typedef enum {SHIFT, CAPTURE} phase_t;
   typedef enum {FLUSH, DR5} test_t;
 
-  // ports
-  logic [127:0]      phy_rx_data [QUADS];
-  logic [3:0]        phy_rx_valid [QUADS];
-  logic [QUADS-1:0]  lnk_full_clk = '0;
-  logic [QUADS-1:0]  lnk_red_clk = '0;
-  logic [QUADS-1:0]  rst_lnk_n = '0;
-  logic              core_clk = 0;
-  logic              rst_core_n = 0;
-  logic              sched_sync = 0;
-  logic              reg_clk = 0;
-  logic              rst_reg_n = 0;
-  logic              reg_req = 0;
-  logic              reg_we = 0;
-  logic [15:0]       reg_addr = '0;
-  logic [31:0]       reg_wdata = '0;
-  logic              scan_clk = 0;
-  logic              scan_en = 0;
-  logic [CHAINS-1:0] scan_in = '0;
-  logic              rst_por_n = 0;
-  wire               out_valid;
-  wire [511:0]       out_data;
-  wire [15:0]        out_slot;
-  wire               reg_ack;
-  wire [31:0]        reg_rdata;
-  wire               reg_irq;
-  wire [CHAINS-1:0]  scan_out;
-
-  salalah_lrm dut (
-    .phy0_rx_data   (phy_rx_data[0]),
-    .phy0_rx_valid  (phy_rx_valid[0]),
-    .phy1_rx_data   (phy_rx_data[1]),
-    .phy1_rx_valid  (phy_rx_valid[1]),
-    .phy2_rx_data   (phy_rx_data[2]),
-    .phy2_rx_valid  (phy_rx_valid[2]),
-    .phy3_rx_data   (phy_rx_data[3]),
-    .phy3_rx_valid  (phy_rx_valid[3]),
-    .lnk_full_clk_0 (lnk_full_clk[0]),
-    .lnk_full_clk_1 (lnk_full_clk[1]),
-    .lnk_full_clk_2 (lnk_full_clk[2]),
-    .lnk_full_clk_3 (lnk_full_clk[3]),
-    .lnk_red_clk_0  (lnk_red_clk[0]),
-    .lnk_red_clk_1  (lnk_red_clk[1]),
-    .lnk_red_clk_2  (lnk_red_clk[2]),
-    .lnk_red_clk_3  (lnk_red_clk[3]),
-    .rst_lnk_n_0    (rst_lnk_n[0]),
-    .rst_lnk_n_1    (rst_lnk_n[1]),
-    .rst_lnk_n_2    (rst_lnk_n[2]),
-    .rst_lnk_n_3    (rst_lnk_n[3]),
-    .out_valid      (out_valid),
-    .out_data       (out_data),
-    .out_slot       (out_slot),
-    .core_clk       (core_clk),
-    .rst_core_n     (rst_core_n),
-    .sched_sync     (sched_sync),
-    .reg_clk        (reg_clk),
-    .rst_reg_n      (rst_reg_n),
-    .reg_req        (reg_req),
-    .reg_we         (reg_we),
-    .reg_addr       (reg_addr),
-    .reg_wdata      (reg_wdata),
-    .reg_ack        (reg_ack),
-    .reg_rdata      (reg_rdata),
-    .reg_irq        (reg_irq),
-    .scan_clk       (scan_clk),
-    .scan_en        (scan_en),
-    .scan_in        (scan_in),
-    .scan_out       (scan_out),
-    .rst_por_n      (rst_por_n)
-  );
+  `include "dut.svh"
 
   // run settings
   int seed = 1;
   int rounds = 3;
+  int flush = 3;
   int margin = 16;
   int entry_pulses = 3;
   int exit_shifts = 2;
   int exit_pulses = 1;
+  int window = 1000;
+  string dump = "";
 
   // clocks at a random phase each, on whole picoseconds
   bit clocks_ready = 0;
@@ -125,12 +62,13 @@ module scan_tb;
     end
   end
 
-  // edges at the first flop of each domain; a shift pulse reaches it at the
-  // time scan_clk rises, which never meets a functional edge because the bench
-  // moves scan_clk half a picosecond off the functional grid
+  // edges at the first flop of each domain; a shift pulse reaches it within
+  // the window after scan_clk rises, and the bench moves scan_clk half a
+  // picosecond off the functional grid so that the two never meet without
+  // delays
   phase_t     phase_now = CAPTURE;
   bit         snapshots = 0;
-  realtime    scan_rise = -1.0;
+  realtime    scan_rise = -1.0e9;
   int         shift_edges [DOMAINS];
   int         capture_edges [DOMAINS];
   int         entry_edges [DOMAINS];
@@ -142,7 +80,21 @@ module scan_tb;
   int         entry_low [DOMAINS];
   int         entry_high [DOMAINS];
 
+  // pulses at the mux outputs from the last shift pulse until the domain scan
+  // enable rises again, in ps from the load snapshot
+  realtime    loaded_at;
+  bit         recording [DOMAINS];
+  int         mux_pulses [DOMAINS];
+  int         enabled_pulses [DOMAINS];
+  realtime    mux_rise [DOMAINS][RECORDED];
+  realtime    mux_fall [DOMAINS][RECORDED];
+  int         pulses_low [DOMAINS];
+  int         pulses_high [DOMAINS];
+
   logic [LONGEST-1:0] expected [CHAINS];
+  logic [LONGEST-1:0] unloaded [CHAINS];
+  bit         unloading = 0;
+  int         unloaded_bits = 0;
   int         mismatches [CHAINS][2];
   int         unknowns [CHAINS];
   int         checked [CHAINS][2];
@@ -151,7 +103,7 @@ module scan_tb;
 
   for (genvar d = 0; d < DOMAINS; d++) begin : g_domain
     always @(posedge domain_clock[d]) begin
-      if ($realtime == scan_rise) begin
+      if ($realtime - scan_rise < window) begin
         if (phase_now == SHIFT)
           shift_edges[d]++;
         else
@@ -170,12 +122,28 @@ module scan_tb;
     always @(posedge domain_enable[d]) begin
       if (phase_now == CAPTURE) begin
         switched[d] = 1;
+        recording[d] = 0;
         late_edges[d] = 0;
         if (snapshots)
           for (int c = 0; c < CHAINS; c++)
             if (CHAIN_DOMAIN[c] == d)
               expected[c] = chain_state(c);
       end
+    end
+
+    always @(posedge mux_clock[d]) begin
+      if (recording[d]) begin
+        if (mux_pulses[d] < RECORDED)
+          mux_rise[d][mux_pulses[d]] = $realtime - loaded_at;
+        mux_pulses[d]++;
+        if (domain_enable[d] !== 1'b0)
+          enabled_pulses[d]++;
+      end
+    end
+
+    always @(negedge mux_clock[d]) begin
+      if (recording[d] && mux_pulses[d] > 0 && mux_pulses[d] <= RECORDED)
+        mux_fall[d][mux_pulses[d] - 1] = $realtime - loaded_at;
     end
   end
 
@@ -190,6 +158,8 @@ module scan_tb;
     #(SCAN_PERIOD / 2);
     if (shifting) begin
       for (int c = 0; c < CHAINS; c++) begin
+        if (unloading && unloaded_bits < LENGTH[c])
+          unloaded[c][unloaded_bits] = scan_out[c];
         if (expected[c][0] === 1'bx)
           continue;
         checked[c][test_now]++;
@@ -201,6 +171,7 @@ module scan_tb;
           mismatches[c][test_now]++;
         end
       end
+      unloaded_bits++;
     end
     scan_rise = $realtime;
     scan_clk = 1;
@@ -222,11 +193,25 @@ module scan_tb;
     endcase
   endfunction
 
+  // every flop and the macro state, for the reference of the capture check
+  task automatic save_state(input int round, input string stage);
+    logic states [STATES];
+    string prefix;
+    if (dump == "")
+      return;
+    prefix = $sformatf("%s/round_%0d.%s", dump, round, stage);
+    sample_states(states);
+    $writememb({prefix, ".states"}, states);
+    write_macros(prefix);
+  endtask
+
   // scan_en rises with scan_clk low, the muxes drop their functional clocks
   // and the first pulses are absorbed
-  task automatic enter_shift(input int delay, input bit snapshot);
+  task automatic enter_shift(input int delay, input bit snapshot, input int round);
     snapshots = snapshot;
     #(delay);
+    if (snapshot)
+      save_state(round, "captured");
     scan_en = 1;
     #(SHIFT_SETTLE);
     repeat (entry_pulses) pulse('0, 0);
@@ -240,6 +225,7 @@ module scan_tb;
       shift_edges[d] = 0;
       late_edges[d] = 0;
       stray_edges[d] = 0;
+      recording[d] = 0;
     end
     phase_now = SHIFT;
   endtask
@@ -261,7 +247,7 @@ module scan_tb;
     end
   endtask
 
-  task automatic leave_shift();
+  task automatic leave_shift(input int round);
     phase_now = CAPTURE;
     for (int c = 0; c < CHAINS; c++) begin
       logic [LONGEST-1:0] state;
@@ -275,32 +261,65 @@ module scan_tb;
       if (count != 0)
         fail($sformatf("chain %0d: %0d loaded flops differ from the pattern", c, count));
     end
+    // the first shift clocks the memories while the chains still hold X, so
+    // they are filled again before every capture
+    fill_macros();
+    save_state(round, "loaded");
+    loaded_at = $realtime;
     for (int d = 0; d < DOMAINS; d++) begin
       switched[d] = 0;
       capture_edges[d] = 0;
       entry_edges[d] = 0;
+      mux_pulses[d] = 0;
+      enabled_pulses[d] = 0;
+      recording[d] = 1;
+      for (int k = 0; k < RECORDED; k++) begin
+        mux_rise[d][k] = -1.0;
+        mux_fall[d][k] = -1.0;
+      end
     end
     repeat (exit_pulses) pulse('0, 0);
   endtask
 
-  // the clock must come back after leaving shift; how many edges the domain
-  // takes before and after scan_en rises is only reported
+  // each mux must pass exactly two pulses; the edges at the flops before and
+  // after scan_en rises are only reported
   task automatic count_capture(input int round, input int delay);
     string line;
-    line = $sformatf("round %0d: scan_en rose %0.1f ns after leaving shift, functional edges before + after it:",
+    string edges;
+    int file;
+    line = $sformatf("round %0d: scan_en rose %0.1f ns after leaving shift, pulses at the mux outputs:",
                      round, (CAPTURE_LENGTH + delay) / 1000.0);
+    edges = "functional edges at the flops before + after it:";
     for (int d = 0; d < DOMAINS; d++) begin
       int total;
       total = capture_edges[d] + entry_edges[d];
-      line = {line, $sformatf(" %s %0d+%0d", DOMAIN_NAME[d], capture_edges[d], entry_edges[d])};
+      line = {line, $sformatf(" %s %0d", DOMAIN_NAME[d], mux_pulses[d])};
+      edges = {edges, $sformatf(" %s %0d+%0d", DOMAIN_NAME[d], capture_edges[d], entry_edges[d])};
+      if (mux_pulses[d] != CAPTURE_PULSES)
+        fail($sformatf("%s: %0d pulses at the mux output in capture, expected %0d", DOMAIN_NAME[d], mux_pulses[d],
+                       CAPTURE_PULSES));
+      if (enabled_pulses[d] != 0)
+        fail($sformatf("%s: %0d capture pulses with the domain scan enable high", DOMAIN_NAME[d], enabled_pulses[d]));
       if (capture_edges[d] == 0)
         fail($sformatf("%s: the functional clock did not return after leaving shift", DOMAIN_NAME[d]));
       total_low[d] = round == 0 || total < total_low[d] ? total : total_low[d];
       total_high[d] = round == 0 || total > total_high[d] ? total : total_high[d];
       entry_low[d] = round == 0 || entry_edges[d] < entry_low[d] ? entry_edges[d] : entry_low[d];
       entry_high[d] = round == 0 || entry_edges[d] > entry_high[d] ? entry_edges[d] : entry_high[d];
+      pulses_low[d] = round == 0 || mux_pulses[d] < pulses_low[d] ? mux_pulses[d] : pulses_low[d];
+      pulses_high[d] = round == 0 || mux_pulses[d] > pulses_high[d] ? mux_pulses[d] : pulses_high[d];
     end
-    $display("%s", line);
+    $display("%s, %s", line, edges);
+    if (dump == "")
+      return;
+    file = $fopen($sformatf("%s/round_%0d.pulses", dump, round), "w");
+    for (int d = 0; d < DOMAINS; d++) begin
+      $fwrite(file, "%0d %0d", d, mux_pulses[d]);
+      for (int k = 0; k < mux_pulses[d] && k < RECORDED; k++)
+        $fwrite(file, " %0.3f %0.3f", mux_rise[d][k], mux_fall[d][k]);
+      $fwrite(file, "\n");
+    end
+    $fclose(file);
   endtask
 
   task automatic check_snapshot();
@@ -316,19 +335,48 @@ module scan_tb;
     end
   endtask
 
+  // the unloaded bits, bit 0 first as it left scan_out
+  task automatic write_unload(input int round);
+    int file;
+    if (dump == "")
+      return;
+    file = $fopen($sformatf("%s/round_%0d.unload", dump, round), "w");
+    for (int c = 0; c < CHAINS; c++) begin
+      $fwrite(file, "%0d ", c);
+      for (int k = 0; k < LENGTH[c]; k++)
+        $fwrite(file, "%b", unloaded[c][k]);
+      $fwrite(file, "\n");
+    end
+    $fclose(file);
+  endtask
+
+  task automatic write_inputs();
+    int file;
+    if (dump == "")
+      return;
+    file = $fopen({dump, "/inputs.hex"}, "w");
+    for (int q = 0; q < QUADS; q++)
+      $fdisplay(file, "%h %h", phy_rx_data[q], phy_rx_valid[q]);
+    $fclose(file);
+  endtask
+
   initial begin
     int delay;
     bit passed;
+    int file;
 
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("rounds=%d", rounds));
+    void'($value$plusargs("flush=%d", flush));
     void'($value$plusargs("margin=%d", margin));
     void'($value$plusargs("entry_pulses=%d", entry_pulses));
     void'($value$plusargs("exit_shifts=%d", exit_shifts));
     void'($value$plusargs("exit_pulses=%d", exit_pulses));
+    void'($value$plusargs("window=%d", window));
+    void'($value$plusargs("dump=%s", dump));
     process::self().srandom(seed);
-    $display("scan: seed %0d, %0d rounds, %0d pulses absorbed on entry, %0d shifts and %0d pulses on exit",
-             seed, rounds, entry_pulses, exit_shifts, exit_pulses);
+    $display("scan: seed %0d, %0d rounds, %0d flush passes, %0d pulses absorbed on entry, %0d shifts and %0d pulses on exit",
+             seed, rounds, flush, entry_pulses, exit_shifts, exit_pulses);
 
     phase[0] = $urandom_range(0, CORE_PERIOD - 1);
     phase[1] = $urandom_range(0, REG_PERIOD - 1);
@@ -341,6 +389,7 @@ module scan_tb;
     for (int c = 0; c < CHAINS; c++)
       expected[c] = 'x;
     fill_macros();
+    write_inputs();
     clocks_ready = 1;
 
     // power-up
@@ -352,38 +401,47 @@ module scan_tb;
     #40ns rst_lnk_n = '1;
     #200ns;
 
-    // flush, then the first load
-    enter_shift(0, 0);
+    // test mode for every capture, set in shift; flush, then the first load
+    enter_shift(0, 0, 0);
+    test_mode = 1;
     test_now = FLUSH;
-    shift(LONGEST + margin, 2, 0);
-    shift(LONGEST + margin, 0, 0);
-    shift(LONGEST + margin, 1, 0);
+    for (int pass = 0; pass < flush; pass++)
+      shift(LONGEST + margin, pass == 1 ? 0 : pass == 2 ? 1 : 2, 0);
     test_now = DR5;
     shift(LONGEST, 2, 1);
 
     // capture, then unload at a random phase while the next pattern loads
     for (int round = 0; round < rounds; round++) begin
-      leave_shift();
+      leave_shift(round);
       #(CAPTURE_LENGTH);
       delay = $urandom_range(0, REG_PERIOD * 2 - 1);
-      enter_shift(delay, 1);
+      enter_shift(delay, 1, round);
       count_capture(round, delay);
       check_snapshot();
+      unloading = 1;
+      unloaded_bits = 0;
       shift(LONGEST, 2, round < rounds - 1);
+      unloading = 0;
+      write_unload(round);
+    end
+    if (dump != "") begin
+      file = $fopen({dump, "/rounds"}, "w");
+      $fdisplay(file, "%0d", rounds);
+      $fclose(file);
     end
 
     for (int c = 0; c < CHAINS; c++) begin
       passed = mismatches[c][FLUSH] == 0 && checked[c][FLUSH] > 0;
       $display("chain %0d  length %0d  parity %0d  flush %s (%0d bits, %0d mismatches)  DR-5 %s (%0d rounds, %0d bits, %0d mismatches, %0d X)",
-               c, LENGTH[c], PARITY[c], passed ? "PASS" : "FAIL", checked[c][FLUSH], mismatches[c][FLUSH],
-               rounds == 0 ? "NOT RUN" : mismatches[c][DR5] == 0 && unknowns[c] == 0 ? "PASS" : "FAIL", rounds,
-               checked[c][DR5], mismatches[c][DR5], unknowns[c]);
-      if (!passed)
+               c, LENGTH[c], PARITY[c], !flush ? "NOT RUN" : passed ? "PASS" : "FAIL", checked[c][FLUSH],
+               mismatches[c][FLUSH], rounds == 0 ? "NOT RUN" : mismatches[c][DR5] == 0 && unknowns[c] == 0 ? "PASS" : "FAIL",
+               rounds, checked[c][DR5], mismatches[c][DR5], unknowns[c]);
+      if (flush && !passed)
         failures++;
     end
     for (int d = 0; d < DOMAINS; d++)
-      $display("domain %s  functional edges between leaving and entering shift %0d to %0d, after scan_en rose %0d to %0d",
-               DOMAIN_NAME[d], total_low[d], total_high[d], entry_low[d], entry_high[d]);
+      $display("domain %s  pulses at the mux output %0d to %0d, functional edges at the flops between leaving and entering shift %0d to %0d, after scan_en rose %0d to %0d",
+               DOMAIN_NAME[d], pulses_low[d], pulses_high[d], total_low[d], total_high[d], entry_low[d], entry_high[d]);
     if (failures == 0) begin
       $display("scan simulation: PASS");
     end else begin
