@@ -193,6 +193,23 @@ Scan. During a test ``rst_por_n``, ``rst_core_n``, ``rst_reg_n`` and every
 interface, Top ports.
 
 
+Power and IR drop
+=================
+
+The static IR-drop limit of 2.5% per rail is shared between the levels: 1.0%
+inside a partition, from its M6 supply pins, and 1.5% at the top, from the
+ends of its M7 straps. The chip's grid must hold its own share so that the
+three add up within its budget. The released layouts drop 0.77% in the
+partition (quad_full_7) and 0.90% at the top (top_full_15), with the
+workload's activity at TT: 30.9 mW for each partition and 196.0 mW for the
+block with its four partitions.
+
+These figures, the hold margins at macro inputs, and every arc to or from a
+macro pin in the timing models rest on the macros' typical-only timing views,
+derated by 10% for the corners, and on their power as the Liberty files state
+it, so they are estimates.
+
+
 Reset requirements
 ==================
 

@@ -571,14 +571,14 @@ routed on M1 to M6 with its supply pins on M6.
 ==========================================  =========  ===========================
 Item                                        Plan       Built (run)
 ==========================================  =========  ===========================
-cells at synthesis                          22,000     8,947 (first_synthesis)
+cells at synthesis                          22,000     8,948 (quad_full_7)
 registers                                              2,093 (first_synthesis)
 die                                         116 x 58   89.64 x 44.82 um
-                                                       (quad_first_route)
+                                                       (quad_full_7)
 core                                                   87.48 x 42.66 um
-                                                       (quad_first_route)
+                                                       (quad_full_7)
 utilization at placement                    54%        54.2% (quad_place_1)
-area used after route                                  58.2% (quad_first_route)
+area used after route                                  58.7% (quad_full_7)
 ==========================================  =========  ===========================
 
 The partition is sliced by lane from west to east, four slices of 21.87 um.
@@ -603,9 +603,10 @@ at the west, and the width is 4W + 3C + 2E for a partition width W, channels C
 of at most 12 um and an edge margin E of 5 um for the top's power ring. The
 first top placement (top_first_place) was made on the plan's outline of the
 partition (116.1 x 58.32 um), since no routed partition existed yet. With
-channels of 11.34 um it came to 508.4 x 214.9 um. With the routed partition (W = 89.64 um)
-the same rule gives 402.6 um, and no recorded run has yet placed the top on
-it. The height is the plan's stack of bands, on whole rows.
+channels of 11.34 um it came to 508.4 x 214.9 um. With the routed partition
+(W = 89.64 um) the rule gives 402.57 um, the outline of the released top,
+402.57 x 214.92 um (top_full_15). The height is the plan's stack of bands, on
+whole rows.
 
 ===================================================  =====
 Band, south to north                                 um
@@ -642,8 +643,9 @@ running down to the block centre.
 
 The top routes to M7. One third of the M7 tracks across the whole block, over
 the partitions too, is reserved for chip routes by routing blockages in
-vertical stripes between the top's M7 strap pairs (pitch 19.2 um). The first
-top placement reserved 33.4% of the tracks (top_first_place). The top's
+vertical stripes between the top's M7 strap pairs (pitch 19.2 um). The
+released top reserves 33.9% of the tracks in 41 stripes, with no wire in
+them (``verify-layout``, layout 15). The top's
 supply pins are M7 straps outside those stripes, which join each partition's
 M6 straps.
 
@@ -695,16 +697,19 @@ Link clocks
 The limit is 420 ps from the partition pin through the mux, at both rates and
 in shift, with 80 ps of skew in each partition domain. The three mux inputs
 enter together at the south centre, so the modes differ only in the short
-path from each pin to the mux. The tree is built at about 204 ps at SS
-(quad_first_route), from the mux with the strongest buffers.
+path from each pin to the mux. The tree is built at about 213 ps at SS
+(quad_full_7, flow figures), from the mux with the strongest buffers. The
+mux cells are held in a region at the south centre, and the mux's own flops
+hang on a second buffer of each input, so that the gate that passes the clock
+sees only its input buffer.
 
 ==================  =====================  ======  =====
 Tree at SS          Registers              Mean    Skew
 ==================  =====================  ======  =====
-``lnk_full_clk``    200.5 to 211.2 ps      204.3   10.7
-``lnk_red_clk``     204.7 to 215.4 ps      208.5   10.7
-``core_clk``        121.1 to 136.0 ps      130.6   15.0
-``scan_clk``        121.1 to 219.9 ps
+``lnk_full_clk``    210.6 to 215.3 ps      213.1   4.7
+``lnk_red_clk``     216.2 to 220.9 ps      218.7   4.7
+``core_clk``        127.6 to 136.9 ps      132.9   9.3
+``scan_clk``        127.6 to 224.1 ps
 ==================  =====================  ======  =====
 
 In shift ``scan_clk`` reaches the registers of both trees. The plan's 360 ps
@@ -792,9 +797,10 @@ Macro                    Power, estimate   Per level
 
 Cell power comes from the activity of the workload run. A partition's analysis
 feeds it at its M6 supply pins, and the top's at the ends of its M7 straps on
-the north and south edges. Power and IR drop have not yet been computed on
-either level, because the partition's sign-off run quad_full needs the top's
-bench for its activity.
+the north and south edges. The partition drops 0.77% (VSS, 0.66% on VDD) at
+30.9 mW (quad_full_7), and the top 0.90% at 196.0 mW with its four
+partitions (top_full_15), both estimates since the macros' power is only what
+their Liberty files state.
 
 
 Cells and threshold voltage mix
@@ -809,7 +815,7 @@ Item                                 Plan              Built (run)
 ===================================  ================  ============================
 partition cells at synthesis         22,000            8,947 (first_synthesis)
 partition cells placed                                 about 9,250 (first_synthesis)
-hold buffers added after the tree    1,700, estimate   1,721 (quad_first_route)
+hold buffers added after the tree    1,700, estimate   2,079 (quad_full_7)
 partition cells after route                            about 11,000
                                                        (first_synthesis)
 partition SLVT share, placed                           0.1% (quad_place_1)

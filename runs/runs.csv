@@ -12,3 +12,7 @@ top_full_8,f0a2aa6,salalah_lrm,final,38.2,0.0,6.1,0,0,4685.1,"build/signoff/top_
 quad_full_4,c37cb5d,lrm_quad,final,88.3,0.0,14.0,0,0,,"build/signoff/quad_full, rate hold cleared by rst_por_n: SIGNOFF PASS after the synchronized core reset's path into the rate hold was named in the crossings; flow figures; replaced by quad_full_5"
 quad_full_5,f8d24af,lrm_quad,final,83.9,0.0,10.4,0,0,1738.6,"build/signoff/quad_full, final RTL (rate hold and its link reset synchronizer cleared by rst_por_n, lock cases 9 and 1): SIGNOFF PASS, 27 checks, recorded; IR 0.77%, 30.9 mW, 1,865 hold buffers"
 top_full_13,f8d24af,salalah_lrm,final,79.1,0.0,8.3,0,0,4671.5,"build/signoff/top_full, layout 13 on the final RTL: SIGNOFF PASS, 29 checks, levels PASS, recorded; IR 0.90%, 195.5 mW, 4,752 hold buffers; flat timing met in every mode at SS and FF (verify-timing), 73 of 75 clock and timing targets, the 300 ps floor missed at 288.6 ps"
+quad_full_6,ba780b3,lrm_quad,final,68.8,0.0,8.6,0,0,1743.2,"build/signoff/quad_full, layout 14: first partition on the RTL with test_mode and the pulse limiter, link mux held at the south centre, its flops on a second buffer, no skew on purpose: SIGNOFF PASS, 27 checks, after the shift input delay of test_mode was dropped; 2,069 hold buffers"
+top_full_14,ba780b3,salalah_lrm,final,9.2,0.0,5.9,0,0,4679.9,"build/signoff/top_full, layout 14: SIGNOFF FAIL on crossings (the power-on reset into the limiter's flops), which passed (15 of 15) once listed as static at 7af870b; the clock switch simulation then saw 3 capture pulses from the core mux at SS, so the layout was replaced"
+quad_full_7,04acfd6,lrm_quad,final,86.0,0.0,12.2,0,0,1755.3,"build/signoff/quad_full, layout 15 (the count reads a copy of the enable flop), clean clone: SIGNOFF PASS, 27 checks, recorded; --release SIGNOFF PASS, 28 checks; IR 0.77%, 30.9 mW, 2,079 hold buffers, die 4,018 um2 (goal 4,100)"
+top_full_15,04acfd6,salalah_lrm,final,0.5,0.0,8.3,0,0,4685.4,"build/signoff/top_full, layout 15 with the setup and hold ECO, clean clone: SIGNOFF PASS, 28 checks incl. levels and goals, recorded; IR 0.90%, 196.0 mW, 4,923 hold buffers, die 86,520 um2 (goal 88,300); worst setup the core mux's half-cycle path to its enable (0.5 ps), 18.1 ps flat"
