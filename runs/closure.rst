@@ -125,3 +125,11 @@ domain scan enable's arrival before the first capture pulse are not measured
 by a timing run (pending ``scan-en-route`` and ``scan-enable-budget``). The
 shortest mux phase, 496.4 ps, is under half the 1.0 ns period (pending
 ``clock-min-phase``).
+
+Pictures
+--------
+
+The routed partition of quad_full_7 is ``runs/images/quad_routed.png``, the
+top's global-route congestion of layout 15 ``runs/images/top_congestion.png``
+(global routing ended 2 tracks short on 2 gcell edges, which detailed routing
+resolved with no violation), and the routed top ``runs/images/top_routed.png``.
