@@ -11,8 +11,71 @@ minutes to GDS and its whole sign-off 10 to 12, the top about 10 minutes to
 GDS and 38 minutes of sign-off. The layouts are numbered on from
 ``runs/top_first_route.rst``.
 
-Final state
+Release 1.0
 -----------
+
+The released layouts are layout 15 (quad_full_7 and top_full_15), the RTL
+with ``test_mode`` and the pulse limiter, whose path from layout 13 is told
+in the run record Salalah-LRM: closure with the test mode and pulse limiter.
+Both were built on a clean clone of commit c9792c2 with
+``make THREADS=6 SIGNOFF_FLAGS=--record signoff``. That first run signed off
+the partition but failed its gate-level simulation on the bench's scan run,
+which cannot run on the final netlist, so the run moved to
+``make bench-scan`` (commit bb4ad23). The clone was brought to commit
+04acfd6, whose design files are those of c9792c2, and ``make signoff`` ran
+again on the same layouts: 57 minutes 37 seconds on 6 threads for both
+whole runs and the measurements.
+
+========================  ==============  ======================  =====================
+figure                    limit           partition (quad_full_7)  top (top_full_15)
+========================  ==============  ======================  =====================
+verdict                                   SIGNOFF PASS, 27         SIGNOFF PASS, 28
+setup, worst mode, SS     >= 0            +86.0 ps                 +0.5 ps
+hold, worst mode          >= 0            +12.2 ps                 +8.3 ps (reduced, FF)
+die area (goal)           4,100, 88,300   4,018 um2                86,520 um2
+IR drop                   1.0% and 1.5%   0.77%                    0.90%
+power, workload at TT                     30.9 mW                  196.0 mW
+cells after synthesis                     8,948                    23,358
+hold buffers                              2,079                    4,923
+mutants, main and control                 29 of 30, 18 of 20       29 of 30, 19 of 20
+========================  ==============  ======================  =====================
+
+The top's worst setup path is the core mux's half-cycle path from its
+request synchronizer to its enable flop, 0.5 ps at SS in sign-off's
+extraction and 18.1 ps in the flat timing. The figures were written to
+``runs/signoff.csv`` by that run.
+
+The measurements of the same run: ``verify-timing`` met all 75 targets (flat
+setup +18.1 ps, hold +11.8 ps in shift at FF, every core sink 295.7 to
+372.4 ps in the window of 280 to 380 ps, spread 76.8 ps, link trees 205 to
+222 ps), ``verify-clock-switch`` passed (every capture window 2 pulses at SS
+and FF, shortest phase 496.4 ps), ``verify-power-up`` passed. ``verify-layout``
+missed one target, because its trace of a top pin to the partition pin it
+feeds stopped after eight buffers; with the trace taken to 32 (commit
+1715d6e) all 31 targets were met on the same layouts, and the layout,
+clock and timing checks' tests on damaged layouts passed (15). The scan
+measurement of that run still left ``test_mode`` unconnected and failed; its
+capture version is recorded below.
+
+``make handoff`` on the same clone built every view in 3 minutes 40
+seconds, and its read-back passed 27 of 27 checks and its 3 tests on the
+built views. ``signoff run --release`` passed at both levels:
+SIGNOFF PASS for ``lrm_quad`` with 28 checks (record 19 of 19 within its
+bounds of ``runs/signoff.csv``) and for ``salalah_lrm`` with 29 checks
+(record 22 of 22), in 9 and 33 minutes. The CI of commit d2e427f on a
+fresh clone with an empty HOME passed 11 steps in 8 minutes.
+
+``verify-scan`` with capture (commit 3afcc93) ran on the same layouts: 9 of
+9 runs passed (no delays, SDF at SS and at FF, seeds 1 to 3) in 29 minutes
+on 6 threads. Every mux gave exactly 2 pulses in every capture, the ten
+chains flushed, and every compared bit equalled the zero-delay reference:
+7,537 to 7,808 of the 12,629 bits of a capture, with 4,821 to 5,092 masked by
+the rule of crossings between domains (16 to 143 crossing, 1,428 behind a
+set or clear from another domain, 3,377 to 3,523 behind those). The
+domain's own tests on damaged inputs passed.
+
+State at layout 13
+------------------
 
 The partition of the final RTL (rate hold with its power-on clear) is quad_full
 of commit f8d24af, SIGNOFF PASS with 27 checks. The top is layout 13, top_full
