@@ -49,14 +49,14 @@ rates. From the figures above, with the hold buffers taken out and the
 duty-cycle error of the clock switch simulation (at most 4.7 ps at the
 functional mux outputs) taken off the half period:
 
-==========  ======  ===================  ==========================  ============
-rate        corner  falling edge at flop  data at flop                margin
-==========  ======  ===================  ==========================  ============
-full        SS      500 + 223 - 5 ps     last change by 400 + 130 ps  setup 170 ps
-full        FF      500 + 116 + 5 ps     next change from 1000 + 55   hold 420 ps
-reduced     SS      800 + 228 - 5 ps     last change by 640 + 130 ps  setup 235 ps
-reduced     FF      800 + 120 + 5 ps     next change from 1600 + 55   hold 715 ps
-==========  ======  ===================  ==========================  ============
+==========  ======  ====================  ===========================  ============
+rate        corner  falling edge at flop  data at flop                 margin
+==========  ======  ====================  ===========================  ============
+full        SS      500 + 223 - 5 ps      last change by 400 + 130 ps  setup 170 ps
+full        FF      500 + 116 + 5 ps      next change from 1000 + 55   hold 420 ps
+reduced     SS      800 + 228 - 5 ps      last change by 640 + 130 ps  setup 235 ps
+reduced     FF      800 + 120 + 5 ps      next change from 1600 + 55   hold 715 ps
+==========  ======  ====================  ===========================  ============
 
 The window holds with at least 140 ps once the 30 ps setup uncertainty is
 taken too. The change is nevertheless not taken, for these reasons:

@@ -26,19 +26,19 @@ which cannot run on the final netlist, so the run moved to
 again on the same layouts: 57 minutes 37 seconds on 6 threads for both
 whole runs and the measurements.
 
-========================  ==============  ======================  =====================
-figure                    limit           partition (quad_full_7)  top (top_full_15)
-========================  ==============  ======================  =====================
-verdict                                   SIGNOFF PASS, 27         SIGNOFF PASS, 28
-setup, worst mode, SS     >= 0            +86.0 ps                 +0.5 ps
-hold, worst mode          >= 0            +12.2 ps                 +8.3 ps (reduced, FF)
-die area (goal)           4,100, 88,300   4,018 um2                86,520 um2
-IR drop                   1.0% and 1.5%   0.77%                    0.90%
-power, workload at TT                     30.9 mW                  196.0 mW
-cells after synthesis                     8,948                    23,358
-hold buffers                              2,079                    4,923
-mutants, main and control                 29 of 30, 18 of 20       29 of 30, 19 of 20
-========================  ==============  ======================  =====================
+=========================  ==============  =======================  =====================
+figure                     limit           partition (quad_full_7)  top (top_full_15)
+=========================  ==============  =======================  =====================
+verdict                                    SIGNOFF PASS, 27         SIGNOFF PASS, 28
+setup, worst mode, SS      >= 0            +86.0 ps                 +0.5 ps
+hold, worst mode           >= 0            +12.2 ps                 +8.3 ps (reduced, FF)
+die area (goal)            4,100, 88,300   4,018 um2                86,520 um2
+IR drop                    1.0% and 1.5%   0.77%                    0.90%
+power, workload at TT                      30.9 mW                  196.0 mW
+cells after synthesis                      8,948                    23,358
+hold buffers                               2,079                    4,923
+mutants, main and control                  29 of 30, 18 of 20       29 of 30, 19 of 20
+=========================  ==============  =======================  =====================
 
 The top's worst setup path is the core mux's half-cycle path from its
 request synchronizer to its enable flop, 0.5 ps at SS in sign-off's
