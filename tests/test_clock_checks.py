@@ -69,6 +69,7 @@ def test_glitch_in_log_fails(tmp_path):
     result = run_report("switch", ("FF", CASES / "switch_glitch.log", status, CASES / "applied.txt"))
     assert result.returncode == 1
     assert "FAIL FF: u_core_mux glitches: 1" in result.stdout
+    assert "FAIL FF: u_core_mux phases under half the faster selected period: 2" in result.stdout
     assert "clock switch: FAIL" in result.stdout
 
 
@@ -78,8 +79,23 @@ def test_capture_figures_in_log_pass(tmp_path):
     result = run_report("switch", ("SS", CASES / "switch_capture_pass.log", status, CASES / "applied.txt"))
     assert result.returncode == 0, result.stdout
     assert "2 scan tests with 3 captures" in result.stdout
-    assert capture_row(result.stdout, "u_reg_mux", "reg_clk")[2:] == ["3", "2", "2004.1", "1995.9", "+4.1"]
+    assert capture_row(result.stdout, "u_reg_mux", "reg_clk")[2:] == ["3", "2", "2000.0", "2000.0", "+0.0"]
+    assert row(result.stdout, "u_core_mux")[2:6] == ["500.0", "500.0", "+0.0", "0"]
     assert "clock switch: PASS" in result.stdout
+
+
+# a phase 3.6 ps under the floor is no glitch at the tolerance of 50 ps, but
+# the verdict judges the floor
+def test_phase_under_floor_in_log_fails(tmp_path):
+    status = tmp_path / "exit"
+    status.write_text("0\n")
+    result = run_report("switch", ("SS", CASES / "switch_short.log", status, CASES / "applied.txt"))
+    assert result.returncode == 1
+    assert ("FAIL SS: u_quad0.u_link_mux phases under half the faster selected period: 1070, first: SHORT "
+            "name=u_quad0.u_link_mux time=60412.250 level=0 phase=496.400 floor=500.000") in result.stdout
+    assert row(result.stdout, "u_quad0.u_link_mux")[2:7] == ["503.6", "496.4", "-3.6", "1070", "0"]
+    assert "glitches" not in " ".join(line for line in result.stdout.splitlines() if line.startswith("FAIL"))
+    assert "clock switch: FAIL" in result.stdout
 
 
 def test_capture_of_three_in_log_fails(tmp_path):

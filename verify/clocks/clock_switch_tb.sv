@@ -50,6 +50,7 @@ module clock_switch_tb;
                                  "u_quad3.u_link_mux", "u_core_mux", "u_reg_mux"};
   int      selected [MUXES];
   realtime period [MUXES];
+  realtime floor [MUXES];
   realtime bound [MUXES];
   logic    steady [MUXES];
   logic    capture = 1'b0;
@@ -58,27 +59,33 @@ module clock_switch_tb;
   clock_watch #(.NAME("u_quad0.u_link_mux"), .INPUTS(3)) u_watch_link0 (
     .clock(dut.u_quad0.\u_link_mux.g_three.u_combine .Y),
     .scan_state(dut.u_quad0.\u_link_mux.g_input[2].g_scan.u_scan_state .QN), .por_n(rst_por_n), .steady(steady[0]),
-    .capture(capture), .selected(selected[0]), .period(period[0]), .bound(bound[0]));
+    .capture(capture), .selected(selected[0]), .period(period[0]), .floor(floor[0]),
+    .bound(bound[0]));
   clock_watch #(.NAME("u_quad1.u_link_mux"), .INPUTS(3)) u_watch_link1 (
     .clock(dut.u_quad1.\u_link_mux.g_three.u_combine .Y),
     .scan_state(dut.u_quad1.\u_link_mux.g_input[2].g_scan.u_scan_state .QN), .por_n(rst_por_n), .steady(steady[1]),
-    .capture(capture), .selected(selected[1]), .period(period[1]), .bound(bound[1]));
+    .capture(capture), .selected(selected[1]), .period(period[1]), .floor(floor[1]),
+    .bound(bound[1]));
   clock_watch #(.NAME("u_quad2.u_link_mux"), .INPUTS(3)) u_watch_link2 (
     .clock(dut.u_quad2.\u_link_mux.g_three.u_combine .Y),
     .scan_state(dut.u_quad2.\u_link_mux.g_input[2].g_scan.u_scan_state .QN), .por_n(rst_por_n), .steady(steady[2]),
-    .capture(capture), .selected(selected[2]), .period(period[2]), .bound(bound[2]));
+    .capture(capture), .selected(selected[2]), .period(period[2]), .floor(floor[2]),
+    .bound(bound[2]));
   clock_watch #(.NAME("u_quad3.u_link_mux"), .INPUTS(3)) u_watch_link3 (
     .clock(dut.u_quad3.\u_link_mux.g_three.u_combine .Y),
     .scan_state(dut.u_quad3.\u_link_mux.g_input[2].g_scan.u_scan_state .QN), .por_n(rst_por_n), .steady(steady[3]),
-    .capture(capture), .selected(selected[3]), .period(period[3]), .bound(bound[3]));
+    .capture(capture), .selected(selected[3]), .period(period[3]), .floor(floor[3]),
+    .bound(bound[3]));
   clock_watch #(.NAME("u_core_mux"), .INPUTS(3)) u_watch_core (
     .clock(dut.\u_core_mux.g_two.u_combine .Y),
     .scan_state(dut.\u_core_mux.g_input[1].g_scan.u_scan_state .QN), .por_n(rst_por_n), .steady(steady[4]),
-    .capture(capture), .selected(selected[4]), .period(period[4]), .bound(bound[4]));
+    .capture(capture), .selected(selected[4]), .period(period[4]), .floor(floor[4]),
+    .bound(bound[4]));
   clock_watch #(.NAME("u_reg_mux"), .INPUTS(3)) u_watch_reg (
     .clock(dut.\u_reg_mux.g_two.u_combine .Y),
     .scan_state(dut.\u_reg_mux.g_input[1].g_scan.u_scan_state .QN), .por_n(rst_por_n), .steady(steady[5]),
-    .capture(capture), .selected(selected[5]), .period(period[5]), .bound(bound[5]));
+    .capture(capture), .selected(selected[5]), .period(period[5]), .floor(floor[5]),
+    .bound(bound[5]));
 
   bit          rate = 1'b0;
   int unsigned seed = 1;
@@ -119,7 +126,8 @@ module clock_switch_tb;
     return mux < 4 && rate ? REDUCED : FUNCTIONAL;
   endfunction
 
-  // while a mux changes inputs, no phase may be shorter than the faster one's half period
+  // while a mux changes inputs, no phase may be shorter than the faster one's
+  // half period; a glitch is a phase shorter than that by more than the tolerance
   function automatic void select(input int mux, input int sel);
     realtime old_half;
     realtime new_half;
@@ -128,12 +136,14 @@ module clock_switch_tb;
     steady[mux] = 1'b0;
     selected[mux] = sel;
     period[mux] = 2 * new_half;
-    bound[mux] = (old_half < new_half ? old_half : new_half) - tolerance;
+    floor[mux] = old_half < new_half ? old_half : new_half;
+    bound[mux] = floor[mux] - tolerance;
   endfunction
 
   function automatic void settle(input int mux);
     period[mux] = input_period(mux, selected[mux]);
-    bound[mux] = period[mux] / 2 - tolerance;
+    floor[mux] = period[mux] / 2;
+    bound[mux] = floor[mux] - tolerance;
     steady[mux] = 1'b1;
   endfunction
 
@@ -499,7 +509,8 @@ module clock_switch_tb;
       selected[mux] = FUNCTIONAL;
       steady[mux] = 1'b0;
       period[mux] = input_period(mux, FUNCTIONAL);
-      bound[mux] = period[mux] / 2 - tolerance;
+      floor[mux] = period[mux] / 2;
+      bound[mux] = floor[mux] - tolerance;
     end
 
     // the first switch event is a capture test, so that a short run has one

@@ -11,6 +11,7 @@ module clock_watch #(
   input logic    scan_state,
   input int      selected,
   input var realtime period,
+  input var realtime floor,
   input var realtime bound
 );
 
@@ -32,6 +33,8 @@ module clock_watch #(
   realtime shortest_low = 1.0e12;
   realtime first_unknown = -1.0;
   int      glitches = 0;
+  int      short_phases = 0;
+  realtime floor_margin = 1.0e12;
   int      unknowns = 0;
   int      cut = 0;
   int      stalls = 0;
@@ -107,6 +110,14 @@ module clock_watch #(
         end else begin
           if (level && phase < shortest_high) shortest_high = phase;
           if (!level && phase < shortest_low) shortest_low = phase;
+          if (phase - floor < floor_margin) floor_margin = phase - floor;
+          // compared on the simulator's 1 fs step, on which the sources' half periods are rounded
+          if ($rtoi(phase * 1000.0 + 0.5) < $rtoi(floor * 1000.0 + 0.5)) begin
+            if (short_phases < LISTED) begin
+              $display("SHORT name=%s time=%.3f level=%0d phase=%.3f floor=%.3f", NAME, now, level, phase, floor);
+            end
+            short_phases++;
+          end
           if (phase < bound) begin
             if (glitches < LISTED) begin
               $display("GLITCH name=%s time=%.3f level=%0d phase=%.3f bound=%.3f", NAME, now, level, phase, bound);
@@ -223,8 +234,9 @@ module clock_watch #(
   end
 
   function automatic void report(input string names [INPUTS]);
-    $display("WATCH name=%s high=%.3f low=%.3f glitches=%0d unknowns=%0d first_unknown=%.3f cut=%0d switches=%0d",
-             NAME, shortest_high, shortest_low, glitches, unknowns, first_unknown, cut, switches,
+    $display("WATCH name=%s high=%.3f low=%.3f short=%0d floor_margin=%.3f glitches=%0d unknowns=%0d",
+             NAME, shortest_high, shortest_low, short_phases, floor_margin, glitches, unknowns,
+             " first_unknown=%.3f cut=%0d switches=%0d", first_unknown, cut, switches,
              " stalls=%0d periods=%0d captures=%0d wrong_captures=%0d shifting=%0d", stalls, wrong_periods,
              captures, wrong_captures, shifting);
     for (int i = 0; i < INPUTS; i++) begin

@@ -13,6 +13,7 @@ FAILURES = {
     "ACCESS": "register access not acknowledged",
 }
 COUNTS = {
+    "short": ("SHORT", "phases under half the faster selected period"),
     "glitches": ("GLITCH", "glitches"),
     "unknowns": ("UNKNOWN", "unknown values after rst_por_n rose"),
     "stalls": ("STALL", "steady windows with the output stopped"),
@@ -62,6 +63,13 @@ def picoseconds(value):
     return "none" if number >= 1.0e11 else f"{number:.1f}"
 
 
+def margin(value):
+    if value is None:
+        return "-"
+    number = float(value)
+    return "none" if number >= 1.0e11 else f"{number:+.1f}"
+
+
 def worst(low, high):
     low = float(low)
     high = float(high)
@@ -77,6 +85,7 @@ def pulse_range(fewest, most):
 def switch_report(runs):
     problems = []
     seeds = set()
+    tolerances = set()
     watches = {}
     duties = {}
     captures = {}
@@ -87,6 +96,7 @@ def switch_report(runs):
         lines = run["lines"]
         for line in lines.get("SEED", []):
             seeds.add(fields(line)["seed"])
+            tolerances.add(fields(line).get("tolerance", "unknown"))
         for line in lines.get("WATCH", []):
             values = fields(line)
             watches[(values["name"], corner)] = values
@@ -117,6 +127,8 @@ def switch_report(runs):
                 if "DONE" in lines:
                     problems.append(f"{corner}: no result for {name}")
                 continue
+            if "floor_margin" not in values:
+                problems.append(f"{corner}: the result of {name} has no margin to the floor")
             if windows is not None and values.get("captures") != windows:
                 problems.append(f"{corner}: {name} saw {values.get('captures', 'no')} capture windows of {windows}")
             for key, (word, meaning) in COUNTS.items():
@@ -127,6 +139,7 @@ def switch_report(runs):
                     problems.append(f"{corner}: {name} {meaning}: {values[key]}, first: {first}")
 
     corners = [run["corner"] for run in runs]
+    tolerance = " or ".join(sorted(value.rstrip("0").rstrip(".") for value in tolerances)) or "unknown"
     print(f"clock switch simulation, seed {' '.join(sorted(seeds)) or 'unknown'}, corners {' '.join(corners)}")
     for run in runs:
         done = run["lines"].get("DONE")
@@ -141,19 +154,21 @@ def switch_report(runs):
 
     header = ["mux output", "switches"]
     for corner in corners:
-        header += [f"high {corner}", f"low {corner}", f"glitches {corner}", f"unknown {corner}", f"cut {corner}"]
+        header += [f"high {corner}", f"low {corner}", f"margin {corner}", f"short {corner}", f"glitches {corner}",
+                   f"unknown {corner}", f"cut {corner}"]
     rows = []
     for name in MUXES:
         row = [name, "/".join(watches[(name, corner)]["switches"] for corner in corners if (name, corner) in watches)]
         for corner in corners:
             values = watches.get((name, corner))
             if values is None:
-                row += ["-"] * 5
+                row += ["-"] * 7
             else:
-                row += [picoseconds(values["high"]), picoseconds(values["low"]), values["glitches"],
-                        values["unknowns"], values["cut"]]
+                row += [picoseconds(values["high"]), picoseconds(values["low"]), margin(values.get("floor_margin")),
+                        values.get("short", "-"), values["glitches"], values["unknowns"], values["cut"]]
         rows.append(row)
-    print("Shortest phases in ps, over the whole run")
+    print("Shortest phases in ps over the whole run, the shortest phase less its floor (half the faster selected")
+    print(f"period), the phases under the floor, and the glitches, which are more than {tolerance} ps under it")
     print(table(header, rows))
     print()
 
