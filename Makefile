@@ -168,11 +168,11 @@ signoff:
 
 # the project's own measurements, and their tests on damaged copies of the
 # final layouts
-verify: verify-layout verify-scan verify-power-up verify-clock-switch verify-timing verify-tests
+verify: verify-layout verify-scan verify-power-up verify-clock-switch verify-timing verify-scan-enable verify-tests
 
 verify-tests:
 	$(run_python) -m pytest -q -p no:cacheprovider -m layout tests/test_layout_check.py tests/test_scan_check.py \
-	  tests/test_clock_checks.py tests/test_timing_checks.py
+	  tests/test_clock_checks.py tests/test_timing_checks.py tests/test_scan_enable_checks.py
 
 # the test command of continuous integration
 ci:
