@@ -15,8 +15,8 @@ TRACER = ROOT / "verify" / "scan" / "trace_chains.py"
 CAPTURE_MODEL = ROOT / "verify" / "scan" / "capture_model.py"
 CAPTURE_CHECK = ROOT / "verify" / "scan" / "capture_check.py"
 KIT_CELLS = Path(os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")) / "verilog" / "stdcell"
-QUAD_NETLIST = ROOT / "build" / "quad" / "final.v"
-TOP_NETLIST = ROOT / "build" / "top" / "final.v"
+QUAD_NETLIST = Path(os.environ.get("QUAD_NETLIST", ROOT / "build" / "quad" / "final.v"))
+TOP_NETLIST = Path(os.environ.get("TOP_NETLIST", ROOT / "build" / "top" / "final.v"))
 MODELS = sorted((ROOT / "models").glob("*.sv"))
 
 
@@ -116,7 +116,8 @@ def test_second_scan_enable_fails(tmp_path):
 
 # capture model of a hand-written partition and top: a link chain with a
 # synchronizer from the core domain, a reset synchronizer cleared from the core
-# domain, a memory written by the link domain and read by the core domain
+# domain through a flop that holds its value, a memory written by the link
+# domain and read by the core domain
 
 def capture_model(folder, top, partition, cells):
     model = CAPTURE_CASES / "netlist" / "tiny_ram.sv"
@@ -153,6 +154,15 @@ def test_capture_model_case(tmp_path):
     assert sources("u_part/u_ram.u_macro.rdata") == {"u_part/u_ram.u_macro.mem"}
     assert elements["u_part/u_ram.u_macro.mem"]["clock"] == "u_part/u_link_mux.g_two.u_combine/Y"
     assert sources("u_part/g2$_DFF_P_") == {"u_part/u_ram.u_macro.rdata"}
+    assert [domain["inputs"] for domain in state["domains"]] == [["link_clk"], ["core_clk"], ["reg_clk"]]
+    held = state["held"]
+    assert [(entry["name"], entry["value"], entry["chain"], entry["position"], entry["shifts"])
+            for entry in held["flops"]] == [("u_part/g0$_DFF_P_", 1, 1, 0, 1)]
+    assert held["pins"] == [[names.index("u_part/u_reset.g_stage[0].u_flop"), "SETN"]]
+    include = (tmp_path / "state.svh").read_text()
+    assert "localparam int HOLDS = 1;" in include
+    assert "localparam int HOLD_CHAIN [1] = '{1};" in include
+    assert "u_part/g0$_DFF_P_                                            1     1        0      1" in result.stdout
     reference = (tmp_path / "reference.svh").read_text()
     assert "dut.u_part.f1$_DFF_P_.u_state.q = states[" in reference
     assert r"force dut.\u_core_mux.g_two.u_combine .Y = value;" in reference
@@ -160,6 +170,19 @@ def test_capture_model_case(tmp_path):
     sequential = next((tmp_path / "reference_cells").glob("asap7sc7p5t_SEQ_*.v")).read_text()
     assert "scan_state_dff u_state (int_fwire_IQN," in sequential
     assert "scan_state_dff_sr_0 u_state (int_fwire_IQN," in sequential
+
+
+# g0, which clears the reset synchronizer, reads the link domain, so no loaded
+# value holds it
+def test_capture_model_unheld_clear_fails(tmp_path):
+    netlist = CAPTURE_CASES / "netlist"
+    part = damaged(tmp_path, netlist / "part.v", "part.v", r"(\\g0\$_DFF_P_ .*?\.D\()zero\)", r"\g<1>f1_qn)")
+    result, state = capture_model(tmp_path, netlist / "top.v", part, kit_files())
+    assert result.returncode == 1
+    assert ("error: the SETN pin of u_part/u_reset.g_stage[0].u_flop comes from u_core_mux.g_two.u_combine/Y and "
+            "cannot be held inactive by loaded flops that keep their values") in result.stdout
+    assert "capture model: FAIL" in result.stdout
+    assert state is None
 
 
 def test_capture_model_clock_in_data_fails(tmp_path):
@@ -176,11 +199,22 @@ def test_capture_model_clock_in_data_fails(tmp_path):
 # (b0 to b2) on b_mux; a2 reads b0, which changes, and a3 reads a2; b2 reads a
 # memory that domain a writes; a4 reads a flop that b1 clears
 
-def capture_check(run):
+def capture_check(run, state=CAPTURE_CASES / "check" / "state.json"):
     case = CAPTURE_CASES / "check"
     command = [sys.executable, str(CAPTURE_CHECK), "--chains", str(case / "chains.json"),
-               "--state", str(case / "state.json"), "--run", str(run), "--label", "case"]
+               "--state", str(state), "--run", str(run), "--label", "case"]
     return subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
+
+
+# the state of the case with b1 held at a value, as the capture model gives it
+# for the clear of u_reset.stage0
+def held_state(folder, value):
+    state = json.loads((CAPTURE_CASES / "check" / "state.json").read_text())
+    state["held"] = {"flops": [{"element": 8, "name": "b1", "value": value, "chain": 1, "position": 1, "shifts": 1,
+                                "bit": value}], "pins": [[6, "SETN"]], "cleared": [6]}
+    path = folder / "state.json"
+    path.write_text(json.dumps(state))
+    return path
 
 
 def capture_copy(folder, changes=(), removed=()):
@@ -197,11 +231,13 @@ def test_capture_check_case_passes():
     result = capture_check(CAPTURE_CASES / "check" / "run")
     assert result.returncode == 0, result.stdout + result.stderr
     lines = result.stdout.splitlines()
-    assert "case round 0: pulses at the mux outputs, first rise after the load: a_mux 2 (5.000 ns), b_mux 2 (5.200 ns)" in lines
-    assert lines[1].split() == ["chain", "length", "compared", "masked", "crossing", "set/clear", "behind",
-                                "mismatches", "unknown"]
-    assert lines[2].split() == ["0", "5", "3", "2", "1", "0", "1", "0", "0"]
-    assert lines[3].split() == ["1", "3", "2", "1", "0", "0", "1", "0", "0"]
+    assert ("case round 0: pulses at the mux outputs, first rise after the load: a_mux 2 (5.000 ns, 1.000 ns apart), "
+            "b_mux 2 (5.200 ns, 1.000 ns apart)") in lines
+    assert "held: 0 flops at the model's values, so the sets and clears of 0 flops from other domains stay inactive" in lines
+    assert lines[2].split() == ["chain", "length", "compared", "masked", "crossing", "set/clear", "behind",
+                                "mismatches", "unknown", "share"]
+    assert lines[3].split() == ["0", "5", "3", "2", "1", "0", "1", "0", "0", "60.0%"]
+    assert lines[4].split() == ["1", "3", "2", "1", "0", "0", "1", "0", "0", "66.7%"]
     assert "masked flops by the changing domain that reaches them: a_mux crossing from b_mux 1" in lines
     assert "the two reference orders differ on 1 masked and 0 compared flops" in lines
     assert lines[-1] == "capture check case: PASS (1 rounds)"
@@ -234,8 +270,40 @@ def test_capture_check_asynchronous_clear_masks(tmp_path):
     result = capture_check(run)
     assert result.returncode == 0, result.stdout
     lines = result.stdout.splitlines()
-    assert lines[2].split() == ["0", "5", "2", "3", "1", "1", "1", "0", "0"]
-    assert "a_mux set/clear from b_mux 1" in lines[5]
+    assert lines[3].split() == ["0", "5", "2", "3", "1", "1", "1", "0", "0", "40.0%"]
+    assert "a_mux set/clear from b_mux 1" in lines[6]
+
+
+def test_capture_check_held_clear_passes(tmp_path):
+    result = capture_check(CAPTURE_CASES / "check" / "run", held_state(tmp_path, 1))
+    assert result.returncode == 0, result.stdout
+    lines = result.stdout.splitlines()
+    assert "held: 1 flops at the model's values, so the sets and clears of 1 flops from other domains stay inactive" in lines
+    assert lines[3].split() == ["0", "5", "3", "2", "1", "0", "1", "0", "0", "60.0%"]
+
+
+# a held flop that a reference order changed, and one loaded with the other value
+def test_capture_check_held_flop_changed_fails(tmp_path):
+    run = capture_copy(tmp_path, [("round_0.seen.changed", r"^((?:\d\n){8})0", r"\g<1>1")])
+    result = capture_check(run, held_state(tmp_path, 1))
+    assert result.returncode == 1
+    assert "error: held flop b1 should stay 1, found changed in the seen order" in result.stdout
+    assert "capture check case: FAIL (1 rounds)" in result.stdout
+
+
+def test_capture_check_held_flop_loaded_wrong_fails(tmp_path):
+    result = capture_check(CAPTURE_CASES / "check" / "run", held_state(tmp_path, 0))
+    assert result.returncode == 1
+    assert "error: held flop b1 should stay 0, found loaded 1, captured 1, seen 1, serial 1" in result.stdout
+
+
+def test_capture_check_without_held_flops_fails(tmp_path):
+    state = json.loads((CAPTURE_CASES / "check" / "state.json").read_text())
+    del state["held"]
+    (tmp_path / "state.json").write_text(json.dumps(state))
+    result = capture_check(CAPTURE_CASES / "check" / "run", tmp_path / "state.json")
+    assert result.returncode == 1
+    assert "error: state.json lists no held flops" in result.stdout
 
 
 def test_capture_check_orders_differ_fails(tmp_path):
@@ -301,9 +369,10 @@ def test_final_cut_chain_fails(tmp_path, final_cells):
     assert re.search(r"chain 0: broken after u_quad0/", result.stdout)
 
 
-def run_scan_check(folder, quad, flags):
-    command = ["make", "-s", "--no-print-directory", "verify-scan", f"QUAD_NETLIST={quad}", f"TOP_NETLIST={TOP_NETLIST}",
-               f"VERIFY_SCAN_DIR={folder}", "SCAN_CORNERS=none", "SCAN_SEEDS=1", f"SCAN_FLAGS={flags}"]
+def run_scan_check(folder, quad, flags, rate="full", top=TOP_NETLIST, goal="verify-scan"):
+    command = ["make", "-s", "--no-print-directory", goal, f"QUAD_NETLIST={quad}", f"TOP_NETLIST={top}",
+               f"VERIFY_SCAN_DIR={folder}", f"SCAN_RATES={rate}", "SCAN_CORNERS=none", "SCAN_SEEDS=1",
+               f"SCAN_FLAGS={flags}"]
     return subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
 
 
@@ -319,21 +388,27 @@ def test_simulation_fails_on_miswired_mux(tmp_path):
     result = run_scan_check(folder, quad, "+rounds=0")
     assert result.returncode != 0
     assert "scan chains: PASS" in (folder / "chains.txt").read_text()
-    log = (folder / "none" / "seed_1" / "shift.log").read_text()
+    log = (folder / "full" / "none" / "seed_1" / "shift.log").read_text()
     assert re.search(r"u_quad0/u_link_mux: \d+ functional edges during shift", log)
     assert "scan simulation: FAIL" in log
 
 
-# the capture on the final netlists without delays, and on a partition whose
-# pulse limiter counts its first pulse twice, so that the link muxes stop after
-# one pulse
+# the capture on the final netlists without delays at both rates, and on a
+# partition whose pulse limiter counts its first pulse twice, so that the link
+# muxes stop after one pulse
 @pytest.mark.layout
 def test_capture_passes_on_final_netlists(tmp_path):
     assert QUAD_NETLIST.exists() and TOP_NETLIST.exists(), "the final netlists are missing: run the top and partition flows first"
     folder = tmp_path / "run"
-    result = run_scan_check(folder, QUAD_NETLIST, "+flush=0 +rounds=1")
+    result = run_scan_check(folder, QUAD_NETLIST, "+flush=0 +rounds=1", "full reduced")
     assert result.returncode == 0, result.stdout[-3000:]
-    assert "capture check none seed 1: PASS (1 rounds)" in (folder / "none" / "seed_1" / "capture.txt").read_text()
+    for rate, period in (("full", "1.000"), ("reduced", "1.600")):
+        report = (folder / rate / "none" / "seed_1" / "capture.txt").read_text()
+        assert f"capture check {rate} none seed 1: PASS (1 rounds)" in report
+        assert re.search(rf"u_quad3/u_link_mux 2 \([\d.]+ ns, {period} ns apart\)", report)
+        assert re.search(r"^held: \d+ flops at the model's values", report, re.M)
+    summary = (folder / "summary.txt").read_text()
+    assert "runs per rate: full 1 (1 pass), reduced 1 (1 pass)" in summary
 
 
 @pytest.mark.layout
@@ -345,10 +420,75 @@ def test_capture_fails_on_limiter_off_by_one(tmp_path):
     folder = tmp_path / "run"
     result = run_scan_check(folder, quad, "+flush=0 +rounds=1")
     assert result.returncode != 0
-    log = (folder / "none" / "seed_1" / "shift.log").read_text()
+    log = (folder / "full" / "none" / "seed_1" / "shift.log").read_text()
     for number in range(4):
         assert f"u_quad{number}/u_link_mux: 1 pulses at the mux output in capture, expected 2" in log
     assert "u_core_mux: 1 pulses" not in log
-    report = (folder / "none" / "seed_1" / "capture.txt").read_text()
+    report = (folder / "full" / "none" / "seed_1" / "capture.txt").read_text()
     assert "error: u_quad0/u_link_mux gave 1 pulses, expected 2" in report
-    assert "capture check none seed 1: FAIL (1 rounds)" in report
+    assert "capture check full none seed 1: FAIL (1 rounds)" in report
+
+
+# a reduced-rate run on a partition whose rate hold flop keeps the value that
+# rst_por_n clears it to, so the link muxes stay on lnk_full_clk
+@pytest.mark.layout
+def test_reduced_rate_fails_when_not_applied(tmp_path):
+    assert QUAD_NETLIST.exists() and TOP_NETLIST.exists(), "the final netlists are missing: run the top and partition flows first"
+    quad = damaged(tmp_path, QUAD_NETLIST, "quad.v", r"(\\u_rate_hold\.u_flop\s+\(.*?\.D\()[^)]*\)", r"\g<1>1'b0)")
+    folder = tmp_path / "run"
+    result = run_scan_check(folder, quad, "+flush=0 +rounds=1", "reduced")
+    assert result.returncode != 0
+    log = (folder / "reduced" / "none" / "seed_1" / "shift.log").read_text()
+    assert "scan: seed 1, reduced rate" in log
+    for number in range(4):
+        assert (f"u_quad{number}/u_link_mux: capture pulses 1.000 ns apart, expected 1.600 ns at the reduced rate"
+                in log)
+    assert "u_core_mux: capture pulses" not in log
+    assert "scan simulation: FAIL" in log
+    assert "runs per rate: reduced 1 (0 pass)" in (folder / "summary.txt").read_text()
+
+
+# a reset distribution flop of the top that reads an input port, which no
+# loaded value holds, so the model cannot keep the link reset synchronizers of
+# u_quad0 out of reset
+@pytest.mark.layout
+def test_capture_model_fails_on_unheld_reset(tmp_path, final_cells):
+    top = damaged(tmp_path, TOP_NETLIST, "top.v", r"(\\u_core_reset\.quad_rst_n\[0\]\$_DFF_P_\s+\(.*?\.D\()[^)]*\)",
+                  r"\g<1>sched_sync)")
+    folder = tmp_path / "bad"
+    result, _ = trace(folder, top, QUAD_NETLIST, final_cells)
+    assert result.returncode == 0, result.stdout
+    command = [sys.executable, str(CAPTURE_MODEL), "--top", str(top), "--partition", str(QUAD_NETLIST),
+               "--cells", *map(str, final_cells), "--models", *map(str, MODELS), "--chains", str(folder / "chains.json"),
+               "--reference-cells", str(folder / "reference_cells"), "--out", str(folder)]
+    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
+    assert result.returncode == 1
+    assert re.search(r"error: the \w+ pin of u_quad0/u_link_reset\.g_stage\[\d\]\.\w+\.u_flop comes from "
+                     r"u_core_mux\.g_two\.u_combine/Y and cannot be held inactive", result.stdout)
+    assert not re.search(r"^error: .*u_quad[123]/", result.stdout, re.M)
+    assert "capture model: FAIL" in result.stdout
+    assert not (folder / "state.svh").exists()
+
+
+# a load whose pattern flips the bit of one held flop: the bench loads what it
+# is given, and the comparison finds the held flops off the model's values
+@pytest.mark.layout
+def test_capture_fails_on_flipped_hold_bit(tmp_path):
+    assert QUAD_NETLIST.exists() and TOP_NETLIST.exists(), "the final netlists are missing: run the top and partition flows first"
+    folder = tmp_path / "run"
+    run_scan_check(folder, QUAD_NETLIST, "+flush=0 +rounds=0")
+    include = folder / "state.svh"
+    text, made = re.subn(r"(localparam bit HOLD_BIT \[\d+\] = '\{)(\d)", lambda match: match.group(1)
+                         + str(1 - int(match.group(2))), include.read_text())
+    assert made == 1
+    include.write_text(text)
+    state = json.loads((folder / "state.json").read_text())
+    first = next(entry for entry in state["held"]["flops"] if entry["chain"] is not None)
+    shutil.rmtree(folder / "full")
+    result = run_scan_check(folder, QUAD_NETLIST, "+flush=0 +rounds=1", goal=str(folder / "full" / "none" / "seed_1" / "result"))
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert (folder / "full" / "none" / "seed_1" / "result").read_text().strip() == "FAIL"
+    assert "scan simulation: PASS" in (folder / "full" / "none" / "seed_1" / "shift.log").read_text()
+    report = (folder / "full" / "none" / "seed_1" / "capture.txt").read_text()
+    assert f"error: held flop {first['name']} should stay {first['value']}, found loaded {1 - first['value']}" in report
+    assert "capture check full none seed 1: FAIL (1 rounds)" in report

@@ -7,20 +7,26 @@ VERIFY_SCAN_DIR ?= $(BUILD)/verify/scan
 SCAN_CELL_MODELS ?= $(PLATFORM_DIR)/verilog/stdcell
 SCAN_FLAGS ?=
 
-# corners with SDF written from the layouts, and none for the run without
-# delays; a shift with delays is slow, so those runs flush with one pattern and
-# capture once
+# the link rate of the captures, corners with SDF written from the layouts,
+# and none for the run without delays; a shift with delays is slow, so those
+# runs flush with one pattern and capture once
+SCAN_RATES ?= full reduced
 SCAN_CORNERS ?= none SS FF
 SCAN_SEEDS ?= 1 2 3
 SCAN_SDF_FLAGS ?= +flush=1 +rounds=1
 
 # simulations side by side, each on one worker thread; threads of the SDF writer
-SCAN_JOBS ?= 3
+SCAN_JOBS ?= 6
 SCAN_THREADS ?= 4
 
 scan_macro_models = $(foreach macro,$(QUAD_MACROS) $(TOP_MACROS),models/$(macro).sv)
 scan_partitions := u_quad0 u_quad1 u_quad2 u_quad3
-scan_runs = $(foreach corner,$(SCAN_CORNERS),$(foreach seed,$(SCAN_SEEDS),$(VERIFY_SCAN_DIR)/$(corner)/seed_$(seed)/result))
+scan_run = $(VERIFY_SCAN_DIR)/$(1)/$(2)/seed_$(3)/result
+scan_runs = $(foreach rate,$(SCAN_RATES),$(foreach corner,$(SCAN_CORNERS),$(foreach seed,$(SCAN_SEEDS),\
+  $(call scan_run,$(rate),$(corner),$(seed)))))
+# the slow runs with SDF start first
+scan_queue = $(foreach corner,$(filter-out none,$(SCAN_CORNERS)) $(filter none,$(SCAN_CORNERS)),\
+  $(foreach rate,$(SCAN_RATES),$(foreach seed,$(SCAN_SEEDS),$(call scan_run,$(rate),$(corner),$(seed)))))
 scan_libs_SS = $(SLOW_LIB_FILES)
 scan_libs_FF = $(FAST_LIB_FILES)
 scan_delays_SS := max
@@ -73,7 +79,7 @@ verify-scan:
 	  --chains $(VERIFY_SCAN_DIR)/chains.json --reference-cells $(VERIFY_SCAN_DIR)/reference_cells --out $(VERIFY_SCAN_DIR)
 	$(foreach corner,$(filter-out none,$(SCAN_CORNERS)),$(call scan_sdf,$(corner))$(scan_newline))
 	status=0; \
-	$(MAKE) --no-print-directory -k -j $(SCAN_JOBS) $(scan_runs) || status=1; \
+	$(MAKE) --no-print-directory -k -j $(SCAN_JOBS) $(scan_queue) || status=1; \
 	for run in $(scan_runs); do \
 	  folder=$$(dirname $$run); \
 	  grep -h '^scan: [0-9]' $$folder/shift.log | head -20; \
@@ -81,23 +87,29 @@ verify-scan:
 	  cat $$folder/capture.txt; \
 	  grep -q PASS $$run || status=1; \
 	done; \
+	$(run_python) verify/scan/capture_summary.py --runs $(dir $(scan_runs)) --out $(VERIFY_SCAN_DIR)/summary.txt || status=1; \
 	echo "verify-scan: $$(grep -l PASS $(scan_runs) | wc -l) of $(words $(scan_runs)) runs pass"; \
 	exit $$status
 
 verify-scan: BACKEND_THREADS = $(SCAN_THREADS)
 
-# one corner and seed: the shift and capture simulation, its reference without
-# delays, and the comparison; the result file holds PASS or FAIL
+# one rate, corner and seed, in <rate>/<corner>/seed_<n>: the shift and
+# capture simulation, its reference without delays, and the comparison; the
+# result file holds PASS or FAIL
+scan_rate = $(patsubst %/,%,$(dir $(*D)))
+scan_corner = $(notdir $(*D))
+scan_seed = $(patsubst seed_%,%,$(*F))
+
 $(VERIFY_SCAN_DIR)/%/result:
 	mkdir -p $(@D)
 	status=0; \
-	$(run_simulation) $(call scan_delays,$(*D)) $(call simulation_options,1,scan_tb,$(VERIFY_SCAN_DIR)) \
-	  $(call simulation_seed,$(patsubst seed_%,%,$(*F))) verify/scan/scan_tb.sv $(VERIFY_SCAN_DIR)/inputs/top.v \
+	$(run_simulation) $(call scan_delays,$(scan_corner)) $(call simulation_options,1,scan_tb,$(VERIFY_SCAN_DIR)) \
+	  $(call simulation_seed,$(scan_seed)) verify/scan/scan_tb.sv $(VERIFY_SCAN_DIR)/inputs/top.v \
 	  $(VERIFY_SCAN_DIR)/inputs/quad.v $(scan_macro_models) $(VERIFY_SCAN_DIR)/cells/*.v \
-	  +seed=$(patsubst seed_%,%,$(*F)) +dump=$(@D) $(if $(filter none,$(*D)),,$(SCAN_SDF_FLAGS)) $(SCAN_FLAGS) \
-	  > $(@D)/shift.log 2>&1 || status=1; \
+	  +seed=$(scan_seed) +rate=$(scan_rate) +dump=$(@D) $(if $(filter none,$(scan_corner)),,$(SCAN_SDF_FLAGS)) \
+	  $(SCAN_FLAGS) > $(@D)/shift.log 2>&1 || status=1; \
 	grep -q '^scan simulation: PASS' $(@D)/shift.log || status=1; \
-	$(if $(filter none,$(*D)),, \
+	$(if $(filter none,$(scan_corner)),, \
 	  if $(call unannotated_simulation,$(@D)/shift.log) > /dev/null \
 	    || [ "$$($(call annotated_simulation,$(@D)/shift.log))" != $(words top $(scan_partitions)) ]; then \
 	    echo "error: SDF not applied in full, see $(@D)/shift.log" > $(@D)/capture.txt; status=1; \
@@ -107,6 +119,6 @@ $(VERIFY_SCAN_DIR)/%/result:
 	  $(VERIFY_SCAN_DIR)/inputs/quad.v $(scan_macro_models) $(VERIFY_SCAN_DIR)/reference_cells/*.v \
 	  +dump=$(@D) > $(@D)/reference.log 2>&1 || status=1; \
 	$(run_python) verify/scan/capture_check.py --chains $(VERIFY_SCAN_DIR)/chains.json \
-	  --state $(VERIFY_SCAN_DIR)/state.json --run $(@D) --label "$(*D) seed $(patsubst seed_%,%,$(*F))" \
-	  >> $(@D)/capture.txt || status=1; \
+	  --state $(VERIFY_SCAN_DIR)/state.json --run $(@D) --label "$(scan_rate) $(scan_corner) seed $(scan_seed)" \
+	  --json $(@D)/capture.json >> $(@D)/capture.txt || status=1; \
 	if [ $$status = 0 ]; then echo PASS; else echo FAIL; fi > $@

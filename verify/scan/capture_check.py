@@ -84,7 +84,7 @@ class Round:
         return changed
 
 
-def ambiguous(elements, may_change):
+def ambiguous(elements, may_change, constant=()):
     """Elements whose value after the first and after the second pulse can
     depend on the order of the domains.
 
@@ -94,8 +94,8 @@ def ambiguous(elements, may_change):
     a changing source of another domain for its own readers. A source of the
     element's own domain that took either value at the first pulse passes that
     on at the second. What may change grows with what is ambiguous, until
-    nothing is added."""
-    may_change = list(may_change)
+    nothing is added. A held flop is constant and never added."""
+    may_change = [may and index not in constant for index, may in enumerate(may_change)]
     unsettled = [False] * len(elements)
     while True:
         before = unsettled
@@ -107,7 +107,7 @@ def ambiguous(elements, may_change):
         second = [crossing[index] or any(crossing[source] and elements[source]["clock"] == element["clock"]
                                          for source in element["sources"] + element["async_sources"])
                   for index, element in enumerate(elements)]
-        grown = [may or late for may, late in zip(may_change, second)]
+        grown = [(may or late) and index not in constant for index, (may, late) in enumerate(zip(may_change, second))]
         if grown == may_change and unsettled == before:
             return crossing, second, may_change, unsettled
         may_change = grown
@@ -138,7 +138,8 @@ def check_round(label, number, capture, model, chains, index, lines):
     text = []
     for number_domain, domain in enumerate(domains):
         count, rises = capture.pulses[number_domain]
-        first = f" ({rises[0] / 1000:.3f} ns)" if rises else ""
+        first = f" ({rises[0] / 1000:.3f} ns" if rises else ""
+        first += f", {(rises[1] - rises[0]) / 1000:.3f} ns apart)" if len(rises) > 1 else ")" if rises else ""
         text.append(f"{domain['name']} {count}{first}")
         if count != CAPTURE_PULSES:
             failures += 1
@@ -160,15 +161,32 @@ def check_round(label, number, capture, model, chains, index, lines):
         else:
             may_change.append(capture.macro_changed[position]
                               or any(order[1][position] for order in capture.orders.values()))
-    _, second, may_change, unsettled = ambiguous(elements, may_change)
+    # held flops: loaded with the model's values and kept through the capture
+    held = model["held"]
+    constant = {}
+    for entry in held["flops"]:
+        position = entry["element"]
+        values = {"loaded": capture.loaded[position], "captured": capture.captured[position],
+                  **{order: states[position] for order, (states, _) in capture.orders.items()}}
+        found = [f"{stage} {value}" for stage, value in values.items() if value != str(entry["value"])]
+        found += [f"changed in the {order} order" for order, (_, flags) in capture.orders.items() if flags[position]]
+        if found:
+            lines.append(f"error: held flop {entry['name']} should stay {entry['value']}, found {', '.join(found)}")
+            failures += 1
+        constant[position] = entry["value"]
+    lines.append(f"held: {len(constant)} flops at the model's values, so the sets and clears of "
+                 f"{len(held['cleared'])} flops from other domains stay inactive")
+    _, second, may_change, unsettled = ambiguous(elements, may_change, constant)
 
     seen = capture.orders["seen"][0]
     serial = capture.orders["serial"][0]
     columns = ("compared", "masked", "crossing", "set/clear", "behind", "mismatches", "unknown")
-    lines.append(f"{'chain':>5} {'length':>6} " + " ".join(f"{column:>{len(column)}}" for column in columns))
+    lines.append(f"{'chain':>5} {'length':>6} " + " ".join(f"{column:>{len(column)}}" for column in columns)
+                 + f" {'share':>6}")
     totals = Counter()
     sources = Counter()
     reported = []
+    per_chain = {}
     for chain in chains:
         bits = capture.unload[chain["chain"]]
         length = chain["length"]
@@ -199,11 +217,14 @@ def check_round(label, number, capture, model, chains, index, lines):
                 if len(reported) < REPORTED:
                     reported.append(f"chain {chain['chain']} bit {bit} ({flop['name']}): unloaded {unloaded}, "
                                     f"expected {expected}")
-        lines.append(f"{chain['chain']:>5} {length:>6} " + " ".join(f"{counts[column]:>{len(column)}}" for column in columns))
+        lines.append(f"{chain['chain']:>5} {length:>6} " + " ".join(f"{counts[column]:>{len(column)}}" for column in columns)
+                     + f" {share(counts['compared'], length):>6}")
         totals.update(counts)
         totals["length"] += length
+        per_chain[chain["chain"]] = {"length": length, **{column: counts[column] for column in columns}}
 
-    lines.append(f"{'all':>5} {totals['length']:>6} " + " ".join(f"{totals[column]:>{len(column)}}" for column in columns))
+    lines.append(f"{'all':>5} {totals['length']:>6} " + " ".join(f"{totals[column]:>{len(column)}}" for column in columns)
+                 + f" {share(totals['compared'], totals['length']):>6}")
     names = {domain["root"]: domain["name"] for domain in domains}
     if sources:
         pairs = ", ".join(f"{names.get(flop, flop)} {why} from {names.get(source, source)} {count}"
@@ -219,7 +240,11 @@ def check_round(label, number, capture, model, chains, index, lines):
         if totals[key]:
             lines.append(f"error: {totals[key]} {message}")
             failures += 1
-    return failures, totals
+    return failures, per_chain
+
+
+def share(part, whole):
+    return f"{100.0 * part / whole:.1f}%" if whole else "-"
 
 
 def main():
@@ -228,6 +253,7 @@ def main():
     parser.add_argument("--state", required=True, help="state.json of the capture model")
     parser.add_argument("--run", required=True, help="folder of one run's capture files")
     parser.add_argument("--label", required=True, help="name of the run in the report")
+    parser.add_argument("--json", help="file of the counts per round and chain, for the summary")
     arguments = parser.parse_args()
 
     chains = json.loads(Path(arguments.chains).read_text())["chains"]
@@ -236,6 +262,10 @@ def main():
     missing = [flop["name"] for chain in chains for flop in chain["flops"] if flop["name"] not in index]
     lines = []
     failures = 0
+    counts = []
+    if "held" not in model:
+        lines.append("error: state.json lists no held flops")
+        failures += 1
     if missing:
         lines.append(f"error: {len(missing)} chain flops are not in the capture model, first {missing[0]}")
         failures += 1
@@ -244,15 +274,19 @@ def main():
         rounds = int(read_lines(Path(arguments.run) / "rounds")[0])
         if rounds < 1:
             raise Missing("the run has no capture round")
-        for number in range(rounds if not missing else 0):
+        for number in range(rounds if not missing and "held" in model else 0):
             capture = Round(arguments.run, number, model, chains)
-            found, _ = check_round(arguments.label, number, capture, model, chains, index, lines)
+            found, per_chain = check_round(arguments.label, number, capture, model, chains, index, lines)
             failures += found
+            counts.append(per_chain)
     except (Missing, ValueError, IndexError) as error:
         lines.append(f"error: {error}")
         failures += 1
     lines.append(f"capture check {arguments.label}: {'PASS' if failures == 0 else 'FAIL'} ({rounds} rounds)")
     print("\n".join(lines))
+    if arguments.json:
+        Path(arguments.json).write_text(json.dumps({"label": arguments.label, "result": "FAIL" if failures else "PASS",
+                                                    "rounds": counts}, indent=1))
     return 0 if failures == 0 else 1
 
 

@@ -15,6 +15,10 @@ module scan_tb;
   localparam int REPORTED = 4;
   localparam int CAPTURE_PULSES = 2;
   localparam int RECORDED = 8;
+  localparam int PERIOD_TOLERANCE = 20;
+  localparam int ACK_TIMEOUT = 32;
+  localparam logic [15:0] CTRL_ADDRESS = 16'h004;
+  localparam logic [31:0] CTRL_RESET = 32'h0000_0420;
 
   typedef enum {SHIFT, CAPTURE} phase_t;
   typedef enum {FLUSH, DR5} test_t;
@@ -31,6 +35,8 @@ module scan_tb;
   int exit_pulses = 1;
   int window = 1000;
   string dump = "";
+  string rate = "full";
+  bit reduced = 0;
 
   // clocks at a random phase each, on whole picoseconds
   bit clocks_ready = 0;
@@ -152,6 +158,19 @@ module scan_tb;
     $display("scan: %0.1f ns %s", $realtime / 1000.0, message);
   endfunction
 
+  // the period of the input that each mux passes in capture, from the clock
+  // ports that reach it
+  function automatic int capture_period(input int d);
+    for (int q = 0; q < QUADS; q++)
+      if (DOMAIN_INPUTS[d] == $sformatf("lnk_full_clk_%0d lnk_red_clk_%0d", q, q))
+        return reduced ? LINK_RED_PERIOD : LINK_FULL_PERIOD;
+    if (DOMAIN_INPUTS[d] == "core_clk")
+      return CORE_PERIOD;
+    if (DOMAIN_INPUTS[d] == "reg_clk")
+      return REG_PERIOD;
+    return 0;
+  endfunction
+
   // scan_out against the expected bit, then one pulse, then the model shifts
   task automatic pulse(input logic [CHAINS-1:0] bits, input bit shifting);
     scan_in = bits;
@@ -230,12 +249,23 @@ module scan_tb;
     phase_now = SHIFT;
   endtask
 
-  // a shift of count pulses, the last ones after scan_en falls when leaving
+  // the pattern bits that keep each held flop at its value through the last
+  // pulses of a load; slot is the chain position that the bit reaches
+  function automatic logic [CHAINS-1:0] hold_bits(input logic [CHAINS-1:0] bits, input int slot);
+    for (int h = 0; h < HOLDS; h++)
+      if (slot >= HOLD_POSITION[h] && slot < HOLD_POSITION[h] + HOLD_SHIFTS[h])
+        bits[HOLD_CHAIN[h]] = HOLD_BIT[h] ^ PARITY[HOLD_CHAIN[h]];
+    return bits;
+  endfunction
+
+  // a shift of count pulses, the last ones after scan_en falls when leaving;
+  // every load holds the flops that keep the resets from other domains
+  // inactive
   task automatic shift(input int count, input int kind, input bit leave);
     for (int k = 0; k < count; k++) begin
       if (leave && k == count - exit_shifts)
         scan_en = 0;
-      pulse(pattern(kind), 1);
+      pulse(test_now == DR5 ? hold_bits(pattern(kind), count - 1 - k) : pattern(kind), 1);
     end
     for (int d = 0; d < DOMAINS; d++) begin
       if (shift_edges[d] != count)
@@ -281,8 +311,9 @@ module scan_tb;
     repeat (exit_pulses) pulse('0, 0);
   endtask
 
-  // each mux must pass exactly two pulses; the edges at the flops before and
-  // after scan_en rises are only reported
+  // each mux must pass exactly two pulses of the input that the rate
+  // selects; the edges at the flops before and after scan_en rises are only
+  // reported
   task automatic count_capture(input int round, input int delay);
     string line;
     string edges;
@@ -292,8 +323,18 @@ module scan_tb;
     edges = "functional edges at the flops before + after it:";
     for (int d = 0; d < DOMAINS; d++) begin
       int total;
+      realtime spacing;
       total = capture_edges[d] + entry_edges[d];
+      spacing = mux_pulses[d] >= 2 ? mux_rise[d][1] - mux_rise[d][0] : 0.0;
       line = {line, $sformatf(" %s %0d", DOMAIN_NAME[d], mux_pulses[d])};
+      if (mux_pulses[d] >= 2) begin
+        line = {line, $sformatf(" (%0.3f ns apart)", spacing / 1000.0)};
+        if (capture_period(d) == 0)
+          fail($sformatf("%s: no period is known for the inputs %s", DOMAIN_NAME[d], DOMAIN_INPUTS[d]));
+        else if (spacing < capture_period(d) - PERIOD_TOLERANCE || spacing > capture_period(d) + PERIOD_TOLERANCE)
+          fail($sformatf("%s: capture pulses %0.3f ns apart, expected %0.3f ns at the %s rate", DOMAIN_NAME[d],
+                         spacing / 1000.0, capture_period(d) / 1000.0, rate));
+      end
       edges = {edges, $sformatf(" %s %0d+%0d", DOMAIN_NAME[d], capture_edges[d], entry_edges[d])};
       if (mux_pulses[d] != CAPTURE_PULSES)
         fail($sformatf("%s: %0d pulses at the mux output in capture, expected %0d", DOMAIN_NAME[d], mux_pulses[d],
@@ -350,6 +391,35 @@ module scan_tb;
     $fclose(file);
   endtask
 
+  task automatic write_register(input logic [15:0] address, input logic [31:0] data);
+    int waited;
+    @(negedge reg_clk);
+    reg_we = 1;
+    reg_addr = address;
+    reg_wdata = data;
+    reg_req = 1;
+    waited = 0;
+    while (reg_ack !== 1'b1 && waited < ACK_TIMEOUT) begin
+      @(negedge reg_clk);
+      waited++;
+    end
+    if (reg_ack !== 1'b1)
+      fail($sformatf("no reg_ack for the write of 0x%03h", address));
+    reg_req = 0;
+    waited = 0;
+    while (reg_ack !== 1'b0 && waited < ACK_TIMEOUT) begin
+      @(negedge reg_clk);
+      waited++;
+    end
+    if (reg_ack !== 1'b0)
+      fail($sformatf("reg_ack stayed high after the write of 0x%03h", address));
+
+    // the reference holds the idle port at 0
+    reg_we = 0;
+    reg_addr = '0;
+    reg_wdata = '0;
+  endtask
+
   task automatic write_inputs();
     int file;
     if (dump == "")
@@ -374,9 +444,13 @@ module scan_tb;
     void'($value$plusargs("exit_pulses=%d", exit_pulses));
     void'($value$plusargs("window=%d", window));
     void'($value$plusargs("dump=%s", dump));
+    void'($value$plusargs("rate=%s", rate));
+    if (rate != "full" && rate != "reduced")
+      $fatal(1, "+rate=%s: the rate is full or reduced", rate);
+    reduced = rate == "reduced";
     process::self().srandom(seed);
-    $display("scan: seed %0d, %0d rounds, %0d flush passes, %0d pulses absorbed on entry, %0d shifts and %0d pulses on exit",
-             seed, rounds, flush, entry_pulses, exit_shifts, exit_pulses);
+    $display("scan: seed %0d, %s rate, %0d rounds, %0d flush passes, %0d pulses absorbed on entry, %0d shifts and %0d pulses on exit",
+             seed, rate, rounds, flush, entry_pulses, exit_shifts, exit_pulses);
 
     phase[0] = $urandom_range(0, CORE_PERIOD - 1);
     phase[1] = $urandom_range(0, REG_PERIOD - 1);
@@ -392,12 +466,15 @@ module scan_tb;
     write_inputs();
     clocks_ready = 1;
 
-    // power-up
+    // power-up; the reduced rate is written while the link resets are low
     #0.5ps;
     #20ns rst_por_n = 1;
     #60ns;
     rst_core_n = 1;
     rst_reg_n = 1;
+    if (reduced) begin
+      #40ns write_register(CTRL_ADDRESS, CTRL_RESET | 32'd1);
+    end
     #40ns rst_lnk_n = '1;
     #200ns;
 

@@ -22,6 +22,7 @@ module part (clk_core,
  wire core_leaf;
  wire link_scan_en;
  wire one;
+ wire zero;
  wire clear_n;
  wire ram_q;
  wire f0_qn;
@@ -46,6 +47,7 @@ module part (clk_core,
  BUFx4_ASAP7_75t_R clkbuf_core (.A(clk_core),
     .Y(core_leaf));
  TIEHIx1_ASAP7_75t_R tie (.H(one));
+ TIELOx1_ASAP7_75t_R tie_low (.L(zero));
  SDFHx1_ASAP7_75t_R \f0$_DFF_P_  (.CLK(link_leaf),
     .D(data_in),
     .QN(f0_qn),
@@ -83,7 +85,7 @@ module part (clk_core,
  BUFx2_ASAP7_75t_R scan_out_buffer (.A(f3_qn),
     .Y(scan_out[0]));
  SDFHx1_ASAP7_75t_R \g0$_DFF_P_  (.CLK(core_leaf),
-    .D(f1_qn),
+    .D(zero),
     .QN(g0_qn),
     .SE(scan_en_core),
     .SI(scan_in[1]));
