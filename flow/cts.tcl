@@ -1,5 +1,6 @@
 source flow/checks.tcl
 source flow/scenes.tcl
+source flow/pairs.tcl
 
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
@@ -71,9 +72,36 @@ foreach port [get_ports $mux_inputs] {
   # the mux cells are kept from synthesis on, so they are released for the edit
   set flops [get_cells -of_objects $flop_pins]
   unset_dont_touch $flops
-  insert_buffer -load_pins $flop_pins -buffer_cell $::env(MUX_INPUT_BUFFER) \
+  insert_buffer -load_pins $flop_pins -buffer_cell $::env(MUX_FLOP_BUFFER) \
     -buffer_name clkbuf_flops_[get_name $port] -net_name clknet_flops_[get_name $port]
   set_dont_touch $flops
+}
+
+# each gate's clock pin gets a small pair of inverters beside it, which drives
+# that pin alone, so that the gate sees the slews that the combine sees from it
+set gate_drivers {}
+set index 0
+foreach name $mux_inputs pin {A B C} {
+  set port [get_ports $name]
+  set gate_pin [get_pins u_link_mux.g_three.g_gate\[$index\].u_gate/$pin]
+  set gate [[sta::sta_to_db_pin $gate_pin] getInst]
+  lassign [$gate getLocation] gate_x gate_y
+  $gate setDoNotTouch 0
+  lappend gate_drivers [insert_buffer -load_pins $gate_pin -buffer_cell $::env(MUX_INPUT_BUFFER) \
+    -location [list [expr {double($gate_x) / $dbu}] [expr {double($gate_y) / $dbu + 0.27}]] \
+    -buffer_name clkbuf_gate_[get_name $port] -net_name clknet_gate_[get_name $port]]
+  $gate setDoNotTouch 1
+  incr index
+}
+
+# the buffers on the way to each gate become pairs of equal inverters, once
+# no buffer is inserted on their nets any more
+foreach port [get_ports $mux_inputs] {
+  split_buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"]] \
+    $::env(MUX_INPUT_PAIR)
+}
+foreach driver $gate_drivers {
+  split_buffer $driver $::env(GATE_DRIVER_PAIR)
 }
 detailed_placement
 
@@ -95,10 +123,36 @@ foreach inst [$block getInsts] {
   }
 }
 
+# the mux's combine drives one buffer beside it, whose input is as heavy as the
+# combine's own input, so that the gate and the combine see equal loads and
+# their rise and fall delays cancel
+set combine [get_pins u_link_mux.g_three.u_combine/Y]
+set combine_inst [[sta::sta_to_db_pin $combine] getInst]
+lassign [$combine_inst getLocation] combine_x combine_y
+set link_loads [get_pins -of_objects [get_nets -of_objects $combine] -filter "direction == input"]
+
+# the synchronizers' flops stay untouched, which would refuse the move of their clock pins
+set held {}
+foreach pin $link_loads {
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend held $inst
+  }
+}
+set root_buffer [insert_buffer -load_pins $link_loads -buffer_cell $::env(MUX_ROOT_BUFFER) \
+  -location [list [expr {double($combine_x) / $dbu}] [expr {double($combine_y) / $dbu + 0.27}]] \
+  -buffer_name clkbuf_link_root -net_name clknet_link_root]
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
+set_dont_touch $root_buffer
+detailed_placement
+
 # link tree from the mux output, core tree from its pin; each serves every mode
 # with the same buffers. The tree's nets get no wider rule, on which the repair
 # after the tree stops.
-set link_root [get_full_name [get_nets -of_objects [get_pins u_link_mux.g_three.u_combine/Y]]]
+set link_root [get_full_name [get_nets -of_objects [get_pins [get_full_name $root_buffer]/Y]]]
 clock_tree_synthesis -clk_nets [list $link_root core_clk] \
   -root_buf BUFx16f_ASAP7_75t_R \
   -buf_list {BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R} \

@@ -3,6 +3,10 @@ include tools/backend.mk
 # port buffers, clock trees, repair margins and fill
 QUAD_PORT_BUFFER := BUFx2_ASAP7_75t_R
 QUAD_MUX_INPUT_BUFFER := BUFx6f_ASAP7_75t_R
+QUAD_MUX_ROOT_BUFFER := BUFx16f_ASAP7_75t_SL
+QUAD_MUX_INPUT_PAIR := INVx4_ASAP7_75t_SL
+QUAD_GATE_DRIVER_PAIR := INVx4_ASAP7_75t_SL
+QUAD_MUX_FLOP_BUFFER := BUFx2_ASAP7_75t_R
 # no skew on purpose: a useful-skew link tree came out a level deeper, about
 # 48 ps later, which the shift mode's balance against the core tree pays in hold
 QUAD_CLOCK_SKEW := 0
@@ -24,7 +28,7 @@ QUAD_VIEWS := $(foreach corner,$(QUAD_CORNERS),$(QUAD_DIR)/$(QUAD_TOP)_$(corner)
 
 quad_backend_env = $(quad_env) FAST_LIB_FILES="$(quad_corner_libs_FF)" MODES="$(MODES)" DONT_USE='$(DONT_USE)' \
   EXTRACTION_RULES=$(EXTRACTION_RULES)
-quad_backend_settings = $(QUAD_PORT_BUFFER) $(QUAD_MUX_INPUT_BUFFER) $(QUAD_CLOCK_SKEW) $(QUAD_MACRO_CLOCK_BUFFER) \
+quad_backend_settings = $(QUAD_PORT_BUFFER) $(QUAD_MUX_INPUT_BUFFER) $(QUAD_MUX_ROOT_BUFFER) $(QUAD_MUX_INPUT_PAIR) $(QUAD_GATE_DRIVER_PAIR) $(QUAD_MUX_FLOP_BUFFER) $(QUAD_CLOCK_SKEW) $(QUAD_MACRO_CLOCK_BUFFER) \
   $(QUAD_CORE_INSERTION) $(QUAD_CORE_DELAY_BUFFER) $(QUAD_CORE_DELAY_STEP) $(QUAD_SETUP_MARGIN) $(QUAD_HOLD_MARGIN) '$(DONT_USE)'
 
 .PHONY: cts-quad route-quad finish-quad gds-quad abstract-quad backend-quad timing-quad signoff-quad picture-quad
@@ -35,10 +39,11 @@ backend-quad: gds-quad abstract-quad
 cts-quad: $(QUAD_DIR)/cts.odb
 
 $(QUAD_DIR)/cts.stamp: $(QUAD_DIR)/placed.def FORCE
-	$(call stamp,$(QUAD_DIR)/placed.odb $(QUAD_SDC) flow/cts.tcl flow/scenes.tcl flow/checks.tcl,$(quad_backend_settings))
+	$(call stamp,$(QUAD_DIR)/placed.odb $(QUAD_SDC) flow/cts.tcl flow/scenes.tcl flow/checks.tcl flow/pairs.tcl,$(quad_backend_settings))
 
 $(QUAD_DIR)/cts.odb: $(QUAD_DIR)/cts.stamp
-	$(quad_backend_env) PORT_BUFFER=$(QUAD_PORT_BUFFER) MUX_INPUT_BUFFER=$(QUAD_MUX_INPUT_BUFFER) \
+	$(quad_backend_env) PORT_BUFFER=$(QUAD_PORT_BUFFER) MUX_INPUT_BUFFER=$(QUAD_MUX_INPUT_BUFFER) MUX_ROOT_BUFFER=$(QUAD_MUX_ROOT_BUFFER) \
+	  MUX_INPUT_PAIR=$(QUAD_MUX_INPUT_PAIR) GATE_DRIVER_PAIR=$(QUAD_GATE_DRIVER_PAIR) MUX_FLOP_BUFFER=$(QUAD_MUX_FLOP_BUFFER) \
 	  CLOCK_SKEW=$(QUAD_CLOCK_SKEW) MACRO_CLOCK_BUFFER=$(QUAD_MACRO_CLOCK_BUFFER) \
 	  CORE_INSERTION=$(QUAD_CORE_INSERTION) CORE_DELAY_BUFFER=$(QUAD_CORE_DELAY_BUFFER) CORE_DELAY_STEP=$(QUAD_CORE_DELAY_STEP) \
 	  SETUP_MARGIN=$(QUAD_SETUP_MARGIN) HOLD_MARGIN=$(QUAD_HOLD_MARGIN) MODE=full \

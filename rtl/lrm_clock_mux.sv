@@ -178,17 +178,25 @@ module lrm_clock_mux #(
 
   assign scan_en_out = scan_state;
 
-  // gate and combine with one cell type, so the rise and fall delays of the pair cancel
+  // gate and combine with one cell type, so the rise and fall delays of the
+  // pair cancel; each gate takes its clock on the pin by which the combine
+  // takes its output, so that both switch through the same transistors
   if (INPUTS == 2) begin : g_two
     for (genvar i = 0; i < INPUTS; i++) begin : g_gate
-      NAND2x1_ASAP7_75t_R u_gate (
+      logic pin_a;
+      logic pin_b;
+
+      assign pin_a = i == 0 ? clk_in[i] : enable[i];
+      assign pin_b = i == 1 ? clk_in[i] : enable[i];
+
+      NAND2x1_ASAP7_75t_L u_gate (
         .Y(gated_n[i]),
-        .A(clk_in[i]),
-        .B(enable[i])
+        .A(pin_a),
+        .B(pin_b)
       );
     end
 
-    NAND2x1_ASAP7_75t_R u_combine (
+    NAND2x1_ASAP7_75t_L u_combine (
       .Y(clk_out),
       .A(gated_n[0]),
       .B(gated_n[1])
@@ -196,15 +204,23 @@ module lrm_clock_mux #(
   end else if (INPUTS == 3) begin : g_three
     // the gating cell takes its enable on both spare pins
     for (genvar i = 0; i < INPUTS; i++) begin : g_gate
-      NAND3x1_ASAP7_75t_R u_gate (
+      logic pin_a;
+      logic pin_b;
+      logic pin_c;
+
+      assign pin_a = i == 0 ? clk_in[i] : enable[i];
+      assign pin_b = i == 1 ? clk_in[i] : enable[i];
+      assign pin_c = i == 2 ? clk_in[i] : enable[i];
+
+      NAND3x2_ASAP7_75t_R u_gate (
         .Y(gated_n[i]),
-        .A(clk_in[i]),
-        .B(enable[i]),
-        .C(enable[i])
+        .A(pin_a),
+        .B(pin_b),
+        .C(pin_c)
       );
     end
 
-    NAND3x1_ASAP7_75t_R u_combine (
+    NAND3x2_ASAP7_75t_R u_combine (
       .Y(clk_out),
       .A(gated_n[0]),
       .B(gated_n[1]),

@@ -57,8 +57,10 @@ proc group_latency {group clock scene {sample 0}} {
   spread [lmap pin $pins {pin_latency $pin $clock $scene}]
 }
 
-# a buffer that takes over the given loads, beside them, and the net it drives
-proc buffer_loads {pins cell name {location {}}} {
+# a buffer that takes over the given loads, beside them, and the net it drives;
+# with a pair cell the buffer is listed to become two inverters of that cell,
+# the second at the point given or beside the first
+proc buffer_loads {pins cell name {location {}} {pair {}} {second {}}} {
   if {$location eq ""} {
     set location [centre_of $pins]
   }
@@ -78,11 +80,25 @@ proc buffer_loads {pins cell name {location {}}} {
     $inst setDoNotTouch 1
   }
   set_dont_touch $buffer
+  if {$pair ne ""} {
+    lappend ::inverter_pairs [list [get_full_name $buffer] $pair $second]
+  }
   return $buffer
 }
 
+# the listed buffers become their pairs, once no buffer is inserted on their nets any more
+proc split_pairs {} {
+  foreach entry $::inverter_pairs {
+    lassign $entry name cell second
+    split_buffer [get_cells $name] $cell $second
+  }
+  puts "clock paths: [llength $::inverter_pairs] buffers split into inverter pairs"
+  set ::inverter_pairs {}
+}
+set ::inverter_pairs {}
+
 # repeaters from a source point to a buffer, one every step microns, along x first and then y
-proc repeat_towards {buffer source cell step name} {
+proc repeat_towards {buffer source cell step name {pair {}}} {
   lassign $source source_x source_y
   lassign [[$::block findInst [get_full_name $buffer]] getLocation] x y
   set x [microns_of $x]
@@ -94,18 +110,22 @@ proc repeat_towards {buffer source cell step name} {
     set run_y [expr {min($along, abs($y - $source_y))}]
     set run_x [expr {$along - $run_y}]
     set point [list [expr {$x + ($source_x > $x ? 1 : -1) * $run_x}] [expr {$y + ($source_y > $y ? 1 : -1) * $run_y}]]
-    set buffer [buffer_loads [get_pins [get_full_name $buffer]/A] $cell ${name}_$index $point]
+    # of a pair, the second inverter goes halfway, so both drive equal wires
+    lassign [[$::block findInst [get_full_name $buffer]] getLocation] last_x last_y
+    set halfway [list [expr {([lindex $point 0] + [microns_of $last_x]) / 2}] \
+      [expr {([lindex $point 1] + [microns_of $last_y]) / 2}]]
+    set buffer [buffer_loads [get_pins [get_full_name $buffer]/A] $cell ${name}_$index $point $pair $halfway]
   }
   return $buffer
 }
 
 # delay buffers ahead of a group's root until its mean latency reaches the aim
-proc delay_group {group clock scene aim step cell} {
+proc delay_group {group clock scene aim step cell {pair {}}} {
   set root [dict get $::groups $group root]
   set added 0
   while {[lindex [group_latency $group $clock $scene 400] 2] < $aim - $step / 2.0} {
     set input [get_pins [get_full_name $root]/A]
-    set root [buffer_loads $input $cell delay_${group}_$added]
+    set root [buffer_loads $input $cell delay_${group}_$added {} $pair]
     estimate_parasitics -placement
     incr added
   }
@@ -185,7 +205,7 @@ proc tree_sinks {net} {
 proc find_groups {} {
   set roots {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {^clkbuf_(core_ports|core_registers|core_partitions|reg_root|scan_partitions)\d*$} [$inst getName] -> kind]} {
+    if {[regexp {^clkbuf_(core_ports|core_registers|core_partitions|reg_root|scan_partitions)\d*(?:_second)?$} [$inst getName] -> kind]} {
       dict set roots $kind [[$inst findITerm Y] getNet]
     }
   }

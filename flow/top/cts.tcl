@@ -1,5 +1,6 @@
 source $::env(TOP_FLOW_DIR)/checks.tcl
 source $::env(TOP_FLOW_DIR)/clocks.tcl
+source flow/pairs.tcl
 source flow/scenes.tcl
 
 foreach lib $::env(LIB_FILES) {
@@ -11,6 +12,41 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE)
 
 set block [ord::get_db_block]
+
+# the placement's timing repair may have buffered the scan clock's net to the partitions; this stage builds that
+# distribution itself, so every load goes back onto the port's net first and the repeaters are removed
+set scan_net [[$block findBTerm scan_clk] getNet]
+set repeaters {}
+set sinks {}
+set nets [list $scan_net]
+while {[llength $nets]} {
+  set nets [lassign $nets net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] && ![string match u_* [$inst getName]]} {
+      lappend repeaters $inst
+      lappend nets [[$inst findITerm Y] getNet]
+    } else {
+      lappend sinks $iterm
+    }
+  }
+}
+foreach iterm $sinks {
+  if {[$iterm getNet] ne $scan_net} {
+    $iterm disconnect
+    $iterm connect $scan_net
+  }
+}
+foreach inst $repeaters {
+  set output [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+puts "scan clock: [llength $repeaters] repeaters of the placement removed, [llength $sinks] loads on its pin"
+
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set centre_x [microns_of [expr {([$core xMin] + [$core xMax]) / 2}]]
@@ -22,13 +58,78 @@ set core_top [microns_of [$core yMax]]
 set pin_box [[$block findBTerm core_clk] getBBox]
 set mux_x [microns_of [$pin_box xMin]]
 set mux_y [expr {$core_top - 2.0}]
-set offset 0
+set mux_cells {}
 foreach inst [$block getInsts] {
   if {[string match u_core_mux.* [$inst getName]]} {
-    $inst setLocation [expr {round(($mux_x - 3.0 + ($offset % 6)) * $dbu)}] \
-      [expr {round(($mux_y - 0.27 * ($offset / 6)) * $dbu)}]
-    incr offset
+    lappend mux_cells $inst
   }
+}
+
+# the gates between the mux's flops, which synthesis names apart from the mux, go with it: each gate in the
+# fan-in of a mux flop whose outputs reach only the mux and such gates. Left by the west edge, they made the
+# half-cycle path from the synchronizer to the enable flop the top's worst (+0.5 ps in layout 15).
+set members [dict create]
+foreach inst $mux_cells {
+  dict set members [$inst getName] 1
+}
+set inputs {}
+foreach inst $mux_cells {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK} && [$iterm getNet] ne "NULL"} {
+      lappend inputs [sta::db_to_sta_pin $iterm]
+    }
+  }
+}
+set candidates {}
+foreach cell [get_fanin -to $inputs -flat -only_cells -levels 6] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  set master [$inst getMaster]
+  if {![dict exists $members [$inst getName]] && ![$master isBlock] && ![regexp {^(DFF|SDF|DHL|DLL|ICG|TIE)} [$master getName]]} {
+    lappend candidates $inst
+  }
+}
+set changed 1
+set logic $candidates
+while {$changed} {
+  set changed 0
+  set allowed $members
+  foreach inst $logic {
+    dict set allowed [$inst getName] 1
+  }
+  set kept {}
+  foreach inst $logic {
+    set local 1
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      if {[llength [[$iterm getNet] getBTerms]]} {
+        set local 0
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal] && ![dict exists $allowed [[$load getInst] getName]]} {
+          set local 0
+        }
+      }
+    }
+    if {$local} {
+      lappend kept $inst
+    } else {
+      set changed 1
+    }
+  }
+  set logic $kept
+}
+puts "core clock mux: [llength $mux_cells] cells and [llength $logic] gates of its own logic"
+
+set offset 0
+foreach inst [concat $mux_cells $logic] {
+  $inst setLocation [expr {round(($mux_x - 3.0 + ($offset % 6)) * $dbu)}] \
+    [expr {round(($mux_y - 0.27 * ($offset / 6)) * $dbu)}]
+  incr offset
 }
 detailed_placement
 
@@ -39,11 +140,34 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
 detailed_placement
 
 # each mux's functional clock input gets a buffer, so that the enable flops behind it hang on a tree; the
-# scan input gets its own below
+# scan input gets its own below. The flops hang on a second buffer, so that the gate that passes the clock
+# sees only its input buffer.
+# each gate's clock pin gets a small pair of inverters beside it, which drives that pin alone, so that the
+# gate sees the slews that the combine sees from it
+proc drive_gate {pin name} {
+  set gate [[sta::sta_to_db_pin [get_pins $pin]] getInst]
+  lassign [$gate getLocation] x y
+  buffer_loads [get_pins $pin] $::env(MUX_FLOP_BUFFER) $name [list [microns_of $x] [expr {[microns_of $y] + 0.27}]] \
+    $::env(GATE_DRIVER_PAIR)
+}
+
+proc buffer_mux_flops {buffer name} {
+  set net [get_nets -of_objects [get_pins [get_full_name $buffer]/Y]]
+  set flop_pins {}
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    if {![string match *u_gate* [get_full_name $pin]]} {
+      lappend flop_pins $pin
+    }
+  }
+  buffer_loads $flop_pins $::env(MUX_FLOP_BUFFER) $name
+}
+
 foreach port {core_clk reg_clk} {
   set loads [get_pins -of_objects [get_nets -of_objects [get_ports $port]] -filter "direction == input"]
-  buffer_loads $loads $::env(TRUNK_BUFFER) clkbuf_${port}_input
+  buffer_mux_flops [buffer_loads $loads $::env(TRUNK_BUFFER) clkbuf_${port}_input {} $::env(MUX_INPUT_PAIR)] clkbuf_${port}_flops
 }
+drive_gate u_core_mux.g_two.g_gate\[0\].u_gate/A clkbuf_core_clk_gate
+drive_gate u_reg_mux.g_two.g_gate\[0\].u_gate/A clkbuf_reg_clk_gate
 detailed_placement
 estimate_parasitics -placement
 
@@ -153,9 +277,13 @@ set scan_source [list [microns_of [$scan_pin_box xMax]] [microns_of [expr {([$sc
 set mux_scan_pins [get_pins -of_objects [get_nets -of_objects $scan_port] -filter "direction == input"]
 set core_scan_pins [lsearch -all -inline -glob [lmap pin $mux_scan_pins {get_full_name $pin}] u_core_mux.*]
 set reg_scan_pins [lsearch -all -inline -glob [lmap pin $mux_scan_pins {get_full_name $pin}] u_reg_mux.*]
-set core_scan [buffer_loads [get_pins $core_scan_pins] $::env(TRUNK_BUFFER) clkbuf_scan_core]
-repeat_towards $core_scan $scan_source $::env(TRUNK_BUFFER) $::env(REPEATER_STEP) clkbuf_scan_core
-set reg_scan [buffer_loads [get_pins $reg_scan_pins] $::env(TRUNK_BUFFER) clkbuf_scan_reg]
+set core_scan [buffer_loads [get_pins $core_scan_pins] $::env(TRUNK_BUFFER) clkbuf_scan_core {} $::env(SCAN_TRUNK_PAIR)]
+buffer_mux_flops $core_scan clkbuf_scan_core_flops
+repeat_towards $core_scan $scan_source $::env(TRUNK_BUFFER) $::env(REPEATER_STEP) clkbuf_scan_core $::env(SCAN_TRUNK_PAIR)
+set reg_scan [buffer_loads [get_pins $reg_scan_pins] $::env(TRUNK_BUFFER) clkbuf_scan_reg {} $::env(SCAN_TRUNK_PAIR)]
+buffer_mux_flops $reg_scan clkbuf_scan_reg_flops
+drive_gate u_core_mux.g_two.g_gate\[1\].u_gate/B clkbuf_scan_core_gate
+drive_gate u_reg_mux.g_two.g_gate\[1\].u_gate/B clkbuf_scan_reg_gate
 
 # the partitions' scan pins face the south edge: an H along the margin below them, fed from the west pin
 set scan_partition_pins [get_pins -of_objects [get_cells -filter "ref_name == $::env(TOP_PARTITION)"] -filter "name == scan_clk"]
@@ -168,11 +296,12 @@ foreach pin $scan_partition_pins {
 set halves {}
 dict for {side pins} $pairs {
   lassign [centre_of $pins] x
-  lappend halves [buffer_loads $pins $::env(TRUNK_BUFFER) clkbuf_scan_$side [list $x $margin_y]]
+  lappend halves [buffer_loads $pins $::env(TRUNK_BUFFER) clkbuf_scan_$side [list $x $margin_y] $::env(SCAN_TRUNK_PAIR)]
 }
 set scan_partitions [buffer_loads [get_pins [lmap half $halves {concat [get_full_name $half]/A}]] \
-  $::env(TRUNK_BUFFER) clkbuf_scan_partitions [list $centre_x $margin_y]]
-repeat_towards $scan_partitions $scan_source $::env(TRUNK_BUFFER) $::env(REPEATER_STEP) clkbuf_scan_partitions
+  $::env(TRUNK_BUFFER) clkbuf_scan_partitions [list $centre_x $margin_y] $::env(SCAN_TRUNK_PAIR)]
+repeat_towards $scan_partitions $scan_source $::env(TRUNK_BUFFER) $::env(REPEATER_STEP) clkbuf_scan_partitions \
+  $::env(SCAN_TRUNK_PAIR)
 detailed_placement
 
 # repair in every mode at both corners at once, against the constraints read again over the built trees
@@ -186,9 +315,14 @@ dict set groups scan_partitions [dict create clock scan_clk root $scan_partition
 dict set groups scan_core [dict create clock scan_clk root {} members $partition_pins]
 set core_in_shift [lindex [group_latency registers scan_clk shift_slow 400] 2]
 set partitions_in_shift [lindex [group_latency scan_core scan_clk shift_slow] 2]
-delay_group scan_registers scan_clk shift_slow $core_in_shift $::env(DELAY_STEP) $::env(DELAY_BUFFER)
+delay_group scan_registers scan_clk shift_slow $core_in_shift $::env(DELAY_STEP) $::env(DELAY_BUFFER) \
+  $::env(SCAN_DELAY_PAIR)
 delay_group scan_partitions scan_clk shift_slow [expr {$partitions_in_shift - $::env(PARTITION_TREE_GAP)}] \
-  $::env(DELAY_STEP) $::env(DELAY_BUFFER)
+  $::env(DELAY_STEP) $::env(DELAY_BUFFER) $::env(SCAN_DELAY_PAIR)
+
+# the buffers from the clock ports to the muxes become pairs of equal inverters, whose rise and fall delays
+# cancel where a buffer's two stages do not; the delays above were set with the buffers in place
+split_pairs
 detailed_placement
 estimate_parasitics -placement
 
