@@ -140,12 +140,45 @@ def test_power_up_from_known_state_fails(tmp_path):
     assert "FAIL none: the rate state starts at 0, not unknown" in result.stdout
 
 
+def run_duty_paths(folder):
+    return subprocess.run([sys.executable, str(ROOT / "verify" / "clocks" / "duty_paths.py"), "--top-netlist",
+                           str(folder / "top.v"), "--quad-netlist", str(folder / "quad.v"), "--sdf-dir",
+                           str(folder / "sdf"), "--delays", "max"], capture_output=True, text=True)
+
+
+def test_duty_paths_sum_the_stages(tmp_path):
+    sys.path.insert(0, str(CASES))
+    import duty_case
+    result = run_duty_paths(duty_case.write_case(tmp_path / "case"))
+    assert result.returncode == 0, result.stderr
+    # inverter pair -1.0 and -1.5, gate -5.0, combine -4.0 ps on every path
+    assert "u_quad0.u_link_mux from lnk_full_clk_0: high phase -11.50 ps" in result.stdout
+    assert "u_reg_mux from scan_clk: high phase -11.50 ps" in result.stdout
+    assert result.stdout.count("high phase -11.50 ps") == 16
+
+
+def test_duty_paths_fail_on_an_inverted_path(tmp_path):
+    sys.path.insert(0, str(CASES))
+    import duty_case
+    result = run_duty_paths(duty_case.write_case(tmp_path / "case", extra_inverter=0))
+    assert result.returncode != 0
+    assert "u_core_mux input 0: the path from core_clk inverts" in result.stderr
+
+
+def test_duty_paths_fail_on_a_missing_arc(tmp_path):
+    sys.path.insert(0, str(CASES))
+    import duty_case
+    result = run_duty_paths(duty_case.write_case(tmp_path / "case", drop_arc="u_reg_mux.g_two.u_combine"))
+    assert result.returncode != 0
+    assert "no SDF arc" in result.stderr and "u_reg_mux.g_two.u_combine" in result.stderr
+
+
 @pytest.mark.layout
 def test_bypassed_synchronizer_glitches(tmp_path):
     # the core mux's gate takes its enable straight from scan_en, past the
     # synchronizer and the falling-edge enable flop
     text = top_text()
-    pattern = r"(NAND2x1_ASAP7_75t_R \\u_core_mux\.g_two\.g_gate\[0\]\.u_gate  \(\.A\([^)]*\),\s*\.B\()([^)]*)(\))"
+    pattern = r"(NAND2x1_ASAP7_75t_\w+ \\u_core_mux\.g_two\.g_gate\[0\]\.u_gate  \(\.A\([^)]*\),\s*\.B\()([^)]*)(\))"
     bad, count = re.subn(pattern, r"\g<1>bypass_enable\g<3>", text, count=1)
     assert count == 1
     bad = add_before_end(bad, " wire bypass_enable;\n INVx1_ASAP7_75t_R bypass_inverter (.A(scan_en),\n    .Y(bypass_enable));\n")
@@ -250,7 +283,7 @@ def test_first_stage_enable_glitches(tmp_path):
     text = top_text()
     stage = re.search(r"DFFASRHQNx1_ASAP7_75t_R \\u_core_mux\.g_input\[0\]\.g_func\.u_sync1  \((?:[^;]*?)\.QN\(([^)]*)\)", text)
     assert stage
-    pattern = r"(NAND2x1_ASAP7_75t_R \\u_core_mux\.g_two\.g_gate\[0\]\.u_gate  \(\.A\([^)]*\),\s*\.B\()([^)]*)(\))"
+    pattern = r"(NAND2x1_ASAP7_75t_\w+ \\u_core_mux\.g_two\.g_gate\[0\]\.u_gate  \(\.A\([^)]*\),\s*\.B\()([^)]*)(\))"
     bad, count = re.subn(pattern, rf"\g<1>{stage.group(1)}\g<3>", text, count=1)
     assert count == 1
     netlist = tmp_path / "first_stage.v"

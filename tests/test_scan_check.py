@@ -381,8 +381,10 @@ def run_scan_check(folder, quad, flags, rate="full", top=TOP_NETLIST, goal="veri
 @pytest.mark.layout
 def test_simulation_fails_on_miswired_mux(tmp_path):
     assert QUAD_NETLIST.exists() and TOP_NETLIST.exists(), "the final netlists are missing: run the top and partition flows first"
-    full_rate = re.search(r"\\u_link_mux\.g_three\.g_gate\[0\]\.u_gate\s+\(\.A\(([^)]*)\)", QUAD_NETLIST.read_text()).group(1)
-    quad = damaged(tmp_path, QUAD_NETLIST, "quad.v", r"(\\u_link_mux\.g_three\.g_gate\[2\]\.u_gate\s+\(\.A\()[^)]*\)",
+    # each gate takes its clock on the pin by which the combine takes it: A for input 0, C for input 2
+    full_rate = re.search(r"\\u_link_mux\.g_three\.g_gate\[0\]\.u_gate\s+\([^;]*?\.A\(([^)]*)\)",
+                          QUAD_NETLIST.read_text()).group(1)
+    quad = damaged(tmp_path, QUAD_NETLIST, "quad.v", r"(\\u_link_mux\.g_three\.g_gate\[2\]\.u_gate\s+\([^;]*?\.C\()[^)]*\)",
                    rf"\g<1>{full_rate})")
     folder = tmp_path / "run"
     result = run_scan_check(folder, quad, "+rounds=0")

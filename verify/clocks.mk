@@ -61,6 +61,9 @@ define clocks_sdf
 	  --top-sdf $(1)/sdf/$(2)/top_layout.sdf --quad-sdf $(1)/sdf/$(2)/quad_layout.sdf --partition $(QUAD_TOP) \
 	  --instances $(CLOCKS_PARTITIONS) --out-top $(1)/sdf/$(2)/top.sdf --out-dir $(1)/sdf/$(2) \
 	  > $(1)/sdf/$(2)/check.log; status=$$?; cat $(1)/sdf/$(2)/check.log; exit $$status
+	$(run_python) verify/clocks/duty_paths.py --top-netlist $(1)/netlist/top.v --quad-netlist $(1)/netlist/quad.v \
+	  --sdf-dir $(1)/sdf/$(2) --delays $(clocks_delays_$(2)) --label $(2) > $(1)/sdf/$(2)/duty_paths.txt
+	tail -1 $(1)/sdf/$(2)/duty_paths.txt
 endef
 
 # folder, corner, testbench and its plusargs; the exit status and the state of
