@@ -3,8 +3,9 @@ Salalah-LRM design review
 =========================
 
 The table lists the failing cases found in the plan before design work
-(DR-1 to DR-18), in its second review (SR-1 to SR-6) and in the review of
-the test mode and pulse limiter (TR-1 to TR-10), the fix, and the
+(DR-1 to DR-18), in its second review (SR-1 to SR-6), in the review of
+the test mode and pulse limiter (TR-1 to TR-10) and in the review of the
+matched clock path at the muxes (DC-1 to DC-3), the fix, and the
 test or run that checks each case now. Each case was worked through as a
 concrete example, and no requirement was eased. Test runs are those of
 Salalah-LRM specification, Verification, and model runs those of the protocol
@@ -248,9 +249,9 @@ marked planned have no run yet.
      - serious
      - ``scan_en`` changes only in the middle of a ``scan_clk`` low phase, at
        least 2 ns from either edge (Salalah-LRM interface, Scan).
-     - ``scan`` and ``verify-scan`` keep to the rule at random phase. The route
-       of ``scan_en`` to the six muxes is not measured against the 2 ns
-       (Open).
+     - ``scan`` and ``verify-scan`` keep to the rule at random phase.
+       ``verify-scan-enable`` times the route of ``scan_en`` to the six muxes
+       against the 2 ns.
    * - TR-2
      - The documents named only the enable flops as cleared by ``rst_por_n``. A
        domain scan enable left at 1 would lock the functional clock at
@@ -304,7 +305,8 @@ marked planned have no run yet.
      - The budget is stated in the interface and the pin's clock corrected to
        ``scan``.
      - ``verify-scan`` with SDF at SS (capture responses equal the reference).
-       The budget itself is not measured by timing (Open).
+       ``verify-scan-enable`` times the enable to every scan flop against the
+       budget.
    * - TR-8
      - The stated edge counts (within 3 edges, restart at the next falling
        edge) did not match the synchronizers.
@@ -326,3 +328,39 @@ marked planned have no run yet.
        measured.
      - ``verify-clock-switch`` (duty error and shortest phases, in the capture
        windows too).
+   * - DC-1
+     - With ideal 50% sources, a mux input that runs alone gives a high phase
+       of half the period less its duty-cycle error and a low phase of half
+       the period plus it, so any error of either sign puts one phase under
+       the floor. The equal stages cancel only with equal loads and input
+       slews, and the structure leaves small differences: an inverter pair
+       whose second stage drives the gate, the gate's input from an
+       inverter where the combine's comes through the gate's series
+       transistors, the root buffer's load against a gate's, and the node
+       where the flop buffer branches off.
+     - serious
+     - The floor stands as the plan states it. The structure is the best of
+       three attempts (run record Salalah-LRM: duty-cycle distortion at the
+       clock muxes), and the residual error is listed as missed with its
+       figure (``clock-min-phase``). The switch simulation reports the error
+       of every mux input at SS and FF apart from the phases that switches
+       make, and ``verify/clocks/duty_paths.py`` gives each stage's share and
+       fails on a path that inverts.
+     - ``verify-clock-switch`` (shortest phase against the floor, duty error
+       per input).
+   * - DC-2
+     - ``rst_por_n`` released inside the recovery window of a first
+       synchronizer stage lets that stage take the request one edge late, so
+       the output starts at the fourth rising edge, not within 3.
+     - minor
+     - The interface and the specification state 4 rising edges, and 3 unless
+       the release falls in that window.
+     - ``verify-power-up`` (release at a random phase; the window itself is
+       not swept, and timing checks report without making a flop unknown).
+   * - DC-3
+     - The domain scan enable must reach every flop of its domain within 2
+       functional periods after the third ``scan_clk`` pulse, and no mode
+       times that path.
+     - minor
+     - Measured on the final layouts, with the same bound as TR-7.
+     - ``verify-scan-enable``.

@@ -338,9 +338,11 @@ Reset              While asserted                            After it ends
                    registers keep their state.               request once the core side of the
                                                              handshake is idle.
 ``rst_por_n``      Clears the enable flops of all clock      Each mux starts on its selected input
-                   muxes, which stops all clocks inside the  within 3 edges of it, every link mux on
-                   block at once, and sets every partition   ``lnk_full_clk``. ``rst_por_n`` is for
-                   to full rate.                             power-up only.
+                   muxes, which stops all clocks inside the  within 4 rising edges of it (3 unless
+                   block at once, and sets every partition   the release falls in the first stage's
+                   to full rate.                             recovery window), every link mux on
+                                                             ``lnk_full_clk``. ``rst_por_n`` is for
+                                                             power-up only.
 =================  ========================================  ========================================
 
 The core domain clears the CRC and loss counts of the lanes of partition q on

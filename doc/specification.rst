@@ -114,12 +114,33 @@ clock tree that serves all modes with the same buffers.
 Each input has an enable synchronizer clocked by that input, two stages on the
 rising edge and the enable flop on the falling edge. The enables are
 interlocked so that at most one is on. The gating and combining stages are
-NAND gates of one kit cell per mux (NAND2 in the top, NAND3 in the partition),
-so that rise and fall delays largely cancel and the output duty cycle follows
-the input. The two stages drive different loads, the combining stage the
-clock tree root, so the cancelling is not exact. The duty-cycle error and the
-shortest phases are measured on the final netlists by the clock switch
-simulation (Verification).
+NAND gates of one kit cell per mux (NAND2x1 in LVT in the top, NAND3x2 in RVT
+in the partition), so that the rise and fall delays of the two stages cancel
+and the output duty cycle follows the input. The mux output is the combining
+stage's output.
+
+Two equal stages cancel only where they switch through the same transistors
+and see the same loads and input slews. Each gate therefore takes its clock on
+the pin by which the combine takes that gate's output (input 0 on A, input 1
+on B, input 2 on C). The combine drives a single buffer beside it, the root of
+the clock tree, whose input load is near a gate's. Each gate's clock pin is
+driven by a pair of small SLVT inverters beside it (INVx1), which drives that
+pin alone, so that the gate receives slews like those that it passes to the
+combine. The mux's flops take the input through a buffer of their own, from the node
+that feeds that pair, so that the enable still changes well after the gate's
+clock pin has fallen (by the flop buffer and clock-to-output less the pair's
+delay, over 20 ps at either corner).
+Between each clock port and that pair, the clock path is built of pairs of
+equal SLVT inverters (INVx4 at the partition's inputs, INVx8 at the top's
+inputs and along the scan clock's route, and INVx2 in the scan clock's delay
+chains), because a buffer's two stages differ and each buffer adds its own
+error. In layout 15, built with buffers, the error reached 3.6 ps on a
+full-rate input and 39 ps on ``scan_clk`` at the register mux, at SS. The
+cells were chosen by a sweep of the kit's NAND and inverter cells at SS and FF
+(run record Salalah-LRM: duty-cycle distortion at the clock muxes). The
+residual duty-cycle error and the shortest phases are measured on the final
+netlists by the clock switch simulation (Verification), against half the
+faster selected period with no tolerance.
 
 The mux flops are non-scan and are cleared asynchronously by ``rst_por_n``
 alone: both synchronizer stages of every input, the enable flops, the domain
@@ -128,7 +149,8 @@ through a domain reset and the synchronous resets behind it get their edges.
 In the plan a domain reset cleared them, which stopped the clock that its own
 reset needed and could cut a clock phase short.
 After ``rst_por_n`` only the selected input is needed to start the output,
-within 3 of its edges, so a stopped input cannot lock a mux.
+within 4 of its rising edges (3 unless the release falls in the recovery
+window of the first synchronizer stage), so a stopped input cannot lock a mux.
 
 The mux also sequences its domain's scan enable. Entering shift, the
 functional clock is disabled, then the domain scan enable rises, then
