@@ -924,18 +924,26 @@ Target                     What it measures
                            against Clock trees
 ``verify-scan``            every scan chain traced through both netlists and flushed without
                            delays, then a random load, a capture with ``test_mode`` high and
-                           an unload entering shift at a random phase, from X without delays
-                           and with SDF at SS and FF (three seeds each). Each mux output must
-                           give exactly 2 pulses, and every unloaded bit must equal a
-                           reference with 2 pulses per domain, but for the flops that a
-                           crossing between domains masks
+                           an unload entering shift at a random phase, at full and at reduced
+                           rate, from X without delays and with SDF at SS and FF (three seeds
+                           each). The loads hold the resets from other domains inactive, which
+                           the capture model proves. Each mux output must give exactly 2
+                           pulses one period of its input apart, and every unloaded bit must
+                           equal a reference with 2 pulses per domain, but for the flops that
+                           a crossing between domains masks
+``verify-scan-enable``     ``scan_en`` from its pin to the first synchronizer stage of the six
+                           muxes against the interface's 2 ns window, and each domain scan
+                           enable to every scan flop of its domain against the first capture
+                           pulse and the last shift edge, in flat timing at SS and FF
 ``verify-clock-switch``    200 switches of the six clock muxes at random phase between rates
                            and into and out of shift, with stopped inputs and resets at
                            random phase, and scan tests in which every capture with
                            ``test_mode`` high must give exactly 2 pulses at each mux output,
-                           on the final netlists with SDF at SS and FF. It reports the
-                           shortest phases, glitches, unknowns and the duty-cycle error, in
-                           the capture windows too
+                           on the final netlists with SDF at SS and FF. Every phase is judged
+                           against half the faster selected period with no tolerance, and
+                           the run reports the shortest phases, glitches, unknowns and the
+                           duty-cycle error, in the capture windows too, with each stage's
+                           share of that error
 ``verify-power-up``        four-state simulation from power-up with SDF at SS and
                            ``test_mode`` low, in which no control output, mux output, mux
                            enable, test mode synchronizer or pulse count flop may stay

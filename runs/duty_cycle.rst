@@ -1,0 +1,165 @@
+Salalah-LRM: duty-cycle distortion at the clock muxes
+=====================================================
+
+The plan allows no phase at a mux output under half the faster selected
+period. With the floor judged exactly (``verify-clock-switch`` from commit
+ea19200), layout 15 fails at every mux output at SS and FF. This record gives
+the cause, three attempts at the structure of the clock path, each judged on
+a layout by the clock switch simulation at SS and FF, and what still limits
+the result.
+
+Each attempt's layout was built to GDS in a working copy of its own with
+``make THREADS=4 backend-quad abstract-quad backend-top`` and simulated with
+``make verify-clock-switch`` (seed 1, 200 switch events). The stage sums come
+from ``verify/clocks/duty_paths.py`` on the SDF of the same runs, and their
+totals equal the simulated errors to 0.1 ps in every case. The cell sweep is
+``runs/duty_sweep/sweep.py`` (a static timing session with an ideal port and
+no wires). The release layouts are built again from the committed files; their
+figures are in the run record Salalah-LRM: whole sign-off and the project's
+measurements.
+
+Cause
+-----
+
+The simulation's sources are ideal, so each input's duty error is the
+difference of the falling and rising edges' delays from the port to the mux
+output, and one phase falls short by exactly that. In layout 15 the gate and
+the combine nearly cancel each other, and every buffer adds its own error of
+the same sign at SS, since a buffer's two stages differ:
+
+.. code-block:: none
+
+   u_core_mux from core_clk: high phase +2.33 ps (SS)
+     clkbuf_core_clk_input6295          BUFx16f_ASAP7_75t_SL  A-Y  16.08  17.57  +1.49
+     u_core_mux.g_two.g_gate[0].u_gate  NAND2x1_ASAP7_75t_R   A-Y  15.14  21.21  +6.07
+     u_core_mux.g_two.u_combine         NAND2x1_ASAP7_75t_R   A-Y  23.92  18.70  -5.23
+   u_reg_mux from scan_clk: high phase +39.15 ps (SS)
+     delay_scan_registers_*             24 x BUFx4f_ASAP7_75t_SL    +1.36 to +1.47 each
+
+On the partition's reduced-rate and scan inputs the gate switches on pin A
+and the combine on pin B or C, which are different transistors of the stack
+(``lnk_red_clk`` gate +5.74, combine -7.78 ps). At FF the buffers add almost
+nothing, so the error changes sign between the corners and no fixed offset
+can cancel it.
+
+Attempt 1: the gate and combine matched
+---------------------------------------
+
+Each gate takes its clock on the pin by which the combine takes its output,
+the combine drives one buffer of a gate's load beside it (BUFx6f RVT in the
+partition, the top's BUFx4f SLVT already was), and the mux flops take the
+input through a buffer of their own so that the gate's driver sees the gate
+alone. Cells and places are otherwise those of layout 15.
+
+The errors rose on the partition's inputs. With the light root buffer the
+combine's fall became faster than the gate's (``lnk_full_clk`` gate +5.76,
+combine -3.73 ps), so the heavy tree root of layout 15 had partly made up for
+the gate's faster input slew. Equal loads alone do not cancel two stages whose
+input slews differ.
+
+Attempt 2: inverter pairs in place of buffers
+---------------------------------------------
+
+Every buffer from a clock port to a mux (the input buffers, the scan clock's
+repeaters and delay chains) is placed as before and then split into two equal
+SLVT inverters (``flow/pairs.tcl``): INVx8 at the top's inputs and repeaters,
+INVx2 in the delay chains and at the partition's inputs. A repeater's second
+inverter goes halfway to the next, so that both drive equal wires. The mux is
+that of layout 15.
+
+The scan clock's error at the register mux fell from +39.1 to +0.4 ps at SS:
+in the delay chains the two inverters of a pair now give +0.79 and -0.80 ps.
+Where the second inverter of a pair drives a longer wire or a larger load
+than the first, the pair leaves an error of its own (a chain's last pair -2.37
+and +0.79, the H to the partitions -4.74 and +5.64 ps), and the partitions'
+scan input went to -8.4 ps. The first layout of this attempt stopped in the
+tree stage: its partition inputs carried 3.1 fF, the top's placement had put
+repeaters on ``scan_clk``, and the tree stage could not take those loads over.
+
+Attempt 3: matched drivers, cells from a sweep
+----------------------------------------------
+
+From the first two: the gate must see input slews like those that it passes
+to the combine, and every pair must drive equal loads. The sweep ranked NAND3x2
+RVT in the partition and NAND2x1 LVT in the top, each driven by an SLVT
+inverter pair, under 0.5 ps with an ideal port. Each gate pin now has a pair
+of its own beside it, which drives that pin alone; the partition's root buffer
+is a BUFx16f SLVT, whose input is as heavy as a NAND3x2 pin. A first layout
+with INVx1 pairs (3a in the table) showed the pairs' unequal loads as the
+largest term (+1.15 and -2.83 ps for the gate pair, which drives a 2.2 fF pin
+from a 0.6 fF one). The pairs were then taken to the gate pin's size (INVx4
+ahead of a NAND3x2, 2.33 against 2.21 to 2.46 fF, and INVx2 ahead of the top's
+NAND2x1), the partition's input pair to INVx4, and its flops' buffer, which the input
+pair's second inverter drives beside the gate pair, to a BUFx2, so that both
+inverters of that pair drive about one INVx4 input. The gate pair now gives
++1.05 and -1.05 ps.
+
+The layout of 3a also read -25.2 ps on the core mux's half-cycle path from
+the synchronizer to the enable flop, the top's worst path in layout 15
+(+0.5 ps). The mux's own gates, which synthesis names apart from the mux, had
+been placed away from it: in 3a a gate of the enable's logic sat 180 um west
+and 120 um south of the flops, and in layouts 15 and 3a the enable's last
+driver 40 to 55 um south of the flop.
+The tree stage now places them with the mux's cells. A second build of 3a
+with that change read +41.1 ps in the flow's final timing, and attempt 3
++83.8 ps. The top's tree stage also removes any repeaters that the placement
+left on ``scan_clk`` before it builds that clock's distribution.
+
+Result
+------
+
+Duty error in ps at SS / FF, worst sample of the steady windows
+(``u_quad<q>`` gives quad 0; quads 2 and 3 differ on ``scan_clk`` only):
+
+====================  ============  ============  ============  ===========  ===========  ===========
+mux output            input         layout 15     attempt 1     attempt 2    attempt 3a   attempt 3
+====================  ============  ============  ============  ===========  ===========  ===========
+u_quad<q>.u_link_mux  lnk_full_clk  +3.6 / -1.3   +4.9 / -0.5   -0.8 / -1.9  -1.7 / -0.9  +0.8 / -0.8
+u_quad<q>.u_link_mux  lnk_red_clk   +0.8 / -2.5   +2.7 / -0.8   -3.9 / -3.2  -4.4 / -0.7  -1.9 / -1.3
+u_quad<q>.u_link_mux  scan_clk      +24.9 / +3.9  +29.2 / +8.0  -8.4 / -2.2  -8.2 / +1.6  -3.9 / +2.8
+u_core_mux            core_clk      +2.3 / +0.5   -1.8 / +0.2   -4.0 / +0.1  -1.5 / -0.4  -1.6 / -0.5
+u_core_mux            scan_clk      +12.8 / +6.9  +14.4 / +5.3  +2.9 / +2.1  +1.3 / +0.5  -1.2 / +0.2
+u_reg_mux             reg_clk       +4.0 / +3.0   +4.3 / +3.2   +3.3 / +4.2  +1.9 / +3.9  +1.0 / +2.7
+u_reg_mux             scan_clk      +39.1 / +2.3  +41.6 / +0.8  +0.4 / +1.6  -1.3 / -0.1  -0.6 / -0.5
+====================  ============  ============  ============  ===========  ===========  ===========
+
+Shortest phase in ps over the whole run, and the worst margin to the floor of
+any mux output (a ``scan_clk`` input at SS in every layout):
+
+=============================  =========  =========  =========  ==========  =========
+figure                         layout 15  attempt 1  attempt 2  attempt 3a  attempt 3
+=============================  =========  =========  =========  ==========  =========
+link muxes at full rate, SS    496.4      495.1      499.2      498.3       499.2
+link muxes at full rate, FF    498.7      499.5      498.1      499.0       499.2
+``u_core_mux``, SS             497.7      498.3      496.0      498.6       498.5
+``u_core_mux``, FF             499.5      499.8      499.9      499.6       499.6
+``u_reg_mux``, SS              1996.0     1995.7     1996.7     1998.1      1999.0
+``u_reg_mux``, FF              1997.0     1996.8     1995.8     1996.1      1997.4
+worst margin to the floor      -39.1      -41.6      -8.7       -8.2        -5.1
+=============================  =========  =========  =========  ==========  =========
+
+Attempt 3 is the structure taken. Every functional input's error is at most
+2.7 ps at either corner and every ``scan_clk`` input's 5.1 ps, from 4.0 and
+39.1 ps in layout 15, but the floor is still missed at every mux output, and
+``clock-min-phase`` stays open with these figures.
+
+What limits it
+--------------
+
+The stage sums of attempt 3 name the remaining terms:
+
+- The first NAND stage sees an inverter's slews, the second a NAND's: on
+  ``lnk_red_clk`` the gate gives +6.90 and the combine -8.61 ps at SS. The
+  sweep shows the same term with an ideal port for every cell and driver that
+  it tries, between -1.9 and +7.1 ps, and smallest where it changes sign
+  between SS and FF.
+- A pair whose first inverter is fed by a long wire and whose second drives a
+  short one (the top's ``reg_clk`` input pair at FF, +4.16 and -1.10 ps), and
+  the ends of the scan clock's H (-4.52 and +1.89 ps).
+
+Exact cancelling needs equal slews as well as equal loads at every pair, at
+both corners, which no choice of the kit's cells gives. Not tried: a driver
+chain of the NAND cell itself, which moves the same slew change to its first
+stage (the sweep gives equal errors for chains of 2 and 4 NANDs), and an
+inverting mux with an inverted tree, which changes the clock's edge at every
+flop.
