@@ -10,12 +10,15 @@ bench_macro_models = $(foreach macro,$(TOP_MACROS) $(QUAD_MACROS),models/$(macro
 
 .PHONY: bench-scan
 
+# the kit's models carry the RVT names only, and the clock muxes take LVT cells too
 bench-scan:
 	rm -rf $(BENCH_SCAN_DIR) && mkdir -p $(BENCH_SCAN_DIR)
+	$(run_python) verify/clocks/prepare.py cells $(BENCH_CELL_MODELS) $(BENCH_SCAN_DIR)/cells > $(BENCH_SCAN_DIR)/cells.log
 	status=0; \
 	for seed in $(BENCH_SCAN_SEEDS); do \
 	  $(run_simulation) $(call simulation_options,2,salalah_lrm_tb,tb) $(call simulation_seed,$$seed) \
-	    $(bench_files) $(bench_macro_models) $(BENCH_CELL_MODELS)/asap7sc7p5t_*.v tb/salalah_lrm_tb.sv \
+	    $(bench_files) $(bench_macro_models) $(BENCH_CELL_MODELS)/asap7sc7p5t_*.v $(BENCH_SCAN_DIR)/cells/*.v \
+	    tb/salalah_lrm_tb.sv \
 	    +test=scan +seed=$$seed > $(BENCH_SCAN_DIR)/seed_$$seed.log 2>&1 || status=1; \
 	  grep -q '^BENCH PASS' $(BENCH_SCAN_DIR)/seed_$$seed.log || status=1; \
 	  echo "scan run, seed $$seed: $$(grep -m1 -E '^BENCH (PASS|FAIL)' $(BENCH_SCAN_DIR)/seed_$$seed.log || echo no verdict)"; \
