@@ -16,3 +16,11 @@ quad_full_6,ba780b3,lrm_quad,final,68.8,0.0,8.6,0,0,1743.2,"build/signoff/quad_f
 top_full_14,ba780b3,salalah_lrm,final,9.2,0.0,5.9,0,0,4679.9,"build/signoff/top_full, layout 14: SIGNOFF FAIL on crossings (the power-on reset into the limiter's flops), which passed (15 of 15) once listed as static at 7af870b; the clock switch simulation then saw 3 capture pulses from the core mux at SS, so the layout was replaced"
 quad_full_7,04acfd6,lrm_quad,final,86.0,0.0,12.2,0,0,1755.3,"build/signoff/quad_full, layout 15 (the count reads a copy of the enable flop), clean clone: SIGNOFF PASS, 27 checks, recorded; --release SIGNOFF PASS, 28 checks; IR 0.77%, 30.9 mW, 2,079 hold buffers, die 4,018 um2 (goal 4,100)"
 top_full_15,04acfd6,salalah_lrm,final,0.5,0.0,8.3,0,0,4685.4,"build/signoff/top_full, layout 15 with the setup and hold ECO, clean clone: SIGNOFF PASS, 28 checks incl. levels and goals, recorded; IR 0.90%, 196.0 mW, 4,923 hold buffers, die 86,520 um2 (goal 88,300); worst setup the core mux's half-cycle path to its enable (0.5 ps), 18.1 ps flat"
+quad_att_1,ea19200,lrm_quad,final,20.7,0.0,13.3,,,,"layout 16, duty-cycle attempt 1 (working copy of ea19200 with the gate and combine matched): flow's final timing; clock switch simulation link errors +4.9/-0.5 ps (full), +2.7/-0.8 (reduced), +29.2/+8.0 (scan) at SS/FF; run record Salalah-LRM: duty-cycle distortion at the clock muxes"
+top_att_1,ea19200,salalah_lrm,final,-0.7,-1.5,14.7,,,,"layout 16: flow's final timing; core_clk -1.8/+0.2 ps, reg_clk +4.3/+3.2, scan at the reg mux +41.6/+0.8; worst margin to the floor -41.6 ps"
+quad_att_2,ea19200,lrm_quad,final,46.7,0.0,12.7,,,,"layout 17, attempt 2 (inverter pairs in place of buffers, mux of layout 15): link errors -0.8/-1.9 (full), -3.9/-3.2 (reduced), -8.4/-2.2 (scan)"
+top_att_2,ea19200,salalah_lrm,final,0.8,0.0,14.4,,,,"layout 17: the first build stopped in the tree stage on repeaters that the placement had put on scan_clk; reg mux scan error +39.1 to +0.4 ps at SS; worst margin to the floor -8.7 ps"
+quad_att_3a,ea19200,lrm_quad,final,5.0,0.0,12.9,,,,"layout 18, attempt 3a (NAND3x2 gate and combine, INVx1 gate drivers): link errors -1.7/-0.9 (full), -4.4/-0.7 (reduced), -8.2/+1.6 (scan)"
+top_att_3a,ea19200,salalah_lrm,final,-25.2,-50.4,15.3,,,,"layout 18: the core mux's half-cycle path from its synchronizer to its enable missed by 25.2 ps with the mux's own gates placed away from it; the same layout built again with them placed by the mux read +41.1 ps (hold 8.4)"
+quad_att_3,b6bd822,lrm_quad,final,4.8,0.0,14.2,,,,"layout 19, attempt 3 as committed, built with 4 threads: link errors +0.8/-0.8 (full), -1.9/-1.3 (reduced), -3.9/+2.8 (scan)"
+top_att_3,b6bd822,salalah_lrm,final,83.8,0.0,10.0,,,,"layout 19: core_clk -1.6/-0.5 ps, reg_clk +1.0/+2.7, scan -1.2/+0.2 and -0.6/-0.5; worst margin to the floor -5.1 ps (scan_clk at quads 2 and 3, SS); shortest full-rate phase 499.2 ps"
