@@ -187,13 +187,14 @@ def test_bypassed_synchronizer_glitches(tmp_path):
 
     result, output = run_make("verify-clock-switch", tmp_path / "good", CLOCKS_CORNERS="none", CLOCKS_SWITCHES=SWITCHES)
     good = (tmp_path / "good" / "switch" / "report.txt").read_text()
-    assert row(good, "u_core_mux")[4] == "0", output
+    # columns: name, switches, high, low, margin, short, glitches
+    assert row(good, "u_core_mux")[6] == "0", output
 
     result, output = run_make("verify-clock-switch", tmp_path / "bad", TOP_NETLIST=netlist, CLOCKS_CORNERS="none",
                               CLOCKS_SWITCHES=SWITCHES)
     assert result.returncode != 0
     report = (tmp_path / "bad" / "switch" / "report.txt").read_text()
-    assert int(row(report, "u_core_mux")[4]) > 0, output
+    assert int(row(report, "u_core_mux")[6]) > 0, output
     assert "FAIL none: u_core_mux glitches" in report
     assert "clock switch: FAIL" in report
 
