@@ -9,8 +9,8 @@ facing its four PHY quads, quad q under partition ``u_quad<q>`` and
 register port, resets, schedule input and test pins on the west edge.
 
 The block is 402.57 x 214.92 um (86,520 um2), and each partition 89.64 x
-44.82 um (4,018 um2), the outlines of the released layouts (runs quad_full_7
-and top_full_15). The width follows the partition width W as
+44.82 um (4,018 um2), the outlines of the released layouts (runs quad_full_8
+and top_full_16). The width follows the partition width W as
 4W + 3 x 11.34 + 10 um (Salalah-LRM specification, Floorplan), which gives
 402.57 um for W = 89.64 um. The partition's outline is set by its
 synthesized area at 54% utilization on a 2:1 die, so a change to the
@@ -60,7 +60,7 @@ Signal pins of ``lrm_quad`` are on M5 and its supply pins on M6. The
 partition is 89.64 um wide and is sliced by lane, so each lane owns a quarter
 of the core width (21.87 um) and its pins are spread over its slice in bit
 order, bit 0 at the west. The positions below are those of the abstract of
-run quad_full_7.
+run quad_full_8, whose pins lie where those of quad_full_7 did.
 
 =====================  =============================================================
 South edge             Pins, west to east
@@ -138,7 +138,10 @@ Clock                 Frequency  Requirement
 
 Each clock reaches its port with 50% duty. The clock muxes keep the duty of
 their inputs, so a source's duty error passes into the block and adds to the
-block's own residual error.
+block's own residual error, which the clock switch simulation measures from
+each port to its mux output (at most 2.7 ps on a functional input and 5.1 ps
+on ``scan_clk`` in the layout of the matched clock path, run record
+Salalah-LRM: duty-cycle distortion at the clock muxes).
 
 Common frequency reference
 --------------------------
@@ -200,8 +203,8 @@ The static IR-drop limit of 2.5% per rail is shared between the levels: 1.0%
 inside a partition, from its M6 supply pins, and 1.5% at the top, from the
 ends of its M7 straps. The chip's grid must hold its own share so that the
 three add up within its budget. The released layouts drop 0.77% in the
-partition (quad_full_7) and 0.90% at the top (top_full_15), with the
-workload's activity at TT: 30.9 mW for each partition and 196.0 mW for the
+partition (quad_full_8) and 0.90% at the top (top_full_16), with the
+workload's activity at TT: 31.0 mW for each partition and 196.7 mW for the
 block with its four partitions.
 
 These figures, the hold margins at macro inputs, and every arc to or from a

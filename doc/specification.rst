@@ -593,14 +593,14 @@ routed on M1 to M6 with its supply pins on M6.
 ==========================================  =========  ===========================
 Item                                        Plan       Built (run)
 ==========================================  =========  ===========================
-cells at synthesis                          22,000     8,948 (quad_full_7)
+cells at synthesis                          22,000     8,946 (quad_full_8)
 registers                                              2,093 (first_synthesis)
 die                                         116 x 58   89.64 x 44.82 um
-                                                       (quad_full_7)
+                                                       (quad_full_8)
 core                                                   87.48 x 42.66 um
-                                                       (quad_full_7)
+                                                       (quad_full_8)
 utilization at placement                    54%        54.2% (quad_place_1)
-area used after route                                  58.7% (quad_full_7)
+area used after route                                  59.4% (quad_full_8)
 ==========================================  =========  ===========================
 
 The partition is sliced by lane from west to east, four slices of 21.87 um.
@@ -627,7 +627,7 @@ first top placement (top_first_place) was made on the plan's outline of the
 partition (116.1 x 58.32 um), since no routed partition existed yet. With
 channels of 11.34 um it came to 508.4 x 214.9 um. With the routed partition
 (W = 89.64 um) the rule gives 402.57 um, the outline of the released top,
-402.57 x 214.92 um (top_full_15). The height is the plan's stack of bands, on
+402.57 x 214.92 um (top_full_16). The height is the plan's stack of bands, on
 whole rows.
 
 ===================================================  =====
@@ -667,7 +667,7 @@ The top routes to M7. One third of the M7 tracks across the whole block, over
 the partitions too, is reserved for chip routes by routing blockages in
 vertical stripes between the top's M7 strap pairs (pitch 19.2 um). The
 released top reserves 33.9% of the tracks in 41 stripes, with no wire in
-them (``verify-layout``, layout 15). The top's
+them (``verify-layout``, layout 20). The top's
 supply pins are M7 straps outside those stripes, which join each partition's
 M6 straps.
 
@@ -719,19 +719,18 @@ Link clocks
 The limit is 420 ps from the partition pin through the mux, at both rates and
 in shift, with 80 ps of skew in each partition domain. The three mux inputs
 enter together at the south centre, so the modes differ only in the short
-path from each pin to the mux. The tree is built at about 213 ps at SS
-(quad_full_7, flow figures), from the mux with the strongest buffers. The
-mux cells are held in a region at the south centre, and the mux's own flops
-hang on a second buffer of each input, so that the gate that passes the clock
-sees only its input buffer.
+path from each pin to the mux. The tree is built at about 234 ps at SS
+(quad_full_8, flow figures), from the mux's root buffer with the strongest
+buffers. The mux cells are held in a region at the south centre, and the
+clock path from each pin to the mux is built as Clock muxes describes.
 
 ==================  =====================  ======  =====
 Tree at SS          Registers              Mean    Skew
 ==================  =====================  ======  =====
-``lnk_full_clk``    210.6 to 215.3 ps      213.1   4.7
-``lnk_red_clk``     216.2 to 220.9 ps      218.7   4.7
-``core_clk``        127.6 to 136.9 ps      132.9   9.3
-``scan_clk``        127.6 to 224.1 ps
+``lnk_full_clk``    230.4 to 236.9 ps      233.5   6.5
+``lnk_red_clk``     237.6 to 244.1 ps      240.7   6.5
+``core_clk``        125.5 to 134.3 ps      129.3   8.9
+``scan_clk``        125.5 to 252.6 ps
 ==================  =====================  ======  =====
 
 In shift ``scan_clk`` reaches the registers of both trees. The plan's 360 ps
@@ -745,9 +744,11 @@ partitions must restore that balance.
 Hold buffers
 ------------
 
-The partition of run quad_full_7 holds 2,079 hold buffers and the top of run
-top_full_15 4,923, against about 1,700 and 1,250 planned. Most have one of two
-causes. The PHY words may change at the rising edge of their link clock at
+The partition of run quad_full_8 holds 2,220 hold buffers and the top of run
+top_full_16 5,841, against about 1,700 and 1,250 planned (quad_full_7 and
+top_full_15, before the matched clock path at the muxes, held 2,079 and
+4,923; the cause of the rise is not analysed). Most have one of two causes
+(layout 15). The PHY words may change at the rising edge of their link clock at
 the top's pins, while the capturing flop sits at the end of the partition's
 link tree, 116 ps later at FF, so every one of the 528 PHY bits is delayed by
 about 80 ps between the two levels: 1,127 of the top's buffers stand ahead of
@@ -820,8 +821,8 @@ Macro                    Power, estimate   Per level
 Cell power comes from the activity of the workload run. A partition's analysis
 feeds it at its M6 supply pins, and the top's at the ends of its M7 straps on
 the north and south edges. The partition drops 0.77% (VSS, 0.66% on VDD) at
-30.9 mW (quad_full_7), and the top 0.90% at 196.0 mW with its four
-partitions (top_full_15), both estimates since the macros' power is only what
+31.0 mW (quad_full_8), and the top 0.90% at 196.7 mW with its four
+partitions (top_full_16), both estimates since the macros' power is only what
 their Liberty files state.
 
 
@@ -837,7 +838,7 @@ Item                                 Plan              Built (run)
 ===================================  ================  ============================
 partition cells at synthesis         22,000            8,947 (first_synthesis)
 partition cells placed                                 about 9,250 (first_synthesis)
-hold buffers added after the tree    1,700, estimate   2,079 (quad_full_7)
+hold buffers added after the tree    1,700, estimate   2,220 (quad_full_8)
 partition cells after route                            about 11,000
                                                        (first_synthesis)
 partition SLVT share, placed                           0.1% (quad_place_1)

@@ -3,10 +3,21 @@ Salalah-LRM: duty-cycle distortion at the clock muxes
 
 The plan allows no phase at a mux output under half the faster selected
 period. With the floor judged exactly (``verify-clock-switch`` from commit
-ea19200), layout 15 fails at every mux output at SS and FF. This record gives
-the cause, three attempts at the structure of the clock path, each judged on
-a layout by the clock switch simulation at SS and FF, and what still limits
-the result.
+ea19200, run on layout 15 rebuilt from commit 3670a1d), layout 15 fails at
+every mux output at SS and FF, with 9,148 to 33,323 phases under the floor
+per output and corner and a shortest full-rate phase of 496.4 ps:
+
+.. code-block:: none
+
+   FAIL SS: u_quad0.u_link_mux phases under half the faster selected period: 26249,
+     first: SHORT name=u_quad0.u_link_mux time=36619.613 level=0 phase=496.412 floor=499.987
+   FAIL SS: u_reg_mux phases under half the faster selected period: 9195,
+     first: SHORT name=u_reg_mux time=47929.217 level=0 phase=1996.028 floor=2000.011
+   clock switch: FAIL
+
+This record gives the cause, three attempts at the structure of the clock
+path, each judged on a layout by the clock switch simulation at SS and FF, and
+what still limits the result.
 
 Each attempt's layout was built to GDS in a working copy of its own with
 ``make THREADS=4 backend-quad abstract-quad backend-top`` and simulated with

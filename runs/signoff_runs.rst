@@ -11,6 +11,75 @@ minutes to GDS and its whole sign-off 10 to 12, the top about 10 minutes to
 GDS and 38 minutes of sign-off. The layouts are numbered on from
 ``runs/top_first_route.rst``.
 
+Release 1.1
+-----------
+
+The released layouts are layout 20 (quad_full_8 and top_full_16), the RTL and
+flow with the matched clock path at the muxes (run record Salalah-LRM:
+duty-cycle distortion at the clock muxes). Both were built on a clean clone of
+commit 52bc942 with ``make THREADS=6 SIGNOFF_FLAGS=--record signoff-quad`` and
+``signoff-top``, in 12 and 46 minutes to GDS and sign-off, and their netlists equal the
+final netlists of attempt 3 of that record. The measurements ran on the same clone
+(``make THREADS=6 verify-scan``, then ``verify-layout verify-power-up
+verify-clock-switch``, ``verify-timing verify-scan-enable`` and
+``verify-tests``), brought to commits 241f06e and f11b5aa with the record
+written by the sign-off runs; the design files are those of 52bc942.
+
+=========================  ==============  =======================  =====================
+figure                     limit           partition (quad_full_8)  top (top_full_16)
+=========================  ==============  =======================  =====================
+verdict                                    SIGNOFF PASS, 27         SIGNOFF PASS, 28
+setup, worst mode, SS      >= 0            +20.2 ps                 +89.9 ps
+hold, worst mode           >= 0            +10.1 ps (shift, FF)     +10.1 ps (reduced, FF)
+die area (goal)            4,100, 88,300   4,018 um2                86,520 um2
+IR drop                    1.0% and 1.5%   0.77%                    0.90%
+power, workload at TT                      31.0 mW                  196.7 mW
+cells after synthesis                      8,946                    23,346
+hold buffers                               2,220                    5,841
+mutants, main and control                  29 of 30, 18 of 20       30 of 30, 19 of 20
+=========================  ==============  =======================  =====================
+
+The partition's worst setup paths are its ``lane_data`` outputs, whose
+budget follows the link tree, now about 20 ps later behind the mux's matched
+stages. The top's worst path is no longer the core mux's half-cycle path,
+since the mux's own gates are placed with it.
+
+The measurements: ``verify-layout`` met 30 of 31 targets and missed the
+partition's utilization after route (59.4% against 54% +/- 5 points).
+``verify-timing`` met 74 of 75: flat setup +85.1 ps, flat hold missed by
+1.8 ps in shift at FF (18 endpoints inside the partitions, from link-domain
+flops to core-domain synchronizers, both on ``scan_clk``), every core sink
+286.1 to 365.9 ps in the window of 280 to 380 ps, spread 79.8 ps, link trees
+222 to 239 ps with 6.8 ps of skew. ``verify-scan-enable`` passed: ``scan_en``
+reaches the six muxes with at least 1,063.7 ps of setup and 6,695.2 ps of
+hold slack in the 2 ns window, and every one of the 12,629 SE pins takes the
+falling scan enable at least 792.9 ps before the first capture pulse (top
+core domain, SS). ``verify-power-up`` passed. ``verify-clock-switch`` failed
+on the floor, as it must with the errors left: the shortest full-rate phase
+is 499.2 ps at the link muxes, 498.5 ps at ``u_core_mux``, and the worst
+margin to the floor -5.1 ps (``scan_clk`` at ``u_quad2`` and ``u_quad3``, SS);
+every capture window gave 2 pulses, and there was no glitch.
+``verify-scan`` passed 18 of 18 runs in 37 minutes on 6 jobs, at full and at
+reduced rate, without delays and with SDF at SS and FF, seeds 1 to 3: every
+mux gave exactly 2 pulses one period of its input apart, the ten chains
+flushed, and 11,862 to 12,349 of the 12,629 bits of a capture (93.9 to 97.8%)
+equalled the zero-delay reference. Of the 280 to 767 masked bits none is
+masked for a set or clear from another domain, which the loads now hold
+inactive; 0 to 166 cross and 280 to 616 lie behind a crossing, mostly the
+lane FIFOs' read side in the partitions' core chains.
+
+``make THREADS=4 handoff`` on the same clone built every view in 3 minutes 53
+seconds (42 files), and its read-back passed 27 of 27 checks and its 3 tests
+on the built views. ``signoff run --release`` on the same clone at
+commit 241f06e passed at both levels: SIGNOFF PASS for ``lrm_quad`` with 28
+checks (record 19 of 19 within its bounds of ``runs/signoff.csv``) and for
+``salalah_lrm`` with 29 checks (record 22 of 22), in 12 and 44 minutes. The
+project's measurements' tests on damaged copies of these layouts
+(``make verify-tests``) passed 26 of 26 once two of them were made to judge a
+damaged copy against what the final layouts already miss (commit f11b5aa);
+before that, 5 of 26 failed on the utilization that the final partition
+misses and on a column that the clock report had gained.
+
 Release 1.0
 -----------
 
