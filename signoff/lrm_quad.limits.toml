@@ -39,12 +39,16 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.300]
 
-# PHY lanes: 40% of the active link period
+# PHY lanes: 40% of the active link period. The PHY launches each word on its
+# own clock, which enters beside the word at the partition's pins, so the delay
+# counts from the clock at the pin, as the top and flat timing see it: a word
+# may change at the clock edge at the pin, before the edge reaches any flop
 
 [[timing.port]]
 name = "phy_*"
 modes = ["full", "reduced"]
 input_pct = [0, 40]
+against = "pin"
 
 # outline at RTL freeze: the 2:1 die that 54% utilization gives the frozen
 # netlist is 89.64 x 44.82 um (4,018 um2); the budget keeps 2% for changes

@@ -46,12 +46,14 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.300]
 
-# PHY lanes: 40% of the active link period
+# PHY lanes: 40% of the active link period, counted from each quad's link
+# clock at its pin, beside which the PHY launches the words
 
 [[timing.port]]
 name = "phy*"
 modes = ["full", "reduced"]
 input_pct = [0, 40]
+against = "pin"
 
 # output stream
 
