@@ -52,6 +52,13 @@ PARTITION_SINKS = [
 ]
 LINK_PINS = {"full": "lnk_full_clk", "reduced": "lnk_red_clk", "shift": "scan_clk"}
 
+# scan_clk in shift at SS at the first cell behind each clock pin: pin, cell input, early and late ps; core_clk
+# follows scan_clk by 85 to 105 ps, and by 51 to 63 ps at FF
+WINDOW_PINS = [
+    ("core_clk", "clkdelay_core896/A", 255.0, 265.0),
+    ("scan_clk", "clkbuf_scan_clk880_first/A", 160.0, 170.0),
+]
+
 
 def clock_of(group, mode, partition):
     if mode == "shift":
@@ -87,6 +94,10 @@ def report_lines(corner):
                 delay = shift if group.startswith("core") else 0.0
                 lines.append(f"sink {mode} {clock_of(group, mode, partition)} {group} {partition} {partition}/{pin} "
                              f"{(latency + delay) * scale:.2f}")
+    for partition in PARTITIONS:
+        for port, load, early, late in WINDOW_PINS:
+            lines.append(f"window_pin shift {partition} {port} {partition}/{load} early_ps {early * scale:.2f} "
+                         f"late_ps {late * scale:.2f}")
     lines.append("end")
     return lines
 
@@ -104,7 +115,7 @@ def make_case(folder, edit=None):
     return case
 
 
-def run_checker(folder, case, strict=False, signoff=True):
+def run_checker(folder, case, signoff=True, window=CASES / "shift_window.tcl"):
     inputs = folder / "inputs"
     inputs.mkdir(parents=True, exist_ok=True)
     names = ["quad.odb", "top.odb", "quad.v", "top.v", "top.sdc", "rules", "slow.lib", "fast.lib", "macro.lib"]
@@ -118,9 +129,9 @@ def run_checker(folder, case, strict=False, signoff=True):
                "--sdc", str(inputs / "top.sdc"), "--extraction-rules", str(inputs / "rules"),
                "--platform-dir", str(inputs), "--slow-libs", str(inputs / "slow.lib"),
                "--fast-libs", str(inputs / "fast.lib"), "--macro-libs", str(inputs / "macro.lib"),
-               "--macros", "fakeram_256x128 fakeregfile_32x46", "--out", str(folder / "out")]
+               "--macros", "fakeram_256x128 fakeregfile_32x46", "--shift-window", str(window),
+               "--out", str(folder / "out")]
     command += ["--signoff-report", str(report)] if signoff else []
-    command += ["--strict"] if strict else []
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True,
                             env={**os.environ, "TIMING_CASE": str(case)})
     summary = (folder / "out" / "summary.txt").read_text()
@@ -128,14 +139,18 @@ def run_checker(folder, case, strict=False, signoff=True):
 
 
 def test_good_case_passes(tmp_path):
-    result, summary = run_checker(tmp_path, make_case(tmp_path), strict=True)
+    result, summary = run_checker(tmp_path, make_case(tmp_path))
     assert result.returncode == 0, summary
-    assert "Result: PASS (strict)" in summary
+    assert "Result: PASS" in summary.splitlines()
     assert "MISSED" not in summary
     report = (tmp_path / "out" / "report.txt").read_text()
     assert "link tree, u_quad1 from its pin" in report
     assert "met    link skew, u_quad1, shift FF: 6.0 ps (at most 80)" in report
+    assert "met    core_clk after scan_clk, earliest, u_quad0, shift SS: 85.0 ps (at least 80)" in report
+    assert "met    core_clk after scan_clk, latest, u_quad1, shift FF: 63.0 ps (at most 75)" in report
     assert "full     SS     setup      25.0        0.0           0" in summary
+    assert ("  FF     u_quad1             153.0   159.0             96.0   102.0               57.0    57.0"
+            "      51.0    63.0  45 to 75") in summary
 
 
 def test_missing_spef_fails(tmp_path):
@@ -170,21 +185,64 @@ def test_empty_group_fails(tmp_path):
     assert "FF reduced: group 'core tree, out_* registers' has no sinks" in summary
 
 
-def test_target_miss_fails_only_when_strict(tmp_path):
+def test_target_miss_fails(tmp_path):
     def edit(corner, lines):
         if corner == "SS":
             lines = [line.replace("u_rate_hold.u_flop/CLK 360.00", "u_rate_hold.u_flop/CLK 650.00")
                      if line.startswith("sink full core_clk core_registers u_quad1") else line for line in lines]
         return lines
 
-    case = make_case(tmp_path, edit)
-    result, summary = run_checker(tmp_path / "default", case)
-    assert result.returncode == 0, summary
+    result, summary = run_checker(tmp_path, make_case(tmp_path, edit))
+    assert result.returncode == 1, summary
     assert "MISSED core_clk insertion at partition flops, full SS: 650.0 ps (at most 600)" in summary
     assert "MISSED core_clk skew inside u_quad1, full SS: 285.0 ps (at most 80)" in summary
-    result, summary = run_checker(tmp_path / "strict", case, strict=True)
-    assert result.returncode == 1
-    assert "Result: FAIL (strict)" in summary
+    assert "Result: FAIL, 4 targets missed" in summary
+    assert "Failed: measurements" not in summary
+
+
+def test_arrivals_outside_window_fail(tmp_path):
+    # the core pin of one copy reached 20 ps later at FF, as a longer top route would
+    def edit(corner, lines):
+        if corner == "FF":
+            lines = [line.replace("late_ps 159.00", "late_ps 179.00") if line.startswith("window_pin shift u_quad1 "
+                                                                                         "core_clk") else line
+                     for line in lines]
+        return lines
+
+    result, summary = run_checker(tmp_path, make_case(tmp_path, edit))
+    assert result.returncode == 1, summary
+    assert "MISSED core_clk after scan_clk, latest, u_quad1, shift FF: 83.0 ps (at most 75)" in summary
+    assert "Result: FAIL, 1 targets missed" in summary
+    assert "u_quad0, shift FF" not in summary
+
+
+def test_missing_window_arrival_fails(tmp_path):
+    def edit(corner, lines):
+        return [line for line in lines if not line.startswith("window_pin shift u_quad0 scan_clk")]
+
+    result, summary = run_checker(tmp_path, make_case(tmp_path, edit))
+    assert result.returncode == 2, summary
+    assert "flat timing at SS: no arrival of scan_clk behind u_quad0/scan_clk in shift" in summary
+    assert "Result: FAIL" in summary
+
+
+@pytest.mark.parametrize("name, text, message", [
+    ("unparsed", None, "cannot be parsed: set shift_core_window [dict create SS {80 110} FF [list 45 75]]"),
+    ("no_ff", "set shift_core_window [dict create SS {80 110} TT {60 90}]\n", "has no window for FF"),
+    ("reversed", "set shift_core_window [dict create SS {110 80} FF {45 75}]\n", "ends at 80.0 before it starts"),
+    ("missing", "", "cannot be read"),
+])
+def test_unreadable_window_fails(tmp_path, name, text, message):
+    window = CASES / "shift_window_unparsed.tcl"
+    if text is not None:
+        window = tmp_path / f"{name}.tcl"
+        if text:
+            window.write_text(text)
+    result, summary = run_checker(tmp_path, make_case(tmp_path), window=window)
+    assert result.returncode == 2, summary
+    assert message in summary
+    assert "nothing was run" in summary
+    assert "Result: FAIL" in summary
 
 
 def test_parasitics_warning_fails(tmp_path):

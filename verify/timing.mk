@@ -1,5 +1,7 @@
-# the top's constraints with the partitions' exceptions, for the flat view
+# the top's constraints with the partitions' exceptions, for the flat view, and the partition's window of
+# core_clk after scan_clk in shift
 TOP_FLAT_SDC ?= sdc/salalah_lrm_flat.sdc
+SHIFT_WINDOW ?= sdc/lrm_quad_shift_window.tcl
 
 QUAD_ODB ?= $(QUAD_DIR)/final.odb
 TOP_ODB ?= $(TOP_DIR)/final.odb
@@ -8,7 +10,6 @@ TOP_NETLIST ?= $(TOP_DIR)/final.v
 TOP_SIGNOFF_REPORT ?= $(BUILD)/signoff/$(TOP_SIGNOFF_RUN)/report.json
 VERIFY_TIMING_DIR ?= $(BUILD)/verify/timing
 VERIFY_TIMING_JOBS ?= 2
-VERIFY_TIMING_FLAGS ?=
 
 .PHONY: verify-timing
 
@@ -22,4 +23,4 @@ verify-timing:
 	  --slow-libs "$(SLOW_LIB_FILES)" --fast-libs "$(FAST_LIB_FILES)" \
 	  --macro-libs "$(foreach macro,$(TOP_MACROS) $(QUAD_MACROS),$(MACRO_LIB_DIR)/$(macro).lib)" \
 	  --macros "$(TOP_MACROS) $(QUAD_MACROS)" --modes "$(MODES)" --design-top $(TOP_TOP) --partition $(QUAD_TOP) \
-	  --signoff-report "$(TOP_SIGNOFF_REPORT)" --out $(VERIFY_TIMING_DIR) $(VERIFY_TIMING_FLAGS)
+	  --shift-window $(SHIFT_WINDOW) --signoff-report "$(TOP_SIGNOFF_REPORT)" --out $(VERIFY_TIMING_DIR)

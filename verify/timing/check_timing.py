@@ -17,7 +17,9 @@ LEVELS = ("quad", "top")
 ERRORS_SHOWN = 20
 SLACK_KINDS = ("all", "between_clocks", "crossing", "partition", "top")
 INPUTS = (("quad database", "quad_odb"), ("top database", "top_odb"), ("quad netlist", "quad_netlist"),
-          ("top netlist", "top_netlist"), ("top constraints", "sdc"), ("extraction rules", "extraction_rules"))
+          ("top netlist", "top_netlist"), ("top constraints", "sdc"), ("extraction rules", "extraction_rules"),
+          ("shift window", "shift_window"))
+WINDOW_PORTS = ("core_clk", "scan_clk")
 
 # a warning of the parasitics reader means that a SPEF and the netlist disagree
 SPEF_WARNING = re.compile(r"WARNING STA-\d+\].*\.spef")
@@ -48,9 +50,10 @@ def arguments():
     parser.add_argument("--clock-muxes", default="u_core_mux u_reg_mux u_link_mux")
     parser.add_argument("--output-ports", default="out_valid out_data[*] out_slot[*]")
     parser.add_argument("--partition-clock-pins", default="core_clk lnk_full_clk lnk_red_clk scan_clk")
+    parser.add_argument("--shift-window", required=True,
+                        help="Tcl file that sets shift_core_window, the partition's window of core_clk after scan_clk")
     parser.add_argument("--signoff-report", default="", help="report.json of the top's own sign-off run")
     parser.add_argument("--out", required=True)
-    parser.add_argument("--strict", action="store_true", help="a missed target fails the run")
     return parser.parse_args()
 
 
@@ -105,8 +108,46 @@ def number(text, where):
         raise ReportError(f"{where}: '{text}' is not a number")
 
 
+# the shift window, from a file that holds comments and one dict of corners
+
+WINDOW_SET = re.compile(r"set\s+shift_core_window\s+\[dict\s+create((?:\s+\w+\s+\{[^{}]*\})*)\s*\]")
+WINDOW_ENTRY = re.compile(r"\s+(\w+)\s+\{([^{}]*)\}")
+
+
+def read_window(path):
+    try:
+        text = Path(path).read_text()
+    except OSError as error:
+        raise ReportError(f"shift window {path} cannot be read: {error}")
+    statements = []
+    for line in text.replace("\\\n", " ").splitlines():
+        if line.strip() and not line.strip().startswith("#"):
+            statements.append(line.strip())
+    if len(statements) != 1:
+        raise ReportError(f"shift window {path} holds {len(statements)} statements, not one set of shift_core_window")
+    match = WINDOW_SET.fullmatch(statements[0])
+    if not match:
+        raise ReportError(f"shift window {path} cannot be parsed: {statements[0]}")
+    window = {}
+    for corner, values in WINDOW_ENTRY.findall(match.group(1)):
+        words = values.split()
+        if len(words) != 2 or not all(re.fullmatch(r"-?\d+(\.\d+)?", word) for word in words):
+            raise ReportError(f"shift window {path}: corner {corner} holds '{values}', not two numbers")
+        earliest, latest = (float(word) for word in words)
+        if corner in window:
+            raise ReportError(f"shift window {path} gives corner {corner} twice")
+        if earliest > latest:
+            raise ReportError(f"shift window {path}: corner {corner} ends at {latest} before it starts at {earliest}")
+        window[corner] = (earliest, latest)
+    missing = [corner for corner in CORNERS if corner not in window]
+    if missing:
+        raise ReportError(f"shift window {path} has no window for {' '.join(missing)}")
+    return window
+
+
 def parse_report(path, corner):
-    report = {"corner": None, "parasitics": {}, "slack": {}, "paths": {}, "sinks": [], "errors": [], "end": False}
+    report = {"corner": None, "parasitics": {}, "slack": {}, "paths": {}, "sinks": [], "window_pins": [],
+              "errors": [], "end": False}
     if not path.is_file():
         raise ReportError(f"{path} was not written")
     for index, line in enumerate(path.read_text().splitlines(), 1):
@@ -141,6 +182,13 @@ def parse_report(path, corner):
         elif kind == "sink" and len(words) == 7:
             mode, clock, group, scope, pin = words[1:6]
             report["sinks"].append((mode, clock, group, scope, pin, number(words[6], where)))
+        elif kind == "window_pin" and len(words) == 5 and words[4] == "none":
+            report["errors"].append(f"no cell input lies behind {words[2]}/{words[3]} in {words[1]}")
+        elif kind == "window_pin" and len(words) == 6 and words[5] == "unclocked":
+            report["errors"].append(f"scan_clk does not reach {words[4]} in {words[1]}")
+        elif kind == "window_pin" and len(words) == 9 and words[5:9:2] == ["early_ps", "late_ps"]:
+            report["window_pins"].append((words[1], words[2], words[3], words[4], number(words[6], where),
+                                          number(words[8], where)))
         elif kind == "end" and len(words) == 1:
             report["end"] = True
         else:
@@ -215,6 +263,28 @@ def clock_groups(report, mode, partitions):
     return groups, problems
 
 
+def window_figures(report, partitions):
+    figures = {}
+    problems = []
+    for partition in partitions:
+        arrivals = {}
+        for port in WINDOW_PORTS:
+            loads = [(early, late) for mode, scope, pin, load, early, late in report["window_pins"]
+                     if mode == "shift" and scope == partition and pin == port]
+            if not loads:
+                problems.append(f"no arrival of scan_clk behind {partition}/{port} in shift")
+                continue
+            arrivals[port] = (min(early for early, late in loads), max(late for early, late in loads))
+        if len(arrivals) < len(WINDOW_PORTS):
+            continue
+        (core_early, core_late), (scan_early, scan_late) = arrivals["core_clk"], arrivals["scan_clk"]
+        figures[partition] = {
+            "core_clk": [core_early, core_late], "scan_clk": [scan_early, scan_late],
+            "early": core_early - scan_early, "late": core_late - scan_late,
+            "earliest": core_early - scan_late, "latest": core_late - scan_early}
+    return figures, problems
+
+
 def group_of(groups, title):
     for group in groups:
         if group["title"] == title:
@@ -262,6 +332,26 @@ def judge_targets(figures, modes, partitions):
                 bound = f"at least {limit}" if statistic == "least" else f"at most {limit}"
                 results.append({"target": name, "corner": corner, "mode": mode, "value": round(value, 1),
                                 "bound": bound, "met": met})
+    return results
+
+
+# the partition times its own shift paths with core_clk inside the window and scan_clk at zero, so the window
+# must hold every pairing that flat timing makes of an early arrival at one pin and a late one at the other
+
+def judge_window(windows, window, partitions):
+    results = []
+    for corner in CORNERS:
+        earliest, latest = window[corner]
+        for partition in partitions:
+            offsets = windows[corner].get(partition)
+            if offsets is None:
+                continue
+            results.append({"target": f"core_clk after scan_clk, earliest, {partition}", "corner": corner,
+                            "mode": "shift", "value": round(offsets["earliest"], 1),
+                            "bound": f"at least {earliest:g}", "met": offsets["earliest"] >= earliest})
+            results.append({"target": f"core_clk after scan_clk, latest, {partition}", "corner": corner,
+                            "mode": "shift", "value": round(offsets["latest"], 1),
+                            "bound": f"at most {latest:g}", "met": offsets["latest"] <= latest})
     return results
 
 
@@ -321,7 +411,7 @@ def describe(path, copy=None):
     return f"{path}, written {written} UTC, sha256 {digest.hexdigest()[:12]}"
 
 
-def write_reports(out, inputs, sessions, notes, figures, modes, signoff, signoff_note, results, errors, strict):
+def write_reports(out, inputs, sessions, notes, figures, modes, window, signoff, signoff_note, results, errors):
     head = ["Inputs"] + [f"  {line}" for line in inputs] + [""]
     head.append("Sessions run")
     head += [f"  {name}: exit {code}, {seconds:.0f} s" for name, (code, seconds) in sessions.items()]
@@ -382,6 +472,20 @@ def write_reports(out, inputs, sessions, notes, figures, modes, signoff, signoff
                     f"{group['most']:7.1f} {group['mean']:7.1f} {group['skew']:7.1f}  {group['title']}")
     clock_table.append("")
 
+    window_table = []
+    if "shift" in modes:
+        window_table = ["Shift window in ps: scan_clk at the first cells behind each copy's clock pins",
+                        "  corner copy      core_clk: early    late  scan_clk: early    late  difference: early    late"
+                        "  earliest  latest  window"]
+        for corner in CORNERS:
+            for partition, offsets in figures.get(corner, {}).get("shift", {}).get("window", {}).items():
+                bounds = f"{window[corner][0]:g} to {window[corner][1]:g}" if window else "-"
+                window_table.append(
+                    f"  {corner:6} {partition:8} {offsets['core_clk'][0]:16.1f} {offsets['core_clk'][1]:7.1f} "
+                    f"{offsets['scan_clk'][0]:16.1f} {offsets['scan_clk'][1]:7.1f} {offsets['early']:18.1f} "
+                    f"{offsets['late']:7.1f} {offsets['earliest']:9.1f} {offsets['latest']:7.1f}  {bounds}")
+        window_table.append("")
+
     missed = [result for result in results if not result["met"]]
     target_lines = {}
     for state in ("all", "missed"):
@@ -390,9 +494,8 @@ def write_reports(out, inputs, sessions, notes, figures, modes, signoff, signoff
             f"  {'met' if result['met'] else 'MISSED':6} {result['target']}, {result['mode']} {result['corner']}: "
             f"{result['value']} ps ({result['bound']})" for result in shown] + [""]
 
-    verdict = "FAIL" if errors or (missed and strict) else "PASS"
-    result = [f"Result: {verdict}" + (" (strict)" if strict else "") +
-              (f", {len(missed)} targets missed" if missed else "")]
+    verdict = "FAIL" if errors or missed else "PASS"
+    result = [f"Result: {verdict}" + (f", {len(missed)} targets missed" if missed else "")]
     failed = [f"Failed: measurements could not be made ({len(errors)} faults)"] if errors else []
     shown = [f"  {error}" for error in errors[:ERRORS_SHOWN]]
     if len(errors) > ERRORS_SHOWN:
@@ -400,10 +503,10 @@ def write_reports(out, inputs, sessions, notes, figures, modes, signoff, signoff
 
     title = ["Flat timing and clock trees of the routed top with its partition copies", ""]
     (out / "report.txt").write_text("\n".join(title + head + slack_table + scope_table + path_table + clock_table +
-                                              target_lines["all"] + failed + [f"  {error}" for error in errors] +
-                                              result) + "\n")
-    (out / "summary.txt").write_text("\n".join(title + head + slack_table + scope_table + target_lines["missed"] +
-                                               failed + shown + result) + "\n")
+                                              window_table + target_lines["all"] + failed +
+                                              [f"  {error}" for error in errors] + result) + "\n")
+    (out / "summary.txt").write_text("\n".join(title + head + slack_table + scope_table + window_table +
+                                               target_lines["missed"] + failed + shown + result) + "\n")
     return verdict
 
 
@@ -478,6 +581,10 @@ def read_corner(out, corner, code, modes):
             groups, problems = [], [str(error)]
         errors += [f"{corner} {problem}" for problem in problems]
         figures[mode] = {"slack": slack, "paths": paths, "groups": groups}
+        if mode == "shift":
+            offsets, problems = window_figures(report, partitions)
+            errors += [f"flat timing at {corner}: {problem}" for problem in problems]
+            figures[mode]["window"] = offsets
     return figures, partitions, errors
 
 
@@ -492,6 +599,12 @@ def main():
     errors = [f"{name} {paths[key]} cannot be read" for name, key in INPUTS if not os.access(paths[key], os.R_OK)]
     errors += [f"library {path} cannot be read" for path in sorted(set(sum(libraries.values(), [])))
                if not os.access(path, os.R_OK)]
+    window = None
+    if not errors:
+        try:
+            window = read_window(options.shift_window)
+        except ReportError as error:
+            errors.append(str(error))
     copied = {}
     sessions = {}
     notes = []
@@ -499,7 +612,7 @@ def main():
     results = []
 
     if errors:
-        notes.append("nothing was run, because an input is missing")
+        notes.append("nothing was run, because an input is missing or cannot be read")
     else:
         # the flows may rewrite their layouts while this runs, so every session reads the same copies
         copies = out / "inputs"
@@ -523,18 +636,21 @@ def main():
                     figures[corner] = corner_figures
             if len(figures) == len(CORNERS):
                 results = judge_slack(figures, modes) + judge_targets(figures, modes, partitions)
+                if "shift" in modes:
+                    results += judge_window({corner: figures[corner]["shift"]["window"] for corner in CORNERS},
+                                            window, partitions)
 
     inputs = [f"{name}: {describe(paths[key], copied.get(key))}" for name, key in INPUTS]
     if copied:
         shutil.rmtree(out / "inputs")
     signoff, signoff_note = signoff_figures(options.signoff_report, [options.quad_odb, options.top_odb])
-    verdict = write_reports(out, inputs, sessions, notes, figures, modes, signoff, signoff_note,
-                            results, errors, options.strict)
+    verdict = write_reports(out, inputs, sessions, notes, figures, modes, window, signoff, signoff_note,
+                            results, errors)
     (out / "figures.json").write_text(json.dumps({
-        "verdict": verdict, "errors": errors, "targets": results,
+        "verdict": verdict, "errors": errors, "targets": results, "shift_window": window,
         "figures": {corner: {mode: {"slack": {" ".join(key): value for key, value in data["slack"].items()},
                                     "paths": {" ".join(key): value for key, value in data["paths"].items()},
-                                    "groups": data["groups"]}
+                                    "groups": data["groups"], "window": data.get("window")}
                              for mode, data in by_mode.items()} for corner, by_mode in figures.items()}},
         indent=1) + "\n")
     print((out / "summary.txt").read_text(), end="")

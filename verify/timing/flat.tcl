@@ -147,6 +147,14 @@ proc report_slack {mode check} {
     record slack $mode $check $kind endpoints $count wns_ps [expr {$least eq "none" ? "none" : [ps $least]}] \
       tns_ps [ps $total] violations $violations
   }
+  lassign [dict get $figures all] count least total violations
+  if {$violations} {
+    with_output_to_variable text {
+      report_checks -path_delay $side -scenes $mode -slack_max 0 -group_path_count $::paths_shown \
+        -endpoint_path_count 1 -format full_clock_expanded -digits 2
+    }
+    puts $::paths "$mode $check violations\n$text"
+  }
   foreach scope {crossing partition top} {
     if {![dict exists $worst $scope]} {
       record path $mode $check $scope none
@@ -162,6 +170,8 @@ proc report_slack {mode check} {
   }
 }
 
+# violating endpoints written in full, worst first
+set paths_shown 50
 set checks [expr {$::env(SETUP) ? {setup hold} : {hold}}]
 foreach mode $::env(MODES) {
   foreach check $checks {
@@ -246,6 +256,42 @@ foreach mode $::env(MODES) {
       set tree [expr {$port eq "core_clk" ? "core" : "link"}]
       foreach {clock latency} [latencies [get_pins $instance/$port] $mode] {
         record sink $mode $clock ${tree}_pin $instance $instance/$port [ps $latency]
+      }
+    }
+  }
+}
+
+# in shift scan_clk reaches both clock pins of every copy; its arrival is taken at the first cell inputs
+# behind each pin, since a hierarchical pin reads its driver's arrival and leaves out the top's wire
+proc arrival_range {pin mode} {
+  with_output_to_variable text {report_arrival -scene $mode -digits 3 $pin}
+  if {![regexp {\(scan_clk \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late]} {
+    return {}
+  }
+  list [ps $early] [ps $late]
+}
+
+if {"shift" in $::env(MODES)} {
+  foreach instance $partitions {
+    foreach port {core_clk scan_clk} {
+      set net [get_nets -quiet $instance/$port]
+      set loads {}
+      foreach pin [expr {$net eq "" ? {} : [get_pins -quiet -of_objects $net]}] {
+        if {[get_property $pin direction] eq "input" && ![get_property $pin is_hierarchical]} {
+          lappend loads $pin
+        }
+      }
+      if {![llength $loads]} {
+        record window_pin shift $instance $port none
+      }
+      foreach load $loads {
+        set range [arrival_range $load shift]
+        if {![llength $range]} {
+          record window_pin shift $instance $port [get_full_name $load] unclocked
+          continue
+        }
+        lassign $range early late
+        record window_pin shift $instance $port [get_full_name $load] early_ps $early late_ps $late
       }
     }
   }
