@@ -32,17 +32,15 @@ def results(folder):
     return rows
 
 
-def run_make(folder, quad, top, strict=True):
-    flags = "--strict" if strict else ""
+def run_make(folder, quad, top):
     result = subprocess.run(["make", "-s", "--no-print-directory", "verify-layout", f"QUAD_ODB={quad}", f"TOP_ODB={top}",
-                             f"VERIFY_LAYOUT_DIR={folder}", f"VERIFY_LAYOUT_FLAGS={flags}"],
-                            cwd=ROOT, capture_output=True, text=True)
+                             f"VERIFY_LAYOUT_DIR={folder}"], cwd=ROOT, capture_output=True, text=True)
     return result, results(folder)
 
 
-def run_reports(folder, quad, top, strict=False):
+def run_reports(folder, quad, top):
     command = [sys.executable, str(CHECKER), "--quad", str(quad), "--top", str(top), "--out", str(folder),
-               "--layout-command", COPY_REPORT] + (["--strict"] if strict else [])
+               "--layout-command", COPY_REPORT]
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
     return result, results(folder)
 
@@ -55,7 +53,7 @@ def missed(rows):
 @pytest.fixture(scope="module")
 def final_missed(tmp_path_factory):
     assert QUAD_ODB.exists() and TOP_ODB.exists(), "a final database is missing"
-    _, rows = run_make(tmp_path_factory.mktemp("final"), QUAD_ODB, TOP_ODB, strict=False)
+    _, rows = run_make(tmp_path_factory.mktemp("final"), QUAD_ODB, TOP_ODB)
     return missed(rows)
 
 
@@ -78,10 +76,12 @@ def top_def():
 @pytest.mark.layout
 def test_final_layouts_measured(tmp_path):
     assert QUAD_ODB.exists() and TOP_ODB.exists(), "a final database is missing"
-    result, rows = run_make(tmp_path, QUAD_ODB, TOP_ODB, strict=False)
-    assert result.returncode == 0, result.stdout + result.stderr
+    result, rows = run_make(tmp_path, QUAD_ODB, TOP_ODB)
     assert len(rows) == 31
     assert all(verdict in ("met", "MISSED") for _, verdict in rows.values())
+    verdict = "FAIL" if missed(rows) else "PASS"
+    assert (result.returncode != 0) == (verdict == "FAIL"), result.stdout + result.stderr
+    assert f"layout check: {verdict}, " in result.stdout
 
 
 @pytest.mark.layout
@@ -164,21 +164,19 @@ def test_wires_in_reserved_stripe_fail(tmp_path, top_def, final_missed):
 
 @pytest.mark.layout
 def test_unreadable_layout_is_not_a_pass(tmp_path):
-    result, rows = run_make(tmp_path, CASES / "broken.def", TOP_ODB, strict=False)
+    result, rows = run_make(tmp_path, CASES / "broken.def", TOP_ODB)
     assert result.returncode != 0
     assert rows[("partition", "every measurement")][1] == "NOT MEASURED"
     assert rows[("top", "width")][1] == "NOT MEASURED"
 
 
-def test_hand_written_reports(tmp_path):
+def test_hand_written_reports_fail_on_missed_target(tmp_path):
     result, rows = run_reports(tmp_path, CASES / "quad_small.txt", CASES / "top_small.txt")
-    assert result.returncode == 0, result.stdout + result.stderr
+    assert result.returncode == 1, result.stdout + result.stderr
     assert len(rows) == 31
     assert missed(rows) == [("top", "channels"), ("top", "width")]
     assert rows[("top", "signal wires in M7 stripes")] == ("0 of 2 M7 shapes", "met")
-
-    result, rows = run_reports(tmp_path, CASES / "quad_small.txt", CASES / "top_small.txt", strict=True)
-    assert result.returncode == 1
+    assert "layout check: FAIL, 29 met, 2 missed, 0 not measured" in result.stdout
 
 
 def test_truncated_report_is_not_a_pass(tmp_path):

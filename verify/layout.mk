@@ -1,7 +1,6 @@
 QUAD_ODB ?= $(QUAD_DIR)/final.odb
 TOP_ODB ?= $(TOP_DIR)/final.odb
 VERIFY_LAYOUT_DIR ?= $(BUILD)/verify/layout
-VERIFY_LAYOUT_FLAGS ?=
 
 .PHONY: verify-layout
 
@@ -11,4 +10,4 @@ verify-layout:
 	@mkdir -p $(VERIFY_LAYOUT_DIR)
 	$(run_python) verify/layout/check_layout.py --quad $(QUAD_ODB) --top $(TOP_ODB) \
 	  --quad-lefs "$(QUAD_LEFS)" --top-lefs "$(TOP_LEFS)" --partition $(QUAD_TOP) \
-	  --layout-command "$(run_layout)" --out $(VERIFY_LAYOUT_DIR) $(VERIFY_LAYOUT_FLAGS)
+	  --layout-command "$(run_layout)" --out $(VERIFY_LAYOUT_DIR)

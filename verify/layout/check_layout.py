@@ -579,7 +579,6 @@ def main():
     parser.add_argument("--partition", default="lrm_quad")
     parser.add_argument("--layout-command", required=True, help="command line of the layout tool")
     parser.add_argument("--out", required=True)
-    parser.add_argument("--strict", action="store_true", help="fail on a missed target too")
     arguments = parser.parse_args()
 
     folder = Path(arguments.out)
@@ -602,15 +601,14 @@ def main():
         check_top(table, top, arguments.partition, quad)
 
     met, missed, unmeasured = table.count("met"), table.count("MISSED"), table.count("NOT MEASURED")
-    summary = f"layout check: {met} met, {missed} missed, {unmeasured} not measured"
+    verdict = "FAIL" if missed or unmeasured else "PASS"
+    summary = f"layout check: {verdict}, {met} met, {missed} missed, {unmeasured} not measured"
     text = f"partition {arguments.quad}\ntop {arguments.top}\n\n{table.text()}\n\n{summary}\n"
     (folder / "layout_check.txt").write_text(text)
     print(text, end="")
     if unmeasured:
         return 2
-    if missed and arguments.strict:
-        return 1
-    return 0
+    return 1 if missed else 0
 
 
 if __name__ == "__main__":
