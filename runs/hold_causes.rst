@@ -1,0 +1,309 @@
+Salalah-LRM: hold buffers by cause
+==================================
+
+The hold repair of layout 20 left 2,220 hold buffers in the partition and
+5,841 at the top, against 2,079 and 4,923 in layout 15. This record assigns
+every one of them to the endpoint whose hold it repairs, counts them by the
+class of that endpoint at both levels, and compares the two layouts class by
+class. The top's rise of 918 buffers is almost all PHY words (857 more). The
+matched clock path at the link muxes made the partition's link tree about
+17 ps later at FF, and the top pays that delay on each of the 528 PHY bits.
+
+Method
+------
+
+``make hold-causes`` times each level on its own, as the flow's final stage
+does. The partition reads its own constraints. The top reads the partition's
+sign-off timing view of each corner (``lrm_quad_SS.lib``, ``lrm_quad_FF.lib``)
+and the memories' typical view, as its backend stages do. All three modes are
+timed at SS and FF, six scenes, with the trees propagated. The wires of
+layout 20 come from sign-off's extraction (runs quad_full and top_full of the
+release clone). The clone of layout 15 has no sign-off run, so there the
+script extracts the routed layout with the flow's rules, as the final stage
+does (``HOLD_CAUSES_WIRES=extracted``). Layout 20 was run both ways, and the
+comparison of the two layouts takes both on that extraction.
+
+A hold buffer is an instance named ``hold<N>`` in the layout's database. The
+counts match the figures above at both levels of both layouts. For each buffer
+the script finds the worst hold path through its output in each scene. The
+worst of the six gives the endpoint, the scene, the slack that the repair left
+and the delay bought, which is the sum of the cell delays of the hold buffers
+on that path (the wires into them are not counted). Other scenes within
+0.05 ps of it at the same endpoint are listed with it, so "all modes FF" is a
+path that times the same in every mode. The endpoint takes the class of the
+first rule that holds:
+
+================================  ==================================================================
+Class                             Rule
+================================  ==================================================================
+scan path                         The endpoint is a scan input (SI), or the path is worst in shift
+                                  and starts at a ``scan_in`` port, or ends at a ``scan_out`` port
+                                  or at a partition's ``scan_in`` pin.
+PHY words                         At the top the endpoint is a partition's ``phy_rx_data`` or
+                                  ``phy_rx_valid`` pin. In the partition the path starts at one of
+                                  those ports.
+partition core-side pins          At the top the endpoint is any other partition input. In the
+                                  partition the path starts at any other input port.
+macro address                     The endpoint is ``raddr_in``, ``waddr_in`` or ``addr_in``.
+macro data and mask               The endpoint is ``wdata_in``, ``wmask_in`` or ``wd_in``.
+macro enable                      The endpoint is ``wen_in``, ``ren_in``, ``we_in`` or ``ce_in``.
+into a synchronizer               The endpoint lies in a synchronizer that synthesis kept as a
+                                  module (its ``wrappers.txt``), and the startpoint does not.
+output ports                      The endpoint is an output port.
+other input ports                 At the top the path starts at another input port.
+within one tree, between trees    The launching and capturing registers sit on the same tree, or
+                                  on different ones.
+unclassed                         No hold path through the buffer, another macro pin, or a register
+                                  that no tree clocks.
+================================  ==================================================================
+
+A tree is named by the clock that it carries in the first functional mode
+that clocks it, because in shift every tree carries ``scan_clk``. At the top
+a partition's clock pin stands for the partition's tree behind it, its
+``core_clk`` pin for the core tree and the others for the link tree. The
+script writes one CSV per level (buffer, endpoint, class, mode, corner,
+slack_ps, bought_ps, then the detail, startpoint, clocks, trees and counts
+of the path) and the path of least slack in each class. ``summary.py``
+reads both CSVs, fails on any line that it cannot parse, and writes the
+tables below.
+
+Layout 20
+---------
+
+Partition, sign-off wires (run l20). "Met unbuffered" counts the buffers whose
+path still has positive slack once the bought delay is taken off, an
+estimate of those that bought margin only. The repair asks for 15 ps at the
+tree stage, and the top's rounds on routed wires for 10 to 20 ps.
+
+======================================  =======  ==========================  ======  =====  ======  =========
+Class                                   Buffers  Worst scenes                Median  Least  Bought  Met
+                                                                             slack   slack  median  unbuffered
+                                                                             (ps)    (ps)   (ps)
+======================================  =======  ==========================  ======  =====  ======  =========
+output ports                            1,211    shift FF                    35.2    27.3   77.4    0
+PHY words                               451      shift FF                    17.9    15.8   49.2    0
+macro data and mask, fakeregfile_32x46  274      all modes FF                30.2    16.9   32.4    79
+within one tree                         125      all modes FF 120, others 5  22.6    15.0   13.7    116
+scan path                               70       all modes FF 62, others 8   25.8    18.3   15.6    62
+macro address, fakeregfile_32x46        44       all modes FF                28.9    23.3   25.5    32
+partition core-side pins                27       full and reduced FF 25,     18.0    15.2   27.9    1
+                                                 full FF 2
+macro enable, fakeregfile_32x46         14       all modes FF                29.5    22.1   33.8    0
+into a synchronizer                     4        shift FF                    14.0    14.0   48.9    0
+total                                   2,220                                                       290
+======================================  =======  ==========================  ======  =====  ======  =========
+
+Top, sign-off wires (run l20):
+
+====================================  =======  ==========================  ======  =====  ======  =========
+Class                                 Buffers  Worst scenes                Median  Least  Bought  Met
+                                                                           slack   slack  median  unbuffered
+                                                                           (ps)    (ps)   (ps)
+====================================  =======  ==========================  ======  =====  ======  =========
+PHY words                             3,585    shift FF 1,932,             35.9    10.1   103.9   0
+                                               reduced FF 1,653
+macro data and mask, fakeram_256x128  466      all modes FF                47.5    20.4   29.5    405
+between trees                         454      shift FF                    90.4    47.2   78.6    278
+output ports                          390      all modes FF 246,           51.0    35.6   16.6    305
+                                               shift FF 144
+other input ports                     284      shift FF                    55.1    39.1   88.8    27
+scan path                             228      all modes FF 191,           28.6    19.6   16.3    182
+                                               shift FF 37
+partition core-side pins              156      shift FF                    40.9    31.5   63.5    16
+macro data and mask, fakeram7_128x64  148      all modes FF                27.0    17.7   36.7    22
+within one tree                       86       all modes FF 81, others 5   54.1    23.0   14.6    86
+into a synchronizer                   19       shift FF                    50.8    50.0   73.3    0
+macro address, fakeram7_128x64        17       all modes FF                35.3    25.3   28.5    8
+macro address, fakeram_256x128        5        all modes FF                65.5    62.0   30.7    5
+macro enable, fakeram7_128x64         3        all modes FF                40.2    28.7   30.2    3
+total                                 5,841                                                       1,337
+====================================  =======  ==========================  ======  =====  ======  =========
+
+No buffer is unclassed at either level of either layout. Every worst scene
+is at FF.
+
+In shift the partition's crossings run as follows (run l20). The four buffers
+into a synchronizer sit on ``core_rst_sync_n`` ahead of the asynchronous
+inputs of the link reset synchronizer, from the port to the link tree (seven
+in layout 15). No data synchronizer's first
+stage needs a buffer, because the partition's data crossings all run from the
+link tree, which is the later one in shift, to the core tree. The 1,211 output
+port buffers launch on the core tree and are judged against a register on the
+link tree (below). At the top, 340 buffers between trees launch on the
+register tree and capture on the core tree, 114 the other way, and the
+synchronizers take 11 from the core tree to the register tree and 8 back.
+The partition's core-side pins capture on the partition's link tree in shift,
+because the partition's shift view relates every check to its ``scan_clk``
+pin.
+
+Layouts 15 and 20
+-----------------
+
+Both on the extracted wires (runs l15 and l20x, commits 3670a1d and 52bc942):
+
+=========  ======================================  =========  =========  ======
+Level      Class                                   Layout 15  Layout 20  Change
+=========  ======================================  =========  =========  ======
+Partition  output ports                            1,025      1,211      +186
+Partition  macro data and mask, fakeregfile_32x46  308        274        -34
+Partition  macro address, fakeregfile_32x46        48         44         -4
+Partition  PHY words                               454        451        -3
+Partition  into a synchronizer                     7          4          -3
+Partition  other classes                           237        236        -1
+Partition  total                                   2,079      2,220      +141
+Top        PHY words                               2,728      3,585      +857
+Top        between trees                           314        438        +124
+Top        other input ports                       377        284        -93
+Top        output ports                            445        390        -55
+Top        within one tree                         61         102        +41
+Top        macro data and mask, fakeram_256x128    425        466        +41
+Top        scan path                               260        228        -32
+Top        macro data and mask, fakeram7_128x64    127        148        +21
+Top        partition core-side pins                143        156        +13
+Top        other classes                           43         44         +1
+Top        total                                   4,923      5,841      +918
+=========  ======================================  =========  =========  ======
+
+Cause of the top's rise
+-----------------------
+
+The top times each PHY word from the edge at its own pin, since no register
+of the top sits on a link clock, against the hold check of the partition's
+view at the partition's PHY pin. That check holds the partition's whole link
+tree. In layout 20 the clock path at each link mux is the matched path of
+Salalah-LRM: duty-cycle distortion at the clock muxes, Attempt 3: inverter
+pairs from the pin, a pair of its own at the gate pin, NAND3x2 gates and a
+root buffer beside the combine. The capture side of the partition's worst
+PHY path at FF shows it (runs l15 and l20x):
+
+.. code-block:: none
+
+   layout 15
+     3.49    3.49 ^ lnk_full_clk (in)
+    13.91   17.40 ^ clkbuf_lnk_full_clk883/Y (BUFx6f_ASAP7_75t_R)
+     8.91   26.31 v u_link_mux.g_three.g_gate[0].u_gate/Y (NAND3x1_ASAP7_75t_R)
+    16.45   42.76 ^ u_link_mux.g_three.u_combine/Y (NAND3x1_ASAP7_75t_R)
+    21.01   63.77 ^ clkbuf_0__02099_/Y (BUFx16f_ASAP7_75t_R)
+     ...   126.29 ^ g_lane[1].u_align.in_valid$_SDFF_PP0_/CLK, three tree levels
+   layout 20
+     5.68    5.68 ^ lnk_full_clk (in)
+     9.80   15.48 ^ clkbuf_lnk_full_clk878_first, _second (2 x INVx4_ASAP7_75t_SL)
+     9.41   24.89 ^ clkbuf_gate_lnk_full_clk884_first, _second (2 x INVx4_ASAP7_75t_SL)
+     8.49   33.39 v u_link_mux.g_three.g_gate[0].u_gate/Y (NAND3x2_ASAP7_75t_R)
+    12.57   45.95 ^ u_link_mux.g_three.u_combine/Y (NAND3x2_ASAP7_75t_R)
+    13.09   59.04 ^ clkbuf_link_root887/Y (BUFx16f_ASAP7_75t_SL)
+    16.99   76.03 ^ clkbuf_0_clknet_link_root888/Y (BUFx16f_ASAP7_75t_R)
+     ...   143.14 ^ g_lane[1].u_align.in_word[29]$_DFF_P_/CLK, four tree levels
+
+The root buffer and the longer path ahead of the combine make the tree about
+17 ps later at FF and 20 ps later at SS. The partition's view carries that
+into the hold check at every PHY pin, and the top's repair buys it with about
+1.6 more buffers on each bit:
+
+=====================================================  =========  =========
+Figure                                                 Layout 15  Layout 20
+=====================================================  =========  =========
+link registers' mean latency, ``lnk_full_clk``, SS     213.1 ps   233.5 ps
+the same at FF                                         113.1 ps   130.6 ps
+link registers' mean latency, ``lnk_red_clk``, SS      218.7 ps   240.7 ps
+the same at FF                                         116.3 ps   134.9 ps
+PHY pin hold in the FF view, ``lnk_full_clk``          58.8 ps    73.1 ps
+PHY pin hold in the FF view, ``lnk_red_clk``           61.4 ps    76.4 ps
+PHY pin hold in the FF view, ``scan_clk``              63.0 ps    80.9 ps
+top hold buffers per PHY bit (528 bits)                5.17       6.79
+median delay bought on a top PHY path                  78.6 ps    104.8 ps
+=====================================================  =========  =========
+
+The latencies are the flow's final-stage figures of each layout (1,516 link
+registers). The hold figures are the first entry of the rise table, averaged
+over the 132 PHY pins of the view. The ``scan_clk`` check rose most, so in
+layout 20 shift at FF is the worst scene for 1,932 of the top's PHY buffers,
+where in layout 15 reduced at FF was the worst for all of them.
+
+The partition's own PHY words did not change (454 and 451), because its input
+delay is counted from the mean arrival of the link tree, which moved with the
+tree. The same later tree raised the partition's output ports by 186. In
+shift the core-side outputs are budgeted from the mean arrival of
+``scan_clk`` over all 2,087 registers, which lies on the link tree. The
+register that stands for it (``fail_limit[0]``) is clocked at 128.9 ps at FF
+in layout 15 and at 154.1 ps in layout 20, while the outputs leave from the
+core tree at about 64 ps. The median delay bought on an output rose from
+61.1 to 77.8 ps.
+
+At the top, the register tree in shift is earlier in layout 20 (its 96
+registers at 505.2 and 449.0 ps at SS, 309.2 and 269.8 ps at FF, final
+stage). Paths from the register tree to the core tree rose from 116 to
+324 buffers and register-tree outputs in shift from 83 to 144, while paths
+into the register tree fell, from the core tree (198 to 114) and from the
+register port inputs (376 to 282). The other changes are under 60 buffers a
+class and were not analysed.
+
+Other findings
+--------------
+
+- More than half of the partition's buffers (1,211) pad the core-side outputs
+  in shift, for the reason above. They are the partition's largest class in
+  both layouts.
+- 119 of the partition's 125 buffers within one tree sit between the two
+  stages of a synchronizer, and 110 of them are on paths that met hold
+  without them. The two stages hang on different leaf buffers (in the path
+  of least slack the second is clocked 14 ps after the first at FF), so the
+  repair's 15 ps margin asks for one buffer, which takes about 14 ps from the
+  synchronizer's resolution time.
+- At the top 1,337 buffers lie on paths that met hold without them at the
+  final wires. They bought margin only, or were placed for wires or a path
+  that the final layout no longer has.
+
+What was run
+------------
+
+The layouts were read in clean clones of commit f11b5aa (layout 20, design of
+52bc942) and commit 3670a1d (layout 15), with the constraints of each clone:
+
+.. code-block:: none
+
+   make hold-causes THREADS=4 BUILD=OUT HOLD_CAUSES_LAYOUT=CLONE/build HOLD_CAUSES_SDC_DIR=CLONE/sdc \
+     [HOLD_CAUSES_WIRES=extracted] [HOLD_CAUSES_BASELINE=OUT15/hold_causes]
+
+====  =========  ==========  =========  ======  =====
+Run   Layout     Wires       Partition  Top     Total
+====  =========  ==========  =========  ======  =====
+l20   20         sign-off    23 s       65 s    88 s
+l20x  20         extracted   22 s       65 s    87 s
+l15   15         extracted   29 s       74 s    103 s
+====  =========  ==========  =========  ======  =====
+
+Run l15 ran first and runs l20 and l20x then side by side, four threads
+each. An earlier run of all three took 96 to 112 s and gave the same CSVs. On layout 20 both wires give every partition buffer
+the same endpoint and class. At the top 16 buffers change class between within
+one tree and between trees, where the worst path starts at another register.
+The slacks of the two differ by -3.7 to +4.6 ps in the partition and by -12.5
+to +10.8 ps at the top.
+
+``tests/test_hold_causes.py`` holds the checks on bad inputs. Without a layout
+(9 tests, about 1 s), the summary fails on a line with a field too many, a
+slack that is no number, an unknown class or scene and a repeated buffer, and
+on a missing level, and ``make hold-causes`` fails on a missing SPEF
+(``SLOW_SPEF '...' cannot be read``) and on an unknown wires setting. With
+``HOLD_CAUSES_LAYOUT`` at the release clone's build folder (2 tests, 26 s),
+the placed partition fails (``lrm_quad holds no instance named hold<N>``), and
+so does the final partition read with the top's SPEF (``12311 drivers with
+loads have no parasitics``). All 11 passed. Continuous integration does not
+run them.
+
+Not checked
+-----------
+
+- The buffers were placed on earlier wires (the tree stage's estimate, and at
+  the top the routed extraction of each repair round). A class is read from
+  the worst path through the buffer on the final layout, which need not be
+  the path that it was placed for.
+- The delay bought leaves out the wires into the hold buffers, and "met
+  unbuffered" leaves out the change of load when the buffers go.
+- The top is timed on the partition's views, not flat. Hold inside a
+  partition at the top's clock arrivals is not classed here.
+- Layout 15 was read only on the flow's extraction, which leaves out the via
+  resistances that sign-off's extraction sets.
+- Which of the two reasons for the register tree's earlier shift arrival, the
+  inverter pairs of its delay chain or the delay aim of the tree stage,
+  moved it was not measured.
