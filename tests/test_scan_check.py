@@ -65,6 +65,8 @@ def test_case_passes(tmp_path):
     assert [chain["inverters"] for chain in chains] == [1, 0, 0, 0]
     assert [chain["lockups"] for chain in chains] == [0, 0, 0, 1]
     assert chains[3]["domains"] == ["u_core_mux", "u_reg_mux"]
+    assert [chain["falling"] for chain in chains] == [0, 0, 0, 0]
+    assert {flop["edge"] for chain in chains for flop in chain["flops"]} == {"rise"}
     assert (tmp_path / "chains.svh").exists()
 
 
@@ -112,6 +114,41 @@ def test_second_scan_enable_fails(tmp_path):
     result, _ = trace(tmp_path, top, CASES / "part.v", kit_files())
     assert result.returncode == 1
     assert "chain 3: 2 scan enables" in result.stdout
+
+
+# falling-edge flops lead a chain, since one behind a rising-edge flop takes
+# that flop's new bit in the same pulse
+
+def test_falling_edge_head_passes(tmp_path):
+    part = damaged(tmp_path, CASES / "part.v", "part.v", r"SDFHx1(_ASAP7_75t_R \\f0\$_DFF_P_ )", r"SDFLx1\1")
+    result, chains = trace(tmp_path, CASES / "top.v", part, kit_files())
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert [flop["edge"] for flop in chains[0]["flops"]] == ["fall", "rise", "rise"]
+    assert [chain["falling"] for chain in chains] == [1, 0, 0, 0]
+    assert result.stdout.splitlines()[1].split()[:3] == ["0", "3", "1"]
+
+
+def test_falling_edge_behind_rising_fails(tmp_path):
+    part = damaged(tmp_path, CASES / "part.v", "part.v", r"SDFHx1(_ASAP7_75t_R \\f2\$_DFF_P_ )", r"SDFLx1\1")
+    result, chains = trace(tmp_path, CASES / "top.v", part, kit_files())
+    assert result.returncode == 1
+    assert ("chain 0: 1 falling-edge flops follow a rising-edge flop, first u_part/f2$_DFF_P_ behind "
+            "u_part/f1$_DFF_P_") in result.stdout
+    assert [flop["edge"] for flop in chains[0]["flops"]] == ["rise", "rise", "fall"]
+    assert not (tmp_path / "chains.svh").exists()
+
+
+# a model whose state primitive takes a gated clock gives no edge
+def test_unknown_clock_edge_fails(tmp_path):
+    cells = kit_files()
+    index = next(index for index, path in enumerate(cells) if "_SEQ_" in path.name)
+    cells[index] = damaged(tmp_path, cells[index], cells[index].name,
+                           r"(module SDFHx1_ASAP7_75t_R .*?)altos_dff \(int_fwire_IQN, notifier, delayed_CLK,",
+                           "\\g<1>and (int_fwire_gated, delayed_CLK, delayed_SE);\n\taltos_dff (int_fwire_IQN, notifier, "
+                           "int_fwire_gated,")
+    result, _ = trace(tmp_path / "out", CASES / "top.v", CASES / "part.v", cells)
+    assert result.returncode == 1
+    assert "chain 0: the model of SDFHx1_ASAP7_75t_R gives no clock edge, such as at u_part/f2$_DFF_P_" in result.stdout
 
 
 # capture model of a hand-written partition and top: a link chain with a
@@ -347,6 +384,22 @@ def test_final_netlists_pass(tmp_path, final_cells):
     result, chains = trace(tmp_path, TOP_NETLIST, QUAD_NETLIST, final_cells)
     assert result.returncode == 0, result.stdout + result.stderr
     assert len(chains) == 10
+    # the PHY capture flops of the four lanes lead each link chain
+    assert [chain["falling"] for chain in chains] == [132, 0] * 4 + [0, 0]
+    assert all("u_align.capture_" in flop["name"] for flop in chains[0]["flops"][:132])
+
+
+# one rising-edge flop in the middle of a link chain swapped for its falling-edge twin
+@pytest.mark.layout
+def test_final_falling_edge_in_chain_fails(tmp_path, final_cells):
+    _, chains = trace(tmp_path / "good", TOP_NETLIST, QUAD_NETLIST, final_cells)
+    flop = chains[0]["flops"][500]
+    assert flop["edge"] == "rise"
+    name = flop["name"].split("/", 1)[1]
+    quad = damaged(tmp_path, QUAD_NETLIST, "quad.v", r"SDFH(x\d_ASAP7_75t_\w+ \\" + re.escape(name) + " )", r"SDFL\1")
+    result, _ = trace(tmp_path / "bad", TOP_NETLIST, quad, final_cells)
+    assert result.returncode == 1
+    assert f"chain 0: 1 falling-edge flops follow a rising-edge flop, first u_quad0/{name} behind" in result.stdout
 
 
 @pytest.mark.layout

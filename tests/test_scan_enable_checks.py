@@ -33,8 +33,23 @@ BACKEND = f"{shlex.quote(sys.executable)} -c {shlex.quote(STAND_IN)}"
 
 PARTITIONS = ("u_quad0", "u_quad1")
 CELL = "SDFHx1_ASAP7_75t_R"
+FALLING_CELL = "SDFLx1_ASAP7_75t_R"
 TOP_FLOPS = {"u_core_a": "core_clk", "u_core_b": "core_clk", "u_reg_a": "reg_clk"}
-QUAD_FLOPS = {"link_a": "LINK", "link_b": "LINK", "core_a": "core_clk"}
+QUAD_FLOPS = {"capture_a": "LINK", "link_a": "LINK", "link_b": "LINK", "core_a": "core_clk"}
+FALLING = {"capture_a"}
+LIBERTY = """library (stand_in) {
+  cell (SDFHx1_ASAP7_75t_R) {
+    ff (IQN,IQNN) {
+      clocked_on : "CLK";
+    }
+  }
+  cell (SDFLx1_ASAP7_75t_R) {
+    ff (IQN,IQNN) {
+      clocked_on : "!CLK";
+    }
+  }
+}
+"""
 LINK_CLOCKS = {"full": "lnk_full_clk", "reduced": "lnk_red_clk"}
 PERIODS = {"core_clk": 1000, "reg_clk": 4000, "lnk_full_clk": 1000, "lnk_red_clk": 1600}
 
@@ -66,7 +81,7 @@ def mux_of(scope, clock):
 def report_lines(corner):
     lines = [f"corner {corner}", "parasitics top top.spef"] + [f"parasitics {p} quad.spef" for p in PARTITIONS]
     lines.append("budget scan_en period_ps 10000.00 fall_ps 5000.00 margin_ps 2000.00 max_ps 8000.00 min_ps 7000.00")
-    lines.append(f"scan_cell {CELL}")
+    lines += [f"scan_cell {CELL}", f"scan_cell {FALLING_CELL}"]
     for mux in muxes():
         scan = 1 if mux.startswith("u_") and "/" not in mux else 2
         lines.append(f"mux {mux} state {mux}.g_input[{scan}].g_scan.u_scan_state")
@@ -75,6 +90,13 @@ def report_lines(corner):
     for name, scope, clock in flops():
         mux = mux_of(scope, clock)
         pin = f"{name}/SE"
+        if name.split("/")[-1] in FALLING:
+            # the timer checks setup at the next fall and hold at the fall before, with the launch a period later
+            # in the arrival but not at the state output
+            lines.append(f"enable {mux} max fall {pin} state_ps 200.00 " + end_fields(900, 5300, 5000, 300, 70, 4330))
+            lines.append(f"enable {mux} min fall {pin} state_ps 150.00 " + end_fields(10500, 5350, 5000, 350, 10, 5140))
+            lines.append(f"enable {mux} max rise {pin} state_ps 200.00 " + end_fields(950, 5300, 5000, 300, 60, 4290))
+            continue
         lines.append(f"enable {mux} max fall {pin} state_ps 200.00 " + end_fields(900, 10300, 10000, 300, 70, 8930))
         lines.append(f"enable {mux} min fall {pin} state_ps 150.00 " + end_fields(500, 350, 0, 350, 10, -50))
         lines.append(f"enable {mux} max rise {pin} state_ps 200.00 " + end_fields(950, 10300, 10000, 300, 60, 8990))
@@ -115,14 +137,17 @@ def make_case(folder, edit=None):
 
 
 def netlist(names):
-    return "".join(f" {CELL} \\{name}  (.CLK(clock),\n    .SE(enable));\n" for name in names)
+    return "".join(f" {FALLING_CELL if name in FALLING else CELL} \\{name}  (.CLK(clock),\n    .SE(enable));\n"
+                   for name in names)
 
 
-def run_checker(folder, case, quad_extra=(), flags=()):
+def run_checker(folder, case, quad_extra=(), flags=(), liberty=LIBERTY):
     inputs = folder / "inputs"
     inputs.mkdir(parents=True, exist_ok=True)
-    for name in ["quad.odb", "top.odb", "top.sdc", "rules", "slow.lib", "fast.lib", "macro.lib"]:
+    for name in ["quad.odb", "top.odb", "top.sdc", "rules", "macro.lib"]:
         (inputs / name).write_text("stand-in\n")
+    for name in ["slow.lib", "fast.lib"]:
+        (inputs / name).write_text(liberty)
     (inputs / "top.v").write_text(netlist(TOP_FLOPS))
     (inputs / "quad.v").write_text(netlist(list(QUAD_FLOPS) + list(quad_extra)))
     command = [sys.executable, str(CHECKER), "--backend", BACKEND, "--jobs", "2",
@@ -143,12 +168,15 @@ def test_good_case_passes(tmp_path):
     assert result.returncode == 0, summary
     assert "Result: PASS" in summary
     assert "FAIL" not in summary
-    assert "3 in the top and 3 in lrm_quad, 9 with 2 copies" in summary
+    assert "3 in the top and 4 in lrm_quad, 11 with 2 copies" in summary
     # the core window is 2000 ps, less 60 ps to the synchronizer, 30 ps uncertainty and 70 ps setup, plus 280 ps
     # to the flop, against 700 ps from the scan state
     assert re.search(r"core +full +SS +2 +2 +core_clk +2000 +700\.0 +1420\.0", summary)
-    assert re.search(r"u_quad1 link +reduced +FF +2 +2 +lnk_red_clk_1 +3200 +700\.0 +2620\.0", summary)
-    assert re.search(r"reg +SS +1/1 +500\.0 +9950\.0 +950\.0 +8990\.0", summary)
+    assert re.search(r"u_quad1 link +reduced +FF +3 +3 +lnk_red_clk_1 +3200 +700\.0 +2620\.0", summary)
+    assert re.search(r"reg +SS +1/1 +0 +500\.0 +9950\.0 +950\.0 +8990\.0", summary)
+    # the falling-edge flop's last shift edge is the fall that the timer checks hold at, and its first shift
+    # edge is a period after the fall that the timer checks setup at
+    assert re.search(r"u_quad0 link +SS +3/3 +1 +500\.0 +5140\.0 +950\.0 +8990\.0", summary)
 
 
 def test_late_pin_fails(tmp_path):
@@ -183,7 +211,55 @@ def test_missing_enable_pin_fails(tmp_path):
 def test_extra_netlist_flop_fails(tmp_path):
     result, summary = run_checker(tmp_path, make_case(tmp_path), quad_extra=["core_b"])
     assert result.returncode == 2
-    assert "FAIL measurement: SS full: 9 scan flops have a functional clock, but the netlists hold 11" in summary
+    assert "FAIL measurement: SS full: 11 scan flops have a functional clock, but the netlists hold 13" in summary
+
+
+# the clock of a falling-edge flop comes so late that its SE falls inside the hold window of the last shift
+# fall, which the timer's own hold check is against
+def test_falling_edge_hold_miss_fails(tmp_path):
+    def edit(corner, lines):
+        return [(line.split(" arrival_ps")[0] + " " + end_fields(10350, 10400, 5000, 5400, 10, -60)
+                 if line.startswith("enable u_quad0/u_link_mux min fall u_quad0/capture_a/SE") else line)
+                for line in lines]
+
+    result, summary = run_checker(tmp_path, make_case(tmp_path, edit))
+    assert result.returncode == 1, summary
+    assert ("FAIL SS: 1 SE pins of u_quad0 link miss the hold of the last shift pulse, worst u_quad0/capture_a/SE "
+            "by 60.0 ps") in summary
+    assert "Result: FAIL" in summary
+
+
+def test_falling_edge_entry_counts_from_next_pulse(tmp_path):
+    def edit(corner, lines):
+        return [(line.split(" arrival_ps")[0] + " " + end_fields(5400, 5300, 5000, 300, 60, -160)
+                 if line.startswith("enable u_quad1/u_link_mux max rise u_quad1/capture_a/SE") else line)
+                for line in lines]
+
+    result, summary = run_checker(tmp_path, make_case(tmp_path, edit))
+    assert result.returncode == 0, summary
+    assert re.search(r"u_quad1 link +SS +3/3 +1 +500\.0 +5140\.0 +5400\.0 +8990\.0", summary)
+
+
+# a falling-edge flop whose hold is reported against a rise, and a Liberty without the falling-edge cell
+def test_timer_edge_off_the_flop_edge_fails(tmp_path):
+    def edit(corner, lines):
+        return [(f"enable u_quad0/u_link_mux min fall u_quad0/capture_a/SE state_ps 150.00 " +
+                 end_fields(500, 350, 0, 350, 10, -50))
+                if line.startswith("enable u_quad0/u_link_mux min fall u_quad0/capture_a/SE") else line
+                for line in lines]
+
+    result, summary = run_checker(tmp_path, make_case(tmp_path, edit))
+    assert result.returncode == 2, summary
+    assert ("FAIL measurement: SS: the timer checks u_quad0/capture_a/SE at 0.0 ps for a launch at 0 ps, which is "
+            "not a fall of scan_clk") in summary
+
+
+def test_missing_clock_edge_fails(tmp_path):
+    liberty = LIBERTY.replace('clocked_on : "!CLK";', "")
+    result, summary = run_checker(tmp_path, make_case(tmp_path), liberty=liberty)
+    assert result.returncode == 2, summary
+    assert ("FAIL measurement: SS: the libraries give no clock edge for the scan cell SDFLx1_ASAP7_75t_R of "
+            "u_quad0/capture_a") in summary
 
 
 def test_missing_section_fails(tmp_path):

@@ -6,11 +6,13 @@ import sys
 from dataclasses import dataclass
 from pathlib import Path
 
-from netlist import Cell, connect, hierarchical, read_cells, read_models, read_netlist
+from netlist import COMMENT, Cell, connect, hierarchical, read_cells, read_models, read_netlist
 
 SCAN_PIN = "SI"
 ENABLE_PIN = "SE"
 CLOCK_PIN = "CLK"
+MODULE = re.compile(r"\bmodule\s+(\w+)\s*\((.*?)\);(.*?)\bendmodule", re.S)
+PRIMITIVE = re.compile(r"^\s*(altos_dff\w*|not|buf)\s*\(([^;]*)\)\s*;", re.M)
 
 
 @dataclass
@@ -22,11 +24,40 @@ class Link:
     port: bool = False
 
 
+# the edge on which each flop cell's state primitive takes D, counted from the
+# CLK pin through the model's own inverters
+def clock_edges(paths):
+    edges = {}
+    for path in paths:
+        for match in MODULE.finditer(COMMENT.sub("", Path(path).read_text())):
+            name, body = match.group(1), match.group(3).split("specify")[0]
+            drivers = {}
+            clock = None
+            for gate, pins in PRIMITIVE.findall(body):
+                pins = [pin.strip() for pin in pins.split(",")]
+                if gate in ("not", "buf"):
+                    drivers[pins[0]] = (pins[-1], gate == "not")
+                elif not gate.endswith("_err"):
+                    clock = pins[2]
+            if clock is None:
+                continue
+            inverted = False
+            seen = set()
+            while clock in drivers and clock not in seen:
+                seen.add(clock)
+                clock, flip = drivers[clock]
+                inverted ^= flip
+            if clock.removeprefix("delayed_") == CLOCK_PIN:
+                edges[name] = "fall" if inverted else "rise"
+    return edges
+
+
 class Design:
-    def __init__(self, top, partitions, cells, scan_in, scan_out):
+    def __init__(self, top, partitions, cells, scan_in, scan_out, edges=None):
         self.top = top
         self.partitions = partitions
         self.cells = dict(cells)
+        self.edges = edges or {}
         for module in partitions.values():
             ports = dict(module.ports)
             ranges = {port: module.ranges.get(port) for port in ports}
@@ -189,6 +220,7 @@ def describe(design, chain, members, tail, errors):
     after = tail.inverted if tail else 0
     previous = None
     enables = {}
+    unknown = {}
     for position in range(len(members) - 1, -1, -1):
         link = members[position]
         instance = design.instance(link.context, link.name)
@@ -202,11 +234,17 @@ def describe(design, chain, members, tail, errors):
         if enable[1]:
             errors.append(f"chain {chain}: the scan enable of {name} is inverted")
         enables.setdefault((enable[0], enable[2]), name)
+        edge = design.edges.get(instance.cell)
+        if edge is None:
+            unknown.setdefault(instance.cell, name)
+        elif clock[1]:
+            edge = "rise" if edge == "fall" else "fall"
         flops.append({
             "name": name,
             "path": hierarchical(["dut", *link.context, link.name]),
             "output": output,
             "clock": clock[0] + (" inverted" if clock[1] else ""),
+            "edge": edge,
             "out_parity": after % 2,
         })
         if previous and (clock[0], clock[1]) != previous[0] and members[position + 1].lockups == 0:
@@ -214,6 +252,17 @@ def describe(design, chain, members, tail, errors):
         previous = ((clock[0], clock[1]), name)
         after += (output == "QN") + link.inverted
     flops.reverse()
+    for cell, name in unknown.items():
+        errors.append(f"chain {chain}: the model of {cell} gives no clock edge, such as at {name}")
+
+    # a falling-edge flop behind a rising-edge one takes that flop's new bit in
+    # the same shift pulse; the stitch puts no latch there, so none is credited
+    behind = [(flop, previous) for previous, flop in zip(flops, flops[1:])
+              if previous["edge"] == "rise" and flop["edge"] == "fall"]
+    if behind:
+        flop, previous = behind[0]
+        errors.append(f"chain {chain}: {len(behind)} falling-edge flops follow a rising-edge flop, "
+                      f"first {flop['name']} behind {previous['name']}")
     if tail and not members:
         errors.append(f"chain {chain}: no flop between {design.scan_in}[{chain}] and {design.scan_out}[{chain}]")
     if len(enables) > 1:
@@ -230,6 +279,7 @@ def describe(design, chain, members, tail, errors):
         "length": len(members),
         "inverters": inverters,
         "lockups": lockups,
+        "falling": sum(flop["edge"] == "fall" for flop in flops),
         "parity": after % 2,
         "domains": domains,
         "enable": enable[0],
@@ -302,10 +352,12 @@ def write_include(path, results, design):
 
 
 def report(results, errors):
-    lines = [f"{'chain':>5}  {'length':>6}  {'inverters':>9}  {'parity':>6}  {'lockups':>7}  domain, scan enable"]
+    lines = [f"{'chain':>5}  {'length':>6}  {'falling':>7}  {'inverters':>9}  {'parity':>6}  {'lockups':>7}  "
+             "domain, scan enable"]
     for result in results:
-        lines.append(f"{result['chain']:>5}  {result['length']:>6}  {result['inverters']:>9}  {result['parity']:>6}  "
-                     f"{result['lockups']:>7}  {' + '.join(result['domains']) or '-'}, {result['enable'] or '-'}")
+        lines.append(f"{result['chain']:>5}  {result['length']:>6}  {result['falling']:>7}  {result['inverters']:>9}  "
+                     f"{result['parity']:>6}  {result['lockups']:>7}  {' + '.join(result['domains']) or '-'}, "
+                     f"{result['enable'] or '-'}")
     lines += [f"error: {error}" for error in errors]
     lines.append("scan chains: " + ("FAIL" if errors else "PASS"))
     return "\n".join(lines)
@@ -331,7 +383,7 @@ def main():
     top = next(module for module in tops.values() if module.name not in partitions)
     partitions.update({name: module for name, module in tops.items() if module is not top})
 
-    design = Design(top, partitions, cells, arguments.scan_in, arguments.scan_out)
+    design = Design(top, partitions, cells, arguments.scan_in, arguments.scan_out, clock_edges(arguments.cells))
     missing = sorted({instance.cell for module in (top, *partitions.values()) for instance in module.instances
                       if instance.cell not in design.cells})
     if missing:

@@ -1,6 +1,8 @@
 import argparse
+import gzip
 import hashlib
 import json
+import math
 import os
 import re
 import shlex
@@ -20,7 +22,9 @@ INPUTS = (("quad database", "quad_odb"), ("top database", "top_odb"), ("quad net
           ("top netlist", "top_netlist"), ("top constraints", "sdc"), ("extraction rules", "extraction_rules"))
 END_FIELDS = ["arrival_ps", "clock_ps", "edge_ps", "latency_ps", "margin_ps", "crpr_ps", "required_ps", "slack_ps"]
 SPEF_WARNING = re.compile(r"WARNING STA-\d+\].*\.spef")
-INSTANCE = re.compile(r"^\s*(\S+)\s+\\?\S+\s*\(")
+INSTANCE = re.compile(r"^\s*(\S+)\s+\\?(\S+)\s*\(")
+LIBERTY_CELL = re.compile(r'^\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)')
+CLOCKED_ON = re.compile(r'^\s*clocked_on\s*:\s*"?([^";]+?)"?\s*;')
 
 
 class ReportError(Exception):
@@ -179,14 +183,38 @@ def parse_report(path, corner):
     return report
 
 
-def netlist_counts(path, cells):
-    counts = {}
+def netlist_flops(path, cells):
+    flops = {}
     with open(path, errors="replace") as text:
         for line in text:
             match = INSTANCE.match(line)
             if match and match.group(1) in cells:
-                counts[match.group(1)] = counts.get(match.group(1), 0) + 1
-    return sum(counts.values())
+                flops[match.group(2)] = match.group(1)
+    return flops
+
+
+# the active edge of each scan cell from the clocked_on of its flop group
+def clock_edges(paths, cells):
+    edges = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        cell = None
+        with opener(path, "rt", errors="replace") as text:
+            for line in text:
+                match = LIBERTY_CELL.match(line)
+                if match:
+                    cell = match.group(1)
+                    continue
+                match = CLOCKED_ON.match(line)
+                if match and cell in cells and cell not in edges:
+                    clock = match.group(1).replace(" ", "")
+                    if re.fullmatch(r"\w+", clock):
+                        edges[cell] = "rise"
+                    elif re.fullmatch(r"!\w+|\w+'", clock):
+                        edges[cell] = "fall"
+                    else:
+                        edges[cell] = None
+    return edges
 
 
 # domains
@@ -223,7 +251,7 @@ def domain_order(partitions):
     return order
 
 
-def judge_corner(report, corner, options, expected_flops):
+def judge_corner(report, corner, options, expected_flops, flop_cells, edges):
     errors = []
     partitions = sorted(scope for scope in report["parasitics"] if scope != "top")
     if "top" not in report["parasitics"] or not partitions:
@@ -285,6 +313,13 @@ def judge_corner(report, corner, options, expected_flops):
         if entry["domain"] != domain:
             errors.append(f"{corner}: the scan flop {flop} is in {entry['domain']} in one mode and {domain} in {mode}")
         entry["modes"][mode] = (clock, latency)
+    for flop, entry in flops.items():
+        cell = flop_cells.get(flop)
+        entry["edge"] = edges.get(cell)
+        if cell is None:
+            errors.append(f"{corner}: the scan flop {flop} is not in the netlists")
+        elif entry["edge"] is None:
+            errors.append(f"{corner}: the libraries give no clock edge for the scan cell {cell} of {flop}")
     for mode in MODES:
         count = sum(1 for entry in flops.values() if mode in entry["modes"])
         if count != expected_flops:
@@ -358,14 +393,35 @@ def judge_corner(report, corner, options, expected_flops):
                 errors.append(f"{corner} {mode}: {domain}: {count} of its {len(members)} SE pins were judged "
                               "against the first capture pulse")
 
-        # the falling enable follows the third pulse, which the mux holds back, so the last shift pulse at a
-        # flop is one scan_clk period before the edge of the timer's hold check
-        period = budget["period_ps"] if budget else 0.0
-        pins = {f"{flop}/SE" for flop in members}
-        early[domain] = [{"pin": pin, "arrival": path["arrival_ps"], "margin": path["slack_ps"] + period}
-                         for pin, path in early_ends.items() if pin in pins]
-        entry_rows[domain] = [{"pin": pin, "arrival": path["arrival_ps"], "margin": path["slack_ps"]}
-                              for pin, path in rise_ends.items() if pin in pins]
+        # the mux holds back the pulse that launches the state, so the last shift pulse is the one before it and
+        # the first the one after; each margin moves from the timer's edge to the flop's own edge of that pulse
+        early[domain] = []
+        entry_rows[domain] = []
+        if not budget:
+            continue
+        period = budget["period_ps"]
+        for flop in members:
+            pin = f"{flop}/SE"
+            edge = flops[flop]["edge"]
+            if edge is None:
+                continue
+            phase = budget["fall_ps"] if edge == "fall" else 0.0
+            for rows, ends, step in ((early[domain], early_ends, -1), (entry_rows[domain], rise_ends, 1)):
+                path = ends.get(pin)
+                if path is None:
+                    continue
+                # the timer moves the launch a period on for a falling-edge hold check, which the arrival at SE
+                # shows but the arrival at the state output does not, and no route from it takes a period
+                launch = period * (math.floor(path["state_ps"] / period) +
+                                   math.floor((path["arrival_ps"] - path["state_ps"]) / period))
+                offset = (path["edge_ps"] - launch - phase) % period
+                if min(offset, period - offset) > 0.5:
+                    errors.append(f"{corner}: the timer checks {pin} at {path['edge_ps']:.1f} ps for a launch at "
+                                  f"{launch:.0f} ps, which is not a {edge} of scan_clk")
+                    continue
+                shift_edge = launch + step * period + phase
+                rows.append({"pin": pin, "edge": edge, "arrival": path["arrival_ps"] - launch,
+                             "margin": path["slack_ps"] + step * (shift_edge - path["edge_ps"])})
     return {"sync": sync_rows, "requests": request_rows, "capture": capture, "early": early, "entry": entry_rows,
             "order": order}, errors
 
@@ -471,18 +527,19 @@ def tables(figures, budgets, counts):
     lines.append("")
 
     lines += ["Shift edges: the falling enable against the hold of the last shift pulse, and the rising enable "
-              "against the first shift pulse, ps from the scan_clk edge at the pin",
-              "  domain        corner    pins  earliest  hold margin  latest  setup slack"]
+              "against the first shift pulse, ps from the scan_clk edge at the pin that launches the scan state",
+              "  domain        corner      pins  falling  earliest  hold margin  latest  setup margin"]
     for corner, data in figures.items():
         for domain in data["order"]:
             early, entry = data["early"].get(domain, []), data["entry"].get(domain, [])
             first, last = worst(early), worst(entry)
             pins = f"{len(early)}/{len(entry)}"
-            lines.append(f"  {domain:13} {corner:6} {pins:>9} "
+            falling = sum(row["edge"] == "fall" for row in early)
+            lines.append(f"  {domain:13} {corner:6} {pins:>9} {falling:8d} "
                          f"{cell(min((row['arrival'] for row in early), default=None), 9)} "
                          f"{cell(first['margin'] if first else None, 12)} "
                          f"{cell(max((row['arrival'] for row in entry), default=None), 7)} "
-                         f"{cell(last['margin'] if last else None, 12)}")
+                         f"{cell(last['margin'] if last else None, 13)}")
     lines.append("")
     return lines
 
@@ -569,15 +626,20 @@ def main():
             if reports:
                 cells = set(next(iter(reports.values()))["scan_cells"])
                 partitions = sorted(scope for scope in next(iter(reports.values()))["parasitics"] if scope != "top")
-                top_count = netlist_counts(copied["top_netlist"], cells)
-                quad_count = netlist_counts(copied["quad_netlist"], cells)
-                expected = top_count + len(partitions) * quad_count
-                counts = (f"{top_count} in the top and {quad_count} in {options.partition}, {expected} with "
-                          f"{len(partitions)} copies")
+                top_flops = netlist_flops(copied["top_netlist"], cells)
+                quad_flops = netlist_flops(copied["quad_netlist"], cells)
+                flop_cells = dict(top_flops)
+                for partition in partitions:
+                    flop_cells.update({f"{partition}/{name}": cell for name, cell in quad_flops.items()})
+                expected = len(top_flops) + len(partitions) * len(quad_flops)
+                counts = (f"{len(top_flops)} in the top and {len(quad_flops)} in {options.partition}, {expected} "
+                          f"with {len(partitions)} copies")
                 for corner, report in reports.items():
                     if not report["end"]:
                         continue
-                    figures[corner], corner_errors = judge_corner(report, corner, options, expected)
+                    edges = clock_edges(libraries[corner], set(report["scan_cells"]))
+                    figures[corner], corner_errors = judge_corner(report, corner, options, expected, flop_cells,
+                                                                  edges)
                     errors += corner_errors
 
     inputs = [f"{name}: {describe(paths[key], copied.get(key))}" for name, key in INPUTS]
