@@ -1,0 +1,1 @@
+s/always_ff @(negedge clk)/always_ff @(posedge clk)/
