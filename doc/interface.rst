@@ -544,8 +544,13 @@ Leaving shift:
    its third rising edge after the third pulse, or its fourth when the domain
    scan enable falls close to the first of them.
 
-``scan_in`` is captured and ``scan_out`` changes at the rising edge of
-``scan_clk`` at the chain's flops. Scan does not change the rate.
+``scan_in`` changes, like ``scan_en``, only while ``scan_clk`` is low, at
+least 2 ns after its falling edge and at least 2 ns before its next rising
+edge. The first 132 flops of each link chain (chains 0, 2, 4 and 6) are the
+PHY capture registers, which take ``scan_in`` at the falling edge of
+``scan_clk``, and every other flop shifts at the rising edge. ``scan_out``
+changes at the rising edge of ``scan_clk`` at the chain's last flop, and each
+pulse moves every chain by one bit. Scan does not change the rate.
 
 Capture
 -------

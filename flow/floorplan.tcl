@@ -47,8 +47,8 @@ foreach inst [$block getInsts] {
       }
     }
   } else {
-    if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> size threshold]} {
-      set scan [[ord::get_db] findMaster SDFHx${size}_ASAP7_75t_$threshold]
+    if {[regexp {^DFF([HL])QNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> edge size threshold]} {
+      set scan [[ord::get_db] findMaster SDF${edge}x${size}_ASAP7_75t_$threshold]
       set width [expr {[$scan getWidth] / double($dbu)}]
     }
     set cell_area [expr {$cell_area + $width * $height}]
@@ -67,6 +67,15 @@ set die_width [expr {$core_width + 2 * $margin}]
 puts [format "outline: cells %.1f um2, %d macro inputs, hold buffers %.1f um2, macros with halo %.1f um2" \
   $cell_area $macro_inputs $hold_area $macro_area]
 puts [format "outline: core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
+
+# the outline frozen with the design stands in place of the estimate
+if {$::env(DIE) ne ""} {
+  lassign $::env(DIE) die_width die_height
+  set core_width [expr {$die_width - 2 * $margin}]
+  set core_height [expr {$die_height - 2 * $margin}]
+  puts [format "outline: frozen die %.3f x %.3f um, core %.3f x %.3f um, %.1f%% of the estimate's core" \
+    $die_width $die_height $core_width $core_height [expr {100.0 * $core_area / ($core_width * $core_height)}]]
+}
 
 initialize_floorplan -site [$site getName] \
   -die_area [list 0 0 $die_width $die_height] \

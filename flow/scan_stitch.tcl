@@ -26,10 +26,15 @@ dict for {chain members} $flops {
       set row [expr {1000000 - $row}]
     }
     set along [expr {$row % 2 ? -$x : $x}]
-    lappend keys [list [expr {!$west}] $row $along $inst]
+    set rising [string match SDFH* [[$inst getMaster] getName]]
+    lappend keys [list $rising [expr {!$west}] $row $along $inst]
   }
-  set order [lmap key [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keys]]] {
-    lindex $key 3
+
+  # falling-edge flops lead the chain: one behind a rising-edge flop would take
+  # that flop's new bit in the same shift cycle
+  set order [lmap key [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 \
+    [lsort -integer -index 3 $keys]]]] {
+    lindex $key 4
   }]
 
   set scan_in [$block findBTerm scan_in\[$chain\]]

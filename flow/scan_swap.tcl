@@ -54,15 +54,15 @@ foreach inst [$block getInsts] {
   }
 }
 
-# each plain flop takes the scan flop of its size and threshold, keeping its
-# name and nets; the chain is the tree that its clock hangs on, through any
+# each plain flop takes the scan flop of its edge, size and threshold, keeping
+# its name and nets; the chain is the tree that its clock hangs on, through any
 # buffers or inverters in between
 set roots [lmap name $::env(CHAIN_ROOTS) {net_of $name}]
 set enables [lmap name $::env(CHAIN_ENABLES) {net_of $name}]
 set swapped {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
-  if {[$inst isDoNotTouch] || ![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master_name -> size threshold]} {
+  if {[$inst isDoNotTouch] || ![regexp {^DFF([HL])QNx(\d)_ASAP7_75t_(\w+)$} $master_name -> edge size threshold]} {
     continue
   }
 
@@ -81,7 +81,7 @@ foreach inst [$block getInsts] {
     error "flop [$inst getName] hangs on no chain root"
   }
 
-  set scan [odb::dbInst_create $block [$db findMaster SDFHx${size}_ASAP7_75t_$threshold] scan_swap_$inst]
+  set scan [odb::dbInst_create $block [$db findMaster SDF${edge}x${size}_ASAP7_75t_$threshold] scan_swap_$inst]
   foreach pin {CLK D QN} {
     [$scan findITerm $pin] connect [[$inst findITerm $pin] getNet]
   }

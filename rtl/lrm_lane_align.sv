@@ -22,6 +22,8 @@ module lrm_lane_align (
     LOCKED = 2'd2
   } align_state_t;
 
+  logic [31:0] capture_word;
+  logic        capture_valid;
   logic [31:0] in_word;
   logic        in_valid;
   logic [31:0] prev_word;
@@ -51,17 +53,26 @@ module lrm_lane_align (
   logic        live_next;
   logic [31:0] aligned;
 
+  // capture on the falling edge
+  // the PHY may change a word at the rising edge at the pins, before that edge
+  // reaches the end of the link tree, while the falling edge comes inside the
+  // word's valid window at both rates
+  always_ff @(negedge clk) begin
+    capture_word <= phy_data;
+    capture_valid <= phy_valid;
+  end
+
   // input register and window
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
     end else begin
-      in_valid <= phy_valid;
+      in_valid <= capture_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    in_word <= phy_data;
+    in_word <= capture_word;
     if (in_valid) begin
       prev_word <= in_word;
     end

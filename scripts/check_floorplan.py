@@ -304,6 +304,10 @@ def main():
         report.check(f"chain {chain}", bool(order) and closed, f"{len(order)} flops, reaches scan_out: {closed}")
         report.check(f"chain {chain} clock", len(clocks) <= 1, f"sampled clock nets {sorted(str(c) for c in clocks)}")
         chained.update(order)
+        falling = [design["components"][inst][0].startswith("SDFL") for inst in order]
+        behind = sum(1 for index, edge in enumerate(falling) if edge and not all(falling[:index]))
+        report.check(f"chain {chain} edges", behind == 0,
+                     f"{sum(falling)} falling-edge flops, {behind} of them behind a rising-edge flop")
         synchronizers = [inst for inst in order if re.search(r"u_sync|u_reset|u_link_mux|u_rate_hold", inst)]
         report.check(f"chain {chain} synchronizers", not synchronizers, f"{len(synchronizers)} synchronizer flops in the chain")
     report.check("scan flops chained", scan_flops <= chained, f"{len(scan_flops - chained)} of {len(scan_flops)} scan flops in no chain")

@@ -55,3 +55,17 @@ def test_broken_chain_fails(tmp_path):
     result = run_checker(path)
     assert result.returncode == 1
     assert "FAIL chain 0" in result.stdout
+
+
+def test_falling_edge_flop_behind_rising_fails(tmp_path):
+    text = placed_text()
+    rising = re.findall(r"- (\S+) SDFHx1_ASAP7_75t_R ", text)
+    assert rising
+    name = re.escape(rising[len(rising) // 2])
+    bad, count = re.subn(rf"(- {name}) SDFHx1_ASAP7_75t_R ", r"\1 SDFLx1_ASAP7_75t_R ", text, count=1)
+    assert count == 1
+    path = tmp_path / "bad_edge.def"
+    path.write_text(bad)
+    result = run_checker(path)
+    assert result.returncode == 1
+    assert re.search(r"FAIL chain \d+ edges", result.stdout)

@@ -172,9 +172,12 @@ module scan_tb;
   endfunction
 
   // scan_out against the expected bit, then one pulse, then the model shifts
+  // scan_in changes in the middle of the low phase, since the first flops of
+  // each link chain take it at the falling edge
   task automatic pulse(input logic [CHAINS-1:0] bits, input bit shifting);
+    #(SCAN_PERIOD / 4);
     scan_in = bits;
-    #(SCAN_PERIOD / 2);
+    #(SCAN_PERIOD / 4);
     if (shifting) begin
       for (int c = 0; c < CHAINS; c++) begin
         if (unloading && unloaded_bits < LENGTH[c])
