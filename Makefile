@@ -11,6 +11,7 @@ QUAD_DIR := $(BUILD)/quad
 QUAD_DESIGN := designs/lrm_quad.json
 QUAD_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(QUAD_DESIGN))
 QUAD_SDC := sdc/lrm_quad.sdc
+QUAD_SDC_WINDOW := sdc/lrm_quad_shift_window.tcl
 QUAD_MACROS := fakeregfile_32x46
 QUAD_WRAPPERS := lrm_sync lrm_reset_sync
 QUAD_KEEP_CELLS := u_link_mux.* u_rate_hold.*
@@ -18,6 +19,7 @@ QUAD_CHAIN_ROOTS := u_link_mux.g_three.u_combine/Y core_clk
 QUAD_CHAIN_ENABLES := u_link_mux.g_input[2].g_scan.u_scan_state/QN scan_en_core
 QUAD_UTILIZATION := 54
 QUAD_CORE_MARGIN := 1.08
+QUAD_DIE := 89.64 44.82
 QUAD_PLACE_DENSITY := 0.62
 QUAD_SCAN_OUTPUTS := scan_out
 
@@ -60,7 +62,7 @@ quad_scan_env = CHAIN_ROOTS='$(QUAD_CHAIN_ROOTS)' CHAIN_ENABLES='$(QUAD_CHAIN_EN
 synth-quad: $(QUAD_DIR)/synth.v
 
 $(QUAD_DIR)/synth.stamp: FORCE
-	$(call stamp,$(QUAD_FILES) $(QUAD_SDC) tools/synth.tcl tools/flow.mk,'$(DONT_USE)' $(SYNTH_EFFORT) $(QUAD_LIBS))
+	$(call stamp,$(QUAD_FILES) $(QUAD_SDC) $(QUAD_SDC_WINDOW) tools/synth.tcl tools/flow.mk,'$(DONT_USE)' $(SYNTH_EFFORT) $(QUAD_LIBS))
 
 $(QUAD_DIR)/synth.v: $(QUAD_DIR)/synth.stamp
 	$(quad_env) DESIGN_FILES="$(QUAD_FILES)" DONT_USE='$(DONT_USE)' SYNTH_EFFORT=$(SYNTH_EFFORT) \
@@ -72,10 +74,10 @@ $(QUAD_DIR)/synth.v: $(QUAD_DIR)/synth.stamp
 floorplan-quad: $(QUAD_DIR)/scan.odb
 
 $(QUAD_DIR)/floorplan.stamp: $(QUAD_DIR)/synth.v FORCE
-	$(call stamp,$< $(QUAD_DIR)/wrappers.txt $(QUAD_SDC) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/checks.tcl,$(QUAD_UTILIZATION) $(QUAD_CORE_MARGIN))
+	$(call stamp,$< $(QUAD_DIR)/wrappers.txt $(QUAD_SDC) $(QUAD_SDC_WINDOW) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/checks.tcl,$(QUAD_UTILIZATION) $(QUAD_CORE_MARGIN) '$(QUAD_DIE)')
 
 $(QUAD_DIR)/floorplan.odb: $(QUAD_DIR)/floorplan.stamp
-	$(quad_env) MODE=full NETLIST=$(QUAD_DIR)/synth.v UTILIZATION=$(QUAD_UTILIZATION) CORE_MARGIN=$(QUAD_CORE_MARGIN) \
+	$(quad_env) MODE=full NETLIST=$(QUAD_DIR)/synth.v UTILIZATION=$(QUAD_UTILIZATION) CORE_MARGIN=$(QUAD_CORE_MARGIN) DIE='$(QUAD_DIE)' \
 	  $(run_layout) -log $(QUAD_DIR)/floorplan.log flow/floorplan.tcl > /dev/null
 	! $(call unmatched_layout,$(QUAD_DIR)/floorplan.log)
 
@@ -91,7 +93,7 @@ global-quad: $(QUAD_DIR)/global.odb
 place-quad: $(QUAD_DIR)/placed.def report-quad
 
 $(QUAD_DIR)/global.stamp: $(QUAD_DIR)/scan.odb FORCE
-	$(call stamp,$< $(QUAD_SDC) flow/global_place.tcl flow/scan_stitch.tcl flow/checks.tcl,$(QUAD_PLACE_DENSITY) '$(DONT_USE)')
+	$(call stamp,$< $(QUAD_SDC) $(QUAD_SDC_WINDOW) flow/global_place.tcl flow/scan_stitch.tcl flow/checks.tcl,$(QUAD_PLACE_DENSITY) '$(DONT_USE)')
 
 $(QUAD_DIR)/global.odb: $(QUAD_DIR)/global.stamp
 	$(quad_env) MODE=full PLACE_DENSITY=$(QUAD_PLACE_DENSITY) DONT_USE='$(DONT_USE)' \
@@ -109,10 +111,10 @@ $(QUAD_DIR)/placed.def: $(QUAD_DIR)/placed.stamp
 report-quad: $(foreach mode,$(MODES),$(QUAD_DIR)/timing_$(mode).txt) $(QUAD_DIR)/placed.png
 
 $(QUAD_DIR)/report.stamp: $(QUAD_DIR)/placed.def FORCE
-	$(call stamp,$< $(QUAD_SDC) flow/report.tcl flow/checks.tcl,)
+	$(call stamp,$< $(QUAD_SDC) $(QUAD_SDC_WINDOW) flow/report.tcl flow/checks.tcl,)
 
 $(QUAD_DIR)/timing_%.txt: $(QUAD_DIR)/report.stamp
-	$(quad_env) MODE=$* $(run_layout) -log $(QUAD_DIR)/report_$*.log flow/report.tcl > /dev/null
+	$(quad_env) MODE=$* CORNER=SS $(run_layout) -log $(QUAD_DIR)/report_$*.log flow/report.tcl > /dev/null
 	! $(call unmatched_layout,$(QUAD_DIR)/report_$*.log)
 
 $(QUAD_DIR)/picture.stamp: $(QUAD_DIR)/placed.def FORCE

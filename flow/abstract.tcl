@@ -5,11 +5,13 @@ read_db $::env(OUTPUT_DIR)/final.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # write_timing_model counts a port's driving cell into every arc of the view,
-# so the view's constraints leave them out
+# so the view's constraints leave them out; so too the source latency of the
+# shift window, which the parent's own tree gives
 set file [open $::env(SDC_FILE)]
 set constraints [read $file]
 close $file
 regsub -all -line {^set_driving_cell .*$} $constraints {} constraints
+regsub -all -line {^\s*set_clock_latency -source .*$} $constraints {} constraints
 set view_sdc $::env(OUTPUT_DIR)/abstract_$::env(CORNER).sdc
 set file [open $view_sdc w]
 puts -nonewline $file $constraints

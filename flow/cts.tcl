@@ -28,22 +28,25 @@ proc logic_pins {pins} {
   return $found
 }
 
+# the port buffers are kept through repair, which took out those of the PHY
+# inputs once their capture flops needed no hold buffers behind them
 proc buffer_port {port} {
   set name port_[regsub -all {[^A-Za-z0-9]+} [get_full_name $port] _]
   set net [get_nets -of_objects $port]
   if {[get_property $port direction] eq "input"} {
     if {[llength [logic_pins [get_pins -quiet -of_objects $net -filter "direction == input"]]]} {
-      insert_buffer -net $net -buffer_cell $::env(PORT_BUFFER) -buffer_name $name -net_name $name
+      set_dont_touch [insert_buffer -net $net -buffer_cell $::env(PORT_BUFFER) -buffer_name $name -net_name $name]
     }
     return
   }
   if {[llength [logic_pins [get_pins -quiet -of_objects $net -filter "direction == output"]]]} {
-    insert_buffer -net $net -buffer_cell $::env(PORT_BUFFER) -buffer_name $name -net_name $name
+    set_dont_touch [insert_buffer -net $net -buffer_cell $::env(PORT_BUFFER) -buffer_name $name -net_name $name]
     set net [get_nets -of_objects $port]
   }
   set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
   if {[llength [logic_pins $loads]]} {
-    insert_buffer -load_pins $loads -buffer_cell $::env(PORT_BUFFER) -buffer_name ${name}_inner -net_name ${name}_inner
+    set_dont_touch [insert_buffer -load_pins $loads -buffer_cell $::env(PORT_BUFFER) -buffer_name ${name}_inner \
+      -net_name ${name}_inner]
   }
 }
 
@@ -247,7 +250,7 @@ check_placement -verbose
 check_macros
 check_supplies
 foreach mode $::env(MODES) {
-  set_mode $mode
+  set_mode ${mode}_slow
   check_endpoints
 }
 

@@ -39,7 +39,7 @@ backend-quad: gds-quad abstract-quad
 cts-quad: $(QUAD_DIR)/cts.odb
 
 $(QUAD_DIR)/cts.stamp: $(QUAD_DIR)/placed.def FORCE
-	$(call stamp,$(QUAD_DIR)/placed.odb $(QUAD_SDC) flow/cts.tcl flow/scenes.tcl flow/checks.tcl flow/pairs.tcl,$(quad_backend_settings))
+	$(call stamp,$(QUAD_DIR)/placed.odb $(QUAD_SDC) $(QUAD_SDC_WINDOW) flow/cts.tcl flow/scenes.tcl flow/checks.tcl flow/pairs.tcl,$(quad_backend_settings))
 
 $(QUAD_DIR)/cts.odb: $(QUAD_DIR)/cts.stamp
 	$(quad_backend_env) PORT_BUFFER=$(QUAD_PORT_BUFFER) MUX_INPUT_BUFFER=$(QUAD_MUX_INPUT_BUFFER) MUX_ROOT_BUFFER=$(QUAD_MUX_ROOT_BUFFER) \
@@ -89,7 +89,7 @@ abstract-quad: $(QUAD_DIR)/$(QUAD_TOP).lef $(QUAD_VIEWS)
 .SECONDARY: $(foreach corner,$(QUAD_CORNERS),$(QUAD_DIR)/abstract_$(corner).stamp)
 
 $(QUAD_DIR)/abstract_%.stamp: $(QUAD_DIR)/final.def FORCE
-	$(call stamp,$(QUAD_DIR)/final.odb $(QUAD_SDC) flow/abstract.tcl flow/merge_views.py,$(quad_corner_libs_$*))
+	$(call stamp,$(QUAD_DIR)/final.odb $(QUAD_SDC) $(QUAD_SDC_WINDOW) flow/abstract.tcl flow/merge_views.py,$(quad_corner_libs_$*))
 
 $(QUAD_DIR)/$(QUAD_TOP)_%.lib: $(QUAD_DIR)/abstract_%.stamp
 	$(quad_env) CORNER=$* CORNER_LIB_FILES="$(quad_corner_libs_$*)" MODES="$(MODES)" EXTRACTION_RULES=$(EXTRACTION_RULES) \

@@ -1,6 +1,7 @@
 # every mode at the slow corner and at the fast one, with the trees propagated;
 # the constraints are read again once the tree stands, so the port budgets count
-# from the registers' mean clock arrival
+# from the registers' mean clock arrival. Each scene reads them on its own,
+# since the partition's shift window differs by corner.
 proc read_scenes {} {
   foreach lib $::env(FAST_LIB_FILES) {
     if {$lib ni $::env(LIB_FILES)} {
@@ -9,11 +10,14 @@ proc read_scenes {} {
   }
   set ::clock_tree_built 1
   foreach mode $::env(MODES) {
-    set_mode $mode
-    define_scene ${mode}_slow -mode $mode -liberty $::env(LIB_FILES)
-    define_scene ${mode}_fast -mode $mode -liberty $::env(FAST_LIB_FILES)
-    set ::env(MODE) $mode
-    read_sdc -mode $mode $::env(SDC_FILE)
+    foreach role {slow fast} corner {SS FF} libs [list $::env(LIB_FILES) $::env(FAST_LIB_FILES)] {
+      set scene ${mode}_$role
+      set_mode $scene
+      define_scene $scene -mode $scene -liberty $libs
+      set ::env(MODE) $mode
+      set ::env(CORNER) $corner
+      read_sdc -mode $scene $::env(SDC_FILE)
+    }
   }
 }
 

@@ -17,7 +17,7 @@ switch $mode {
   shift {
     set link_clock scan_clk
     set link_period 10000
-    set core_clock scan_clk
+    set core_clock core_clk
     set core_period 10000
   }
   default {
@@ -28,9 +28,16 @@ switch $mode {
 # clocks
 if {$mode eq "shift"} {
   # the parent's core mux passes scan_clk to core_clk while shifting, so both
-  # trees take one clock
-  create_clock -name scan_clk -period 10000 [get_ports {scan_clk core_clk}]
-  set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+  # trees take one 10 ns clock; the core pin's is named apart, since the parent
+  # brings it later than scan_clk by the window of each corner, which lines the
+  # core tree up with the link tree behind the mux
+  create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+  create_clock -name core_clk -period 10000 [get_ports core_clk]
+  set_clock_uncertainty -setup 300 [all_clocks]
+  source sdc/lrm_quad_shift_window.tcl
+  set corner [expr {[info exists ::env(SIGNOFF_CORNER)] ? $::env(SIGNOFF_CORNER) : $::env(CORNER)}]
+  lassign [dict get $shift_core_window $corner] earliest latest
+  set_clock_latency -source [expr {($earliest + $latest) / 2.0}] [get_clocks core_clk]
 } else {
   create_clock -name core_clk -period 1000 [get_ports core_clk]
   create_clock -name $link_clock -period $link_period [get_ports $link_clock]
@@ -38,6 +45,17 @@ if {$mode eq "shift"} {
   set_clock_uncertainty -setup [expr {0.03 * $link_period}] [get_clocks $link_clock]
 }
 set_clock_uncertainty -hold 10 [all_clocks]
+
+# the window's spread about its middle falls on the paths between the two
+# trees alone, so it is an uncertainty between the clocks, not a source latency
+# range, which the timer would also charge within each tree
+if {$mode eq "shift"} {
+  set spread [expr {($latest - $earliest) / 2.0}]
+  foreach {from to} {scan_clk core_clk core_clk scan_clk} {
+    set_clock_uncertainty -hold [expr {10 + $spread}] -from [get_clocks $from] -to [get_clocks $to]
+    set_clock_uncertainty -setup [expr {300 + $spread}] -from [get_clocks $from] -to [get_clocks $to]
+  }
+}
 
 # link clock mux
 set mux u_link_mux
@@ -96,10 +114,19 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # phy lanes: the chip gives 40% of the link period at the top's pins, and the
-# top keeps another 10% for its port buffer and the wire to the partition pin
+# top keeps another 10% for its port buffer and the wire to the partition pin.
+# The PHY launches each word beside its clock, so the delays count from the
+# link clock at the pin, not from its arrival at the capturing flops. In shift
+# the words carry no data and take the partition's scan budget, 40% of the
+# period, which the falling edge meets.
 set phy_inputs [get_ports {phy_rx_data[*] phy_rx_valid[*]}]
-set_input_delay {*}[at_mean_arrival $link_clock] -max [expr {0.50 * $link_period}] $phy_inputs
-set_input_delay {*}[at_mean_arrival $link_clock] -min 0 $phy_inputs
+if {$mode eq "shift"} {
+  set_input_delay {*}[at_mean_arrival $link_clock] -max [expr {0.40 * $link_period}] $phy_inputs
+  set_input_delay {*}[at_mean_arrival $link_clock] -min 0 $phy_inputs
+} else {
+  set_input_delay -clock $link_clock -max [expr {0.50 * $link_period}] $phy_inputs
+  set_input_delay -clock $link_clock -min 0 $phy_inputs
+}
 
 # core side: each port meets one register next to its pin, so the partition
 # keeps 40% of the cycle and the parent 60% for the sequencer's runs across the
@@ -111,13 +138,20 @@ set_input_delay {*}[at_mean_arrival $core_clock] -min 0 $core_inputs
 set_output_delay {*}[at_mean_arrival $core_clock] -max [expr {0.60 * $core_period}] $core_outputs
 set_output_delay {*}[at_mean_arrival $core_clock] -min 0 $core_outputs
 
-# scan ports, chain 0 on the link tree and chain 1 on the core tree
-set_input_delay {*}[at_mean_arrival $link_clock] -max [expr {0.60 * $link_period}] [get_ports {scan_in[0]}]
-set_input_delay {*}[at_mean_arrival $link_clock] -min 0 [get_ports {scan_in[0]}]
+# scan ports, chain 0 on the link tree and chain 1 on the core tree. The tester
+# changes scan_in while scan_clk is low, and chain 0 opens with falling-edge
+# flops, so its input counts from the fall.
+if {$mode eq "shift"} {
+  set_input_delay {*}[at_mean_arrival $link_clock] -clock_fall -max [expr {0.60 * $link_period}] [get_ports {scan_in[0]}]
+  set_input_delay {*}[at_mean_arrival $link_clock] -clock_fall -min 0 [get_ports {scan_in[0]}]
+  set_input_delay {*}[at_mean_arrival $core_clock] -max [expr {0.60 * $core_period}] [get_ports {scan_in[1]}]
+  set_input_delay {*}[at_mean_arrival $core_clock] -min 0 [get_ports {scan_in[1]}]
+} else {
+  # the chains carry test data only in shift, and the top holds their inputs at 0 outside it
+  set_case_analysis 0 [get_ports scan_in*]
+}
 set_output_delay {*}[at_mean_arrival $link_clock] -max [expr {0.60 * $link_period}] [get_ports {scan_out[0]}]
 set_output_delay {*}[at_mean_arrival $link_clock] -min 0 [get_ports {scan_out[0]}]
-set_input_delay {*}[at_mean_arrival $core_clock] -max [expr {0.60 * $core_period}] [get_ports {scan_in[1]}]
-set_input_delay {*}[at_mean_arrival $core_clock] -min 0 [get_ports {scan_in[1]}]
 set_output_delay {*}[at_mean_arrival $core_clock] -max [expr {0.60 * $core_period}] [get_ports {scan_out[1]}]
 set_output_delay {*}[at_mean_arrival $core_clock] -min 0 [get_ports {scan_out[1]}]
 

@@ -89,22 +89,27 @@ set_false_path -hold -from [get_ports test_mode]
 if {$mode eq "shift"} {
 
   # ports while shifting
-  # the chains and the functional ports are all timed on scan_clk, with a fifth of its period each way
-  set inputs [get_ports {phy* sched_sync reg_req reg_we reg_addr* reg_wdata* scan_in*}]
+  # the chains and the functional ports are all timed on scan_clk, with a fifth of its period each way;
+  # the tester changes scan_in within 3 ns after the fall of scan_clk, where the link chains' first flops
+  # take it (at least 2 ns after it, which the budget does not count)
+  set inputs [get_ports {phy* sched_sync reg_req reg_we reg_addr* reg_wdata*}]
   set_input_delay {*}[at_mean_arrival scan_clk] -max 2000 $inputs
   set_input_delay {*}[at_mean_arrival scan_clk] -min 0 $inputs
+  set_input_delay {*}[at_mean_arrival scan_clk] -clock_fall -max 3000 [get_ports scan_in*]
+  set_input_delay {*}[at_mean_arrival scan_clk] -clock_fall -min 0 [get_ports scan_in*]
   set_output_delay {*}[at_mean_arrival scan_clk] -max 2000 [all_outputs]
   set_output_delay {*}[at_mean_arrival scan_clk] -min 0 [all_outputs]
 
 } else {
 
-  # phy lanes, 40% of the link period
+  # phy lanes, 40% of the link period, counted from each quad's link clock at its pin, beside which the PHY
+  # launches the words
   set link_period [expr {$mode eq "full" ? 1000 : 1600}]
   for {set quad 0} {$quad < 4} {incr quad} {
     set link [expr {$mode eq "full" ? "lnk_full_clk_$quad" : "lnk_red_clk_$quad"}]
     set phy [get_ports [list phy${quad}_rx_data* phy${quad}_rx_valid*]]
-    set_input_delay {*}[at_mean_arrival $link] -max [expr {0.4 * $link_period}] $phy
-    set_input_delay {*}[at_mean_arrival $link] -min 0 $phy
+    set_input_delay -clock $link -max [expr {0.4 * $link_period}] $phy
+    set_input_delay -clock $link -min 0 $phy
   }
 
   # output stream and schedule

@@ -19,14 +19,6 @@ foreach quad {0 1 2 3} {
   if {$mode ne "shift"} {
     set link_clock [expr {$mode eq "reduced" ? "lnk_red_clk_$quad" : "lnk_full_clk_$quad"}]
 
-    # the chip's PHY window counts from the link clock at the top's pins, as in the top's own timing, where
-    # the partition's registers are hidden; the mean arrival at the registers, which the flat view finds,
-    # would move the window by the partition's link tree (219 ps at SS, layout 13)
-    set link_period [expr {$mode eq "reduced" ? 1600 : 1000}]
-    set phy [get_ports [list phy${quad}_rx_data* phy${quad}_rx_valid*]]
-    set_input_delay -clock $link_clock -max [expr {0.4 * $link_period}] $phy
-    set_input_delay -clock $link_clock -min 0 $phy
-
     set_max_delay 1000 -ignore_clock_latency -from [get_clocks $link_clock] -to [get_clocks core_clk]
     set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks $link_clock]
     set_false_path -hold -from [get_clocks $link_clock] -to [get_clocks core_clk]

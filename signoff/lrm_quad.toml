@@ -35,6 +35,16 @@ name = "shift"
 sdc = ["sdc/lrm_quad.sdc"]
 vars = { MODE = "shift" }
 
+# in shift the core pin takes scan_clk through the parent's core mux; the
+# constraints name it core_clk there, apart from the scan pin's, so that it can
+# carry the shift window, and it keeps scan_clk's period and uncertainty
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.300]
+
 # core side: each port has one register at the partition end, which keeps 40%
 # of the core cycle, and the parent the rest
 

@@ -30,10 +30,10 @@ TOP_PORT_LATENCY := 325
 TOP_PARTITION_LATENCY := 285
 TOP_REGISTER_LATENCY := 360
 
-# in shift the partition's link tree (204 ps, quad_full) is 73 ps longer than its core tree, but with that gap
-# the flat timing of layout 10 put the partitions' core flops 52 ps after their link flops at SS and 40 at FF,
-# and the link to core synchronizers missed hold in shift by 19 ps at FF
-TOP_PARTITION_TREE_GAP := 35
+# in shift the partition's link tree is 100 ps longer than its core tree at SS (73 at TT, 58 at FF), and its
+# constraints take scan_clk at its core pin 88 to 113 ps after its scan pin at SS (the shift window); the scan
+# pins are aimed at the window's middle, and flat timing measures the window at every corner
+TOP_PARTITION_TREE_GAP := 85
 
 # repair margins, routing and fill; sign-off's extraction read a scan enable net that the flow's own had at
 # the limit 19% over it (layout 4)

@@ -337,7 +337,7 @@ check_placement -verbose
 check_macros
 check_supplies
 foreach mode $::env(MODES) {
-  set_mode $mode
+  set_mode ${mode}_slow
   check_endpoints
 }
 
