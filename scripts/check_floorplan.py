@@ -122,14 +122,30 @@ def layer_index(layer):
 def trace_chains(design, sizes):
     drivers = {}
     sinks = {}
+    repeaters = {}
     for net, connections in design["nets"].items():
         for inst, pin in connections:
             if inst == "PIN":
                 continue
-            if pin in ("QN", "Q"):
+            if pin in ("QN", "Q", "Y"):
                 drivers[(inst, pin)] = net
             if pin == "SI":
                 sinks.setdefault(net, []).append(inst)
+            if pin == "A" and re.match(r"(BUF|INV|HB)", design["components"][inst][0]):
+                repeaters.setdefault(net, []).append(inst)
+
+    # placement's repair may put a buffer between two flops of a chain
+    def next_net(net):
+        for _ in range(8):
+            if net in sinks:
+                return net
+            found = [drivers.get((inst, "Y")) for inst in repeaters.get(net, [])]
+            found = [item for item in found if item]
+            ahead = [item for item in found if item in sinks or item in repeaters]
+            if not ahead:
+                return net
+            net = ahead[0]
+        return net
     port_nets = {}
     for net, connections in design["nets"].items():
         for inst, pin in connections:
@@ -142,7 +158,7 @@ def trace_chains(design, sizes):
             continue
         chain = int(match.group(1))
         order = []
-        net = nets[0]
+        net = next_net(nets[0])
         seen = set()
         while net in sinks and len(sinks[net]) == 1:
             inst = sinks[net][0]
@@ -153,6 +169,7 @@ def trace_chains(design, sizes):
             net = drivers.get((inst, "QN")) or drivers.get((inst, "Q"))
             if net is None:
                 break
+            net = next_net(net)
         ends = [pin for inst, pin in design["nets"].get(net, []) if inst == "PIN"]
         chains[chain] = (order, f"scan_out[{chain}]" in ends)
     return chains

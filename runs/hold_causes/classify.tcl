@@ -52,14 +52,17 @@ set ::clock_tree_built 1
 if {[info exists ::env(SIGNOFF_MODE)]} {
   unset ::env(SIGNOFF_MODE)
 }
+# each scene reads the constraints with its own corner, as the partition's shift window differs by corner
 foreach mode $::env(MODES) {
-  set_mode $mode
   foreach corner $corners {
+    set scene ${mode}_$corner
+    set_mode $scene
     set spef [expr {$wires eq "spef" ? [list -spef $corner] : {}}]
-    define_scene ${mode}_$corner -mode $mode -liberty [dict get $corner_libs $corner] {*}$spef
+    define_scene $scene -mode $scene -liberty [dict get $corner_libs $corner] {*}$spef
+    set ::env(MODE) $mode
+    set ::env(CORNER) $corner
+    read_sdc -mode $scene $::env(SDC_FILE)
   }
-  set ::env(MODE) $mode
-  read_sdc -mode $mode $::env(SDC_FILE)
 }
 if {$wires eq "extracted"} {
   extract_parasitics -ext_model_file $::env(EXTRACTION_RULES) -for_timing
@@ -69,7 +72,7 @@ puts "loaded $design with $wires wires, scenes $scenes, [expr {[clock seconds] -
 
 # a driver with loads and no parasitics means that the wires do not belong to this layout
 set unannotated 0
-set_mode [lindex $::env(MODES) 0]
+set_mode [lindex $::env(MODES) 0]_[lindex $corners 0]
 with_output_to_variable text {report_parasitic_annotation -report_unannotated}
 foreach line [split $text \n] {
   if {![regexp {^\s+(\S+)$} $line -> name]} {
@@ -246,7 +249,7 @@ dict for {name pin} $tree_pins {
   }
 }
 foreach mode $tree_modes {
-  set_mode $mode
+  set_mode ${mode}_[lindex $corners 0]
   dict for {name pin} $tree_pins {
     if {[dict get $trees $name] ne "none"} {
       continue
