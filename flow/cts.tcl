@@ -241,8 +241,11 @@ estimate_parasitics -placement
 set report [report_scenes tree]
 lappend report {*}[report_trees tree [lmap mode $::env(MODES) {set scene ${mode}_slow}]]
 
+# setup only: hold waits for the global route, since the placement's wire
+# estimate read the trees about 10% slower than extraction, and hold repaired
+# here left 416 of the partition's 1,081 hold buffers on paths that met hold
+# without them (layout 21, run record Salalah-LRM: hold buffers by cause)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 global_connect
 detailed_placement
 check_placement -verbose

@@ -15,6 +15,8 @@ QUAD_CORE_INSERTION := 140
 QUAD_CORE_DELAY_BUFFER := BUFx6f_ASAP7_75t_R
 QUAD_CORE_DELAY_STEP := 15
 QUAD_SETUP_MARGIN := 20
+# hold is repaired at the global route alone; sign-off read the partition's hold 4 ps under the flow's, and
+# flat timing reads a partition's hold 4 to 6 ps worse than its own, so 15 ps of margin covers both
 QUAD_HOLD_MARGIN := 15
 QUAD_FILL_CELLS := $(foreach vt,$(VT_TAGS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 

@@ -30,15 +30,18 @@ TOP_PORT_LATENCY := 325
 TOP_PARTITION_LATENCY := 285
 TOP_REGISTER_LATENCY := 360
 
-# in shift the partition's link tree is 100 ps longer than its core tree at SS (73 at TT, 58 at FF), and its
-# constraints take scan_clk at its core pin 88 to 113 ps after its scan pin at SS (the shift window); the scan
-# pins are aimed at the window's middle, and flat timing measures the window at every corner
-TOP_PARTITION_TREE_GAP := 85
+# in shift the partition's link tree is 100 ps longer than its core tree at SS (73 at TT, 58 at FF); the scan
+# pins are aimed ahead of the core pins on the tree stage's estimate, which the extracted layout 21 read 15%
+# lower (66 ps at SS for an aim of 85), and the shift window of the partition's constraints holds that offset
+# with the spread of the derates on the two routes, which flat timing measures at SS and FF
+TOP_PARTITION_TREE_GAP := 100
 
 # repair margins, routing and fill; sign-off's extraction read a scan enable net that the flow's own had at
 # the limit 19% over it (layout 4)
 TOP_SETUP_MARGIN := 20
-TOP_HOLD_MARGIN := 15
+# hold is repaired at the global route alone, whose estimate the routed layout read within 2 ps (layout 21),
+# and sign-off read the routed top within 1 ps of the flow (release 1.1), so 10 ps of margin covers both
+TOP_HOLD_MARGIN := 10
 TOP_SLEW_MARGIN := 20
 TOP_ECO_HOLD_MARGIN := 10
 TOP_ECO_HOLD_STEP := 5

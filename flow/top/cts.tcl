@@ -328,8 +328,10 @@ estimate_parasitics -placement
 
 lappend report {*}[report_stage tree]
 
+# setup only: hold waits for the global route, since the placement's wire estimate read the trees about
+# 10% slower than extraction, and hold repaired here left 1,362 of the top's 2,035 hold buffers on paths
+# that met hold without them (layout 21, run record Salalah-LRM: hold buffers by cause)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 global_connect
 detailed_placement
 check_placement -verbose
