@@ -14,6 +14,12 @@ HANDOFF_CORNERS := $(QUAD_CORNERS)
 HANDOFF_RESERVED_LAYER := M7
 SDC_HELPERS := $(SIGNOFF_DIR)/sdc.tcl
 
+# the window in which the parent brings core_clk after scan_clk in shift differs by corner, so the partition's
+# constraints of that mode come one file a corner, and the read-back holds each to its corner's window
+HANDOFF_WINDOW ?= $(QUAD_SDC_WINDOW)
+HANDOFF_WINDOW_MODE := shift
+HANDOFF_WINDOW_CLOCKS := scan_clk core_clk
+
 # the PHY quad as the block sees it: the top's ports of quad q and the view's pins, in the view's order
 HANDOFF_PHY := phy_quad
 HANDOFF_PHY_PORTS := phy{q}_rx_data=rx_data phy{q}_rx_valid=rx_valid lnk_full_clk_{q}=lnk_full_clk \
@@ -39,7 +45,8 @@ handoff_quad_copies := $(handoff_quad)/$(QUAD_TOP).gds $(handoff_quad)/$(QUAD_TO
   $(foreach corner,$(HANDOFF_CORNERS),$(handoff_quad)/$(QUAD_TOP)_$(corner).lib \
     $(foreach mode,$(MODES),$(handoff_quad)/$(QUAD_TOP)_$(mode)_$(corner).lib))
 handoff_top_copies := $(handoff_top)/$(TOP_TOP).gds $(handoff_top)/$(TOP_TOP)_physical.v
-handoff_quad_sdcs := $(foreach mode,$(MODES),$(handoff_quad)/$(QUAD_TOP)_$(mode).sdc)
+handoff_quad_sdcs := $(foreach mode,$(filter-out $(HANDOFF_WINDOW_MODE),$(MODES)),$(handoff_quad)/$(QUAD_TOP)_$(mode).sdc) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(handoff_quad)/$(QUAD_TOP)_$(HANDOFF_WINDOW_MODE)_$(corner).sdc)
 handoff_top_sdcs := $(foreach mode,$(MODES),$(handoff_top)/$(TOP_TOP)_$(mode).sdc)
 handoff_top_models := $(foreach corner,$(HANDOFF_CORNERS),$(handoff_top)/$(TOP_TOP)_$(corner).lib)
 handoff_views := $(handoff_quad_copies) $(handoff_top_copies) $(handoff_quad_sdcs) $(handoff_top_sdcs) \
@@ -99,14 +106,22 @@ $(HANDOFF_WORK)/$(QUAD_TOP).sdc: $(QUAD_DIR)/final.def FORCE
 $(HANDOFF_WORK)/$(TOP_TOP).sdc: $(TOP_DIR)/final.def FORCE
 	$(call handoff_constraints,$(TOP_SDC),$(TOP_DIR)/cts.stamp)
 
+# the partition's constraints source the window from the work tree, so that file must be the one that built
+# the layout whatever commit the constraints come from
+$(HANDOFF_WORK)/$(notdir $(QUAD_SDC_WINDOW)): $(QUAD_DIR)/final.def FORCE
+	$(call handoff_constraints,$(QUAD_SDC_WINDOW),$(QUAD_DIR)/cts.stamp)
+	@cmp -s $(QUAD_SDC_WINDOW) $@ || \
+	  { echo "the constraints source $(QUAD_SDC_WINDOW) of the work tree, which did not build $(QUAD_DIR)/" >&2; exit 1; }
+
 # the sign-off helper's port budgets of each mode, as it answers them on the final layout at SS and FF
 handoff_arrivals = LIB_FILES="$(2)" FAST_LIB_FILES="$(3)" LAYOUT=$(1)/final.odb SDC_FILE=$(4) MODES="$(MODES)" \
   SDC_HELPERS="$(SDC_HELPERS)" EXTRACTION_RULES=$(EXTRACTION_RULES) ARRIVALS=$@ \
   $(run_layout) -log $(@:.txt=.log) flow/handoff/arrivals.tcl > /dev/null
 
-$(HANDOFF_WORK)/$(QUAD_TOP)_arrivals.stamp: $(QUAD_DIR)/final.def $(HANDOFF_WORK)/$(QUAD_TOP).sdc FORCE
-	$(call stamp,$(QUAD_DIR)/final.odb $(HANDOFF_WORK)/$(QUAD_TOP).sdc $(SDC_HELPERS) flow/handoff/arrivals.tcl,$(MODES) \
-	  $(quad_corner_libs_SS) $(quad_corner_libs_FF))
+$(HANDOFF_WORK)/$(QUAD_TOP)_arrivals.stamp: $(QUAD_DIR)/final.def $(HANDOFF_WORK)/$(QUAD_TOP).sdc \
+  $(HANDOFF_WORK)/$(notdir $(QUAD_SDC_WINDOW)) FORCE
+	$(call stamp,$(QUAD_DIR)/final.odb $(HANDOFF_WORK)/$(QUAD_TOP).sdc $(HANDOFF_WORK)/$(notdir $(QUAD_SDC_WINDOW)) \
+	  $(SDC_HELPERS) flow/handoff/arrivals.tcl,$(MODES) $(quad_corner_libs_SS) $(quad_corner_libs_FF))
 
 $(HANDOFF_WORK)/$(QUAD_TOP)_arrivals.txt: $(HANDOFF_WORK)/$(QUAD_TOP)_arrivals.stamp
 	$(call handoff_arrivals,$(QUAD_DIR),$(quad_corner_libs_SS),$(quad_corner_libs_FF),$(HANDOFF_WORK)/$(QUAD_TOP).sdc)
@@ -120,11 +135,12 @@ $(HANDOFF_WORK)/$(TOP_TOP)_arrivals.txt: $(HANDOFF_WORK)/$(TOP_TOP)_arrivals.sta
 	$(call handoff_arrivals,$(TOP_DIR),$(TOP_LIBS),$(TOP_FAST_LIBS),$(HANDOFF_WORK)/$(TOP_TOP).sdc)
 	! $(call unmatched_layout,$(@:.txt=.log))
 
-# one constraint file a mode, standing alone
+# one constraint file a mode, or a mode and corner, standing alone
 $(handoff_quad_sdcs): $(handoff_quad)/$(QUAD_TOP)_%.sdc: $(HANDOFF_WORK)/$(QUAD_TOP)_arrivals.txt \
-  $(HANDOFF_WORK)/$(QUAD_TOP).sdc flow/handoff/expand_sdc.tcl
+  $(HANDOFF_WORK)/$(QUAD_TOP).sdc $(HANDOFF_WORK)/$(notdir $(QUAD_SDC_WINDOW)) flow/handoff/expand_sdc.tcl
 	@mkdir -p $(@D)
-	$(run_tcl) flow/handoff/expand_sdc.tcl $(HANDOFF_WORK)/$(QUAD_TOP).sdc $* $< "$(SDC_HELPERS)" $@
+	$(run_tcl) flow/handoff/expand_sdc.tcl $(HANDOFF_WORK)/$(QUAD_TOP).sdc $(firstword $(subst _, ,$*)) $< \
+	  "$(SDC_HELPERS)" $@ $(word 2,$(subst _, ,$*))
 
 $(handoff_top_sdcs): $(handoff_top)/$(TOP_TOP)_%.sdc: $(HANDOFF_WORK)/$(TOP_TOP)_arrivals.txt \
   $(HANDOFF_WORK)/$(TOP_TOP).sdc flow/handoff/expand_sdc.tcl
@@ -201,4 +217,6 @@ handoff-read-back:
 	  --kit-libs SS="$(SLOW_LIB_FILES)" --kit-libs TT="$(TYPICAL_LIB_FILES)" --kit-libs FF="$(FAST_LIB_FILES)" \
 	  --quad-macro-libs "$(QUAD_MACRO_LIBS)" --top-macro-libs "$(TOP_MACRO_LIBS)" --tolerance $(HANDOFF_MODEL_TOLERANCE) \
 	  --tech-lef $(TECH_LEF) --facts $(HANDOFF_FACTS) --reserved-layer $(HANDOFF_RESERVED_LAYER) \
-	  --phy $(HANDOFF_PHY) --phy-ports "$(HANDOFF_PHY_PORTS)" --quads $(HANDOFF_QUADS) $(HANDOFF_CHECK_FLAGS)
+	  --phy $(HANDOFF_PHY) --phy-ports "$(HANDOFF_PHY_PORTS)" --quads $(HANDOFF_QUADS) \
+	  $(if $(HANDOFF_WINDOW),--window $(HANDOFF_WINDOW) --window-mode $(HANDOFF_WINDOW_MODE) \
+	  --window-clocks $(HANDOFF_WINDOW_CLOCKS)) $(HANDOFF_CHECK_FLAGS)

@@ -100,6 +100,82 @@ Report lines of the read-back::
     phy full inputs 528 setup_ps 398.8 hold_ps 14.2
     hand-off check: 27 passed, 0 failed
 
+Shift constraints by corner
+---------------------------
+
+Since commit 1b7976d the partition's constraints need the corner in shift.
+The top brings the partition's ``core_clk`` later than its ``scan_clk`` by a
+window of each corner (``sdc/lrm_quad_shift_window.tcl``), which the
+constraints give as a source latency of ``core_clk`` at the window's middle and
+as half the window's width added to the uncertainty between the two clocks.
+The hand-off read the constraints once a mode without a corner, so the port
+budgets stopped at the first shift scene::
+
+    Error: lrm_quad.sdc, 46 can't read "::env(CORNER)": no such element in array
+
+With a corner set, it would have written one shift file with that corner's
+window for all three corners.
+
+The port budgets now read the constraints once a scene with its corner, SS
+for the slow scene and FF for the fast one, as the flow does. The fast scene
+of each mode is read after the slow one, so the sign-off helper ranks each
+register at both corners and its answers of that scene stand for the mode.
+On the top these are the same registers as with one read a mode. The
+partition's shift constraints are written one file a corner
+(``lrm_quad_shift_SS.sdc``, ``_TT`` and ``_FF``). Its full and reduced
+constraints stay one file a mode and are expanded without a corner, so
+constraints that ask for one stop the expansion. The window file must be the
+one recorded in the partition's clock tree stamp, and with
+``HANDOFF_SDC_COMMIT`` the work tree's copy must also match that commit,
+because the constraints source it from the work tree. The read-back times
+each corner with its own file and holds each shift file to its corner's
+window in the work tree's window file.
+
+The change was run in a copy of the repository with the final layouts of both
+levels built from the constraints of commit 1b7976d (final DEF sha256
+269e2969 for the partition and 6901f85a for the top, no sign-off run), with
+``make handoff THREADS=4``. It wrote 46 files, 386 MB, and the read-back
+passed 32 checks. The run took 7 minutes 23 seconds: port budgets 52 s
+(partition) and 290 s (top), netlists, SPEF, facts and abstract 4 s, the
+top's timing models 15 s a corner, the read-back 12 s and the layout tests
+37 s. A second ``make handoff`` rebuilt nothing and took 54 s. The previous
+script of the port budgets, run alone on the same top layout, took 106 s and
+chose the same registers.
+
+==========================  ===================  ===========================
+figure                      one read a mode      one read a scene
+==========================  ===================  ===========================
+partition port budgets      stops in shift       52 s
+top port budgets            106 s                290 s, the same registers
+partition shift files       none                 3, one a corner
+read-back checks            not reached          32 pass
+==========================  ===================  ===========================
+
+The partition's shift files and their timing on the hand-off netlist and
+SPEF, in ps, against the flow's final report (setup at SS, hold at SS and
+FF):
+
+======  ==========  ===============  ===========  ===========  ============
+corner  window      core_clk source  added        setup/hold   flow final
+                                     uncertainty  (hand-off)
+======  ==========  ===============  ===========  ===========  ============
+SS      13 to 157   85               72           562.6/40.6   563.6/37.5
+TT      15 to 125   70               55           606.4/25.6
+FF      16 to 104   60               44           631.3/13.3   12.4 (hold)
+======  ==========  ===============  ===========  ===========  ============
+
+Both stops were seen on that copy. A window file other than the one in the
+stamp, with ``HANDOFF_REMAKE=0``::
+
+    sdc/lrm_quad_shift_window.tcl is not the file that built build/quad/ (build/quad/cts.stamp)
+
+and a commit whose window matches while the work tree's does not::
+
+    the constraints source sdc/lrm_quad_shift_window.tcl of the work tree, which did not build build/quad/
+
+With ``HANDOFF_REMAKE=1`` a changed window file rebuilds both layouts first,
+as any change of the constraints does.
+
 Checked by the tests
 --------------------
 
@@ -107,11 +183,18 @@ Checked by the tests
 ``tests/cases/handoff_good`` (8 checks pass) and ``tests/cases/handoff_damaged``:
 a netlist whose sha256 differs from the manifest's, an abstract whose M7
 stripes are closed, an exception without its reason and a port that the
-netlist lacks each fail their own check, and the other checks pass. It expands
-``tests/cases/handoff_source``. On the built views it closes the stripes of
+netlist lacks each fail their own check, and the other checks pass. These two
+cases predate the window and are read without it. In
+``tests/cases/handoff_window`` the shift constraints come one file a corner
+(11 checks pass). A copy whose TT file lacks the window's latency and hold
+uncertainty, and whose FF file holds the SS window, fails the window check of
+those two corners, and one shift file for every corner fails as well. It
+expands ``tests/cases/handoff_source``, where a file that asks for its corner
+is written with the TT window and stops when expanded without a corner. On the built views it closes the stripes of
 the top's abstract, and it puts the top's SS model of ``full`` in place of the
 FF one, whose PHY hold then lies 46 ps from the top's own; the read-back fails
-on each. The five tests without ``build/`` take 3 s, and all eight 34 s.
+on each. The eight tests without ``build/`` take 8 s, and the three on the
+built views 37 s (run of commit 1b7976d's layouts).
 
 Not checked
 -----------
@@ -125,4 +208,9 @@ Not checked
   are timed against the top's own, and the ``shift`` models not at all.
 - The PHY Verilog module beyond its port order, and the PHY view's outputs at
   other loads than the top's pins.
-- ``tests/test_handoff.py`` is not yet a step of ``scripts/ci.sh``.
+- The port budgets at TT: the registers that the helper chose at SS and FF
+  stand for TT too.
+- The window check reads the text of each shift file against the work
+  tree's window file and the way the constraints apply it. It does not time
+  the window, and a change of that rule in the constraints needs a change of
+  the check.

@@ -142,19 +142,104 @@ def phy_patterns(args):
     return " ".join(port.format(q="*") for port, _ in phy_pairs(args) if not port.startswith("lnk_"))
 
 
+def mode_files(args, folder, level, mode):
+    """The level's constraint file of the mode at each corner: one file for every corner, or one a corner."""
+    corners = args.corners.split()
+    single = folder / f"{level}_{mode}.sdc"
+    split = {corner: folder / f"{level}_{mode}_{corner}.sdc" for corner in corners}
+    present = [path.name for path in split.values() if path.exists()]
+    by_corner = args.window and level == args.levels[0] and mode == args.window_mode
+    if single.exists() and present:
+        raise CheckError(f"both {single.name} and {present[0]}")
+    if single.exists() and by_corner:
+        raise CheckError(f"{single.name} serves every corner, but the window of {mode} differs by corner")
+    if single.exists():
+        return {corner: single for corner in corners}
+    if not present and not by_corner:
+        raise CheckError(f"no {single.name}")
+    absent = [path.name for path in split.values() if not path.exists()]
+    if absent:
+        raise CheckError(f"no {', '.join(absent)}")
+    return split
+
+
+def read_window(path):
+    """Earliest and latest arrival of the late clock after the early one, in ps, by corner."""
+    if not Path(path).exists():
+        raise CheckError(f"no window file {path}")
+    match = re.search(r"\[dict create ((?:\s*\w+\s+\{\s*-?[\d.]+\s+-?[\d.]+\s*\})+)\s*\]", Path(path).read_text())
+    if not match:
+        raise CheckError(f"{path} gives no window by corner")
+    found = re.findall(r"(\w+)\s+\{\s*(-?[\d.]+)\s+(-?[\d.]+)\s*\}", match.group(1))
+    return {corner: (float(earliest), float(latest)) for corner, earliest, latest in found}
+
+
+def window_problems(path, window, clocks):
+    """The window's middle as the late clock's source latency, and its half width added to the uncertainty
+    between the two clocks both ways, at setup and hold."""
+    earliest, latest = window
+    middle, spread = (earliest + latest) / 2, (latest - earliest) / 2
+    early, late = clocks
+    text = Path(path).read_text()
+    problems = []
+    number = r"(-?[\d.]+)"
+    latencies = re.findall(rf"^set_clock_latency -source {number} \[get_clocks {late}\]$", text, re.M)
+    if len(latencies) != 1 or abs(float(latencies[0]) - middle) > 0.01:
+        problems.append(f"source latency of {late} is {' and '.join(latencies) or 'missing'}, not {middle:g}")
+    for side in ("setup", "hold"):
+        base = re.findall(rf"^set_clock_uncertainty -{side} {number} \[all_clocks\]$", text, re.M)
+        if len(base) != 1:
+            problems.append(f"no single {side} uncertainty of all clocks")
+            continue
+        for source, target in ((early, late), (late, early)):
+            between = re.findall(rf"^set_clock_uncertainty -{side} {number} -from \[get_clocks {source}\] "
+                                 rf"-to \[get_clocks {target}\]$", text, re.M)
+            if len(between) != 1:
+                problems.append(f"no {side} uncertainty from {source} to {target}")
+            elif abs(float(between[0]) - float(base[0]) - spread) > 0.01:
+                problems.append(f"{side} uncertainty from {source} to {target} is {between[0]}, "
+                                f"not {float(base[0]) + spread:g}")
+    return problems
+
+
+def check_window(args, table, item, path, corner):
+    early, late = args.window_clocks
+    try:
+        window = read_window(args.window)
+        if corner not in window:
+            raise CheckError(f"{args.window} has no window at {corner}")
+    except CheckError as error:
+        table.add("constraints", item, False, str(error))
+        return
+    problems = window_problems(path, window[corner], args.window_clocks)
+    earliest, latest = window[corner]
+    table.add("constraints", item, not problems, "; ".join(problems[:3]) if problems else
+              f"{late} {(earliest + latest) / 2:g} ps after {early}, "
+              f"{(latest - earliest) / 2:g} ps more uncertainty between them")
+
+
 def check_constraints(args, table):
     for level in [level for level in args.levels if not args.level or level == args.level]:
         folder = Path(args.views) / level
         missing = False
+        files = {}
         for mode in args.modes.split():
-            path = folder / f"{level}_{mode}.sdc"
-            if not path.exists():
-                table.add("constraints", f"{level} {mode}", False, f"no {path.name}")
+            try:
+                files[mode] = mode_files(args, folder, level, mode)
+            except CheckError as error:
+                table.add("constraints", f"{level} {mode}", False, str(error))
                 missing = True
                 continue
-            problems = sdc_text_problems(path)
-            table.add("constraints", f"{level} {mode}, text", not problems,
-                      "; ".join(problems[:3]) if problems else "stands alone, every exception with its reason")
+            if len(set(files[mode].values())) == 1:
+                items = [(f"{level} {mode}", files[mode][args.corners.split()[0]], None)]
+            else:
+                items = [(f"{level} {mode} {corner}", path, corner) for corner, path in files[mode].items()]
+            for name, path, corner in items:
+                problems = sdc_text_problems(path)
+                table.add("constraints", f"{name}, text", not problems,
+                          "; ".join(problems[:3]) if problems else "stands alone, every exception with its reason")
+                if corner and args.window and level == args.levels[0] and mode == args.window_mode:
+                    check_window(args, table, f"{name}, window", path, corner)
         spefs = sorted(folder.glob(f"{level}_rc*.spef"))
         netlist = folder / f"{level}.v"
         if missing or not spefs or not netlist.exists():
@@ -170,7 +255,8 @@ def check_constraints(args, table):
                 try:
                     run_tool(args, "check_constraints.tcl", name, {
                         "LIB_FILES": corner_libraries(args, level, corner), "NETLIST": str(netlist),
-                        "DESIGN_TOP": level, "SPEF": str(spef), "SDC_DIR": str(folder), "MODES": args.modes,
+                        "DESIGN_TOP": level, "SPEF": str(spef), "MODES": args.modes,
+                        "SDC_FILES": " ".join(str(files[mode][corner]) for mode in args.modes.split()),
                         "PHY_PORTS": phy_patterns(args) if level == args.levels[1] else "", "REPORT": str(report)})
                     modes = report_lines(report, "sdc")
                     if [words[1] for words in modes] != args.modes.split():
@@ -363,6 +449,9 @@ def main():
     parser.add_argument("--phy", default="phy_quad")
     parser.add_argument("--phy-ports", default="")
     parser.add_argument("--quads", type=int, default=4)
+    parser.add_argument("--window", default="", help="the partition's shift window by corner")
+    parser.add_argument("--window-mode", default="")
+    parser.add_argument("--window-clocks", nargs=2, default=[], help="early and late clock")
     parser.add_argument("--only", default=",".join(CHECKS))
     parser.add_argument("--level", default="", help="check the constraints of this level alone")
     args = parser.parse_args()
@@ -371,6 +460,8 @@ def main():
     unknown = [name for name in selected if name not in CHECKS]
     if unknown:
         sys.exit(f"unknown checks: {', '.join(unknown)}")
+    if args.window and not (args.window_mode and args.window_clocks):
+        sys.exit("a window needs its mode and clocks")
     Path(args.work).mkdir(parents=True, exist_ok=True)
     args.own_phy = {}
     table = Table()

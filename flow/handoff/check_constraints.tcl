@@ -37,11 +37,14 @@ if {$unannotated} {
 }
 puts $report "spef [file tail $::env(SPEF)] unannotated_with_loads $unannotated"
 
-# each mode's constraints, alone in the file; a name that matches nothing
-# leaves a warning in the log, which the caller reads
-foreach mode $::env(MODES) {
+# each mode's constraints at this corner, alone in the file; a name that
+# matches nothing leaves a warning in the log, which the caller reads
+if {[llength $::env(MODES)] != [llength $::env(SDC_FILES)]} {
+  error "[llength $::env(SDC_FILES)] constraint files for [llength $::env(MODES)] modes"
+}
+foreach mode $::env(MODES) sdc $::env(SDC_FILES) {
   set_mode $mode
-  read_sdc -mode $mode $::env(SDC_DIR)/$::env(DESIGN_TOP)_$mode.sdc
+  read_sdc -mode $mode $sdc
 }
 foreach mode $::env(MODES) {
   set_mode $mode

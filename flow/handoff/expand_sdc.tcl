@@ -1,4 +1,4 @@
-lassign $argv source_sdc mode arrivals_file helpers output
+lassign $argv source_sdc mode arrivals_file helpers output corner
 set helpers [lmap helper $helpers {file normalize $helper}]
 
 set file [open $arrivals_file]
@@ -209,8 +209,16 @@ foreach name $queries {
 }
 $sandbox alias at_mean_arrival at_mean_arrival
 
+# a file without a corner serves every corner, so constraints that ask for one
+# stop the expansion
 set ::env(MODE) $mode
 set ::env(SIGNOFF_MODE) $mode
+if {$corner eq ""} {
+  unset -nocomplain ::env(CORNER) ::env(SIGNOFF_CORNER)
+} else {
+  set ::env(CORNER) $corner
+  set ::env(SIGNOFF_CORNER) $corner
+}
 source_file $source_sdc
 
 # paragraphs as in the source: each under the comments that reach its commands

@@ -31,6 +31,7 @@ def classify(name, level, modes, corners):
         (rf"{stem}_physical\.v", "netlist with physical-only cells", "-", "-"),
         (rf"{stem}_(?P<corner>rc\d+)\.spef", "parasitics", "-", None),
         (rf"{stem}_(?P<mode>{mode})\.sdc", "constraints", None, "-"),
+        (rf"{stem}_(?P<mode>{mode})_(?P<corner>{corner})\.sdc", "constraints", None, None),
         (rf"{stem}_(?P<mode>{mode})_(?P<corner>{corner})\.lib", "timing model", None, None),
         (rf"{stem}_(?P<corner>{corner})\.lib", "timing model", "all", None),
     ]
@@ -75,7 +76,7 @@ def paragraph(text):
     return textwrap.fill(" ".join(text.split()), width=78, break_on_hyphens=False)
 
 
-def readme(block, commit, layout_table, view_table, partition, driver, macros, parasitics, corners):
+def readme(block, commit, layout_table, view_table, partition, driver, macros, parasitics, corners, by_corner):
     title = f"{block} hand-off views"
     parts = [
         "=" * len(title), title, "=" * len(title), "",
@@ -96,6 +97,7 @@ def readme(block, commit, layout_table, view_table, partition, driver, macros, p
                   ask the sign-off helper for a port budget against the mean clock arrival, the register that the
                   helper chose on the extracted final layout, at SS and FF together, is written as the
                   ``-reference_pin``. Times are in ps and loads in fF, the units of the kit's libraries."""), "",
+        *([paragraph(by_corner), ""] if by_corner else []),
         paragraph("""The top's timing models were written one corner a session, from these constraints without
                   their ``set_driving_cell`` lines and with the partition's merged view of the same corner. They
                   hold the port checks, the arcs to the outputs and the clock tree latencies of every clock port,
@@ -191,6 +193,12 @@ def main():
                       f"serves {', '.join(corners[:-1])} and {corners[-1]}.")
     else:
         parasitics = f"Each model of the extraction rules ({', '.join(extraction)}) has a SPEF of its own."
+    split = sorted({(row[1], row[3]) for row in rows if row[2] == "constraints" and row[4] != "-"})
+    by_corner = " ".join(f"""The constraints of ``{level}`` in ``{mode}`` come one file a corner, because the top
+                         brings the partition's ``core_clk`` later than its ``scan_clk`` by a window that differs by
+                         corner. Each file gives ``core_clk`` the middle of its corner's window as source latency and
+                         adds half the window's width to the uncertainty between the two clocks."""
+                         for level, mode in split)
     driver = None
     for sdc in sorted(views.glob(f"{args.levels[1]}/*.sdc")):
         match = re.search(r"^set_driving_cell -lib_cell (\S+)", sdc.read_text(), re.M)
@@ -200,7 +208,8 @@ def main():
         sys.exit("the top's constraints name no driving cell")
     text = readme(args.block, here, simple_table(["Level", "Layout", "Source"], layout_rows),
                   simple_table(["Level", "View", "Files"], view_rows), args.levels[0], driver,
-                  ", ".join(args.macros.split()), parasitics, f"{', '.join(corners[:-1])} and {corners[-1]}")
+                  ", ".join(args.macros.split()), parasitics, f"{', '.join(corners[:-1])} and {corners[-1]}",
+                  by_corner)
     (views / "README.rst").write_text(text)
     print(f"{views / 'manifest.csv'}: {len(rows)} files, commit {here}")
     for level in args.levels:
