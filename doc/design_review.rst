@@ -4,8 +4,9 @@ Salalah-LRM design review
 
 The table lists the failing cases found in the plan before design work
 (DR-1 to DR-18), in its second review (SR-1 to SR-6), in the review of
-the test mode and pulse limiter (TR-1 to TR-10) and in the review of the
-matched clock path at the muxes (DC-1 to DC-3), the fix, and the
+the test mode and pulse limiter (TR-1 to TR-10), in the review of the
+matched clock path at the muxes (DC-1 to DC-3) and in the review of the
+falling-edge PHY capture (FE-1 to FE-8), the fix, and the
 test or run that checks each case now. Each case was worked through as a
 concrete example, and no requirement was eased. Test runs are those of
 Salalah-LRM specification, Verification, and model runs those of the protocol
@@ -364,3 +365,75 @@ marked planned have no run yet.
      - minor
      - Measured on the final layouts, with the same bound as TR-7.
      - ``verify-scan-enable``.
+   * - FE-1
+     - With the falling-edge capture flops at the head of each link chain,
+       ``scan_in[0]`` of the partition, budgeted at 60% of ``scan_clk``
+       after its rising edge, reaches the first flop after the falling edge
+       that captures it: about 1.3 ns short of setup in shift.
+     - serious
+     - In shift ``scan_in[0]`` counts from the falling edge (0 to 60% of the
+       period after it), ``scan_in[1]`` still from the rising edge, and the
+       top's ``scan_in`` ports from the falling edge (0 to 3 ns). Outside
+       shift the chains' inputs are held at 0, as at the top.
+     - Sign-off slack in shift at both levels; ``verify-scan``.
+   * - FE-2
+     - The PHY budget of 50% of the period applies in shift too, where the
+       falling edge captures at 5 ns, and the SDFL cell times its data pin
+       whatever the scan enable: about 140 ps short of setup at SS.
+     - serious
+     - In shift the PHY inputs take 40% of ``scan_clk`` from the mean
+       arrival, which the falling edge meets by about 0.6 ns.
+     - Sign-off slack in shift.
+   * - FE-3
+     - The testbench changes the PHY words at the falling edge of the link
+       clock at the pins, the edge that now captures them. In zero-delay
+       simulation the captured word rests on event order: Verilator took the
+       new word, the simulator with the kit's SDFL model took the old one,
+       which would lengthen the link pipeline by a cycle and use up the
+       FIFO's margin at the skew bound.
+     - serious
+     - The testbench is kept as it is. Sign-off's bench and netlist runs
+       take the new word and pass with the latencies of 14 and 18 cycles.
+       ``verify-lane-capture`` drives the words as a PHY does, 1% of a
+       period after the rising edge, and fails unless ``in_word`` holds
+       each word one link cycle after its launch and the FIFO takes it 4
+       cycles after. The bench's drive at the capturing edge is listed with
+       the testbench as a weakness.
+     - ``verify-lane-capture`` (both rates; fails on a rising-edge capture).
+   * - FE-4
+     - 132 SDFL flops (48.1 um2) against about 530 PHY hold buffers
+       (38.6 um2) would raise the partition's utilization from 59.4%, and an
+       outline set again from synthesis would pass the 4,100 um2 goal.
+     - moderate
+     - The outline is the frozen one, set in the flow, and the change is
+       judged with the hold buffers that it removes at both levels (run
+       record Salalah-LRM: hold buffers by cause).
+     - ``verify-layout`` (utilization after route).
+   * - FE-5
+     - The falling edge is now a capture edge, so the duty cycle of the link
+       clocks at the pins enters the PHY setup, and the constraints take 50%.
+     - moderate
+     - The integration notes bound the link clocks' duty cycle at the pins,
+       within the setup slack of the falling edge at SS.
+     - Sign-off slack (PHY setup at the falling edge); ``verify-clock-switch``
+       (duty error from port to mux output).
+   * - FE-6
+     - ``verify-scan-enable`` added a ``scan_clk`` period to the hold margin
+       of every scan flop's enable, which overstates an SDFL's by 10 ns.
+     - minor
+     - The check reads each scan cell's active edge and moves the margin to
+       the flop's own edge.
+     - ``verify-scan-enable`` and its tests on bad inputs.
+   * - FE-7
+     - The chain trace does not see the flops' active edges, so a chain with
+       a falling-edge flop behind a rising-edge one passes the trace.
+     - minor
+     - The trace records each flop's edge and fails that order, and the
+       placed-design check in CI fails it too.
+     - ``verify-scan`` (trace); ``scripts/check_floorplan.py`` and its tests.
+   * - FE-8
+     - The top's shift budget had ``scan_in`` change 0 to 2 ns after the
+       rising edge, where the tester changes it in the low phase.
+     - minor
+     - ``scan_in`` counts from the falling edge at the top (0 to 3 ns).
+     - Sign-off slack in shift at the top.

@@ -45,7 +45,9 @@ View port          Dir   Width  Drives
 ``rx_data`` and ``rx_valid`` are launched by the quad's selected link clock.
 At the block's pins they change no earlier than the clock edge and settle no
 later than 40% of the link period after it, 0.40 ns at full rate and 0.64 ns
-at reduced rate. ``rst_lnk_n_<q>`` comes from the chip's link training
+at reduced rate. The block takes each word on the falling edge of its link
+clock, so the link clock's high phase at the pins must be at least 48% of the
+period (duty cycle 48 to 52%). ``rst_lnk_n_<q>`` comes from the chip's link training
 control, not from the PHY. Physical lane 4q + i is lane i of quad q. The far
 end's framing is given in Salalah-LRM interface, Link framing.
 
@@ -262,7 +264,10 @@ netlist (Verilog)    partition, top with the    ``<level>.v`` without fillers, t
                      partitions as instances    ``<level>_physical.v`` with them
 parasitics (SPEF)    partition, top             ``<level>_rc<n>.spef`` for each model of the extraction
                                                 rules; the kit's rules hold one, which serves all corners
-constraints (SDC)    partition, top             ``<level>_<mode>.sdc``, one file a mode that stands alone
+constraints (SDC)    partition, top             ``<level>_<mode>.sdc``, one file a mode that stands alone,
+                                                and for the partition's shift mode one file a corner,
+                                                ``lrm_quad_shift_<corner>.sdc``, each with its corner's
+                                                shift window
 PHY black-box view   PHY quad                   ``phy_quad.v``, a module without logic with the ports of
                                                 PHY black-box view above, and ``phy_quad.lib``, the timing
                                                 of its outputs at both rates

@@ -150,7 +150,7 @@ Partition  macro address, fakeregfile_32x46        48         44         -4
 Partition  PHY words                               454        451        -3
 Partition  into a synchronizer                     7          4          -3
 Partition  other classes                           237        236        -1
-Partition  total                                   2,079      2,220      +141
+Partition                               total      2,079      2,220      +141
 Top        PHY words                               2,728      3,585      +857
 Top        between trees                           314        438        +124
 Top        other input ports                       377        284        -93
@@ -161,7 +161,7 @@ Top        scan path                               260        228        -32
 Top        macro data and mask, fakeram7_128x64    127        148        +21
 Top        partition core-side pins                143        156        +13
 Top        other classes                           43         44         +1
-Top        total                                   4,923      5,841      +918
+Top                                     total      4,923      5,841      +918
 =========  ======================================  =========  =========  ======
 
 Cause of the top's rise
@@ -288,8 +288,94 @@ on a missing level, and ``make hold-causes`` fails on a missing SPEF
 ``HOLD_CAUSES_LAYOUT`` at the release clone's build folder (2 tests, 26 s),
 the placed partition fails (``lrm_quad holds no instance named hold<N>``), and
 so does the final partition read with the top's SPEF (``12311 drivers with
-loads have no parasitics``). All 11 passed. Continuous integration does not
-run them.
+loads have no parasitics``). All 11 passed. Continuous integration runs the
+9 without a layout.
+
+Release 1.2: the attempts
+-------------------------
+
+The table of layout 20 gave the causes that release 1.2 works on. At the
+partition two classes made half of its 2,220 buffers: the core-side outputs
+in shift (1,211), budgeted against the mean ``scan_clk`` arrival of the whole
+partition while they launch on the core tree 100 ps earlier, and the PHY words
+(451). At the top the PHY words made 3,585 of 5,841. Each attempt below was
+built to GDS on a clone of the work tree and classed with ``make hold-causes``
+on the flow's extraction (``HOLD_CAUSES_WIRES=extracted``), and its flat timing
+read with ``make verify-timing``. Layout 20's column is on the same extraction.
+
+1. Falling-edge PHY capture (Salalah-LRM specification, Lane receive path),
+   the PHY inputs counted from the link clock at the pin, and in shift the
+   core pin's ``scan_clk`` given a source latency range on the port (trial
+   layout, not numbered). The partition fell to 926 buffers. The top rose to
+   5,973: the partition's shift view tied its core-side outputs to the scan
+   pin, so the top paid 4,319 buffers between the partition's outputs and its
+   own core registers, and flat hold in shift missed by 31 ps at FF inside the
+   partitions, where the window of 29 ps left out the derates of the two
+   routes to its pins. Sign-off's constraint check refused a source latency on
+   a port.
+2. In shift the core pin's clock named ``core_clk`` apart from ``scan_clk``,
+   with the window's middle as its source latency and the window's half width
+   as uncertainty between the two clocks, and the window widened to the
+   derates' spread (layout 21). A source latency range on the clock charged
+   every path within the core tree with the range, so the range went into the
+   uncertainty between the clocks instead. Partition 1,081, top 2,035. Flat
+   hold met in every mode (13.3 ps at FF), and the offsets missed the window's
+   early end by up to 14.7 ps.
+3. Hold repaired at the global route alone at both levels, and the top's hold
+   margin 10 ps (layout 22). Layout 21's tree stage had repaired 1,573 of the
+   top's buffers on the placement's estimate, which reads the trees about 10%
+   slower than extraction, while the global route's estimate read the routed
+   layout within 2 ps. Partition 954, top 1,847. Flat hold met (8.7 ps at FF),
+   and the offsets left the window's late end by up to 5.1 ps, so the window
+   was widened for the release.
+
+======================================  =========  =========  =========  =========
+Class, partition                        Layout 20  Trial      Layout 21  Layout 22
+======================================  =========  =========  =========  =========
+output ports                            1,211      175        0          0
+PHY words                               451        0          78         0
+into a synchronizer                     4          218        464        456
+macro data and mask                     274        236        269        244
+macro address and enable                58         42         46         37
+within one tree                         125        126        126        128
+scan path                               70         73         70         60
+partition core-side pins                27         56         28         29
+total                                   2,220      926        1,081      954
+======================================  =========  =========  =========  =========
+
+======================================  =========  =========  =========  =========
+Class, top                              Layout 20  Trial      Layout 21  Layout 22
+======================================  =========  =========  =========  =========
+PHY words                               3,585      0          0          0
+macro data and mask                     614        662        752        718
+between trees                           438        4,319      481        270
+other input ports                       284        245        207        396
+output ports                            390        469        239        162
+scan path                               228        169        229        100
+partition core-side pins                156        2          2          7
+within one tree                         102        58         70         140
+into a synchronizer                     19         16         19         17
+macro address and enable                25         33         36         37
+total                                   5,841      5,973      2,035      1,847
+======================================  =========  =========  =========  =========
+
+The partition is under its plan of about 1,700. Its largest class is now the
+synchronizers' first stages in shift at FF (456), paid for the derates on the
+top's two routes to its clock pins, which spread the offset between them by
+about 38 ps each way at FF. The top stays above its plan of about 1,250. What
+limits it:
+
+- The memories' inputs (718): the typical-only memory views, derated by 10%,
+  ask 50 ps of hold at FF, more than a register's clock-to-output and the
+  write data logic give.
+- The register port's inputs in shift (396) and the paths between the
+  register tree and the core tree in shift (270): every input counts from the
+  mean ``scan_clk`` arrival, taken early, and the register tree's delay chain
+  is aimed at SS, so at FF the register tree lands after the core registers
+  that it is balanced against.
+
+These are not the PHY or tree-offset causes that the release removes, and no
+further attempt was built to the end for them.
 
 Not checked
 -----------
