@@ -47,7 +47,10 @@ At the block's pins they change no earlier than the clock edge and settle no
 later than 40% of the link period after it, 0.40 ns at full rate and 0.64 ns
 at reduced rate. The block takes each word on the falling edge of its link
 clock, so the link clock's high phase at the pins must be at least 48% of the
-period (duty cycle 48 to 52%). ``rst_lnk_n_<q>`` comes from the chip's link training
+period (duty cycle 48 to 52%). That takes 20 ps at full rate and 32 ps at
+reduced rate of the PHY setup slack at the falling edge, which is 99.5 ps and
+91.0 ps at SS, and the hold slack there is 354 ps and 651 ps at FF
+(quad_full_9). ``rst_lnk_n_<q>`` comes from the chip's link training
 control, not from the PHY. Physical lane 4q + i is lane i of quad q. The far
 end's framing is given in Salalah-LRM interface, Link framing.
 

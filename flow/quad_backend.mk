@@ -56,7 +56,7 @@ $(QUAD_DIR)/cts.odb: $(QUAD_DIR)/cts.stamp
 route-quad: $(QUAD_DIR)/route.odb
 
 $(QUAD_DIR)/route.stamp: $(QUAD_DIR)/cts.odb FORCE
-	$(call stamp,$< flow/route.tcl flow/scenes.tcl,$(quad_backend_settings))
+	$(call stamp,$< $(QUAD_SDC) $(QUAD_SDC_WINDOW) flow/route.tcl flow/scenes.tcl,$(quad_backend_settings))
 
 $(QUAD_DIR)/route.odb: $(QUAD_DIR)/route.stamp
 	$(quad_backend_env) SETUP_MARGIN=$(QUAD_SETUP_MARGIN) HOLD_MARGIN=$(QUAD_HOLD_MARGIN) \
@@ -67,7 +67,7 @@ $(QUAD_DIR)/route.odb: $(QUAD_DIR)/route.stamp
 finish-quad: $(QUAD_DIR)/final.def
 
 $(QUAD_DIR)/finish.stamp: $(QUAD_DIR)/route.odb FORCE
-	$(call stamp,$< flow/finish.tcl flow/scenes.tcl,'$(QUAD_FILL_CELLS)')
+	$(call stamp,$< $(QUAD_SDC) $(QUAD_SDC_WINDOW) flow/finish.tcl flow/scenes.tcl,'$(QUAD_FILL_CELLS)')
 
 $(QUAD_DIR)/final.def: $(QUAD_DIR)/finish.stamp
 	$(quad_backend_env) FILL_CELLS='$(QUAD_FILL_CELLS)' $(run_backend) -log $(QUAD_DIR)/finish.log flow/finish.tcl > /dev/null

@@ -89,7 +89,7 @@ $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.stamp
 groute-top: $(TOP_DIR)/groute.odb $(TOP_DIR)/congestion.png
 
 $(TOP_DIR)/groute.stamp: $(TOP_DIR)/cts.odb FORCE
-	$(call stamp,$< $(addprefix $(TOP_FLOW)/,groute.tcl clocks.tcl checks.tcl) flow/scenes.tcl,$(top_backend_settings) \
+	$(call stamp,$< $(TOP_SDC) $(addprefix $(TOP_FLOW)/,groute.tcl clocks.tcl checks.tcl) flow/scenes.tcl,$(top_backend_settings) \
 	  $(TOP_SIGNAL_LAYERS) $(TOP_CLOCK_LAYERS))
 
 $(TOP_DIR)/groute.odb: $(TOP_DIR)/groute.stamp
@@ -106,7 +106,7 @@ $(TOP_DIR)/congestion.png: $(TOP_DIR)/groute.odb $(TOP_FLOW)/congestion.tcl $(TO
 route-top: $(TOP_DIR)/route.odb
 
 $(TOP_DIR)/route.stamp: $(TOP_DIR)/groute.odb FORCE
-	$(call stamp,$< $(TOP_FLOW)/route.tcl flow/scenes.tcl,$(TOP_SIGNAL_LAYERS) $(TOP_CLOCK_LAYERS))
+	$(call stamp,$< $(TOP_SDC) $(TOP_FLOW)/route.tcl flow/scenes.tcl,$(TOP_SIGNAL_LAYERS) $(TOP_CLOCK_LAYERS))
 
 $(TOP_DIR)/route.odb: $(TOP_DIR)/route.stamp
 	$(top_backend_env) SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) MODE=full \
@@ -118,7 +118,7 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/route.stamp
 eco-top: $(TOP_DIR)/eco.odb
 
 $(TOP_DIR)/eco.stamp: $(TOP_DIR)/route.odb FORCE
-	$(call stamp,$< $(addprefix $(TOP_FLOW)/,eco.tcl clocks.tcl checks.tcl) flow/scenes.tcl,$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_HOLD_STEP) $(TOP_ECO_HOLD_TARGET) $(TOP_ECO_ROUNDS) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_SETUP_TARGET) \
+	$(call stamp,$< $(TOP_SDC) $(addprefix $(TOP_FLOW)/,eco.tcl clocks.tcl checks.tcl) flow/scenes.tcl,$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_HOLD_STEP) $(TOP_ECO_HOLD_TARGET) $(TOP_ECO_ROUNDS) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_SETUP_TARGET) \
 	  $(TOP_SIGNAL_LAYERS) $(TOP_CLOCK_LAYERS) '$(DONT_USE)' $(TOP_FAST_LIBS))
 
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.stamp
@@ -132,7 +132,7 @@ $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.stamp
 finish-top: $(TOP_DIR)/final.def
 
 $(TOP_DIR)/finish.stamp: $(TOP_DIR)/eco.odb FORCE
-	$(call stamp,$< $(addprefix $(TOP_FLOW)/,finish.tcl clocks.tcl checks.tcl) flow/scenes.tcl,'$(TOP_FILL_CELLS)')
+	$(call stamp,$< $(TOP_SDC) $(addprefix $(TOP_FLOW)/,finish.tcl clocks.tcl checks.tcl) flow/scenes.tcl,'$(TOP_FILL_CELLS)')
 
 $(TOP_DIR)/final.def: $(TOP_DIR)/finish.stamp
 	$(top_backend_env) FILL_CELLS='$(TOP_FILL_CELLS)' $(run_backend) -log $(TOP_DIR)/finish.log $(TOP_FLOW)/finish.tcl > /dev/null
