@@ -262,7 +262,13 @@ Lane receive path
 Each lane is processed on the link clock of its partition. The link pipeline
 from the PHY pin to the FIFO write is 4 link cycles.
 
-``lrm_lane_align`` registers the PHY word and valid. Only valid words advance
+``lrm_lane_align`` takes the PHY word and valid into a capture register on
+the falling edge of the link clock, and ``in_word`` and ``in_valid`` load it
+on the next rising edge, so the word keeps its cycle in the link pipeline.
+The PHY launches each word beside its clock and may change it at the rising
+edge at the pins, before that edge reaches the end of the link tree, while
+the falling edge comes inside the word's valid window at both rates and
+corners (Timing budgets). Only valid words advance
 its 64-bit window, which holds the current word above the previous one. In
 SEARCH it looks for the alignment marker at all 32 bit offsets, and the lowest
 matching offset wins. A hit moves it to VERIFY with that offset and a count of
@@ -736,28 +742,69 @@ Tree at SS          Registers              Mean    Skew
 In shift ``scan_clk`` reaches the registers of both trees. The plan's 360 ps
 is not used, because in shift both partition clock pins take
 ``scan_clk`` at once and a 360 ps link tree left the core outputs about 200 ps
-short of hold in shift (quad_first_route). The partition's own shift timing
-takes ``core_clk`` and ``scan_clk`` as arriving together, while at the top the
-core pin is reached about 270 ps later, so the top's ``scan_clk`` route to the
-partitions must restore that balance.
+short of hold in shift (quad_first_route). The link tree, behind its mux, is
+about 100 ps longer than the core tree at SS, 73 ps at TT and 58 ps at FF
+(layout 22, sign-off extraction). The top therefore brings ``scan_clk`` to each
+partition's ``core_clk`` pin later than to its ``scan_clk`` pin, through the
+delay chains on its routes to the scan pins, which are aimed on the tree
+stage's estimate.
+
+The two routes split at the top's ``scan_clk`` port and share no stage below
+it, so the 5% derates on each route spread the offset between the pins by
+about 65 ps each way at SS and 38 ps at FF. The partition's constraints state
+the offset that the top delivers as the shift window, by corner:
+
+======  =========================================================
+Corner  ``scan_clk`` at ``core_clk`` after ``scan_clk`` at the scan pin
+======  =========================================================
+SS      3 to 175 ps
+TT      7 to 148 ps
+FF      12 to 122 ps
+======  =========================================================
+
+In shift the partition names the core pin's clock ``core_clk`` (10 ns),
+gives it the window's middle as source latency and puts the window's half
+width on the uncertainty between ``core_clk`` and ``scan_clk``, so that hold
+between the two trees is met at both ends of the window while paths within
+one tree carry no share of it. Flat timing (``verify-timing``) measures the
+offset at every partition copy at SS and FF, the early arrival at one pin
+against the late one at the other, and fails when it leaves the window.
 
 Hold buffers
 ------------
 
-The partition of run quad_full_8 holds 2,220 hold buffers and the top of run
-top_full_16 5,841, against about 1,700 and 1,250 planned (quad_full_7 and
-top_full_15, before the matched clock path at the muxes, held 2,079 and
-4,923; the cause of the rise is not analysed). Most have one of two causes
-(layout 15). The PHY words may change at the rising edge of their link clock at
-the top's pins, while the capturing flop sits at the end of the partition's
-link tree, 116 ps later at FF, so every one of the 528 PHY bits is delayed by
-about 80 ps between the two levels: 1,127 of the top's buffers stand ahead of
-partition PHY pins, and about 530 of the partition's behind them. In shift
-the partition's core tree and link tree take ``scan_clk`` together, and the
-link tree is about 80 ps later behind its mux, so the paths between the two
-trees carry most of the rest of the partition's. Taking the PHY words on the
-falling edge would remove the first kind, and it is not done for the reasons
-in the run record Salalah-LRM: hold buffers on the PHY inputs.
+The hold buffers of the released layouts (layout 23), each counted at the
+endpoint whose hold it repairs (run record Salalah-LRM: hold buffers by
+cause, on the flow's extraction):
+
+=======================================  =========  =====
+Class                                    Partition  Top
+=======================================  =========  =====
+PHY words                                0          0
+into a synchronizer, in shift            602        13
+macro data and mask                      244        390
+macro address and enable                 37         31
+within one tree                          128        87
+between trees, in shift                  0          294
+scan path                                60         126
+other input ports                        0          355
+output ports                             0          210
+partition core-side pins                 29         13
+total                                    1,100      1,519
+=======================================  =========  =====
+
+The plan allowed about 1,700 in the partition and 1,250 at the top; release
+1.1 held 2,220 and 5,841. The PHY words need none, since the falling edge
+captures them inside their window. The partition's core-side outputs, which
+took 1,211 in release 1.1, need none either, since in shift their budgets
+count from the core tree that launches them. What remains in the partition is
+mostly the synchronizers' first stages in shift, which pay for the spread of
+the shift window. At the top the memories' typical-only views, derated by 10%,
+ask 50 ps of hold at FF on every input, and in shift the register port's
+inputs and the paths between the register tree and the core tree count from
+``scan_clk`` arrivals taken early against registers clocked late. Hold is
+repaired at the global route at both levels, on an estimate that the routed
+layouts read within 2 ps.
 
 reg_clk and scan_clk
 --------------------
@@ -778,8 +825,12 @@ setup uncertainty                   3% of each period, which is 30 ps for 1.0 ns
                                     ``reg_clk`` and 300 ps for ``scan_clk``
 hold uncertainty                    10 ps
 PHY inputs at the top's pins        0 to 40% of the active link period (0.40 ns at full
-                                    rate, 0.64 ns at reduced rate)
-PHY inputs at the partition pins    0 to 50% of the active link period
+                                    rate, 0.64 ns at reduced rate), from the link clock
+                                    at the pin
+PHY inputs at the partition pins    0 to 50% of the active link period, from the link
+                                    clock at the pin; in shift 40% of ``scan_clk``
+partition shift window              ``scan_clk`` at ``core_clk`` after ``scan_clk`` at
+                                    the scan pin, by corner (Link clocks)
 partition core-side ports           60% of the core cycle outside the partition,
                                     40% inside
 output stream                       500 ps output delay on ``core_clk``
@@ -795,10 +846,14 @@ insertion                           ``core_clk`` 350 ps at the top and 600 ps at
 The chip gives 40% of the link period at the top's PHY pins. The partition's
 constraints take 50% at its own pins, so the top keeps 10% for its port buffer
 and the wire to the partition. In the plan both levels took 40%, which left
-the top nothing for them (top_first_place). The partition's first register
-sits at its pin, and its routed run meets this split with 77.3 ps of setup
-slack (quad_first_route). Every timing exception carries a written reason in
-the constraints.
+the top nothing for them (top_first_place). The PHY launches each word beside
+its clock, so both levels count these delays from the link clock at the pin.
+The capture register takes the word on the falling edge, half a period after
+the launching edge at the pin plus the link tree's latency, which lies inside
+the window from 50% of the period (with the top's share) to the next rising
+edge at both rates and corners, so no hold buffer is needed on a PHY bit at
+either level. Every timing exception carries a written reason in the
+constraints.
 
 
 Power grid and IR drop
@@ -838,7 +893,7 @@ Item                                 Plan              Built (run)
 ===================================  ================  ============================
 partition cells at synthesis         22,000            8,947 (first_synthesis)
 partition cells placed                                 about 9,250 (first_synthesis)
-hold buffers added after the tree    1,700, estimate   2,220 (quad_full_8)
+hold buffers added after the tree    1,700, estimate   1,100 (quad_full_9)
 partition cells after route                            about 11,000
                                                        (first_synthesis)
 partition SLVT share, placed                           0.1% (quad_place_1)
@@ -921,8 +976,13 @@ Target                     What it measures
                            and edge margins, M7 reservation and the wires in it, pin sides
                            and lane order, macro orientation, grid and pin tracks
 ``verify-timing``          flat timing of the top with its four partition copies in every
-                           mode at SS and FF, and insertion and skew of every clock tree
-                           against Clock trees
+                           mode at SS and FF, insertion and skew of every clock tree
+                           against Clock trees, and the offset between each copy's two
+                           clock pins in shift against the shift window
+``verify-lane-capture``    the link pipeline on the RTL with the PHY words changed 1% of a
+                           period after the rising edge at the pins, at both rates: each
+                           word in ``in_word`` one link cycle after its launch and in the
+                           FIFO 4 cycles after
 ``verify-scan``            every scan chain traced through both netlists and flushed without
                            delays, then a random load, a capture with ``test_mode`` high and
                            an unload entering shift at a random phase, at full and at reduced
@@ -970,6 +1030,5 @@ The tools notes give the detail and name the tool that runs each step.
 Open items
 ==========
 
-Shift balance across the levels
-   No flat run has yet checked shift timing across the partition and the top
-   (see Clock trees).
+Hold buffers at the top
+   The top holds more hold buffers than planned (see Hold buffers).

@@ -328,6 +328,12 @@ read with ``make verify-timing``. Layout 20's column is on the same extraction.
    layout within 2 ps. Partition 954, top 1,847. Flat hold met (8.7 ps at FF),
    and the offsets left the window's late end by up to 5.1 ps, so the window
    was widened for the release.
+4. On layout 22's partition, the register tree's shift delay aimed at the
+   core registers' latency at FF instead of SS, against the classes of the
+   register port's inputs and of the tree crossings in shift, both worst at
+   FF. The top fell to 1,763, but those two classes did not (424 and 267,
+   against 396 and 270), and the core tree's latest sink reached 381.0 ps
+   against its 380 ps window, so the change was not taken.
 
 ======================================  =========  =========  =========  =========
 Class, partition                        Layout 20  Trial      Layout 21  Layout 22

@@ -24,3 +24,10 @@ quad_att_3a,ea19200,lrm_quad,final,5.0,0.0,12.9,,,,"layout 18, attempt 3a (NAND3
 top_att_3a,ea19200,salalah_lrm,final,-25.2,-50.4,15.3,,,,"layout 18: the core mux's half-cycle path from its synchronizer to its enable missed by 25.2 ps with the mux's own gates placed away from it; the same layout built again with them placed by the mux read +41.1 ps (hold 8.4)"
 quad_att_3,b6bd822,lrm_quad,final,4.8,0.0,14.2,,,,"layout 19, attempt 3 as committed, built with 4 threads: link errors +0.8/-0.8 (full), -1.9/-1.3 (reduced), -3.9/+2.8 (scan)"
 top_att_3,b6bd822,salalah_lrm,final,83.8,0.0,10.0,,,,"layout 19: core_clk -1.6/-0.5 ps, reg_clk +1.0/+2.7, scan -1.2/+0.2 and -0.6/-0.5; worst margin to the floor -5.1 ps (scan_clk at quads 2 and 3, SS); shortest full-rate phase 499.2 ps"
+quad_hold_0,1e6785b,lrm_quad,final,91.9,0.0,14.7,,,,"trial layout of release 1.2 (working copy of 1e6785b): falling-edge PHY capture, PHY inputs from the pin, shift window as a source latency range on the core port (refused by sign-off's constraint check); 926 hold buffers; flow's final timing"
+top_hold_0,1e6785b,salalah_lrm,final,49.9,0.0,13.0,,,,"trial layout: 5,973 hold buffers, 4,319 of them between the partitions' core-side outputs and the top's core registers, which the partition's shift view tied to its scan pin; flat hold in shift -31.0 ps at FF; run record Salalah-LRM: hold buffers by cause"
+quad_hold_1,1b7976d,lrm_quad,final,21.7,0.0,12.4,,,,"layout 21, attempt 2 (working copy of 1b7976d): shift core_clk named apart with the window's middle as source latency and its half width as uncertainty between the clocks; 1,081 hold buffers, 58% utilization"
+top_hold_1,1b7976d,salalah_lrm,final,91.3,0.0,13.3,,,,"layout 21: 2,035 hold buffers (1,573 from the tree stage); flat hold met, 13.3 ps in shift at FF; offsets missed the window's early end by up to 14.7 ps"
+quad_hold_2,5b83864,lrm_quad,final,21.5,0.0,12.4,,,,"layout 22, attempt 3 (working copy of 5b83864 before the window was widened): hold repaired at the global route alone; 954 hold buffers"
+top_hold_2,5b83864,salalah_lrm,final,112.2,0.0,8.1,,,,"layout 22: 1,847 hold buffers with the top's hold margin at 10 ps; flat hold 8.7 ps at FF; offsets past the window's late end by up to 5.1 ps"
+top_hold_3,5b83864,salalah_lrm,final,106.2,0.0,10.9,,,,"attempt 4 on layout 22's partition: the register tree's shift delay aimed at FF instead of SS; 1,763 hold buffers, the register port's inputs in shift 424 (396 before) and the tree crossings 267 (270), so not taken; flat 11.4 ps; core_clk sinks to 381.0 ps against 380"
