@@ -60,4 +60,20 @@ foreach bterm [$block getBTerms] {
 }
 puts "ports buffered one by one: $buffered"
 
+# the port buffers are kept through repair, which took out those of the top's own scan inputs once the
+# hold repair no longer followed the tree stage
+set kept 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getSigType] ne "SIGNAL" || $net eq "NULL" || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [string match BUF* [[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    [[lindex $iterms 0] getInst] setDoNotTouch 1
+    incr kept
+  }
+}
+puts "port buffers kept: $kept"
+
 write_db $::env(OUTPUT_DIR)/global.odb
