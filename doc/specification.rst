@@ -781,16 +781,16 @@ cause, on the flow's extraction):
 Class                                    Partition  Top
 =======================================  =========  =====
 PHY words                                0          0
-into a synchronizer, in shift            602        13
-macro data and mask                      244        390
-macro address and enable                 37         31
-within one tree                          128        87
-between trees, in shift                  0          294
-scan path                                60         126
-other input ports                        0          355
-output ports                             0          210
-partition core-side pins                 29         13
-total                                    1,100      1,519
+into a synchronizer, in shift            602        18
+macro data and mask                      244        395
+macro address and enable                 37         26
+within one tree                          128        93
+between trees, in shift                  0          296
+scan path                                60         123
+other input ports                        0          378
+output ports                             0          341
+partition core-side pins                 29         8
+total                                    1,100      1,678
 =======================================  =========  =====
 
 The plan allowed about 1,700 in the partition and 1,250 at the top; release

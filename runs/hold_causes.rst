@@ -383,6 +383,16 @@ limits it:
 These are not the PHY or tree-offset causes that the release removes, and no
 further attempt was built to the end for them.
 
+The release layouts (layout 23, attempt 3 with the widened window, built on a
+clean clone with 6 threads at the partition and 8 at the top) hold 1,100 and
+1,678. The partition's synchronizer class grew to 602 with the wider window.
+At the top the port buffers are now kept through repair, since the tree
+stage's setup repair had taken out two of them once hold was no longer
+repaired there, and the output ports' hold buffers stand behind them (341).
+By class the top holds 395 on memory data, 26 on memory address and enable,
+378 on other input ports, 341 on output ports, 296 between trees, 123 on scan
+paths, 93 within one tree, 18 into synchronizers and 8 at partition pins.
+
 Not checked
 -----------
 
