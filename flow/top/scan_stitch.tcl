@@ -58,6 +58,55 @@ foreach inst [$block getInsts] {
   }
 }
 
+# flops that a scan load holds at one value through its last pulses (the partitions' resets, which their
+# link reset synchronizers must see inactive before the capture) stand TOP_CHAIN_SPACING places apart in
+# the chain: two such flops closer than their held pulses, behind inverting links, would need opposite
+# bits in the same slots of the load; a flop that comes too early is moved later in the order
+proc space_held {order} {
+  set spaced {}
+  set rest {}
+  set last -1000000
+  foreach inst $order {
+    set name [$inst getName]
+    set held 0
+    foreach pattern $::env(TOP_CHAIN_SPACED) {
+      if {[string match $pattern $name]} {
+        set held 1
+      }
+    }
+    if {$held} {
+      lappend spaced $inst
+    }
+  }
+  if {[llength $spaced] < 2} {
+    return $order
+  }
+  set result {}
+  set waiting {}
+  foreach inst $order {
+    if {[lsearch -exact $spaced $inst] >= 0} {
+      lappend waiting $inst
+    } else {
+      lappend result $inst
+    }
+    if {[llength $waiting] > 0 && [llength $result] - $last >= $::env(TOP_CHAIN_SPACING)} {
+      set waiting [lassign $waiting next]
+      set last [llength $result]
+      lappend result $next
+    }
+  }
+  foreach inst $waiting {
+    if {[llength $result] - $last < $::env(TOP_CHAIN_SPACING)} {
+      error "scan stitch: [$inst getName] cannot stand $::env(TOP_CHAIN_SPACING) places from the last held flop"
+    }
+    set last [llength $result]
+    lappend result $inst
+  }
+  set moved [lmap inst $spaced {expr {[lsearch -exact $result $inst] - [lsearch -exact $order $inst]}}]
+  puts "scan stitch: held flops [lmap inst $spaced {$inst getName}] moved by $moved places"
+  return $result
+}
+
 dict for {index members} $flops {
   set chain [lindex $::env(TOP_CHAIN_PORTS) $index]
   set keys {}
@@ -74,6 +123,7 @@ dict for {index members} $flops {
   set order [lmap key [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keys]]] {
     lindex $key 3
   }]
+  set order [space_held $order]
 
   set net [port_net scan_in\[$chain\]]
   foreach inst $order {

@@ -47,6 +47,10 @@ TOP_KEEP_CELLS := u_core_mux.* u_reg_mux.*
 TOP_CHAIN_ROOTS := u_core_mux.g_two.u_combine/Y u_reg_mux.g_two.u_combine/Y
 TOP_CHAIN_ENABLES := u_core_mux.g_input[1].g_scan.u_scan_state/QN u_reg_mux.g_input[1].g_scan.u_scan_state/QN
 TOP_CHAIN_PORTS := 8 9
+# the partitions' reset flops, which a scan load holds inactive through its last 5 pulses, stand 8 places
+# apart in their chain (held flops side by side behind an inverting link need opposite bits)
+TOP_CHAIN_SPACED := u_core_reset.quad_rst_n*
+TOP_CHAIN_SPACING := 8
 
 # placement, with a buffer at each port but the clocks, which their trees take
 TOP_DENSITY := 0.55
@@ -64,7 +68,7 @@ top_env = DESIGN_TOP=$(TOP_TOP) SDC_FILE=$(TOP_SDC) OUTPUT_DIR=$(TOP_DIR) NETLIS
   TOP_TABLE_GAP=$(TOP_TABLE_GAP) TOP_PIN_LAYER_V=M5 TOP_PIN_LAYER_H=M4 TOP_WEST_PINS="$(TOP_WEST_PINS)" \
   TOP_M7_PITCH=$(TOP_M7_PITCH)
 top_scan_env = CHAIN_ROOTS='$(TOP_CHAIN_ROOTS)' CHAIN_ENABLES='$(TOP_CHAIN_ENABLES)' KEEP_CELLS='$(TOP_KEEP_CELLS)' \
-  TOP_CHAIN_PORTS='$(TOP_CHAIN_PORTS)'
+  TOP_CHAIN_PORTS='$(TOP_CHAIN_PORTS)' TOP_CHAIN_SPACED='$(TOP_CHAIN_SPACED)' TOP_CHAIN_SPACING=$(TOP_CHAIN_SPACING)
 
 -include tools/top.mk
 
@@ -117,7 +121,7 @@ place-top: $(TOP_DIR)/placed.def
 
 $(TOP_DIR)/global.stamp: $(TOP_DIR)/scan.odb FORCE
 	$(call stamp,$< $(TOP_SDC) $(TOP_FLOW)/global_place.tcl $(TOP_FLOW)/scan_stitch.tcl,$(TOP_DENSITY) '$(DONT_USE)' \
-	  '$(TOP_CHAIN_PORTS)' $(TOP_PORT_BUFFER) '$(TOP_CLOCK_PORTS)')
+	  '$(TOP_CHAIN_PORTS)' $(TOP_PORT_BUFFER) '$(TOP_CLOCK_PORTS)' '$(TOP_CHAIN_SPACED)' $(TOP_CHAIN_SPACING))
 
 $(TOP_DIR)/global.odb: $(TOP_DIR)/global.stamp
 	$(top_env) $(top_scan_env) MODE=full PLACE_DENSITY=$(TOP_DENSITY) PORT_BUFFER=$(TOP_PORT_BUFFER) \
