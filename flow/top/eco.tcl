@@ -12,8 +12,13 @@ read_scenes
 find_groups
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
-proc fast_hold {} {
-  tcl::mathfunc::min {*}[lmap mode $::env(MODES) {worst_slack -min -scene ${mode}_fast}]
+# hold at both corners, as sign-off judges it: the register port's inputs in shift lost 29 ps at SS
+# between the global route's estimate and the routed wires, and left -2.6 ps that a round judged at FF
+# alone did not see (layout 24)
+proc worst_hold {} {
+  tcl::mathfunc::min {*}[concat {*}[lmap mode $::env(MODES) {
+    list [worst_slack -min -scene ${mode}_slow] [worst_slack -min -scene ${mode}_fast]
+  }]]
 }
 
 proc slow_setup {} {
@@ -31,7 +36,7 @@ set violations 0
 # on the routed wires (layout 15, -7.8 ps), so a round also repairs setup when it is under its target
 set setup_target $::env(ECO_SETUP_TARGET)
 set hold_target $::env(ECO_HOLD_TARGET)
-for {set round 1} {$round <= $::env(ECO_ROUNDS) && ([fast_hold] < $hold_target || [slow_setup] < $setup_target)} \
+for {set round 1} {$round <= $::env(ECO_ROUNDS) && ([worst_hold] < $hold_target || [slow_setup] < $setup_target)} \
   {incr round} {
   if {[slow_setup] < $setup_target} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
