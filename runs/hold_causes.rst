@@ -393,6 +393,30 @@ By class the top holds 395 on memory data, 26 on memory address and enable,
 378 on other input ports, 341 on output ports, 296 between trees, 123 on scan
 paths, 93 within one tree, 18 into synchronizers and 8 at partition pins.
 
+Power of the hold buffers
+-------------------------
+
+``power_share.py`` (beside the script) sums the hold buffers (instances that
+hold repair named ``hold*``) in the per-instance table of sign-off's power
+check, the workload at TT, against the sum of all instances of the level in
+that table. The table leaves out the memories' power, which sign-off adds
+from their views, so the level's power in the sign-off verdict is larger
+(31.0 and 196.7 mW in release 1.1). Runs quad_full and top_full of the
+release 1.1 clone (layout 20) and quad_full_9 and top_full_17 (layout 23):
+
+==========================  ============  ============  =======  =====
+run                         hold buffers  instances mW  hold mW  share
+==========================  ============  ============  =======  =====
+release 1.1, partition      2,220         26.998        0.464    1.72%
+release 1.1, top            5,841         46.667        1.879    4.03%
+layout 23, partition        1,100         26.990        0.114    0.42%
+layout 23, top              1,678         45.334        0.159    0.35%
+==========================  ============  ============  =======  =====
+
+The hold buffers' power fell by more than their count (to 25% and 8% of
+release 1.1's, for 50% and 29% of the buffers); their power by class was not
+computed.
+
 Not checked
 -----------
 

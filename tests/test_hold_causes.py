@@ -130,3 +130,49 @@ def test_wires_of_another_layout_fail(tmp_path):
     assert result.returncode != 0
     assert "drivers with loads have no parasitics" in result.stdout + result.stderr
     assert not (tmp_path / "out" / "quad.csv").exists()
+
+
+POWER_SHARE = ROOT / "runs" / "hold_causes" / "power_share.py"
+POWER_HEADER = "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w\n"
+
+
+def write_power(folder, text):
+    (folder / "power").mkdir(parents=True, exist_ok=True)
+    (folder / "power" / "instances.tsv").write_text(text)
+    return folder
+
+
+def run_power_share(*arguments):
+    return subprocess.run([sys.executable, str(POWER_SHARE), *arguments], capture_output=True, text=True)
+
+
+def test_power_share_sums_hold_buffers(tmp_path):
+    folder = write_power(tmp_path / "run", POWER_HEADER +
+                         "hold12\tBUFx2_ASAP7_75t_R\t1e-6\t1e-6\t0\t2e-6\n"
+                         "u_quad0/hold3\tBUFx2_ASAP7_75t_R\t1e-6\t0\t1e-6\t2e-6\n"
+                         "u_core.x$_DFF_P_\tDFFHQNx1_ASAP7_75t_R\t5e-6\t1e-6\t0\t6e-6\n"
+                         "FILLER_0_1\tFILLER_ASAP7_75t_R\t0\t0\t0\t0.0\n")
+    result = run_power_share(f"case={folder}")
+    assert result.returncode == 0, result.stderr
+    row = result.stdout.splitlines()[1].split()
+    assert row[:5] == ["case", "4", "2", "0.010", "0.004"]
+    assert row[5] == "40.00%"
+
+
+@pytest.mark.parametrize("text, message", [
+    ("instance\tcell\ttotal_w\n", "header"),
+    (POWER_HEADER + "hold1\tBUFx2_ASAP7_75t_R\t0\t0\t0\tnan?\n", "not a number"),
+    (POWER_HEADER + "hold1\tBUFx2_ASAP7_75t_R\t0\t0\n", "fields"),
+    (POWER_HEADER, "no instance"),
+])
+def test_power_share_fails_on_unreadable_table(tmp_path, text, message):
+    folder = write_power(tmp_path / "run", text)
+    result = run_power_share(f"case={folder}")
+    assert result.returncode == 1
+    assert message in result.stderr
+
+
+def test_power_share_fails_without_table(tmp_path):
+    result = run_power_share(f"case={tmp_path / 'missing'}")
+    assert result.returncode == 1
+    assert "no such file" in result.stderr
