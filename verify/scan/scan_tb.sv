@@ -281,6 +281,10 @@ module scan_tb;
   endtask
 
   task automatic leave_shift(input int round);
+    // the last shift pulse ends at scan_clk's falling edge, which the PHY
+    // capture registers take only after the link tree and their clock-to-Q:
+    // the loaded state is read a quarter period later, not at that edge
+    #(SCAN_PERIOD / 4);
     phase_now = CAPTURE;
     for (int c = 0; c < CHAINS; c++) begin
       logic [LONGEST-1:0] state;
