@@ -552,6 +552,11 @@ PHY capture registers, which take ``scan_in`` at the falling edge of
 changes at the rising edge of ``scan_clk`` at the chain's last flop, and each
 pulse moves every chain by one bit. Scan does not change the rate.
 
+The four flops of chain 8 that drive the partitions' resets stand at least 8
+places apart, so that a load can hold each of them inactive through its last
+5 pulses, which the partitions' link reset synchronizers need to be released
+before the capture.
+
 Capture
 -------
 

@@ -773,7 +773,8 @@ against the late one at the other, and fails when it leaves the window.
 Hold buffers
 ------------
 
-The hold buffers of the released layouts (layout 23), each counted at the
+The hold buffers of the released layouts (the partition of layout 23 and the
+top of layout 24), each counted at the
 endpoint whose hold it repairs (run record Salalah-LRM: hold buffers by
 cause, on the flow's extraction):
 
@@ -781,16 +782,16 @@ cause, on the flow's extraction):
 Class                                    Partition  Top
 =======================================  =========  =====
 PHY words                                0          0
-into a synchronizer, in shift            602        18
-macro data and mask                      244        395
-macro address and enable                 37         26
-within one tree                          128        93
-between trees, in shift                  0          296
-scan path                                60         123
-other input ports                        0          378
-output ports                             0          341
-partition core-side pins                 29         8
-total                                    1,100      1,678
+into a synchronizer, in shift            602        19
+macro data and mask                      244        372
+macro address and enable                 37         33
+within one tree                          128        151
+between trees, in shift                  0          367
+scan path                                60         267
+other input ports                        0          358
+output ports                             0          594
+partition core-side pins                 29         18
+total                                    1,100      2,179
 =======================================  =========  =====
 
 The plan allowed about 1,700 in the partition and 1,250 at the top; release
@@ -802,9 +803,13 @@ mostly the synchronizers' first stages in shift, which pay for the spread of
 the shift window. At the top the memories' typical-only views, derated by 10%,
 ask 50 ps of hold at FF on every input, and in shift the register port's
 inputs and the paths between the register tree and the core tree count from
-``scan_clk`` arrivals taken early against registers clocked late. Hold is
-repaired at the global route at both levels, on an estimate that the routed
-layouts read within 2 ps.
+``scan_clk`` arrivals taken early against registers clocked late. The output
+ports' budgets count from a release memory's clock pin, which the core tree
+reaches after the output registers (219.9 against 175.4 ps at FF on the worst
+``out_data`` path of layout 24), so ``out_data`` takes hold buffers too. Hold is repaired at the global route at both levels, on an
+estimate that the routed layouts read within 2 ps at the worst endpoint; the
+top's buffers still leave over half of their paths with more hold slack than
+the buffer's own delay (1,229 of 2,179).
 
 reg_clk and scan_clk
 --------------------
