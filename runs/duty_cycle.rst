@@ -174,3 +174,43 @@ chain of the NAND cell itself, which moves the same slew change to its first
 stage (the sweep gives equal errors for chains of 2 and 4 NANDs), and an
 inverting mux with an inverted tree, which changes the clock's edge at every
 flop.
+
+Release 1.2
+-----------
+
+``verify-clock-switch`` on layout 24 (layout 23's partition and the top of
+commit 464887a), against release 1.1's layout 20 (attempt 3, with quads 2 and
+3 on ``scan_clk`` from the stage sums of its clock switch run); duty error in
+ps at SS / FF, worst sample:
+
+====================  ============  ============  ============
+mux output            input         release 1.1   layout 24
+====================  ============  ============  ============
+u_quad<q>.u_link_mux  lnk_full_clk  +0.8 / -0.8   +0.8 / -0.8
+u_quad<q>.u_link_mux  lnk_red_clk   -1.9 / -1.3   -2.1 / -1.3
+u_quad0, 1 link mux   scan_clk      -3.9 / +2.8   -5.5 / +1.2
+u_quad2, 3 link mux   scan_clk      -5.1 / +1.7   -5.9 / +1.0
+u_core_mux            core_clk      -1.6 / -0.5   -2.7 / -0.6
+u_core_mux            scan_clk      -1.2 / +0.2   +1.7 / +0.2
+u_reg_mux             reg_clk       +1.0 / +2.7   +1.6 / +2.8
+u_reg_mux             scan_clk      -0.6 / -0.5   -0.8 / +0.0
+====================  ============  ============  ============
+
+The largest functional error is 2.8 ps (``reg_clk`` at FF) against 2.7, and
+the largest ``scan_clk`` error 5.9 ps against 5.1: release 1.2 misses the
+bound of no worse per input at SS on every input but ``lnk_full_clk``. The
+matched structure is unchanged; the stage sums (``duty_paths.py``) put the
+difference in the layout of its stages:
+
+- the top's muxes: the gate and the combine give +5.31 and -8.67 ps on
+  ``core_clk`` against +4.69 and -6.92 in layout 20, and +5.13 and -6.79 on
+  ``reg_clk`` against +4.49 and -6.78, with the same cells, so the wires
+  between gate, combine and root buffer changed;
+- ``scan_clk`` to quad 2's link mux: the trunk's repeaters give -0.06
+  against +0.44 ps and its last pair -3.19 against -2.63 ps, the rest within
+  0.4 ps;
+- in the partition, ``lnk_red_clk``'s combine -8.71 against -8.61 ps.
+
+The shortest phases on layout 24 are 499.2 ps at the link muxes and 497.3 ps
+at ``u_core_mux`` (SS), 1,997.3 ps at ``u_reg_mux`` (FF); ``clock-min-phase``
+stays open. Holding each stage's wires to those of layout 20 was not tried.

@@ -393,6 +393,29 @@ By class the top holds 395 on memory data, 26 on memory address and enable,
 378 on other input ports, 341 on output ports, 296 between trees, 123 on scan
 paths, 93 within one tree, 18 into synchronizers and 8 at partition pins.
 
+Layout 24 keeps layout 23's partition and rebuilds the top from its global
+placement, with the partitions' reset flops kept 8 places apart in chain 8
+(the scan capture model had stopped on layout 23, where two of them stood
+side by side) and the top's ECO judging hold at SS as well as FF. The scan
+nets' change went through every later stage: the global route's repair
+bought 1,932 buffers, and the routed layout then missed hold in shift at SS
+by 2.6 ps on the register port's inputs (29 ps less than the global route's
+estimate), which the ECO, until then judged at FF alone, had not started
+for; its round bought 195 more. The top holds 2,179 (``make hold-causes`` on
+the flow's extraction): 594 on output ports, 372 on memory data, 367 between
+trees, 358 on other input ports, 267 on scan paths, 151 within one tree, 33
+on memory address and enable, 19 into synchronizers and 18 at partition
+pins. The rise from layout 23 is mostly ``out_data`` (390 against 157) and
+scan paths (267 against 123). Each ``out_data`` port's budget counts from a
+release memory's clock pin, which the core tree reaches after the output
+registers (219.9 against 175.4 ps at FF on the worst path), so the order of
+the two sinks on the tree sets that class. The classification also counts
+the buffers whose path still meets hold once their own delay is taken off:
+1,229 of 2,179 in layout 24 and 866 of 1,678 in layout 23, so over half of
+the top's buffers buy margin that the routed layout does not need. Neither
+a recovery of those buffers nor a port budget against the output registers'
+own tree was built.
+
 Power of the hold buffers
 -------------------------
 
@@ -402,7 +425,8 @@ check, the workload at TT, against the sum of all instances of the level in
 that table. The table leaves out the memories' power, which sign-off adds
 from their views, so the level's power in the sign-off verdict is larger
 (31.0 and 196.7 mW in release 1.1). Runs quad_full and top_full of the
-release 1.1 clone (layout 20) and quad_full_9 and top_full_17 (layout 23):
+release 1.1 clone (layout 20), quad_full_9 and top_full_17 (layout 23) and
+top_full_18 (layout 24's top):
 
 ==========================  ============  ============  =======  =====
 run                         hold buffers  instances mW  hold mW  share
@@ -411,9 +435,10 @@ release 1.1, partition      2,220         26.998        0.464    1.72%
 release 1.1, top            5,841         46.667        1.879    4.03%
 layout 23, partition        1,100         26.990        0.114    0.42%
 layout 23, top              1,678         45.334        0.159    0.35%
+layout 24, top              2,179         45.241        0.157    0.35%
 ==========================  ============  ============  =======  =====
 
-The hold buffers' power fell by more than their count (to 25% and 8% of
+The hold buffers' power fell by more than their count (layout 23: to 25% and 8% of
 release 1.1's, for 50% and 29% of the buffers); their power by class was not
 computed.
 

@@ -31,3 +31,4 @@ top_hold_1,1b7976d,salalah_lrm,final,91.3,0.0,13.3,,,,"layout 21: 2,035 hold buf
 quad_hold_2,5b83864,lrm_quad,final,21.5,0.0,12.4,,,,"layout 22, attempt 3 (working copy of 5b83864 before the window was widened): hold repaired at the global route alone; 954 hold buffers"
 top_hold_2,5b83864,salalah_lrm,final,112.2,0.0,8.1,,,,"layout 22: 1,847 hold buffers with the top's hold margin at 10 ps; flat hold 8.7 ps at FF; offsets past the window's late end by up to 5.1 ps"
 top_hold_3,5b83864,salalah_lrm,final,106.2,0.0,10.9,,,,"attempt 4 on layout 22's partition: the register tree's shift delay aimed at FF instead of SS; 1,763 hold buffers, the register port's inputs in shift 424 (396 before) and the tree crossings 267 (270), so not taken; flat 11.4 ps; core_clk sinks to 381.0 ps against 380"
+top_hold_4,464887a,salalah_lrm,final,93.3,0.0,10.5,,,,"layout 24: layout 23's partition, the top rebuilt with the reset flops 8 places apart in chain 8 and the ECO judging hold at SS too; 2,179 hold buffers (1,932 at the global route, 195 in one ECO round for -2.6 ps in shift at SS); 1,229 of them on paths that meet hold without them; sign-off top_full_18 setup +99.6, hold +13.3 ps"

@@ -11,6 +11,57 @@ minutes to GDS and its whole sign-off 10 to 12, the top about 10 minutes to
 GDS and 38 minutes of sign-off. The layouts are numbered on from
 ``runs/top_first_route.rst``.
 
+Release 1.2
+-----------
+
+The released layouts are layout 24: the partition of layout 23 (quad_full_9,
+commit 5b83864 with the top's port buffers kept, built on a clean clone with
+6 threads) and the top rebuilt on commit 464887a with the partitions' reset
+flops apart in chain 8 and the ECO judging hold at both corners
+(top_full_18, ``make THREADS=8 backend-top``, then ``make THREADS=8
+SIGNOFF_FLAGS=--record signoff-top``, 38 minutes of sign-off). The
+measurements ran on that clone (``make verify-scan``, ``verify-layout
+verify-clock-switch verify-power-up verify-scan-enable verify-lane-capture``,
+``verify-timing``, ``verify-tests``, ``make handoff`` and ``make
+hold-causes``).
+
+=========================  ==============  =======================  =====================
+figure                     limit           partition (quad_full_9)  top (top_full_18)
+=========================  ==============  =======================  =====================
+verdict                                    SIGNOFF PASS, 27         SIGNOFF PASS, 29
+setup, worst mode, SS      >= 0            +23.0 ps                 +99.6 ps
+hold, worst mode           >= 0            +8.1 ps (shift, FF)      +13.3 ps (FF)
+die area (goal)            4,100, 88,300   4,018 um2                86,520 um2
+IR drop                    1.0% and 1.5%   0.77%                    0.90%
+power, workload at TT                      31.0 mW                  195.2 mW
+cells after synthesis                      9,201                    23,012
+hold buffers                               1,100                    2,179
+mutants, main and control                  29 of 30, 18 of 20       30 of 30, 19 of 20
+=========================  ==============  =======================  =====================
+
+The measurements: ``verify-layout`` met 31 of 31 targets (partition
+utilization 58.1% after route). ``verify-timing`` met 91 of 91: flat setup
++93.6 ps, flat hold +10.6 ps at FF in every mode, and at every partition
+copy the offset of ``core_clk`` behind ``scan_clk`` in shift stayed inside
+the window (15.3 to 149.5 ps at SS against 3 to 175, 19.7 to 101.3 ps at FF
+against 12 to 122). ``verify-scan-enable``, ``verify-power-up`` and
+``verify-lane-capture`` passed. ``verify-clock-switch`` failed on the floor:
+497.3 ps at ``u_core_mux`` and 499.2 ps at the link muxes (SS), and its duty
+errors per input are compared with release 1.1's in the run record
+Salalah-LRM: duty-cycle distortion at the clock muxes, Release 1.2.
+``verify-scan`` passed 18 of 18 runs: every mux gave exactly 2 pulses one
+period of its input apart, the ten chains flushed, and 12,566 to 12,877 of
+the 13,157 bits of a capture (95.5 to 97.9%) equalled the zero-delay
+reference; none of the 280 to 591 masked bits is masked for a set or clear.
+Its first run on this layout failed every run: it read each loaded state at
+the last falling edge of ``scan_clk``, before the falling-edge PHY capture
+registers had taken their last bit, so about 66 of them a load differed and
+the capture reference started from the bit before; the bench now reads the
+state a quarter period later. On layout 23 the scan run had stopped in its
+capture model, since two of the partitions' reset flops stood side by side
+in chain 8. ``make handoff`` built every view and its read-back passed 32
+of 32 checks and its 3 tests.
+
 Release 1.1
 -----------
 
