@@ -358,10 +358,16 @@ def test_disconnected_enables_fail_on_final_layouts(tmp_path):
     assert top_netlist.exists(), "the final netlists are missing: run the top and partition flows first"
     text = top_netlist.read_text()
 
-    # three scan flops of the top on the same enable net lose their SE connection
-    first = re.search(r"\n SDF\w+ \\?\S+\s+\(.*?\.SE\(([^)]+)\)", text, flags=re.S)
-    assert first, "no scan flop in the top netlist"
-    net = re.escape(first.group(1))
+    # three scan flops of the top on the same enable net lose their SE connection; the net is the first
+    # that reaches at least three scan flops, since a buffered enable can reach a single flop on a leaf
+    enables = re.findall(r"\n SDF\w+ \\?\S+\s+\([^;]*?\.SE\(([^)]+)\)", text)
+    assert enables, "no scan flop in the top netlist"
+    counts = {}
+    for name in enables:
+        counts[name] = counts.get(name, 0) + 1
+    shared = [name for name in enables if counts[name] >= 3]
+    assert shared, "no enable net of the top reaches three scan flops"
+    net = re.escape(shared[0])
     damaged, made = re.subn(rf"(\n SDF\w+ \\?\S+\s+\([^;]*?)\.SE\({net}\)", r"\g<1>.SE()", text, count=3)
     assert made == 3
     netlist = tmp_path / "top.v"
