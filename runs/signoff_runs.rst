@@ -60,7 +60,20 @@ the capture reference started from the bit before; the bench now reads the
 state a quarter period later. On layout 23 the scan run had stopped in its
 capture model, since two of the partitions' reset flops stood side by side
 in chain 8. ``make handoff`` built every view and its read-back passed 32
-of 32 checks and its 3 tests.
+of 32 checks and its 3 tests. ``make verify-tests`` passed 26 of 27: the
+scan enable test that damages three flops on one enable net found the
+netlist's first scan flop alone on a leaf of the buffered enable and made one
+cut, so it stopped before the check ran; it now takes the first net that
+reaches three scan flops (commit 8a48721), and run alone on this layout it
+passed.
+
+On a clean clone of commit eb54c36 beside the project's lock, ``make
+THREADS=8 SIGNOFF_FLAGS=--release QUAD_SIGNOFF_RUN=quad_release
+TOP_SIGNOFF_RUN=top_release signoff`` found every layout stage current and
+ran both sign-offs as release runs: SIGNOFF PASS for ``lrm_quad`` with 29
+checks (lock, goals, record 19 of 19) in 12 minutes and for ``salalah_lrm``
+with 30 (lock, goals, record 22 of 22) in 46 minutes, with the figures of
+quad_full_9 and top_full_18.
 
 Release 1.1
 -----------
