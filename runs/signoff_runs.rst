@@ -73,7 +73,12 @@ TOP_SIGNOFF_RUN=top_release signoff`` found every layout stage current and
 ran both sign-offs as release runs: SIGNOFF PASS for ``lrm_quad`` with 29
 checks (lock, goals, record 19 of 19) in 12 minutes and for ``salalah_lrm``
 with 30 (lock, goals, record 22 of 22) in 46 minutes, with the figures of
-quad_full_9 and top_full_18.
+quad_full_9 and top_full_18. Its measurements then gave the same results as
+above: ``verify-layout`` 31 of 31, ``verify-scan`` 18 of 18,
+``verify-power-up``, ``verify-timing`` (91 of 91) and ``verify-scan-enable``
+passed, ``verify-clock-switch`` failed on the floor, and ``verify-tests``
+passed 26 of 27 with the scan enable test's stop that commit 8a48721 mends,
+so the make exited with an error. The whole make took 1 hour 48 minutes.
 
 Release 1.1
 -----------
