@@ -90,7 +90,8 @@
       "+test=wraps +seed=2",
       "+test=lanes",
       "+test=wander",
-      "+test=wander_beyond"
+      "+test=wander_beyond",
+      "+test=scan_clocks"
     ]
   },
   "spec": null,

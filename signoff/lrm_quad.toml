@@ -133,3 +133,24 @@ hold = { scan_en = 0, scan_en_core = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped to scan flops after the floorplan and stitched by location after global placement"
+
+# the run scan on the RTL alone: on the final netlist the stitched chains shift
+# chain data where the RTL clocks its logic, and the link domain's edges in
+# shift show at the ports only through the words that follow
+
+[[extra_bench]]
+top = "salalah_lrm_tb"
+files = ["rtl/lrm_core_reset.sv",
+         "rtl/lrm_reg_port.sv",
+         "rtl/lrm_csr.sv",
+         "rtl/lrm_table_ram.sv",
+         "rtl/lrm_tables.sv",
+         "rtl/lrm_sequencer.sv",
+         "rtl/lrm_xbar.sv",
+         "rtl/lrm_gearbox.sv",
+         "rtl/lrm_release_ram.sv",
+         "rtl/lrm_release.sv",
+         "rtl/salalah_lrm.sv",
+         "tb/salalah_lrm_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=scan +seed=1", "+test=scan +seed=2"]

@@ -30,6 +30,10 @@
     end
   endtask
 
+  // the run scan_clocks judges only what the RTL and the final netlists share, where the stitched chains shift chain
+  // data: outputs change only on edges that reach their domain. the words of its scan test are not scored
+  bit scan_shared;
+
   // phases of the sequence
   string phase_names [PHASE_MAX];
   longint phase_lines [PHASE_MAX][QUADS];
@@ -78,7 +82,7 @@
     phase_total++;
     free_from = core_edges;
     free_skip = 0;
-    if (out_valid === 1'b1) begin
+    if (!scan_shared && out_valid === 1'b1) begin
       if (mark_known && out_slot - mark_slot !== 16'(mark_edges)) begin
         fail($sformatf("%s: out_slot moved by %0d from '%s' to the end of '%s', the core domain should have taken %0d edges",
                        stream_name, 16'(out_slot - mark_slot), phase_names[mark_phase], name, mark_edges));
@@ -355,4 +359,78 @@
     scan_stream(1'b0);
     stream_stop();
     scan_stream(1'b1);
+  endtask
+
+  // scan_clocks
+  task automatic scan_test_shared(input int bits);
+    $display("%s: scan test with %0d-bit loads, edges only", stream_name, bits);
+    shift_enter();
+    shift_load(bits, 1, 0);
+    capture_wait();
+
+    shift_enter();
+    shift_load(bits, -1, 0);
+    capture_wait();
+    scan_en_glitch();
+
+    shift_enter();
+    shift_load(bits, 0, 0);
+    capture_wait();
+
+    core_cycles(PERIOD);
+    scan_phase("traffic", free_edges());
+    test_mode_set(1'b1);
+    wait_ps(20_000 + random_below(int'(reg_ps)));
+    scan_phase("test_mode rise in traffic", 2);
+    wait_ps(random_below(10_000));
+    test_mode_set(1'b0);
+    wait_ps(30_000);
+    scan_phase("test_mode fall", free_edges());
+  endtask
+
+  // every domain reset after the scan test, since the netlists hold chain data
+  task automatic domains_reset();
+    longint length;
+    score_on = 1'b0;
+    @(negedge core_clk);
+    rst_core_n = 1'b0;
+    rst_reg_n = 1'b0;
+    rst_lnk_n = '0;
+    stim_on = 1'b0;
+    sync_on = 1'b0;
+    length = core_reset_ps();
+    if (reg_reset_ps() > length) length = reg_reset_ps();
+    if (link_reset_ps(1'b1) > length) length = link_reset_ps(1'b1);
+    wait_ps(length + core_ps);
+    rst_core_n = 1'b1;
+    rst_reg_n = 1'b1;
+    core_cycles(12);
+  endtask
+
+  // traffic, scan test and resets at one rate; the words before the scan test are scored
+  task automatic scan_clocks_stream(input bit rate);
+    generated_defaults();
+    gen_periods = 16;
+    generated_start(rate, SCAN_DESKEW, 0, 2, 4);
+    scan_irq_set();
+    while (count_of(core_count) < read_count(2 * PERIOD)) begin
+      @(negedge core_clk);
+    end
+    score_on = 1'b0;
+    phases_clear();
+    scan_test_shared(6 + random_below(5));
+    domains_reset();
+    $display("%s: every domain reset after the scan test", stream_name);
+  endtask
+
+  task automatic run_scan_clocks();
+    scan_shared = 1'b1;
+    edge_checks_on = 1'b1;
+    scan_clocks_stream(1'b0);
+    scan_clocks_stream(1'b1);
+    generated_defaults();
+    gen_periods = 12;
+    generated_start(1'b0, 0, 0, 2, 4);
+    generated_finish();
+    $display("%s: traffic after both scan tests", stream_name);
   endtask

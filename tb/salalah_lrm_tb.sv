@@ -949,7 +949,7 @@ module salalah_lrm_tb;
     end
     payload_salt = random_next();
     crc_table_fill();
-    scan_clk_free = test_name != "scan";
+    scan_clk_free = !(test_name inside {"scan", "scan_clocks"});
     options_ready = 1'b1;
     $display("test %s, seed %0d, core_clk period %0d ps, link phases %0d %0d %0d %0d ps", test_name, seed, core_ps,
              link_phase_ps[0], link_phase_ps[1], link_phase_ps[2], link_phase_ps[3]);
@@ -967,6 +967,7 @@ module salalah_lrm_tb;
       "wander": run_wander();
       "wander_beyond": run_wander_beyond();
       "scan": run_scan();
+      "scan_clocks": run_scan_clocks();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
