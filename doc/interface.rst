@@ -54,7 +54,9 @@ Port                           Dir     Width  Clock   Edge   Description
 =============================  ======  =====  ======  =====  ===========================================
 
 PHY inputs have an input delay of 0 to 40% of the active link period against
-the quad's link clock at the port. ``out_*`` has an output delay of 500 ps and
+the quad's link clock at the port. The PHY changes each word and its valid bit
+in that window after the rising edge of the link clock at the port and holds
+them until its next change. ``out_*`` has an output delay of 500 ps and
 ``sched_sync`` an input delay of 500 ps on ``core_clk``. The register port has
 an input and output delay of 1.8 ns on ``reg_clk``.
 

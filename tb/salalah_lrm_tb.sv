@@ -109,6 +109,61 @@ module salalah_lrm_tb;
     return noise_state;
   endfunction
 
+  // phy drive delay, in steps of 0.1% of the current period
+  // each end of the window is drawn once in eight lines, so that every run meets both
+  localparam int DRIVE_STEPS = 1000;
+  localparam int DRIVE_WINDOW = 400;
+  localparam int DRIVE_FULL = 0;
+  localparam int DRIVE_REDUCED = 1;
+  localparam int DRIVE_SCAN = 2;
+
+  int unsigned drive_state;
+  int drive_fixed = -1;
+  longint drive_lines [3] = '{default: 0};
+  longint drive_low_ps [3];
+  longint drive_high_ps [3];
+  int drive_low_step [3];
+  int drive_high_step [3];
+
+  function automatic int unsigned drive_next();
+    drive_state ^= drive_state << 13;
+    drive_state ^= drive_state >> 17;
+    drive_state ^= drive_state << 5;
+    return drive_state;
+  endfunction
+
+  function automatic longint drive_delay(int clock, longint period);
+    int unsigned draw;
+    int step;
+    longint delay;
+    draw = drive_next();
+    case (draw % 8)
+      0: step = 0;
+      1: step = DRIVE_WINDOW;
+      default: step = int'((draw >> 3) % (DRIVE_WINDOW + 1));
+    endcase
+    if (drive_fixed >= 0) begin
+      step = drive_fixed;
+    end
+    delay = period * step / DRIVE_STEPS;
+    if (drive_lines[clock] == 0 || delay < drive_low_ps[clock]) drive_low_ps[clock] = delay;
+    if (drive_lines[clock] == 0 || delay > drive_high_ps[clock]) drive_high_ps[clock] = delay;
+    if (drive_lines[clock] == 0 || step < drive_low_step[clock]) drive_low_step[clock] = step;
+    if (drive_lines[clock] == 0 || step > drive_high_step[clock]) drive_high_step[clock] = step;
+    drive_lines[clock]++;
+    return delay;
+  endfunction
+
+  function automatic string drive_summary(int clock);
+    string name;
+    name = clock == DRIVE_FULL ? "full rate" : clock == DRIVE_REDUCED ? "reduced rate" : "scan_clk";
+    if (drive_lines[clock] == 0) begin
+      return $sformatf("%s not driven", name);
+    end
+    return $sformatf("%s d from %0d to %0d ps (%0.1f to %0.1f%% of the period, %0d lines)", name, drive_low_ps[clock],
+                     drive_high_ps[clock], drive_low_step[clock] / 10.0, drive_high_step[clock] / 10.0, drive_lines[clock]);
+  endfunction
+
   function automatic int random_below(int limit);
     return int'(random_next() % limit);
   endfunction
@@ -246,6 +301,9 @@ module salalah_lrm_tb;
     end
   endfunction
 
+  // period from each rise to the next
+  longint link_period_ps [QUADS][2];
+
   for (genvar q = 0; q < QUADS; q++) begin : g_link_clock
     initial begin
       longint nominal;
@@ -260,6 +318,7 @@ module salalah_lrm_tb;
         nominal += full_ps;
         next_rise = nominal + wander_offset(q, nominal);
         wander_seen(q, 1'b0, next_rise - nominal);
+        link_period_ps[q][0] = next_rise - rise;
         lnk_full_clk[q] = 1'b1;
         #((next_rise - rise) / 2 * 1ps);
         lnk_full_clk[q] = 1'b0;
@@ -281,6 +340,7 @@ module salalah_lrm_tb;
         nominal += red_ps;
         next_rise = nominal + wander_offset(q, nominal);
         wander_seen(q, 1'b1, next_rise - nominal);
+        link_period_ps[q][1] = next_rise - rise;
         lnk_red_clk[q] = 1'b1;
         #((next_rise - rise) / 2 * 1ps);
         lnk_red_clk[q] = 1'b0;
@@ -333,55 +393,56 @@ module salalah_lrm_tb;
     void'(functional_edge(DOMAIN_REG));
   end
 
+  event scan_passed;
+
   always @(posedge scan_clk) begin
     if (scan_edge()) begin
       core_count <= core_count + 1;
+      -> scan_passed;
     end
   end
 
   // phy drivers
-  // a line is taken by each edge that reaches the link domain, and the next line follows on the fall of that edge
+  // a line is taken by each edge that reaches the link domain, and the next line follows d after the rise of
+  // that edge, before the fall that captures it
   for (genvar q = 0; q < QUADS; q++) begin : g_quad_drive
-    bit full_due;
-    bit red_due;
-
     always @(posedge lnk_full_clk[q]) begin
       link_edges[q][0] <= link_edges[q][0] + 1;
-      full_due = !stim_rate && functional_edge(DOMAIN_LINK + q);
-      if (stim_rate || full_due) begin
+      if (stim_rate) begin
         link_lines[q][0]++;
+      end else if (functional_edge(DOMAIN_LINK + q)) begin
+        link_lines[q][0]++;
+        drive_after(q, DRIVE_FULL, link_period_ps[q][0]);
       end
     end
 
     always @(posedge lnk_red_clk[q]) begin
       link_edges[q][1] <= link_edges[q][1] + 1;
-      red_due = stim_rate && functional_edge(DOMAIN_LINK + q);
-      if (!stim_rate || red_due) begin
+      if (!stim_rate) begin
         link_lines[q][1]++;
+      end else if (functional_edge(DOMAIN_LINK + q)) begin
+        link_lines[q][1]++;
+        drive_after(q, DRIVE_REDUCED, link_period_ps[q][1]);
       end
     end
 
-    always @(negedge lnk_full_clk[q]) begin
-      if (full_due) begin
-        full_due = 1'b0;
-        drive_quad(q, link_lines[q][0] - stim_start[q]);
-      end
-    end
-
-    always @(negedge lnk_red_clk[q]) begin
-      if (red_due) begin
-        red_due = 1'b0;
-        drive_quad(q, link_lines[q][1] - stim_start[q]);
-      end
-    end
-
-    always @(negedge scan_clk) begin
+    always @(scan_passed) begin
       if (scan_due[DOMAIN_LINK + q]) begin
         scan_due[DOMAIN_LINK + q] = 1'b0;
-        drive_quad(q, link_lines[q][stim_rate] - stim_start[q]);
+        drive_after(q, DRIVE_SCAN, scan_ps);
       end
     end
   end
+
+  // at d = 0 the line changes in the time step of the rising edge, which no flop on the phy path samples
+  task automatic drive_after(input int q, input int clock, input longint period);
+    longint delay;
+    delay = drive_delay(clock, period);
+    if (delay > 0) begin
+      #(delay * 1ps);
+    end
+    drive_quad(q, link_lines[q][clock == DRIVE_SCAN ? int'(stim_rate) : clock] - stim_start[q]);
+  endtask
 
   function automatic void drive_quad(int q, longint line);
     if (stim_on && line >= 0 && line < line_total) begin
@@ -939,6 +1000,21 @@ module salalah_lrm_tb;
       random_state = 1;
     end
     noise_state = random_state ^ 32'h5A5A_5A5A;
+    drive_state = random_state ^ 32'hC3A5_3C96;
+    for (int k = 0; k < test_name.len(); k++) begin
+      drive_state = drive_state * 31 + 32'(test_name[k]);
+    end
+    if (drive_state == 0) begin
+      drive_state = 1;
+    end
+    if ($value$plusargs("phy_delay_pct=%d", drive_fixed)) begin
+      if (drive_fixed < 0 || drive_fixed * DRIVE_STEPS / 100 > DRIVE_WINDOW) begin
+        fail($sformatf("+phy_delay_pct=%0d lies outside the PHY window of 0 to %0d%%", drive_fixed, DRIVE_WINDOW * 100 / DRIVE_STEPS));
+        drive_fixed = -1;
+      end else begin
+        drive_fixed = drive_fixed * DRIVE_STEPS / 100;
+      end
+    end
     core_ps = longint'(period_ns * 1000.0);
     full_ps = core_ps;
     red_ps = core_ps * 8 / 5;
@@ -971,6 +1047,7 @@ module salalah_lrm_tb;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
+    $display("phy drive: %s, %s, %s", drive_summary(DRIVE_FULL), drive_summary(DRIVE_REDUCED), drive_summary(DRIVE_SCAN));
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
