@@ -27,6 +27,7 @@ step "sign-off design, bench, coverage and mutants, partition" make bench-quad
 step "sign-off design, bench, coverage and mutants, top" make bench-top
 step "bench scan run on the RTL" make bench-scan
 step "link pipeline count with the PHY timing" make verify-lane-capture
+step "testbench against the rising-edge PHY capture" make bench-damage
 step "partition flow through placement" make place-quad
 step "partition floorplan and scan targets" python3 scripts/check_floorplan.py quad build/quad/placed.def
 step "floorplan check on bad inputs" python3 -m pytest -q -p no:cacheprovider tests/test_check_floorplan.py

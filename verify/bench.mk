@@ -24,3 +24,35 @@ bench-scan:
 	  echo "scan run, seed $$seed: $$(grep -m1 -E '^BENCH (PASS|FAIL)' $(BENCH_SCAN_DIR)/seed_$$seed.log || echo no verdict)"; \
 	done; \
 	exit $$status
+
+# the testbench against a copy of the aligner changed by a sed script, such as
+# the capture register moved to the rising edge; every run listed must fail,
+# and a script that changes nothing fails
+BENCH_DAMAGE_DIR ?= $(BUILD)/bench_damage
+BENCH_DAMAGE_PATCH ?= tests/cases/capture/rising_edge.sed
+BENCH_DAMAGE_RUNS ?= workload switch reduced
+
+.PHONY: bench-damage
+
+bench-damage:
+	rm -rf $(BENCH_DAMAGE_DIR) && mkdir -p $(BENCH_DAMAGE_DIR)
+	cp rtl/lrm_lane_align.sv $(BENCH_DAMAGE_DIR)/lrm_lane_align.sv
+	sed -i -f $(BENCH_DAMAGE_PATCH) $(BENCH_DAMAGE_DIR)/lrm_lane_align.sv
+	! cmp -s rtl/lrm_lane_align.sv $(BENCH_DAMAGE_DIR)/lrm_lane_align.sv || \
+	  { echo "$(BENCH_DAMAGE_PATCH) changes nothing in rtl/lrm_lane_align.sv"; exit 1; }
+	$(run_python) verify/clocks/prepare.py cells $(BENCH_CELL_MODELS) $(BENCH_DAMAGE_DIR)/cells > $(BENCH_DAMAGE_DIR)/cells.log
+	status=0; \
+	for run in $(BENCH_DAMAGE_RUNS); do \
+	  $(run_simulation) $(call simulation_options,2,salalah_lrm_tb,tb) $(call simulation_seed,1) \
+	    $(patsubst rtl/lrm_lane_align.sv,$(BENCH_DAMAGE_DIR)/lrm_lane_align.sv,$(bench_files)) $(bench_macro_models) \
+	    $(BENCH_CELL_MODELS)/asap7sc7p5t_*.v $(BENCH_DAMAGE_DIR)/cells/*.v tb/salalah_lrm_tb.sv \
+	    +test=$$run > $(BENCH_DAMAGE_DIR)/$$run.log 2>&1; \
+	  if grep -q '^BENCH PASS' $(BENCH_DAMAGE_DIR)/$$run.log; then \
+	    echo "$$run: BENCH PASS on the damaged aligner, not caught"; status=1; \
+	  elif grep -q '^BENCH FAIL' $(BENCH_DAMAGE_DIR)/$$run.log; then \
+	    echo "$$run: caught, $$(grep -m1 '^BENCH FAIL' $(BENCH_DAMAGE_DIR)/$$run.log)"; \
+	  else \
+	    echo "$$run: no verdict, see $(BENCH_DAMAGE_DIR)/$$run.log"; status=1; \
+	  fi; \
+	done; \
+	exit $$status

@@ -1,0 +1,1 @@
+s/capture on the falling edge/capture at the falling edge/
