@@ -16,3 +16,8 @@ simulation_sdf = -sdf_port_wires +no_notifier $(foreach pair,$(2),-sdf $(1):$(pa
 # files read
 unannotated_simulation = grep -E 'entries were not applied|[1-9][0-9]* (not found|CELLTYPE mismatch|unresolved)|parse errors [1-9]|\([1-9][0-9]* partial' $(1)
 annotated_simulation = grep -c '^\[sdf\] ' $(1)
+
+# the time unit of files that set none, and a random two-state start of every
+# instance of one module
+simulation_timescale = --timescale $(1)
+simulation_random_start = --two-state=random:$(1) --two-state-module $(2)
