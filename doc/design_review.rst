@@ -392,14 +392,20 @@ marked planned have no run yet.
        which would lengthen the link pipeline by a cycle and use up the
        FIFO's margin at the skew bound.
      - serious
-     - The testbench is kept as it is. Sign-off's bench and netlist runs
-       take the new word and pass with the latencies of 14 and 18 cycles.
-       ``verify-lane-capture`` drives the words as a PHY does, 1% of a
-       period after the rising edge, and fails unless ``in_word`` holds
-       each word one link cycle after its launch and the FIFO takes it 4
-       cycles after. The bench's drive at the capturing edge is listed with
-       the testbench as a weakness.
-     - ``verify-lane-capture`` (both rates; fails on a rising-edge capture).
+     - The testbench changes each PHY line as the PHY does, d after the
+       rising edge that reaches the link domain, with d drawn per line over
+       0 to 40% of the period and both ends taken in every run (Salalah-LRM
+       interface, Top ports). No change meets a capturing edge, so the
+       captured word no longer rests on event order. With the old drive on
+       the release 1.2 netlists, the kit's SDFL model took the new word at
+       every edge where a probe watched one bit of each quad, so the old
+       word seen earlier was not seen again.
+     - Sign-off's bench on the RTL and its netlist runs at both levels, and
+       ``make bench-netlist`` with the kit's cell models on the final
+       netlists: latencies of 14 and 17 cycles at full rate and 18 and 23
+       at reduced rate in both simulators. ``make bench-damage`` (every run
+       fails on a rising-edge capture) and ``verify-lane-capture`` (both
+       rates, the link pipeline count).
    * - FE-4
      - 132 SDFL flops (48.1 um2) against about 530 PHY hold buffers
        (38.6 um2) would raise the partition's utilization from 59.4%, and an

@@ -3,6 +3,7 @@
   logic [15:0] expect_slot [EXPECT_MAX];
   logic [15:0] expect_mask [EXPECT_MAX];
   longint expect_pin [EXPECT_MAX];
+  bit expect_across [EXPECT_MAX];
   int expect_total;
   int expect_next;
   bit expect_pins_known;
@@ -12,6 +13,7 @@
   int words_missing;
   int latency_worst;
   int latency_worst_word;
+  int latency_class_worst [2];
   longint first_out_cycle;
   longint last_out_cycle;
 
@@ -36,6 +38,7 @@
     words_missing = 0;
     latency_worst = -1000;
     latency_worst_word = -1;
+    latency_class_worst = '{-1000, -1000};
     first_out_cycle = -1;
     last_out_cycle = -1;
     window_word = -1;
@@ -119,6 +122,9 @@
         latency_worst = latency;
         latency_worst_word = expect_next;
       end
+      if (latency > latency_class_worst[expect_across[expect_next]]) begin
+        latency_class_worst[expect_across[expect_next]] = latency;
+      end
     end
     if (expect_next == window_word) begin
       window_start = cycle + window_delay;
@@ -145,10 +151,18 @@
     end
   endtask
 
+  // a word whose lane words come from two marker periods waits for the reads after the marker slots
   function automatic void stream_report();
-    $display("%s: %0d words checked, %0d missing, first in cycle count %0d%s", stream_name, expect_next - words_missing,
+    string classes;
+    classes = "";
+    if (expect_pins_known && latency_class_worst[1] > -1000) begin
+      classes = $sformatf("; %0d within a marker period, %0d across the marker slots", latency_class_worst[0],
+                          latency_class_worst[1]);
+    end
+    $display("%s: %0d words checked, %0d missing, first in cycle count %0d%s%s", stream_name, expect_next - words_missing,
              words_missing, count_of(first_out_cycle),
-             expect_pins_known ? $sformatf(", worst latency %0d cycles (word %0d)", latency_worst, latency_worst_word) : "");
+             expect_pins_known ? $sformatf(", worst latency %0d cycles (word %0d)", latency_worst, latency_worst_word) : "",
+             classes);
   endfunction
 
   // window plan

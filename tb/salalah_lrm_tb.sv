@@ -783,6 +783,7 @@ module salalah_lrm_tb;
       end
       expect_slot[w] = slot;
       expect_pin[w] = pin_cycle_first(sync_line + data_read_tag(first_read));
+      expect_across[w] = data_read_tag(last_read) / PERIOD != data_read_tag(first_read) / PERIOD;
     end
     expect_pins_known = 1;
   endfunction
