@@ -1,0 +1,1 @@
+s/word_valid <= valid_q && state != SEARCH;/word_valid <= valid_q \&\& 1'b1;/

@@ -1,0 +1,1 @@
+s/\<\(lrm_lane_[a-z]*\)\>/\1_copy/g
