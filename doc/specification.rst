@@ -547,9 +547,13 @@ that straddles the two marker slots of a period waits for its last slot,
 because the two marker reads carry no data. That read comes up to 3 reads
 later, 3 core cycles at full rate and about 4.8 at reduced rate plus the
 cadence wait, so the worst case is 23 cycles at reduced rate with one lane
-failed. The testbench measures it in its switch run: 14 cycles at full rate
-and full width, 17 with one lane failed, 18 at reduced rate and 23 at reduced
-rate with one lane failed (sign-off bench check of commit 624f4de).
+failed. The testbench measures each row in its switch and reduced runs, with
+the PHY words driven inside the PHY's window: 14 cycles at full rate and full
+width, 15 and 17 with one lane failed (a word within a marker period and one
+across the marker slots), 18 at reduced rate and 20 and 23 at reduced rate
+with one lane failed (release runs of commit 4eb41c7: sign-off's bench on
+the RTL and its netlist runs, and ``make bench-netlist`` on the final
+netlists of layout 24).
 
 
 Throughput and marker share

@@ -32,3 +32,5 @@ quad_hold_2,5b83864,lrm_quad,final,21.5,0.0,12.4,,,,"layout 22, attempt 3 (worki
 top_hold_2,5b83864,salalah_lrm,final,112.2,0.0,8.1,,,,"layout 22: 1,847 hold buffers with the top's hold margin at 10 ps; flat hold 8.7 ps at FF; offsets past the window's late end by up to 5.1 ps"
 top_hold_3,5b83864,salalah_lrm,final,106.2,0.0,10.9,,,,"attempt 4 on layout 22's partition: the register tree's shift delay aimed at FF instead of SS; 1,763 hold buffers, the register port's inputs in shift 424 (396 before) and the tree crossings 267 (270), so not taken; flat 11.4 ps; core_clk sinks to 381.0 ps against 380"
 top_hold_4,464887a,salalah_lrm,final,93.3,0.0,10.5,,,,"layout 24: layout 23's partition, the top rebuilt with the reset flops 8 places apart in chain 8 and the ECO judging hold at SS too; 2,179 hold buffers (1,932 at the global route, 195 in one ECO round for -2.6 ps in shift at SS); 1,229 of them on paths that meet hold without them; sign-off top_full_18 setup +99.6, hold +13.3 ps"
+quad_rebuild_13,4eb41c7,lrm_quad,final,23.0,0.0,8.1,,,,"release 1.3: rebuilt on fresh clones of be67d84 and 4eb41c7, final netlist and DEF byte for byte those of layout 24 and the same GDS shapes; 1,100 hold buffers; sign-off quad_release"
+top_rebuild_13,4eb41c7,salalah_lrm,final,99.6,0.0,13.3,,,,"release 1.3: rebuilt on fresh clones of be67d84 and 4eb41c7, final netlist and DEF byte for byte those of layout 24 and the same GDS shapes; 2,179 hold buffers; sign-off top_release"

@@ -11,7 +11,7 @@ lrm_quad,exceptions,17
 lrm_quad,hold_slack_ns,0.00806
 lrm_quad,max_delays_ns,1
 lrm_quad,period_ns,1
-lrm_quad,power_mw,30.9902
+lrm_quad,power_mw,30.9903
 lrm_quad,setup_slack_ns,0.023047
 lrm_quad,synth_cells,9201
 lrm_quad,timed_endpoints,13971
@@ -30,7 +30,7 @@ salalah_lrm,full_rate_throughput,1
 salalah_lrm,hold_slack_ns,0.013317
 salalah_lrm,max_delays_ns,1
 salalah_lrm,period_ns,1
-salalah_lrm,power_mw,195.201
+salalah_lrm,power_mw,195.202
 salalah_lrm,reduced_rate_throughput,1
 salalah_lrm,setup_slack_ns,0.099619
 salalah_lrm,synth_cells,23012

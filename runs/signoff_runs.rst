@@ -11,6 +11,62 @@ minutes to GDS and its whole sign-off 10 to 12, the top about 10 minutes to
 GDS and 38 minutes of sign-off. The layouts are numbered on from
 ``runs/top_first_route.rst``.
 
+Release 1.3
+-----------
+
+Release 1.3 changes the testbench, its runs and the project's own checks, and
+none of the inputs of the layouts, so its layouts are layout 24. Both levels
+were built again from a fresh clone of commit be67d84 (``make THREADS=8
+backend-quad`` and ``backend-top``) and from the clean clone of the release
+commit: their final netlists and DEFs were byte for byte those of layout 24,
+and their GDS files had the same cells and shapes (``strmcmp``), differing
+only in the time stamps of their headers. The hold buffers are therefore
+1,100 and 2,179 as in layout 24.
+
+=========================  ==============  =======================  =====================
+figure                     limit           partition (quad_release) top (top_release)
+=========================  ==============  =======================  =====================
+verdict                                    SIGNOFF PASS, 29         SIGNOFF PASS, 30
+setup, worst mode, SS      >= 0            +23.0 ps                 +99.6 ps
+hold, worst mode           >= 0            +8.1 ps                  +13.3 ps
+power, workload at TT                      31.0 mW                  195.2 mW
+bench runs                                 12, each passing         12, each passing
+gatesim, RTL and netlists                  24 of 24                 24 of 24
+coverage, lines, branches  90%             100%, 100%               100%, 100%
+mutants, main and control  26/30, 14/20    29 of 30, 18 of 20       30 of 30, 20 of 20
+record                                     19 of 19                 22 of 22
+=========================  ==============  =======================  =====================
+
+On a clean clone of commit 4eb41c7 beside the project's lock, ``make
+THREADS=8 SIGNOFF_FLAGS=--release QUAD_SIGNOFF_RUN=quad_release
+TOP_SIGNOFF_RUN=top_release signoff`` built both levels, ran both sign-offs
+as release runs and then ``make verify``. ``lrm_quad`` passed with 29 checks
+(lock, goals, record 19 of 19) in 8 minutes and ``salalah_lrm`` with 30
+(lock, goals, record 22 of 22) in 44 minutes, with the figures of
+quad_full_9 and top_full_18. At a release the partition's draw counts the
+design's own bench alone and leaves mutants 0, 90 and 102: outside a
+release, with the RTL-only scan run as an extra bench, the same draw
+catches 90 (48 of 50 on commit 246fb98). The top's draw catches all 50,
+mutant-90 by the run ``scan_clocks``.
+
+The measurements that the make ran on that clone gave the results of
+release 1.2: ``verify-layout`` 31 of 31, ``verify-scan`` 18 of 18 (95.5 to
+97.9% of each capture's bits compared), ``verify-power-up``,
+``verify-timing`` (91 of 91, flat setup +93.6 ps and hold +10.6 ps at FF)
+and ``verify-scan-enable`` passed, ``verify-clock-switch`` failed on the
+floor as before (497.3 ps at ``u_core_mux`` and 499.2 ps at the link muxes
+at SS), and ``verify-tests`` passed 27 of 27. ``bench-netlist`` passed 3 of 3
+(switch 294 s, reduced 153 s, workload 520 s) with the worst latencies 14,
+15 and 17 cycles at full rate and 18, 20 and 23 at reduced rate, as the
+RTL and sign-off's netlist runs gave them. The make therefore exited with
+an error, on the clock switch floor alone, after 2 hours 15 minutes. ``make
+handoff`` on the same clone passed 32 of 32 read-back checks and its 3
+tests. Then ``make THREADS=6 SIGNOFF_FLAGS=--record signoff-quad`` and
+``signoff-top`` (runs quad_record and top_record, SIGNOFF PASS with 28 and 29
+checks, the record written and not compared) renewed ``runs/signoff.csv``:
+of its figures only the workload power moved, from 30.9902 to 30.9903 mW and
+from 195.201 to 195.202 mW, with the activity of the new PHY drive.
+
 Release 1.2
 -----------
 
