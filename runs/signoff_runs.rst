@@ -24,14 +24,14 @@ only in the time stamps of their headers. The hold buffers are therefore
 1,100 and 2,179 as in layout 24.
 
 =========================  ==============  =======================  =====================
-figure                     limit           partition (quad_release) top (top_release)
+figure                     limit           partition, quad_release  top, top_release
 =========================  ==============  =======================  =====================
 verdict                                    SIGNOFF PASS, 29         SIGNOFF PASS, 30
 setup, worst mode, SS      >= 0            +23.0 ps                 +99.6 ps
 hold, worst mode           >= 0            +8.1 ps                  +13.3 ps
 power, workload at TT                      31.0 mW                  195.2 mW
 bench runs                                 12, each passing         12, each passing
-gatesim, RTL and netlists                  24 of 24                 24 of 24
+gatesim, synthesis, final                  24 of 24                 24 of 24
 coverage, lines, branches  90%             100%, 100%               100%, 100%
 mutants, main and control  26/30, 14/20    29 of 30, 18 of 20       30 of 30, 20 of 20
 record                                     19 of 19                 22 of 22
