@@ -116,10 +116,12 @@ figure = "reduced_rate_throughput"
 value = "bench_reduced_rate_words_per_cycle * 16 * 8 / (bench_lanes * 5)"
 min = 1.0
 
-# outline at RTL freeze: four partition widths, three channels of at most
-# 12 um and two edge margins wide, 86,520 um2 with the frozen partition; the
-# budget keeps 2% for changes that a report or a failing test calls for
+# outline after the top's area recovery: the width stays four partition
+# widths, three channels of at most 12 um and two edge margins (402.57 um),
+# and the height is at most about 178.8 um, the release macros, the partition
+# row and a crossbar band sized from its routing, against 214.92 um at RTL
+# freeze (86,520 um2)
 
 [[goal]]
 figure = "die_area_um2"
-max = 88300
+max = 72000
