@@ -17,16 +17,13 @@ TOP_DELAY_STEP := 12
 TOP_REPEATER_STEP := 90
 TOP_CLOCK_SKEW := 50
 
-# latency aims at SS: the partitions' core pins early by their own tree (121 to 136 ps, quad_full), the
-# output stream's registers on an early branch. They are set on the tree stage's wire estimate, which the
-# extracted layout reads about 10% lower (layout 5: partition pins 304 to 272 ps, registers 384 to 348,
-# output registers 330 to 297), and hold the partitions' flops and the output registers within the 100 ps
-# that the hierarchy may spread. Layout 7 read 0.91 of the estimate at the registers (328 to 356 ps for an aim
-# of 375) and 0.93 at the output registers (321 to 332 for 345), over the plan's 350 and 320. With the output
-# registers held under their pins the output branch read 290 to 304 ps for 325 and 303 to 318 for 340 (layout
-# 8), but 326 to 335 for 340 once the branch's delay came mostly from its delay buffers (layout 9). The
-# registers' earliest sink read 298 ps in flat timing for an aim of 355 (layout 10).
-TOP_PORT_LATENCY := 325
+# latency aims at SS: the partitions' core pins early by their own tree (121 to 136 ps, quad_full). They are
+# set on the tree stage's wire estimate, which the extracted layout reads about 10% lower (layout 5: partition
+# pins 304 to 272 ps, registers 384 to 348), and hold the partitions' flops within the 100 ps that the
+# hierarchy may spread. The registers' earliest sink read 298 ps in flat timing for an aim of 355 (layout 10).
+# The output stream's registers take the registers' aim, since their port budgets count from the registers'
+# mean arrival: 35 ps ahead of it, they took 594 hold buffers on out_data (layout 24).
+TOP_PORT_LATENCY := 360
 TOP_PARTITION_LATENCY := 285
 TOP_REGISTER_LATENCY := 360
 
@@ -39,13 +36,14 @@ TOP_PARTITION_TREE_GAP := 100
 # repair margins, routing and fill; sign-off's extraction read a scan enable net that the flow's own had at
 # the limit 19% over it (layout 4)
 TOP_SETUP_MARGIN := 20
-# hold is repaired at the global route alone, whose estimate the routed layout read within 2 ps (layout 21),
-# and sign-off read the routed top within 1 ps of the flow (release 1.1), so 10 ps of margin covers both
-TOP_HOLD_MARGIN := 10
+# hold margins from the measured differences: the global route's estimate read the routed layouts within
+# 2 ps (layouts 21 to 24), sign-off read the routed top within 1 ps of the flow (release 1.1), and flat timing
+# read the top's hold 2.7 ps under the top timed alone (layout 24); the stages on routed wires keep the last two
+TOP_HOLD_MARGIN := 6
 TOP_SLEW_MARGIN := 20
-TOP_ECO_HOLD_MARGIN := 10
-TOP_ECO_HOLD_STEP := 5
-TOP_ECO_HOLD_TARGET := 5
+TOP_ECO_HOLD_MARGIN := 4
+TOP_ECO_HOLD_STEP := 2
+TOP_ECO_HOLD_TARGET := 3
 TOP_ECO_ROUNDS := 3
 TOP_ECO_SETUP_MARGIN := 15
 TOP_ECO_SETUP_TARGET := 5

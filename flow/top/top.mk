@@ -19,8 +19,9 @@ TOP_LEFS := $(TECH_LEF) $(CELL_LEFS) $(foreach macro,$(TOP_MACROS),$(MACRO_LEF_D
 TOP_OUTLINE_WIDTH := 116.1
 TOP_OUTLINE_HEIGHT := 58.32
 
-# floorplan: four partitions and three channels in a row, the release buffer and output above them
-TOP_HEIGHT := 215
+# floorplan: four partitions and three channels in a row, the release buffer and output above them; the
+# crossbar band between them is sized from layout 24's routing, 31.5 um for a die under 72,000 um2
+TOP_HEIGHT := 178.74
 TOP_EDGE_MARGIN := 5
 TOP_CHANNEL := 11.34
 TOP_MAX_CHANNEL := 12

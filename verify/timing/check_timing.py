@@ -302,7 +302,7 @@ def targets(modes, partitions):
         ("core_clk insertion at partition flops", functional, ("SS",), ["core tree, partition flops"], "most", 600),
         ("core_clk sinks from 280 ps", functional, ("SS",), ["core tree, every sink"], "least", 280),
         ("core_clk sinks to 380 ps", functional, ("SS",), ["core tree, every sink"], "most", 380),
-        ("out_* registers insertion", functional, ("SS",), ["core tree, out_* registers"], "most", 320),
+        ("out_* registers insertion", functional, ("SS",), ["core tree, out_* registers"], "most", 350),
         ("core_clk skew across the hierarchy", functional, CORNERS, ["core tree, every sink"], "skew", 100),
     ]
     for partition in partitions:
