@@ -634,50 +634,90 @@ The partitions sit in a row along the south edge over their quads, ``u_quad0``
 at the west, and the width is 4W + 3C + 2E for a partition width W, channels C
 of at most 12 um and an edge margin E of 5 um for the top's power ring. The
 first top placement (top_first_place) was made on the plan's outline of the
-partition (116.1 x 58.32 um), since no routed partition existed yet. With
-channels of 11.34 um it came to 508.4 x 214.9 um. With the routed partition
-(W = 89.64 um) the rule gives 402.57 um, the outline of the released top,
-402.57 x 214.92 um (top_full_16). The height is the plan's stack of bands, on
-whole rows.
+partition (116.1 x 58.32 um), since no routed partition existed yet. With the
+routed partition (W = 89.64 um) and channels of 11.34 um the rule gives
+402.57 um on whole sites of 0.054 um.
 
-===================================================  =====
-Band, south to north                                 um
-===================================================  =====
-margin for the top's PHY pins                        5
-partition row                                        58
-crossbar input registers                             12
-crossbar and gearbox, estimate                       40
-halo and hold buffers below the release macros       5
-release macros, ``fakeram_256x128`` of 16.72 x 84.0  84
-output registers, ``out_*`` pins and north margin    11
-height, on whole rows                                214.9
-===================================================  =====
+The height is a stack of bands, 662 rows of 0.27 um in all. The partitions
+stand on rows and the memories on the M4 track nearest their row, so a band
+between them need not be a whole number of rows. Up to release 1.3 it
+was the plan's stack, with a partition row of 58 um and a crossbar band
+estimated at 40 um before any routing, which gave 214.92 um (86,520 um2). The
+routed partition is 44.82 um tall, and on layout 24 (top_full_18) the band
+between the partitions and the release macros was 67.7 um tall and mostly
+empty. The bands are now sized from that layout.
 
-The crossbar band is set by routing, not by cell area. Each output slot can
-take any lane, so the 512 lane bits run east to west across the whole band. M4
-and M6 give about 36 horizontal tracks per um, and with half of them for this
-bus the bits need about 28 um. The select registers and the gearbox
-accumulator bring the band to about 40 um, to be judged at global route.
+===================================================  ==========  ==========
+Band, south to north                                 Layout 24   Release 1.4
+===================================================  ==========  ==========
+power ring and margin for the top's PHY pins         5.67        5.67
+partition row                                        44.82       44.82
+crossbar and gearbox band                            67.68       31.50
+halo and release macros, ``fakeram_256x128``         86.00       86.00
+output registers, ``out_*`` pins and north margin    10.75       10.75
+height, on whole rows                                214.92      178.74
+die area, um2                                        86,520      71,955
+===================================================  ==========  ==========
+
+The crossbar band is set by routing. Each output slot can take any lane, so
+the 512 lane bits, the valids and the replicated selects run east to west
+across the band, while the rest of the data path runs north. On layout 24 the
+most horizontal wires crossing any north-south cut line through the band were
+747 (x = 188 um, M2, M4 and M6 together), and the mean over the cut lines every
+5 um was 357. Each layer's own worst cut held 362 wires on M4, 166 on M6 and
+257 on M2 (``flow/top/band_tracks.py`` on the routed DEF). M4 and M6 offer 20.8 and 15.6 tracks per um of band height.
+In a band of 31.5 um they offer 1,147 tracks, so the 747 wires would take 65%
+of them at that cut if every one kept to M4 and M6, and M2, which the cells'
+pins take first, carried up to 257 on layout 24. Over
+the release macros, which block M1 to M4 only, M6 offers another 1,310
+horizontal tracks, of which layout 24 used at most 595 at one cut line. The
+partitions block M1 to M6, and M7 runs north to south, so the top crosses
+them only on M7, with a third of those tracks (5.2 per um of width) kept for
+chip routes, and nothing of the data path needs to cross them because the lane
+pins lie on their north edges. The band is 31.5 um, what the outline of
+72,000 um2 leaves once the other bands keep their layout 24 heights, and each
+trial's global route judges it: no overflow, and no hot spot in the band on
+the congestion map. The crossbar's selects and lane bits also drop to M5 at
+each slot's cells, which the router's congestion shows too. Should the band
+overflow, the next outlines take rows from the output band and route the
+selects on M6 over the macro row.
+
+The top's own cells took 4,472 um2 on layout 24 (top_full_18), with 2,179 hold
+buffers. The crossbar band, the gaps of the macro pairs at 50% density and the
+free area east and west of the pairs offer about 30,000 um2 of rows, so the
+cells stand at about 15% density outside the macros.
+
+The cells follow the data flow. The lane words leave each partition on its
+north edge, lane 4q to 4q + 3 above ``u_quad<q>``, and enter the crossbar's
+input register in the band above that partition. The crossbar's slot j, its
+output register and the gearbox's slot j of the word sit above lane j, so
+the gearbox's quarter q (slots 4q to 4q + 3, bits 128q to 128q + 127) lies
+under the macro pair q that stores it. The pair's write, staging and bypass
+logic stands in the 14 um gap between its two banks, where their write pins
+face, at the gap's south end, and its read side and the ``out_*`` registers
+at the gap's north end and in the band above the macros under the ``out_*``
+pins. Only the crossbar's selects and lane bits cross the width. The
+sequencer, the two table macros (orientation MY, pin edge facing east), the
+register port and the register unit sit at the west end next to the
+west-edge pins and the sequencer's read strobe to the partitions. The global
+placer puts the cells within these areas from the pins and macros that it is
+given, and the placed centroid of each unit is reported with each trial
+(runs/top_outline.rst).
 
 The top's PHY pins lie on the south edge directly under the partition pins
-that they feed. Above the partitions lie the crossbar input registers, and in
-the crossbar and gearbox band output slot j sits above lane j. The release
-buffer stands as four pairs of macros, one pair (bank 0 and bank 1) for each
-128-bit quarter of the word, with 14 um between the two macros of a pair.
-Bank 0 stands on the west in orientation R180 and bank 1 on the east in MX, so
-that both face their read pins north to the quarter's output registers and
-``out_*`` pins and their write pins south to the gearbox. The gap of each pair
-holds its write, staging and read logic and, at 50% density, the hold buffers
-of both banks. The sequencer, the two table macros (orientation MY, pin edge
-facing east) and the register port sit at the west end next to the west-edge
-pins. The ``core_clk`` mux sits at the middle of the north edge, with its trunk
-running down to the block centre.
+that they feed. The release buffer stands as four pairs of macros, one pair
+(bank 0 and bank 1) for each 128-bit quarter of the word, with 14 um between
+the two macros of a pair. Bank 0 stands on the west in orientation R180 and
+bank 1 on the east in MX, so that both face their read pins north to the
+quarter's output registers and ``out_*`` pins and their write pins south to
+the gearbox. The gap of each pair holds, at 50% density, the hold buffers of
+both banks. The ``core_clk`` mux sits at the middle of the north edge, with
+its trunk running down to the block centre.
 
 The top routes to M7. One third of the M7 tracks across the whole block, over
 the partitions too, is reserved for chip routes by routing blockages in
-vertical stripes between the top's M7 strap pairs (pitch 19.2 um). The
-released top reserves 33.9% of the tracks in 41 stripes, with no wire in
-them (``verify-layout``, layout 20). The top's
+vertical stripes between the top's M7 strap pairs (pitch 9.6 um). The
+reserved share is measured on every layout (``verify-layout``). The top's
 supply pins are M7 straps outside those stripes, which join each partition's
 M6 straps.
 
@@ -696,6 +736,34 @@ partition's north edge, with the inner two partitions balanced to the outer
 ones by delay. At about 0.6 ps per um of buffered route at SS, the arrival at
 each partition pin is planned at about 270 ps (estimate).
 
+On the outline of release 1.4 the root stands at y = 176 um and the block
+centre at 89.4 um, and the partition pins at 50.5 um. The route from the root
+to an outer partition's pin is about 277 um (313 um on layout 24) and to an
+inner one about 176 um (212 um), so at 0.6 ps per um the trunk alone gives the
+pins about 22 ps less than before. The tree stage aims each branch at a
+latency on its wire estimate and makes up the rest with delay buffers, so the
+aims of layout 24 are kept and the insertion, the skew and the 280 to
+380 ps window are expected where layout 24 put them, at a few more delay
+buffers. The aims are set on the tree stage's wire estimate, which the
+extracted layout reads lower, so they stand above the limits that flat timing
+judges:
+
+===========================  ===========  ========================  ========================
+Sinks                        Aim, ps      Layout 24 at SS, ps       Layout 24 at FF, ps
+===========================  ===========  ========================  ========================
+partition ``core_clk`` pins  285          245.2 to 247.8            155.8 to 157.3
+top registers                360          291.9 to 321.4            178.9 to 209.0
+``out_*`` registers          325 (375)    294.9 to 306.3            181.2 to 188.5
+top memories                 leaf         300.3 to 319.4            186.8 to 207.4
+partition flops              pin + tree   369.2 to 379.0            224.2 to 230.1
+every sink                                291.9 to 379.0 (87.1)     178.9 to 230.1 (51.3)
+===========================  ===========  ========================  ========================
+
+The figures are flat timing (``verify-timing``) on the release 1.3 clone, and
+the ``out_*`` aim of release 1.4 is in parentheses. The branch point of the
+trunk at the block centre (x = 201 um) falls between the release pairs of
+the second and third quarters, where the macro row leaves 52 um free.
+
 Inside the partition the tree is 121 to 136 ps at SS (quad_first_route). It
 was raised with one buffer at the pin to bring it nearer the link tree in
 shift. The plan placed every core sink between 300 and 400 ps, a window as
@@ -704,24 +772,60 @@ top reaches the partition pins at 232 to 237 ps (layout 13), so partition
 flops sit at 352 to 366 ps and at most 237 + 136 = 373 ps. The window is
 therefore moved down to 280 to 380 ps, which keeps that ceiling 7 ps inside
 it. The floor of 280 ps leaves the top's register tree 70 ps below its
-350 ps limit, against about 55 ps of skew in that tree, and the ``out_*``
-registers 40 ps below their 320 ps limit. The skew limit of 100 ps across the
-hierarchy and the insertion limits of 350, 320 and 600 ps stand as they are
-and are measured on every layout (``verify-timing``).
+350 ps limit, against about 55 ps of skew in that tree. The skew limit of
+100 ps across the hierarchy and the insertion limits of 350 and 600 ps stand
+as they are and are measured on every layout (``verify-timing``).
 
 Output register branch
 ----------------------
 
-The output stream has an output delay of 500 ps and a setup uncertainty of
-30 ps, so a word must reach its pin within 470 ps of the clock edge at the
-``core_clk`` port. With 5% OCV on the launch path this requires
-1.05 x (insertion + clock-to-output + route) <= 470 ps. At the 350 ps cap and
-about 104 ps of clock-to-output at SS (estimate) the left side is already
-477 ps with no route. The ``out_*`` registers therefore hang on an early
-branch at no more than 320 ps, which leaves 1.05 x (320 + 104) = 445 ps and
-about 23 ps for the route. They stand next to their pins on the north edge,
-held by a placement group in the band between the release buffer and the
-edge.
+The output stream has an output delay of 500 ps, counted like every port
+budget from the mean clock arrival at the top's registers, which the
+constraints take at the register nearest that mean at each corner. A word
+meets setup at its pin when
+
+    1.05 x L_out + clock-to-output + route <= 1000 - 500 - 30 + 0.95 x L_ref
+
+and hold when
+
+    0.95 x L_out + clock-to-output + route >= 1.05 x L_ref + 10
+
+for the output register's latency L_out and the reference register's L_ref.
+On layout 24 the ``out_*`` registers hung on an early branch, aimed 35 ps
+ahead of the other registers on the tree stage's estimate, from the time when
+the budget counted from the clock port. Flat timing put them 6.5 ps ahead of
+the top registers' mean at SS and 7.6 ps at FF (184.5 against 192.1 ps, run
+verify on the release 1.3 clone), and with the derates the hold check above
+left them short, so the output ports took 594 hold buffers.
+
+The tree stage's estimate compressed the branch's 35 ps lead to 7.6 ps at FF,
+and with L_out equal to L_ref hold would need
+clock-to-output + route >= 0.1 x L_ref + 10, about 29 ps at FF, against about
+40 ps of clock-to-output, which leaves too little for the aim's error. The
+branch is therefore aimed 15 ps after the registers (375 against 360 ps on
+the estimate), so that L_out lands at or after L_ref. With L_out = L_ref + 15
+at SS, setup leaves 470 - 0.1 x L_ref - 1.05 x 15 - 104, about 320 ps, for
+the route, where 104 ps is the output register's clock-to-output at SS
+(``SDFHx1``, estimate). The ``out_*`` registers keep the 350 ps limit of
+the top's sinks. They stand next to their pins on the north edge, held by a
+placement group in the band between the release buffer and the edge.
+
+Memory clocks
+-------------
+
+The memories' clock pins leave the tree while it is built and are then hung
+each on a buffer of its own beside the register tree's nearest leaf buffer, so
+that they take their edge with the registers around them (300.3 to 319.4 ps
+at SS against 291.9 to 321.4 ps for the top's registers, layout 24, run verify
+on the release 1.3 clone). Their views are typical only and are derated by
+10% at SS and FF, so their inputs ask about 50 ps of hold at FF, more than a
+register's clock-to-output and the write logic give, and on layout 24 they
+took 405 hold buffers. Clocking them a tree stage earlier would take that
+stage off their hold, but a leaf stage is 40 to 50 ps at SS, which puts the
+memories under the 280 ps floor of the window and more than 100 ps before
+the latest partition flops (379.0 ps). The memories therefore stay at the
+registers' latency, and the removal stage takes out those of their hold
+buffers that the routed layout does not need.
 
 Link clocks
 -----------
@@ -807,13 +911,38 @@ mostly the synchronizers' first stages in shift, which pay for the spread of
 the shift window. At the top the memories' typical-only views, derated by 10%,
 ask 50 ps of hold at FF on every input, and in shift the register port's
 inputs and the paths between the register tree and the core tree count from
-``scan_clk`` arrivals taken early against registers clocked late. The output
-ports' budgets count from a release memory's clock pin, which the core tree
-reaches after the output registers (219.9 against 175.4 ps at FF on the worst
-``out_data`` path of layout 24), so ``out_data`` takes hold buffers too. Hold is repaired at the global route at both levels, on an
-estimate that the routed layouts read within 2 ps at the worst endpoint; the
-top's buffers still leave over half of their paths with more hold slack than
-the buffer's own delay (1,229 of 2,179).
+``scan_clk`` arrivals taken early against registers clocked late. On layout 24
+the output registers stood ahead of the reference of their budget, so
+``out_data`` took hold buffers too (Output register branch). Over half of the
+top's buffers (1,229 of 2,179) sit on paths whose hold slack exceeds the
+buffer's own delay.
+
+The top's hold is repaired at the global route, then on the routed wires in
+the ECO stage, and a last stage on the routed database removes every hold
+buffer whose paths still meet hold without it at SS and FF in every mode.
+Each step keeps a hold margin made of the differences measured between the
+estimates that it reads and the sign-off figures:
+
+==================================================  ========  ==========================
+Difference                                          ps        Measured on
+==================================================  ========  ==========================
+global route estimate against the routed wires      2         layouts 21 to 24, worst
+                                                              endpoint
+flow's extraction against sign-off's                1         release 1.1
+top timed alone against flat timing                 3         layout 24 (13.3 against
+                                                              10.6 ps at FF)
+==================================================  ========  ==========================
+
+The global route's repair keeps 6 ps, the sum. The ECO stage and the removal
+stage read the routed wires and keep 4 ps. The repair takes one margin for
+every endpoint, so the flat-timing term, which arises only at the partitions'
+pins, is paid everywhere, at less than a buffer's delay. The removal stage
+routes the nets that it joins again and times the routed result before it is
+kept. Up to release 1.3 both margins were 10 ps on top of the 10 ps hold
+uncertainty.
+
+The partition's own margins are unchanged, and the partition of release 1.4
+is that of layout 23.
 
 reg_clk and scan_clk
 --------------------

@@ -21,9 +21,10 @@ TOP_CLOCK_SKEW := 50
 # set on the tree stage's wire estimate, which the extracted layout reads about 10% lower (layout 5: partition
 # pins 304 to 272 ps, registers 384 to 348), and hold the partitions' flops within the 100 ps that the
 # hierarchy may spread. The registers' earliest sink read 298 ps in flat timing for an aim of 355 (layout 10).
-# The output stream's registers take the registers' aim, since their port budgets count from the registers'
-# mean arrival: 35 ps ahead of it, they took 594 hold buffers on out_data (layout 24).
-TOP_PORT_LATENCY := 360
+# The output stream's registers are aimed 15 ps after the registers, since their port budgets count from the
+# registers' mean arrival: aimed 35 ps ahead of it, they landed 7.6 ps ahead at FF and took 594 hold buffers
+# on out_data (layout 24).
+TOP_PORT_LATENCY := 375
 TOP_PARTITION_LATENCY := 285
 TOP_REGISTER_LATENCY := 360
 

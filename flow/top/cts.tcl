@@ -232,9 +232,7 @@ clock_tree_synthesis -clk_nets [lmap net $tree_roots {get_full_name $net}] \
   -apply_ndr none
 report_cts
 
-# each memory clock pin gets a buffer of its own on the net that feeds the register tree's nearest leaf
-# buffer, a stage ahead of the registers that write it, since the memories' typical-only views ask about
-# 50 ps of hold at FF (layout 24: 405 hold buffers on their inputs)
+# each memory clock pin gets a buffer of its own beside the register tree's nearest leaf buffer
 set memory_pins {}
 foreach iterm $memory_clocks {
   set box [$iterm getBBox]
@@ -250,12 +248,7 @@ foreach iterm $memory_clocks {
       set nearest $leaf
     }
   }
-  set feed [[$nearest findITerm A] getNet]
-  set driver [$feed getFirstOutput]
-  if {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-    set feed [[[$driver getInst] findITerm A] getNet]
-  }
-  $iterm connect $feed
+  $iterm connect [[$nearest findITerm A] getNet]
   set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   buffer_loads $pin $::env(MACRO_CLOCK_BUFFER) clkbuf_macro_[regsub -all {[^A-Za-z0-9]+} [get_full_name $pin] _] \
     [list [expr {double($x) / $dbu - 1.0}] [expr {double($y) / $dbu}]]
