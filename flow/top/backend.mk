@@ -161,3 +161,5 @@ timing-top: $(TOP_DIR)/final.gds
 
 signoff-top: backend-top
 	$(run_backend_signoff) signoff/salalah_lrm.toml --out $(BUILD)/signoff/$(TOP_SIGNOFF_RUN) $(SIGNOFF_FLAGS)
+
+-include $(TOP_FLOW)/recover.mk

@@ -1,0 +1,35 @@
+# hold buffers that the routed layout no longer needs, taken off in rounds on extracted wires, and their
+# joined nets routed again
+TOP_RECOVER_HOLD_MARGIN := $(TOP_HOLD_MARGIN)
+TOP_RECOVER_ROUNDS := 40
+# the joined nets' longer wires may cost setup at SS this much before a repair round runs
+TOP_RECOVER_SETUP_LOSS := 5
+
+top_recover_env = $(top_backend_env) SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \
+  RECOVER_ROUNDS=$(TOP_RECOVER_ROUNDS) RECOVER_SETUP_LOSS=$(TOP_RECOVER_SETUP_LOSS) MODE=full
+
+.PHONY: recover-top recover-check-top
+
+recover-top: $(TOP_DIR)/recover.odb
+
+$(TOP_DIR)/recover.stamp: $(TOP_DIR)/eco.odb FORCE
+	$(call stamp,$< $(TOP_SDC) $(addprefix $(TOP_FLOW)/,recover.tcl checks.tcl) flow/scenes.tcl flow/checks.tcl,$(TOP_RECOVER_HOLD_MARGIN) \
+	  $(TOP_RECOVER_ROUNDS) $(TOP_RECOVER_SETUP_LOSS) $(TOP_SETUP_MARGIN) $(TOP_SIGNAL_LAYERS) $(TOP_CLOCK_LAYERS) '$(DONT_USE)' $(TOP_FAST_LIBS))
+
+$(TOP_DIR)/recover.odb: $(TOP_DIR)/recover.stamp
+	$(top_recover_env) HOLD_MARGIN=$(TOP_RECOVER_HOLD_MARGIN) RECOVER_INPUT=$(TOP_DIR)/eco.odb RECOVER_NAME=recover \
+	  RECOVER_COUNT_ONLY=0 $(run_backend) -log $(TOP_DIR)/recover.log $(TOP_FLOW)/recover.tcl > /dev/null
+	! $(call unmatched_layout,$(TOP_DIR)/recover.log)
+
+# the stage's first round on its own result must take nothing; it stops before any edit
+TOP_RECOVER_CHECK_INPUT ?= $(TOP_DIR)/recover.odb
+TOP_RECOVER_CHECK_MARGIN ?= $(TOP_RECOVER_HOLD_MARGIN)
+
+recover-check-top: $(TOP_RECOVER_CHECK_INPUT)
+	rm -f $(TOP_DIR)/recover_check_timing.txt
+	$(top_recover_env) HOLD_MARGIN=$(TOP_RECOVER_CHECK_MARGIN) RECOVER_INPUT=$(TOP_RECOVER_CHECK_INPUT) \
+	  RECOVER_NAME=recover_check RECOVER_COUNT_ONLY=1 $(run_backend) -log $(TOP_DIR)/recover_check.log \
+	  $(TOP_FLOW)/recover.tcl > /dev/null
+	! $(call unmatched_layout,$(TOP_DIR)/recover_check.log)
+	@grep -E '^(buffers_before|candidates|removable) ' $(TOP_DIR)/recover_check_timing.txt
+	grep -qx 'removable 0' $(TOP_DIR)/recover_check_timing.txt
