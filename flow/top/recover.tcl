@@ -10,7 +10,6 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE)
 read_scenes
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-set block [ord::get_db_block]
 set scenes [concat {*}[lmap mode $::env(MODES) {list ${mode}_slow ${mode}_fast}]]
 set margin $::env(HOLD_MARGIN)
 set output $::env(OUTPUT_DIR)/$::env(RECOVER_NAME)
@@ -189,6 +188,10 @@ proc slack_lines {stage slacks} {
 # the buffers go with their output wires; the joined nets lose their wires and are routed again, every
 # other wire stays
 proc remove_and_route {names} {
+  # an empty or unknown name list would strip every buffer, clock trees included
+  if {![llength $names]} {
+    error "no buffer named for removal"
+  }
   set block [ord::get_db_block]
   set going [dict create]
   foreach name $names {
@@ -227,10 +230,6 @@ proc remove_and_route {names} {
   }
   set instances [llength [$block getInsts]]
   global_route -start_incremental
-  # an empty or unknown name list would strip every buffer, clock trees included
-  if {![llength $names]} {
-    error "no buffer named for removal"
-  }
   remove_buffers {*}$names
   dict for {name inst} $held {
     $inst setDoNotTouch 1
