@@ -170,7 +170,7 @@ signoff:
 
 # the project's own measurements, and their tests on damaged copies of the
 # final layouts
-verify: verify-layout verify-scan verify-power-up verify-clock-switch verify-timing verify-scan-enable verify-tests bench-netlist
+verify: verify-layout verify-scan verify-power-up verify-clock-switch verify-timing verify-scan-enable verify-tests bench-netlist recover-check-top
 
 verify-tests:
 	$(run_python) -m pytest -q -p no:cacheprovider -m layout tests/test_layout_check.py tests/test_scan_check.py \

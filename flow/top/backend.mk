@@ -130,7 +130,7 @@ $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.stamp
 # fill, final database, DEF and netlist, timing on extracted wires
 finish-top: $(TOP_DIR)/final.def
 
-$(TOP_DIR)/finish.stamp: $(TOP_DIR)/eco.odb FORCE
+$(TOP_DIR)/finish.stamp: $(TOP_DIR)/recover.odb FORCE
 	$(call stamp,$< $(TOP_SDC) $(addprefix $(TOP_FLOW)/,finish.tcl clocks.tcl checks.tcl) flow/scenes.tcl,'$(TOP_FILL_CELLS)')
 
 $(TOP_DIR)/final.def: $(TOP_DIR)/finish.stamp
@@ -162,4 +162,4 @@ timing-top: $(TOP_DIR)/final.gds
 signoff-top: backend-top
 	$(run_backend_signoff) signoff/salalah_lrm.toml --out $(BUILD)/signoff/$(TOP_SIGNOFF_RUN) $(SIGNOFF_FLAGS)
 
--include $(TOP_FLOW)/recover.mk
+include $(TOP_FLOW)/recover.mk

@@ -56,7 +56,7 @@ with open(a.deffile) as f:
                         segs[layer].append((cur[1] / units, min(cur[0], prev[0]) / units, max(cur[0], prev[0]) / units))
                 prev = cur
 
-if die is None or not segs:
+if die is None or (bands and not segs):
     sys.exit('no die area or no routed horizontal wires read')
 print(f'die {die[0]} x {die[1]} um')
 cuts = [a.cut_step / 2 + i * a.cut_step for i in range(int(die[0] / a.cut_step))]

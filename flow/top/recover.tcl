@@ -324,12 +324,14 @@ if {[llength $accepted]} {
   puts "recover: the rounds ended with [llength $accepted] buffers still removable"
 }
 
-# one repair round where hold misses or setup at SS lost more than the allowance
+# one repair round where hold falls under the ECO stage's target or setup at SS lost more than the
+# allowance; the removal's delay estimate leaves out the slew change at the joined net (0.6 ps short on
+# layout 24)
 set after [scene_slacks]
 set readded 0
 set faults {}
-if {[worst_hold $after] < 0} {
-  lappend faults [format "hold misses, worst %.1f ps" [worst_hold $after]]
+if {[worst_hold $after] < $::env(RECOVER_HOLD_TARGET)} {
+  lappend faults [format "hold under %s ps, worst %.1f ps" $::env(RECOVER_HOLD_TARGET) [worst_hold $after]]
 }
 foreach mode $::env(MODES) {
   set loss [expr {[lindex [dict get $before ${mode}_slow] 0] - [lindex [dict get $after ${mode}_slow] 0]}]
