@@ -240,3 +240,96 @@ proc report_stage {stage} {
   }
   return $lines
 }
+
+proc width_of {inst} {
+  [$inst getMaster] getWidth
+}
+
+# a mux's two gates, its combine, the root buffer behind it and each gate's driving pair in one fixed
+# cluster: gates either side of the combine, the root buffer below it, the pairs above their gates. Left
+# to legalization the cluster's wires changed from layout to layout, and the duty error at the mux output
+# with them (run record Salalah-LRM: duty-cycle distortion at the clock muxes).
+proc pack_mux {mux} {
+  set block [ord::get_db_block]
+  set gates [list [$block findInst $mux.g_two.g_gate\[0\].u_gate] [$block findInst $mux.g_two.g_gate\[1\].u_gate]]
+  set combine [$block findInst $mux.g_two.u_combine]
+  set loads {}
+  foreach iterm [[[$combine findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] != 1} {
+    error "$mux drives [llength $loads] cells, not its root buffer alone"
+  }
+  set root [lindex $loads 0]
+  set drivers {}
+  foreach gate $gates pin {A B} {
+    set second [[[[$gate findITerm $pin] getNet] getFirstOutput] getInst]
+    set first [[[[$second findITerm A] getNet] getFirstOutput] getInst]
+    lappend drivers [list $first $second]
+  }
+  set height [[[lindex $gates 0] getMaster] getHeight]
+  set site [[[[lindex $gates 0] getMaster] getSite] getWidth]
+
+  # offsets from the combine's origin, a row of cells each
+  lassign $gates west east
+  lassign $drivers west_pair east_pair
+  set cells [list \
+    $west [expr {-[width_of $west]}] 0 \
+    $combine 0 0 \
+    $east [width_of $combine] 0 \
+    $root 0 -1 \
+    [lindex $west_pair 1] [expr {-[width_of [lindex $west_pair 1]]}] 1 \
+    [lindex $west_pair 0] [expr {-[width_of [lindex $west_pair 1]] - [width_of [lindex $west_pair 0]]}] 1 \
+    [lindex $east_pair 1] [width_of $combine] 1 \
+    [lindex $east_pair 0] [expr {[width_of $combine] + [width_of [lindex $east_pair 1]]}] 1]
+
+  set rows {}
+  foreach row [$block getRows] {
+    dict set rows [[$row getBBox] yMin] [$row getOrient]
+  }
+  set core [$block getCoreArea]
+  lassign [$combine getLocation] x y
+  set x [expr {$x - ($x - [$core xMin]) % $site}]
+  set y [expr {[$core yMin] + round(double($y - [$core yMin]) / $height) * $height}]
+  set fixed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER} && ![[$inst getMaster] isBlock]} {
+      lappend fixed [$inst getBBox]
+    }
+  }
+  for {set step 0} {$step < 400} {incr step} {
+    set boxes {}
+    set clear 1
+    foreach {inst dx row} $cells {
+      set left [expr {$x + $dx}]
+      set bottom [expr {$y + $row * $height}]
+      set box [list $left $bottom [expr {$left + [width_of $inst]}] [expr {$bottom + $height}]]
+      if {![dict exists $rows $bottom] || $left < [$core xMin] || [lindex $box 2] > [$core xMax]} {
+        set clear 0
+      }
+      foreach other $fixed {
+        if {[lindex $box 0] < [$other xMax] && [lindex $box 2] > [$other xMin] &&
+            [lindex $box 1] < [$other yMax] && [lindex $box 3] > [$other yMin]} {
+          set clear 0
+        }
+      }
+      lappend boxes $inst $left $bottom
+    }
+    if {$clear} {
+      break
+    }
+    set x [expr {$x + $site}]
+  }
+  if {!$clear} {
+    error "no room for the cluster of $mux"
+  }
+  foreach {inst left bottom} $boxes {
+    $inst setPlacementStatus PLACED
+    $inst setOrient [dict get $rows $bottom]
+    $inst setLocation $left $bottom
+    $inst setPlacementStatus FIRM
+  }
+  puts "$mux: [expr {[llength $boxes] / 3}] cells packed at ([microns_of $x], [microns_of $y])"
+}
