@@ -346,7 +346,7 @@ if {[llength $faults]} {
   }
   set held [llength [hold_buffers]]
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-  repair_timing -hold -hold_margin $margin
+  repair_timing -hold -hold_margin $::env(RECOVER_REPAIR_MARGIN)
   detailed_placement
   check_placement -verbose
   global_route -verbose
