@@ -38,13 +38,15 @@ TOP_PARTITION_TREE_GAP := 100
 # the limit 19% over it (layout 4)
 TOP_SETUP_MARGIN := 20
 # hold margins from the measured differences: the global route's estimate read the routed layouts within
-# 2 ps (layouts 21 to 24), sign-off read the routed top within 1 ps of the flow (release 1.1), and flat timing
-# read the top's hold 2.7 ps under the top timed alone (layout 24); the stages on routed wires keep the last two
-TOP_HOLD_MARGIN := 6
+# 2 ps (layouts 21 to 24), and sign-off's extraction read hold up to 8.8 ps under the flow's (trial
+# top_outline_3, shift at FF, paths into the table and register units; median 0.4 ps), which also covers
+# the 2.7 ps by which flat timing read the top under the top timed alone (layout 24); the stages on routed
+# wires keep the second
+TOP_HOLD_MARGIN := 11
 TOP_SLEW_MARGIN := 20
-TOP_ECO_HOLD_MARGIN := 4
+TOP_ECO_HOLD_MARGIN := 9
 TOP_ECO_HOLD_STEP := 2
-TOP_ECO_HOLD_TARGET := 3
+TOP_ECO_HOLD_TARGET := 8
 TOP_ECO_ROUNDS := 3
 TOP_ECO_SETUP_MARGIN := 15
 TOP_ECO_SETUP_TARGET := 5

@@ -323,8 +323,6 @@ delay_group scan_partitions scan_clk shift_slow [expr {$partitions_in_shift - $:
 # the buffers from the clock ports to the muxes become pairs of equal inverters, whose rise and fall delays
 # cancel where a buffer's two stages do not; the delays above were set with the buffers in place
 split_pairs
-pack_mux u_core_mux
-pack_mux u_reg_mux
 detailed_placement
 estimate_parasitics -placement
 

@@ -1,19 +1,16 @@
 # hold buffers that the routed layout no longer needs, taken off in rounds on extracted wires, and their
 # joined nets routed again
-# the ECO stage's 4 ps and 1 ps for the removal's own estimate, which leaves out the slew change on the
+# the ECO stage's 9 ps and 1 ps for the removal's own estimate, which leaves out the slew change on the
 # joined net (0.6 ps short on layout 24); a repair round, where hold falls under the ECO target, keeps the
 # ECO margin, so that it re-adds buffers only where the removal went too far
-TOP_RECOVER_HOLD_MARGIN := 5
-# memory inputs keep more, for the later clock that sign-off reads at the memories' pins
-TOP_RECOVER_MEMORY_MARGIN := 6
+TOP_RECOVER_HOLD_MARGIN := 10
 TOP_RECOVER_ROUNDS := 40
 # the joined nets' longer wires may cost setup at SS this much before a repair round runs
 TOP_RECOVER_SETUP_LOSS := 5
 
 top_recover_env = $(top_backend_env) SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \
   RECOVER_ROUNDS=$(TOP_RECOVER_ROUNDS) RECOVER_SETUP_LOSS=$(TOP_RECOVER_SETUP_LOSS) \
-  RECOVER_HOLD_TARGET=$(TOP_ECO_HOLD_TARGET) RECOVER_REPAIR_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
-  RECOVER_MEMORY_MARGIN=$(TOP_RECOVER_MEMORY_MARGIN) MODE=full
+  RECOVER_HOLD_TARGET=$(TOP_ECO_HOLD_TARGET) RECOVER_REPAIR_MARGIN=$(TOP_ECO_HOLD_MARGIN) MODE=full
 
 .PHONY: recover-top recover-check-top
 
@@ -21,7 +18,7 @@ recover-top: $(TOP_DIR)/recover.odb
 
 $(TOP_DIR)/recover.stamp: $(TOP_DIR)/eco.odb FORCE
 	$(call stamp,$< $(TOP_SDC) $(addprefix $(TOP_FLOW)/,recover.tcl checks.tcl) flow/scenes.tcl flow/checks.tcl,$(TOP_RECOVER_HOLD_MARGIN) \
-	  $(TOP_RECOVER_ROUNDS) $(TOP_RECOVER_SETUP_LOSS) $(TOP_ECO_HOLD_TARGET) $(TOP_ECO_HOLD_MARGIN) $(TOP_RECOVER_MEMORY_MARGIN) $(TOP_SETUP_MARGIN) $(TOP_SIGNAL_LAYERS) $(TOP_CLOCK_LAYERS) '$(DONT_USE)' $(TOP_FAST_LIBS))
+	  $(TOP_RECOVER_ROUNDS) $(TOP_RECOVER_SETUP_LOSS) $(TOP_ECO_HOLD_TARGET) $(TOP_ECO_HOLD_MARGIN) $(TOP_SETUP_MARGIN) $(TOP_SIGNAL_LAYERS) $(TOP_CLOCK_LAYERS) '$(DONT_USE)' $(TOP_FAST_LIBS))
 
 $(TOP_DIR)/recover.odb: $(TOP_DIR)/recover.stamp
 	$(top_recover_env) HOLD_MARGIN=$(TOP_RECOVER_HOLD_MARGIN) RECOVER_INPUT=$(TOP_DIR)/eco.odb RECOVER_NAME=recover \

@@ -83,23 +83,7 @@ proc load_margins {name} {
         }
       }
     }
-    set ends {}
-    set memory 0
-    foreach end [get_fanout -from $pin -endpoints_only] {
-      lappend ends [get_full_name $end]
-      if {![catch {sta::sta_to_db_pin $end} iterm] && $iterm ne "NULL"} {
-        set master [[$iterm getInst] getMaster]
-        if {[$master isBlock] && [$master getName] ne $::env(TOP_PARTITION)} {
-          set memory 1
-        }
-      }
-    }
-
-    # sign-off read a memory's clock 7.6 ps later than the flow's extraction (trial top_outline_1, a table
-    # memory at FF), so its inputs keep that much more
-    if {$memory} {
-      set met [dict map {scene left} $met {expr {$left - $::env(RECOVER_MEMORY_MARGIN)}}]
-    }
+    set ends [lmap end [get_fanout -from $pin -endpoints_only] {get_full_name $end}]
     lappend loads [dict create met $met delay $delay ends $ends]
   }
   return $loads
