@@ -1,9 +1,10 @@
 # hold buffers that the routed layout no longer needs, taken off in rounds on extracted wires, and their
 # joined nets routed again
-# the ECO stage's 9 ps and 1 ps for the removal's own estimate, which leaves out the slew change on the
-# joined net (0.6 ps short on layout 24); a repair round, where hold falls under the ECO target, keeps the
-# ECO margin, so that it re-adds buffers only where the removal went too far
-TOP_RECOVER_HOLD_MARGIN := 10
+# the ECO stage's 9 ps and 3 ps for the removal's own estimate, which leaves out the load and slew change
+# at the joined net's driver: at 10 ps the routed result read 3.4 ps at worst and a repair round put back
+# 674 of 1,169 buffers (trial top_outline_4), at 12 ps it read 11.1 ps and no round ran (top_outline_5). A
+# repair round, where hold falls under the ECO target, keeps the ECO margin.
+TOP_RECOVER_HOLD_MARGIN := 12
 TOP_RECOVER_ROUNDS := 40
 # the joined nets' longer wires may cost setup at SS this much before a repair round runs
 TOP_RECOVER_SETUP_LOSS := 5
