@@ -6,7 +6,8 @@ The table lists the failing cases found in the plan before design work
 (DR-1 to DR-18), in its second review (SR-1 to SR-6), in the review of
 the test mode and pulse limiter (TR-1 to TR-10), in the review of the
 matched clock path at the muxes (DC-1 to DC-3) and in the review of the
-falling-edge PHY capture (FE-1 to FE-8), the fix, and the
+falling-edge PHY capture (FE-1 to FE-8) and in the review of the top's
+smaller outline (AO-1 to AO-9), the fix, and the
 test or run that checks each case now. Each case was worked through as a
 concrete example, and no requirement was eased. Test runs are those of
 Salalah-LRM specification, Verification, and model runs those of the protocol
@@ -443,3 +444,89 @@ marked planned have no run yet.
      - minor
      - ``scan_in`` counts from the falling edge at the top (0 to 3 ns).
      - Sign-off slack in shift at the top.
+   * - AO-1
+     - The crossbar band's track count took no share off for the supply grid,
+       the router's layer adjustment or the drops to M5 at each slot, and
+       counted M2 as crossing capacity, so 747 wires in 31.5 um could be 87%
+       of what the router offers on M4 and M6.
+     - serious
+     - The band is judged by a global route on the new outline, with no
+       overflow and the congestion map as the criterion, and the specification
+       names the next outlines (rows from the output band, selects on M6 over
+       the macro row) should it overflow.
+     - Trial top_outline_1: no overflow, worst cut 488 wires in the band (259
+       on M4, 40% of its tracks), M6 over the macro row up to 643 (49%);
+       ``flow/top/band_tracks.py`` on the routed DEF.
+   * - AO-2
+     - The tree's aims (285 ps at the partition pins, 360 ps at the registers)
+       stand above the limits (280 to 380 ps window, 350 ps at the top's
+       sinks) with no stated relation between the estimate and flat timing.
+     - moderate
+     - The specification gives each sink class's aim beside layout 24's flat
+       arrivals at SS and FF.
+     - ``verify-timing`` on the release 1.4 top (insertion, window and skew
+       targets).
+   * - AO-3
+     - Clocking the memories a tree stage earlier moves them 40 to 50 ps at
+       SS, under the 280 ps floor and more than 100 ps before the latest
+       partition flops (379.0 ps).
+     - serious
+     - Not built: the memories stay at the registers' latency, the reason is
+       in the specification, and the removal stage trims the memory inputs'
+       hold buffers that the routed layout does not need.
+     - ``verify-timing`` (every sink from 280 ps, skew across the hierarchy);
+       ``make hold-causes`` (memory data and address classes).
+   * - AO-4
+     - With the output registers aimed at the registers' latency, hold at the
+       ports needs 0.1 x L_ref + 10 ps, about 29 ps at FF, against about
+       40 ps of clock-to-output, and layout 24's branch landed 27 ps off its
+       aim, so an equal aim leaves too little.
+     - moderate
+     - The branch is aimed 15 ps after the registers, within the 350 ps limit
+       and the setup room of about 320 ps.
+     - ``make hold-causes`` (output ports class); ``verify-timing``
+       (``out_*`` registers against the top registers).
+   * - AO-5
+     - The hold margin's flat-timing term arises only at the partitions'
+       pins, and the removal stage joins nets that are not yet routed when it
+       judges them.
+     - minor
+     - The margins now rest on the largest measured difference, sign-off's
+       extraction reading hold up to 8.8 ps under the flow's, which covers
+       the flat term at the partitions' pins. The removal stage routes the
+       joined nets again, times the routed result in all six scenes and
+       repairs before the database is kept.
+     - The removal stage's report; sign-off hold at both levels and flat
+       ``verify-timing``.
+   * - AO-6
+     - The specification gives no feed model or strap width for the static
+       drop, and a model with feeds only at the ends of the M7 straps reads
+       about 2.6% for 195 mW.
+     - moderate
+     - The grid and its feeds stay as released (measured 0.90% at 196.7 mW,
+       top_full_16), and the shorter straps lower the drop. Sign-off's static
+       IR check on the new outline decides.
+     - Sign-off IR drop at the top (1.5% share).
+   * - AO-7
+     - The partition's shift window (3 to 175 ps at SS, 12 to 122 ps at FF)
+       is wider than the spread that the derates give.
+     - minor
+     - No change in this release: the partition stays as released, and flat
+       timing measures the offset at every copy against the window.
+     - ``verify-timing`` (shift window at every partition copy).
+   * - AO-8
+     - The band heights are not whole rows, and the width rule gives
+       402.58 um before snapping.
+     - minor
+     - The specification states that the partitions stand on rows and the
+       memories on the M4 track nearest their row, so only the total is in
+       rows (662), and that the width is snapped to sites.
+     - ``verify-layout`` (macro pins on their tracks, outline).
+   * - AO-9
+     - The trunk's branch point at the block centre falls inside the macro
+       row.
+     - minor
+     - The specification notes that the centre (x = 201 um) lies between the
+       pairs of the second and third quarters, where the row leaves 52 um
+       free.
+     - Trial top_outline_1 placement (trunk buffers placed legally).

@@ -8,9 +8,13 @@ facing its four PHY quads, quad q under partition ``u_quad<q>`` and
 ``u_quad0`` at the west. The output stream leaves on the north edge, and the
 register port, resets, schedule input and test pins on the west edge.
 
-The block is 402.57 x 214.92 um (86,520 um2), and each partition 89.64 x
-44.82 um (4,018 um2), the outlines of the released layouts (runs quad_full_8
-and top_full_16). The width follows the partition width W as
+The block is 402.57 x 178.74 um (71,955 um2), and each partition 89.64 x
+44.82 um (4,018 um2), the outlines of the released layouts (run quad_full_8
+and release 1.4). Up to release 1.3 the block was 214.92 um tall
+(86,520 um2); release 1.4 takes the 36.18 um out of the band between the
+partitions and the release buffer, so the width, the south edge, the
+partitions' positions and every north and south pin stay where they were,
+and the north edge moves down by 36.18 um. The width follows the partition width W as
 4W + 3 x 11.34 + 10 um (Salalah-LRM specification, Floorplan), which gives
 402.57 um for W = 89.64 um. The partition's outline is set by its
 synthesized area at 54% utilization on a 2:1 die, so a change to the
@@ -22,6 +26,18 @@ block, over the partitions too, is left free for chip routes in vertical
 stripes, which the block's abstract shows as the only free M7 area. The chip
 may also route above M7. The block's supply pins are M7 straps outside the
 reserved stripes, and the chip's grid feeds them from above.
+
+Release 1.4 changes the block for chip integration in three ways. The
+outline is 36.18 um lower, with the north edge at 178.74 um. The ``out_*``
+pins keep their x positions on the new north edge, the south-edge pins do
+not move, and the west-edge pins span 53.1 to 173.5 um instead of 53.2 to
+209.5 um in the same order. The abstract follows the outline: the M7 supply
+straps and the reserved M7 stripes keep their x positions and end at the new
+north edge. The output registers now take their clock with the top's other
+registers instead of ahead of them (Salalah-LRM specification, Clock trees,
+Output register branch), so the timing models' arcs from ``core_clk`` to the
+``out_*`` pins are later than in release 1.3 by that difference, and the
+output budget, which counts from the mean clock arrival, is unchanged.
 
 
 PHY black-box view
@@ -116,7 +132,7 @@ North edge, west to east
    ``out_slot[0]`` to ``[15]`` in the 12 um east of it, where the third
    quarter starts.
 
-West edge, south to north, from above the partitions
+West edge, south to north, from above the partitions (53.1 to 173.5 um, 53.2 to 209.5 um up to release 1.3)
    ``scan_out[0]`` to ``[9]``, ``scan_in[0]`` to ``[9]``, ``scan_en``,
    ``test_mode``, ``scan_clk``, ``rst_por_n``, ``sched_sync``, ``rst_core_n``, ``reg_irq``,
    ``reg_rdata[0]`` to ``[31]``, ``reg_ack``, ``reg_wdata[0]`` to ``[31]``,

@@ -688,21 +688,36 @@ free area east and west of the pairs offer about 30,000 um2 of rows, so the
 cells stand at about 15% density outside the macros.
 
 The cells follow the data flow. The lane words leave each partition on its
-north edge, lane 4q to 4q + 3 above ``u_quad<q>``, and enter the crossbar's
-input register in the band above that partition. The crossbar's slot j, its
-output register and the gearbox's slot j of the word sit above lane j, so
-the gearbox's quarter q (slots 4q to 4q + 3, bits 128q to 128q + 127) lies
-under the macro pair q that stores it. The pair's write, staging and bypass
-logic stands in the 14 um gap between its two banks, where their write pins
-face, at the gap's south end, and its read side and the ``out_*`` registers
-at the gap's north end and in the band above the macros under the ``out_*``
-pins. Only the crossbar's selects and lane bits cross the width. The
-sequencer, the two table macros (orientation MY, pin edge facing east), the
-register port and the register unit sit at the west end next to the
-west-edge pins and the sequencer's read strobe to the partitions. The global
-placer puts the cells within these areas from the pins and macros that it is
-given, and the placed centroid of each unit is reported with each trial
-(runs/top_outline.rst).
+north edge, lanes 4q to 4q + 3 above ``u_quad<q>``, and run up into the band.
+Every output slot takes any lane, so the crossbar gathers in the middle of
+the band, where the lane bits from the four partitions meet. Laid out as a
+column of cells above each slot instead, every lane bit would cross the whole
+width to its 16 slots, about 400 um a bit, where the gathered crossbar takes
+each lane bit and each slot about 100 um on average, half the wire. The
+gearbox merges the crossbar's slots into the 512-bit word and sits north of
+the crossbar in the middle of the macro row, between the pairs of the second
+and third quarters, and each 128-bit quarter of the word runs from there on
+M6 over the macro row to the gap of the pair that stores it. The pair's
+write, staging and bypass logic stands in that gap, where the two banks'
+write pins face, and its read side and the ``out_*`` registers stand at the
+gap's north end and in the band above the macros under the ``out_*`` pins.
+The sequencer, the two table macros (orientation MY, pin edge facing east),
+the register unit and the register port sit at the west end next to the
+west-edge pins, and the sequencer's read strobe runs east along the band to
+the partitions. The global placer puts the cells so from the pins and macros
+that it is given. The placed spread of each unit, x and y from 10% to 90% of
+its cells in um (trial top_outline_1, ``flow/top/band_tracks.py --cells``):
+
+=================  ===============  ===============
+Unit               x                y
+=================  ===============  ===============
+``u_xbar``         131 to 259       64 to 113
+``u_gearbox``      111 to 282       102 to 130
+``u_release``      67 to 332        96 to 171
+``u_sequencer``    55 to 182        54 to 90
+``u_csr``          47 to 124        63 to 84
+``u_tables``       22 to 86         78 to 105
+=================  ===============  ===============
 
 The top's PHY pins lie on the south edge directly under the partition pins
 that they feed. The release buffer stands as four pairs of macros, one pair
@@ -881,26 +896,26 @@ against the late one at the other, and fails when it leaves the window.
 Hold buffers
 ------------
 
-The hold buffers of the released layouts (the partition of layout 23 and the
-top of layout 24), each counted at the
-endpoint whose hold it repairs (run record Salalah-LRM: hold buffers by
-cause, on the flow's extraction):
+The hold buffers of the released layouts, each counted at the endpoint whose
+hold it repairs (run record Salalah-LRM: hold buffers by cause, on the flow's
+extraction): the partition of layout 23, the top of layout 24 (release 1.3)
+and the top of release 1.4 (trial top_outline_5).
 
-=======================================  =========  =====
-Class                                    Partition  Top
-=======================================  =========  =====
-PHY words                                0          0
-into a synchronizer, in shift            602        19
-macro data and mask                      244        372
-macro address and enable                 37         33
-within one tree                          128        151
-between trees, in shift                  0          367
-scan path                                60         267
-other input ports                        0          358
-output ports                             0          594
-partition core-side pins                 29         18
-total                                    1,100      2,179
-=======================================  =========  =====
+=======================================  =========  ===========  ===========
+Class                                    Partition  Top, 1.3     Top, 1.4
+=======================================  =========  ===========  ===========
+PHY words                                0          0            0
+into a synchronizer, in shift            602        19           9
+macro data and mask                      244        372          290
+macro address and enable                 37         33           17
+within one tree                          128        151          1
+between trees, in shift                  0          367          91
+scan path                                60         267          73
+other input ports                        0          358          160
+output ports                             0          594          13
+partition core-side pins                 29         18           0
+total                                    1,100      2,179        654
+=======================================  =========  ===========  ===========
 
 The plan allowed about 1,700 in the partition and 1,250 at the top; release
 1.1 held 2,220 and 5,841. The PHY words need none, since the falling edge
@@ -923,23 +938,32 @@ buffer whose paths still meet hold without it at SS and FF in every mode.
 Each step keeps a hold margin made of the differences measured between the
 estimates that it reads and the sign-off figures:
 
-==================================================  ========  ==========================
-Difference                                          ps        Measured on
-==================================================  ========  ==========================
-global route estimate against the routed wires      2         layouts 21 to 24, worst
-                                                              endpoint
-flow's extraction against sign-off's                1         release 1.1
-top timed alone against flat timing                 3         layout 24 (13.3 against
-                                                              10.6 ps at FF)
-==================================================  ========  ==========================
+======================================================  =====  ==============================
+Difference                                              ps     Measured on
+======================================================  =====  ==============================
+global route estimate against the routed wires          2      layouts 21 to 24, worst
+                                                               endpoint
+flow's extraction against sign-off's, worst endpoint    8.8    trial top_outline_3, shift at
+                                                               FF, into the table and
+                                                               register units (median 0.4)
+top timed alone against flat timing                     2.7    layout 24 (13.3 against
+                                                               10.6 ps at FF)
+removal's estimate against the routed result            6.6    trial top_outline_4, a round
+                                                               of 1,169 buffers
+======================================================  =====  ==============================
 
-The global route's repair keeps 6 ps, the sum. The ECO stage and the removal
-stage read the routed wires and keep 4 ps. The repair takes one margin for
-every endpoint, so the flat-timing term, which arises only at the partitions'
-pins, is paid everywhere, at less than a buffer's delay. The removal stage
-routes the nets that it joins again and times the routed result before it is
-kept. Up to release 1.3 both margins were 10 ps on top of the 10 ps hold
-uncertainty.
+The third difference arises at other endpoints than the second, which covers
+it. The global route's repair keeps 11 ps (2 + 8.8) and the ECO stage 9 ps on
+the routed wires. The removal stage keeps 12 ps, 3 ps more for its own
+estimate, which leaves out the change of load and slew at the joined net's
+driver: at 10 ps its routed result read 3.4 ps at worst and the repair round
+put back 674 buffers (top_outline_4), at 12 ps it read 11.1 ps and no round
+ran (top_outline_5). Up to release 1.3 the global route and the ECO stage kept 10 ps on
+an assumed flow-to-sign-off difference of 1 ps (release 1.1), and the
+difference of up to 8.8 ps, found on the trial outline, shows why that
+margin was needed. The removal stage routes the nets that it joins again and
+times the routed result before it is kept, and a repair round runs where
+hold falls under 8 ps.
 
 The partition's own margins are unchanged, and the partition of release 1.4
 is that of layout 23.
@@ -1168,5 +1192,8 @@ The tools notes give the detail and name the tool that runs each step.
 Open items
 ==========
 
-Hold buffers at the top
-   The top holds more hold buffers than planned (see Hold buffers).
+Clock mux duty errors
+   At ``u_reg_mux`` the duty error on ``scan_clk`` is 0.4 ps worse at SS
+   than on layout 24, and every mux output has phases under half the faster
+   selected period (run record Salalah-LRM: duty-cycle distortion at the
+   clock muxes, Release 1.4).

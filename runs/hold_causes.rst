@@ -416,6 +416,64 @@ the top's buffers buy margin that the routed layout does not need. Neither
 a recovery of those buffers nor a port budget against the output registers'
 own tree was built.
 
+Release 1.4
+-----------
+
+The top of release 1.4 (trial top_outline_5 on the outline of 71,955 um2,
+run record Salalah-LRM: the top on a smaller outline) holds 654 hold buffers
+against 2,179 on layout 24 and the plan's 1,250. Three changes took them
+out at their causes:
+
+- The output registers were aimed 15 ps after the top's registers instead of
+  35 ps ahead of them, since their budgets count from the registers' mean
+  arrival. The output ports fell from 594 buffers to 100 on trial 1 and 13
+  on the release, all of them in shift.
+- The margins were set from measured differences (Salalah-LRM
+  specification, Clock trees, Hold buffers): 11 ps at the global route and
+  9 ps on the routed wires, 2 ps for the global route's estimate and 8.8 ps
+  for the flow's extraction against sign-off's, the largest difference over
+  5,862 endpoints near hold on trial top_outline_3.
+- A stage on the routed database removes each buffer whose paths keep 12 ps
+  without it in all six scenes, routes the joined nets again and times the
+  result. On the release it took 1,103 of 1,757 off in its rounds, with no
+  repair round and no route violation. Its check, ``make recover-check-top``,
+  runs the stage's first round on its own result and fails unless nothing is
+  removable: 0 of 654 on the release, and on the ECO database, a bad input,
+  it fails (1,583 removable on layout 24).
+
+``make hold-causes`` on the flow's extraction, layout 24 against the release:
+
+======================================  =========  ===========
+Class, top                              Layout 24  Release 1.4
+======================================  =========  ===========
+macro data and mask, fakeram_256x128    184        165
+macro data and mask, fakeram7_128x64    188        125
+other input ports                       358        160
+between trees                           367        91
+scan path                               267        73
+macro address and enable                33         17
+output ports                            594        13
+into a synchronizer                     19         9
+within one tree                         151        1
+partition core-side pins                18         0
+total                                   2,179      654
+======================================  =========  ===========
+
+What remains is paid where the text above found it:
+
+- The memories' inputs (307) ask about 50 ps of hold at FF from their
+  typical-only views derated by 10%. Clocking the memories a tree stage
+  earlier would take 40 to 50 ps off at SS, which puts them under the 280 ps
+  floor of the core tree's window and more than 100 ps before the latest
+  partition flops, so it was not built. Moving them within one leaf stage
+  was not tried.
+- The register port's inputs in shift (160) and the crossings between the
+  register tree and the core tree in shift (91) count from ``scan_clk``
+  arrivals taken early against registers clocked late; attempt 4 above aimed
+  the register tree's shift delay at FF instead of SS and did not lower them.
+- The scan paths (73, 72 of them worst in every mode at FF) were not
+  analysed further.
+
 Power of the hold buffers
 -------------------------
 

@@ -34,3 +34,7 @@ top_hold_3,5b83864,salalah_lrm,final,106.2,0.0,10.9,,,,"attempt 4 on layout 22's
 top_hold_4,464887a,salalah_lrm,final,93.3,0.0,10.5,,,,"layout 24: layout 23's partition, the top rebuilt with the reset flops 8 places apart in chain 8 and the ECO judging hold at SS too; 2,179 hold buffers (1,932 at the global route, 195 in one ECO round for -2.6 ps in shift at SS); 1,229 of them on paths that meet hold without them; sign-off top_full_18 setup +99.6, hold +13.3 ps"
 quad_rebuild_13,4eb41c7,lrm_quad,final,23.0,0.0,8.1,,,,"release 1.3: rebuilt on fresh clones of be67d84 and 4eb41c7, final netlist and DEF byte for byte those of layout 24 and the same GDS shapes; 1,100 hold buffers; sign-off quad_release"
 top_rebuild_13,4eb41c7,salalah_lrm,final,99.6,0.0,13.3,,,,"release 1.3: rebuilt on fresh clones of be67d84 and 4eb41c7, final netlist and DEF byte for byte those of layout 24 and the same GDS shapes; 2,179 hold buffers; sign-off top_release"
+top_outline_1,cd7feed,salalah_lrm,final,83.1,0.0,2.4,0,0,,"trial on 402.57 x 178.74 um: hold margins 6/4 ps, output registers aimed 15 ps after the registers; no global route overflow, band's worst cut 488 wires; 1,395 hold buffers, 100 on output ports (594 on layout 24); sign-off timing t1_timing, hold 2.4 ps at a table memory where the flow read 7.6; core mux duty -3.0 ps at SS"
+top_outline_2,6009bbc,salalah_lrm,final,80.7,0.0,9.7,0,0,,"trial 1's routed layout through the removal stage at 4 ps: 1,022 removed, the repair round at the same 4 ps put 629 back, 1,002 left; flow figures"
+top_outline_3,462905d,salalah_lrm,final,75.3,0.0,-2.2,0,0,,"mux cells in fixed clusters: core mux duty -6.2 ps at SS, so taken out; removal at 5 ps left 539; sign-off timing t3_timing failed hold by 2.2 ps in shift at FF where the flow read 6.6; sign-off's extraction read hold up to 8.8 ps under the flow's (median 0.4)"
+top_outline_4,010f381,salalah_lrm,final,82.5,0.0,10.7,0,0,,"margins 11/9 ps, removal at 10 ps: worst routed hold 3.4 ps after removal, the repair round put back 674 of 1,169, 1,262 left; sign-off timing t4_timing; core mux duty -2.6 ps, shortest phase 497.41 ps"
