@@ -21,11 +21,13 @@ TOP_CLOCK_SKEW := 50
 # set on the tree stage's wire estimate, which the extracted layout reads about 10% lower (layout 5: partition
 # pins 304 to 272 ps, registers 384 to 348), and hold the partitions' flops within the 100 ps that the
 # hierarchy may spread. The registers' earliest sink read 298 ps in flat timing for an aim of 355 (layout 10).
-# The output stream's registers are aimed 15 ps after the registers, since their port budgets count from the
+# The output stream's registers are aimed after the registers, since their port budgets count from the
 # registers' mean arrival: aimed 35 ps ahead of it, they landed 7.6 ps ahead at FF and took 594 hold buffers
-# on out_data (layout 24).
-TOP_PORT_LATENCY := 375
-TOP_PARTITION_LATENCY := 285
+# on out_data (layout 24); aimed 15 ps after, they landed 28 ps after at SS and 351.5 ps at the latest, over
+# the 350 ps limit (trial top_outline_5). On the lower outline the partition pins read 5.8 ps later for the
+# same aim (252.3 against 246.6 ps at SS), which put partition flops at 384.8 ps, over the window's 380.
+TOP_PORT_LATENCY := 355
+TOP_PARTITION_LATENCY := 278
 TOP_REGISTER_LATENCY := 360
 
 # in shift the partition's link tree is 100 ps longer than its core tree at SS (73 at TT, 58 at FF); the scan
