@@ -756,26 +756,27 @@ centre at 89.4 um, and the partition pins at 50.5 um. The route from the root
 to an outer partition's pin is about 277 um (313 um on layout 24) and to an
 inner one about 176 um (212 um), so at 0.6 ps per um the trunk alone gives the
 pins about 22 ps less than before. The tree stage aims each branch at a
-latency on its wire estimate and makes up the rest with delay buffers, so the
-aims of layout 24 are kept and the insertion, the skew and the 280 to
-380 ps window are expected where layout 24 put them, at a few more delay
-buffers. The aims are set on the tree stage's wire estimate, which the
-extracted layout reads lower, so they stand above the limits that flat timing
-judges:
+latency on its wire estimate and makes up the rest with delay buffers. With
+layout 24's aims the lower outline read the partition pins 5.8 ps later
+(252.3 against 246.6 ps at SS), which put partition flops at 384.8 ps, over
+the window (trial top_outline_5), so the partition pins are aimed 7 ps lower.
+The aims are set on the tree stage's wire estimate, which the extracted
+layout reads lower, so they stand above the limits that flat timing judges:
 
-===========================  ===========  ========================  ========================
-Sinks                        Aim, ps      Layout 24 at SS, ps       Layout 24 at FF, ps
-===========================  ===========  ========================  ========================
-partition ``core_clk`` pins  285          245.2 to 247.8            155.8 to 157.3
-top registers                360          291.9 to 321.4            178.9 to 209.0
-``out_*`` registers          325 (375)    294.9 to 306.3            181.2 to 188.5
-top memories                 leaf         300.3 to 319.4            186.8 to 207.4
-partition flops              pin + tree   369.2 to 379.0            224.2 to 230.1
-every sink                                291.9 to 379.0 (87.1)     178.9 to 230.1 (51.3)
-===========================  ===========  ========================  ========================
+===========================  ============  =====================  =====================
+Sinks                        Aim, ps       Layout 24, SS          Release 1.4, SS
+===========================  ============  =====================  =====================
+partition ``core_clk`` pins  285 (278)     245.2 to 247.8         236.4 to 239.6
+top registers                360           291.9 to 321.4         311.1 to 336.7
+``out_*`` registers          325 (355)     294.9 to 306.3         325.8 to 336.7
+top memories                 leaf          300.3 to 319.4         319.9 to 335.6
+partition flops              pin + tree    369.2 to 379.0         360.8 to 370.8
+every sink                                 291.9 to 379.0 (87.1)  311.1 to 370.8 (59.6)
+===========================  ============  =====================  =====================
 
-The figures are flat timing (``verify-timing``) on the release 1.3 clone, and
-the ``out_*`` aim of release 1.4 is in parentheses. The branch point of the
+The figures are flat timing (``verify-timing``) on the release 1.3 clone and
+on trial top_outline_6, and the aims of release 1.4 are in parentheses. At FF
+release 1.4 reads 193.1 to 224.3 ps over every sink (31.2 ps of skew). The branch point of the
 trunk at the block centre (x = 201 um) falls between the release pairs of
 the second and third quarters, where the macro row leaves 52 um free.
 
@@ -817,11 +818,15 @@ The tree stage's estimate compressed the branch's 35 ps lead to 7.6 ps at FF,
 and with L_out equal to L_ref hold would need
 clock-to-output + route >= 0.1 x L_ref + 10, about 29 ps at FF, against about
 40 ps of clock-to-output, which leaves too little for the aim's error. The
-branch is therefore aimed 15 ps after the registers (375 against 360 ps on
-the estimate), so that L_out lands at or after L_ref. With L_out = L_ref + 15
-at SS, setup leaves 470 - 0.1 x L_ref - 1.05 x 15 - 104, about 320 ps, for
-the route, where 104 ps is the output register's clock-to-output at SS
-(``SDFHx1``, estimate). The ``out_*`` registers keep the 350 ps limit of
+branch is therefore aimed after the registers, so that L_out lands at or
+after L_ref. Aimed 15 ps after them (375 ps), the output registers landed
+28 ps after at SS and up to 351.5 ps, over the 350 ps limit (trial
+top_outline_5). Aimed at 355 ps, they land 13.9 ps after the top registers'
+mean at SS (332.8 against 318.9 ps) and 4.5 ps after at FF, at most 336.7 ps
+(trial top_outline_6). With L_out = L_ref + 14 at SS, setup leaves
+470 - 0.1 x L_ref - 1.05 x 14 - 104, about 320 ps, for the route, where
+104 ps is the output register's clock-to-output at SS (``SDFHx1``,
+estimate). The ``out_*`` registers keep the 350 ps limit of
 the top's sinks. They stand next to their pins on the north edge, held by a
 placement group in the band between the release buffer and the edge.
 
@@ -899,22 +904,22 @@ Hold buffers
 The hold buffers of the released layouts, each counted at the endpoint whose
 hold it repairs (run record Salalah-LRM: hold buffers by cause, on the flow's
 extraction): the partition of layout 23, the top of layout 24 (release 1.3)
-and the top of release 1.4 (trial top_outline_5).
+and the top of release 1.4 (trial top_outline_6).
 
 =======================================  =========  ===========  ===========
 Class                                    Partition  Top, 1.3     Top, 1.4
 =======================================  =========  ===========  ===========
 PHY words                                0          0            0
-into a synchronizer, in shift            602        19           9
-macro data and mask                      244        372          290
-macro address and enable                 37         33           17
-within one tree                          128        151          1
-between trees, in shift                  0          367          91
-scan path                                60         267          73
-other input ports                        0          358          160
+into a synchronizer, in shift            602        19           8
+macro data and mask                      244        372          286
+macro address and enable                 37         33           16
+within one tree                          128        151          0
+between trees, in shift                  0          367          101
+scan path                                60         267          70
+other input ports                        0          358          165
 output ports                             0          594          13
 partition core-side pins                 29         18           0
-total                                    1,100      2,179        654
+total                                    1,100      2,179        659
 =======================================  =========  ===========  ===========
 
 The plan allowed about 1,700 in the partition and 1,250 at the top; release

@@ -218,37 +218,41 @@ stays open. Holding each stage's wires to those of layout 20 was not tried.
 Release 1.4
 -----------
 
-``verify-clock-switch`` on the release 1.4 top (trial top_outline_5, on layout
-23's partition), against layout 24 and release 1.1's layout 20; duty error
-in ps at SS / FF, worst sample:
+``verify-clock-switch`` on the release 1.4 top (trial top_outline_6, on layout
+23's partition) and on trial top_outline_5, against layout 24 and release
+1.1's layout 20; duty error in ps at SS / FF, worst sample:
 
-====================  ============  ============  ============  ============
-mux output            input         release 1.1   layout 24     release 1.4
-====================  ============  ============  ============  ============
-u_quad<q>.u_link_mux  lnk_full_clk  +0.8 / -0.8   +0.8 / -0.8   +0.8 / -0.8
-u_quad<q>.u_link_mux  lnk_red_clk   -1.9 / -1.3   -2.1 / -1.3   -2.1 / -1.3
-u_quad0, 1 link mux   scan_clk      -3.9 / +2.8   -5.5 / +1.2   -5.3 / +0.9
-u_quad2, 3 link mux   scan_clk      -5.1 / +1.7   -5.9 / +1.0   -5.3 / +0.9
-u_core_mux            core_clk      -1.6 / -0.5   -2.7 / -0.6   -2.6 / -0.5
-u_core_mux            scan_clk      -1.2 / +0.2   +1.7 / +0.2   +1.5 / -0.2
-u_reg_mux             reg_clk       +1.0 / +2.7   +1.6 / +2.8   +0.4 / +1.7
-u_reg_mux             scan_clk      -0.6 / -0.5   -0.8 / +0.0   -1.2 / -0.2
-====================  ============  ============  ============  ============
+====================  ============  ============  ============  ============  ============
+mux output            input         release 1.1   layout 24     trial 5       release 1.4
+====================  ============  ============  ============  ============  ============
+u_quad<q>.u_link_mux  lnk_full_clk  +0.8 / -0.8   +0.8 / -0.8   +0.8 / -0.8   +0.8 / -0.8
+u_quad<q>.u_link_mux  lnk_red_clk   -1.9 / -1.3   -2.1 / -1.3   -2.1 / -1.3   -2.1 / -1.3
+u_quad0, 1 link mux   scan_clk      -3.9 / +2.8   -5.5 / +1.2   -5.3 / +0.9   -6.2 / +0.5
+u_quad2, 3 link mux   scan_clk      -5.1 / +1.7   -5.9 / +1.0   -5.3 / +0.9   -6.2 / +0.5
+u_core_mux            core_clk      -1.6 / -0.5   -2.7 / -0.6   -2.6 / -0.5   -3.5 / -0.5
+u_core_mux            scan_clk      -1.2 / +0.2   +1.7 / +0.2   +1.5 / -0.2   +1.6 / -0.3
+u_reg_mux             reg_clk       +1.0 / +2.7   +1.6 / +2.8   +0.4 / +1.7   +0.4 / +1.7
+u_reg_mux             scan_clk      -0.6 / -0.5   -0.8 / +0.0   -1.2 / -0.2   -1.2 / -0.2
+====================  ============  ============  ============  ============  ============
 
-Every input is no worse than on layout 24 but ``scan_clk`` at ``u_reg_mux``,
-0.4 ps worse at SS and 0.2 ps at FF. The stage sums put that change in the
-register mux's own gate and combine, +3.02 and -3.05 ps against +3.80 and
--3.29 ps, while its delay chain of 24 inverter pairs sums -1.84 against
--1.87 ps for 25. The shortest phases are 499.2 ps at the link muxes and
-497.41 ps at ``u_core_mux`` (SS, 497.3 ps on layout 24). The ``scan_clk``
-trunk to the partitions, shorter on the lower outline, brings quads 2 and 3
-to within 0.2 ps of release 1.1, while quads 0 and 1 stay 1.4 ps short of it.
+Release 1.4 is worse than layout 24 at SS on ``core_clk`` at the core mux
+(-3.5 against -2.7 ps), on ``scan_clk`` at the link muxes (-6.2 against
+-5.5 and -5.9 ps) and at the register mux (-1.2 against -0.8 ps), and better
+on ``reg_clk``. The stage sums put the change in the wires of the muxes' own
+gate and combine and of the trunk's stages: the core mux's combine gives
+-9.48 ps against -8.67 with its gate at +5.37 against +5.31, the register
+mux's gate and combine +3.02 and -3.05 against +3.80 and -3.29, and on
+``scan_clk`` to the partitions the H root's second inverter -5.03 against
+-4.75 ps, with 5 delay pairs before it against 7. The shortest phases are
+499.2 ps at the link muxes and 496.58 ps at ``u_core_mux`` (SS, 497.3 ps on
+layout 24).
 
-Two trials changed the clusters of the muxes. Holding each mux's gates,
-combine, root buffer and gate driver pairs in one fixed cluster (trial
-top_outline_3) moved the core mux's error to -6.2 ps, since the combine's
-rising output slowed from 23.0 to 24.8 ps, and was taken out. Left to
-legalization, the core mux's error came out -3.0 ps on trial top_outline_1
-and -2.6 ps with the later hold margins (top_outline_4 and 5), whose repairs
-legalized the cells around the mux otherwise. Rebuilding the ``scan_clk`` trunk's stages to the wires of layout 20 was
-not tried.
+Trial top_outline_5, whose tree aims put the output registers and the
+partition flops over their limits, was no worse than layout 24 on every
+input but the register mux's ``scan_clk``, and read 497.41 ps. Holding each
+mux's gates, combine, root buffer and gate driver pairs in one fixed cluster
+(trial top_outline_3) moved the core mux's error to -6.2 ps, since the
+combine's rising output slowed from 23.0 to 24.8 ps, and was taken out. The
+errors moved by up to 0.9 ps between trials whose mux cells were left to
+legalization, and rebuilding the ``scan_clk`` trunk's stages to the wires of
+layout 20 was not tried.

@@ -419,15 +419,16 @@ own tree was built.
 Release 1.4
 -----------
 
-The top of release 1.4 (trial top_outline_5 on the outline of 71,955 um2,
-run record Salalah-LRM: the top on a smaller outline) holds 654 hold buffers
+The top of release 1.4 (trial top_outline_6 on the outline of 71,955 um2,
+run record Salalah-LRM: the top on a smaller outline) holds 659 hold buffers
 against 2,179 on layout 24 and the plan's 1,250. Three changes took them
 out at their causes:
 
 - The output registers were aimed 15 ps after the top's registers instead of
   35 ps ahead of them, since their budgets count from the registers' mean
-  arrival. The output ports fell from 594 buffers to 100 on trial 1 and 13
-  on the release, all of them in shift.
+  arrival, and landed 13.9 ps after them at SS on the release. The output
+  ports fell from 594 buffers to 100 on trial 1 and 13 on the release, all
+  of them in shift.
 - The margins were set from measured differences (Salalah-LRM
   specification, Clock trees, Hold buffers): 11 ps at the global route and
   9 ps on the routed wires, 2 ps for the global route's estimate and 8.8 ps
@@ -435,10 +436,10 @@ out at their causes:
   5,862 endpoints near hold on trial top_outline_3.
 - A stage on the routed database removes each buffer whose paths keep 12 ps
   without it in all six scenes, routes the joined nets again and times the
-  result. On the release it took 1,103 of 1,757 off in its rounds, with no
+  result. On the release it took 1,168 of 1,827 off in its rounds, with no
   repair round and no route violation. Its check, ``make recover-check-top``,
   runs the stage's first round on its own result and fails unless nothing is
-  removable: 0 of 654 on the release, and on the ECO database, a bad input,
+  removable: 0 of 659 on the release, and on the ECO database, a bad input,
   it fails (1,583 removable on layout 24).
 
 ``make hold-causes`` on the flow's extraction, layout 24 against the release:
@@ -446,33 +447,33 @@ out at their causes:
 ======================================  =========  ===========
 Class, top                              Layout 24  Release 1.4
 ======================================  =========  ===========
-macro data and mask, fakeram_256x128    184        165
-macro data and mask, fakeram7_128x64    188        125
-other input ports                       358        160
-between trees                           367        91
-scan path                               267        73
-macro address and enable                33         17
+macro data and mask, fakeram_256x128    184        150
+macro data and mask, fakeram7_128x64    188        136
+other input ports                       358        165
+between trees                           367        101
+scan path                               267        70
+macro address and enable                33         16
 output ports                            594        13
-into a synchronizer                     19         9
-within one tree                         151        1
+into a synchronizer                     19         8
+within one tree                         151        0
 partition core-side pins                18         0
-total                                   2,179      654
+total                                   2,179      659
 ======================================  =========  ===========
 
 What remains is paid where the text above found it:
 
-- The memories' inputs (307) ask about 50 ps of hold at FF from their
+- The memories' inputs (302) ask about 50 ps of hold at FF from their
   typical-only views derated by 10%. Clocking the memories a tree stage
   earlier would take 40 to 50 ps off at SS, which puts them under the 280 ps
   floor of the core tree's window and more than 100 ps before the latest
   partition flops, so it was not built. Moving them within one leaf stage
   was not tried.
-- The register port's inputs in shift (160) and the crossings between the
-  register tree and the core tree in shift (91) count from ``scan_clk``
+- The register port's inputs in shift (165) and the crossings between the
+  register tree and the core tree in shift (101) count from ``scan_clk``
   arrivals taken early against registers clocked late; attempt 4 above aimed
   the register tree's shift delay at FF instead of SS and did not lower them.
-- The scan paths (73, 72 of them worst in every mode at FF) were not
-  analysed further.
+- The scan paths (70, all worst in every mode at FF) were not analysed
+  further.
 
 Power of the hold buffers
 -------------------------
@@ -483,8 +484,8 @@ check, the workload at TT, against the sum of all instances of the level in
 that table. The table leaves out the memories' power, which sign-off adds
 from their views, so the level's power in the sign-off verdict is larger
 (31.0 and 196.7 mW in release 1.1). Runs quad_full and top_full of the
-release 1.1 clone (layout 20), quad_full_9 and top_full_17 (layout 23) and
-top_full_18 (layout 24's top):
+release 1.1 clone (layout 20), quad_full_9 and top_full_17 (layout 23),
+top_full_18 (layout 24's top) and top_record of the release 1.4 clone:
 
 ==========================  ============  ============  =======  =====
 run                         hold buffers  instances mW  hold mW  share
@@ -494,6 +495,7 @@ release 1.1, top            5,841         46.667        1.879    4.03%
 layout 23, partition        1,100         26.990        0.114    0.42%
 layout 23, top              1,678         45.334        0.159    0.35%
 layout 24, top              2,179         45.241        0.157    0.35%
+release 1.4, top            659           45.147        0.067    0.15%
 ==========================  ============  ============  =======  =====
 
 The hold buffers' power fell by more than their count (layout 23: to 25% and 8% of

@@ -38,3 +38,5 @@ top_outline_1,cd7feed,salalah_lrm,final,83.1,0.0,2.4,0,0,,"trial on 402.57 x 178
 top_outline_2,6009bbc,salalah_lrm,final,80.7,0.0,9.7,0,0,,"trial 1's routed layout through the removal stage at 4 ps: 1,022 removed, the repair round at the same 4 ps put 629 back, 1,002 left; flow figures"
 top_outline_3,462905d,salalah_lrm,final,75.3,0.0,-2.2,0,0,,"mux cells in fixed clusters: core mux duty -6.2 ps at SS, so taken out; removal at 5 ps left 539; sign-off timing t3_timing failed hold by 2.2 ps in shift at FF where the flow read 6.6; sign-off's extraction read hold up to 8.8 ps under the flow's (median 0.4)"
 top_outline_4,010f381,salalah_lrm,final,82.5,0.0,10.7,0,0,,"margins 11/9 ps, removal at 10 ps: worst routed hold 3.4 ps after removal, the repair round put back 674 of 1,169, 1,262 left; sign-off timing t4_timing; core mux duty -2.6 ps, shortest phase 497.41 ps"
+top_outline_5,5b21e90,salalah_lrm,final,82.5,0.0,6.0,0,0,4331.9,"trial 4 with the removal at 12 ps: 1,103 of 1,757 removed, no repair round, 654 left; whole sign-off top_record_14 (levels failed, no partition run; gatesim scan_clocks failed on the locked bench's reset check); verify-timing missed out_* registers 351.5 ps (350) and partition flops 384.8 ps (380)"
+top_outline_6,0af6735,salalah_lrm,final,82.1,0.0,3.4,0,0,,"release 1.4: aims 355 ps (output registers) and 278 ps (partition pins); verify-timing 91 of 91; 1,827 hold buffers after the ECO, 1,168 removed, 659 left; sign-off timing t6_timing; core mux duty -3.5 ps, shortest phase 496.58 ps; the clean clone of 0af6735 rebuilt it byte for byte"

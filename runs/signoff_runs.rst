@@ -11,6 +11,56 @@ minutes to GDS and its whole sign-off 10 to 12, the top about 10 minutes to
 GDS and 38 minutes of sign-off. The layouts are numbered on from
 ``runs/top_first_route.rst``.
 
+Release 1.4
+-----------
+
+Release 1.4 keeps the RTL, the testbench and the partition and builds the
+top on the outline of 71,955 um2 (run record Salalah-LRM: the top on a
+smaller outline, trial top_outline_6). A clean clone of commit 0af6735
+beside the project's lock built both levels (``make THREADS=8
+SIGNOFF_FLAGS=--record QUAD_SIGNOFF_RUN=quad_record signoff-quad``, then
+``make THREADS=8 BACKEND_THREADS=8 SIGNOFF_FLAGS=--record
+TOP_SIGNOFF_RUN=top_record signoff-top``). The partition's final netlist and
+DEF were byte for byte those of layout 23, and the top's those of trial
+top_outline_6 in its own build. The record runs wrote ``runs/signoff.csv``,
+which moved only in the top's rows (die area, core and cell area, slack,
+power and wire length). The release runs followed on the same clone.
+
+=========================  ==============  =======================  =======================
+figure                     limit           partition, quad_record   top, top_record
+=========================  ==============  =======================  =======================
+verdict                                    SIGNOFF PASS, 28         SIGNOFF OPEN, 28, open:
+                                                                    gatesim
+setup, worst mode, SS      >= 0            +23.0 ps                 +82.1 ps
+hold, worst mode           >= 0            +8.1 ps                  +3.4 ps
+die area (goal)            4,100, 72,000   4,018 um2                71,955 um2
+static IR drop             1.0%, 1.5%      0.77%                    0.90%
+power, workload at TT                      31.0 mW                  195.1 mW
+gatesim, synthesis, final                  24 of 24                 23 of 24
+coverage, lines, branches  90%             100%, 100%               100%, 100%
+mutants, main and control  26/30, 14/20    29 of 30, 19 of 20       30 of 30, 20 of 20
+=========================  ==============  =======================  =======================
+
+The top's one open item is the locked bench's run ``scan_clocks`` on the
+final netlist, which fails in all three seeds at the asynchronous reset that
+ends it (``tb/pending``). The partition's release run, quad_release, passed
+with 29 checks (lock, goals, record 19 of 19); its draw counts the design's
+own bench alone and leaves mutants 0, 90 and 102 as in release 1.3. The
+top's release run, top_release, is RELEASE_TOP. ``make handoff`` on the
+clone built every view and read it back: 32 of 32 checks and its 3 tests
+passed (the manifest names the commit 0af6735-dirty, since the record runs
+had rewritten ``runs/signoff.csv``).
+
+The project's measurements ran on trial top_outline_6's build, at commit
+0af6735 with the partition of layout 23: ``verify-layout`` 31 of 31,
+``verify-timing`` 91 of 91 (flat setup +79.7 ps, hold +7.2 ps in shift at
+FF, every partition copy inside its shift window), ``verify-scan`` 18 of 18
+(94.1 to 97.9% of each capture's bits compared), ``verify-power-up`` and
+VERIFY_REST. ``verify-clock-switch`` failed on the floor (496.6 ps at
+``u_core_mux``, 499.2 ps at the link muxes, SS), with the duty errors of the
+run record Salalah-LRM: duty-cycle distortion at the clock muxes, Release
+1.4. They were not run again on the clone, whose layouts are the same bytes.
+
 Release 1.3
 -----------
 
