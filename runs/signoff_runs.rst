@@ -46,7 +46,7 @@ final netlist, which fails in all three seeds at the asynchronous reset that
 ends it (``tb/pending``). The partition's release run, quad_release, passed
 with 29 checks (lock, goals, record 19 of 19); its draw counts the design's
 own bench alone and leaves mutants 0, 90 and 102 as in release 1.3. The
-top's release run, top_release, is RELEASE_TOP. ``make handoff`` on the
+top's release run, top_release, said SIGNOFF FAIL with 29 checks passed (lock, goals, record 22 of 22) and gatesim failed on that item, since a release allows no open item. ``make handoff`` on the
 clone built every view and read it back: 32 of 32 checks and its 3 tests
 passed (the manifest names the commit 0af6735-dirty, since the record runs
 had rewritten ``runs/signoff.csv``).
@@ -55,8 +55,11 @@ The project's measurements ran on trial top_outline_6's build, at commit
 0af6735 with the partition of layout 23: ``verify-layout`` 31 of 31,
 ``verify-timing`` 91 of 91 (flat setup +79.7 ps, hold +7.2 ps in shift at
 FF, every partition copy inside its shift window), ``verify-scan`` 18 of 18
-(94.1 to 97.9% of each capture's bits compared), ``verify-power-up`` and
-VERIFY_REST. ``verify-clock-switch`` failed on the floor (496.6 ps at
+(94.1 to 97.9% of each capture's bits compared), ``verify-power-up``,
+``verify-scan-enable``, ``verify-tests`` (27 of 27), ``bench-netlist`` (3 of
+3, worst latencies 14, 15 and 17 cycles at full rate and 18, 20 and 23 at
+reduced rate) and ``make recover-check-top`` (0 of 659 buffers removable)
+passed. ``verify-clock-switch`` failed on the floor (496.6 ps at
 ``u_core_mux``, 499.2 ps at the link muxes, SS), with the duty errors of the
 run record Salalah-LRM: duty-cycle distortion at the clock muxes, Release
 1.4. They were not run again on the clone, whose layouts are the same bytes.
