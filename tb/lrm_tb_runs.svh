@@ -458,6 +458,7 @@
     logic [31:0] data;
     real reset_start;
     real reset_end;
+    real request_start;
     real ack_rise;
     bit acked;
     value = 5'(random_next());
@@ -473,9 +474,13 @@
         reg_addr = ADDR_IRQ_ENABLE;
         reg_wdata = {27'd0, value};
         reg_req = 1'b1;
+        request_start = $realtime;
+
+        // a core reset that falls just after the acknowledge drops reg_ack before the falling edge that samples it,
+        // so a rise at the pin since the request counts as the acknowledge
         for (int waited = 0; waited < ACK_TIMEOUT && !acked && rst_reg_n !== 1'b0; waited++) begin
           @(negedge reg_clk or negedge rst_reg_n);
-          acked = reg_ack === 1'b1 && rst_reg_n === 1'b1;
+          acked = rst_reg_n === 1'b1 && (reg_ack === 1'b1 || ack_rise_ns > request_start);
         end
         reg_req = 1'b0;
         if (acked) begin
@@ -528,7 +533,93 @@
     reg_write(ADDR_TABLE_ADDR, {24'd0, 8'(random_next())});
   endtask
 
+  // reset after an acknowledge
+  // the host keeps reg_req high through a core reset that falls offset_ps after the acknowledge of a TABLE_HI write,
+  // drops it after the 8th reg_clk edge from the acknowledge and then reads ID. a second run of the write would
+  // take the reset TABLE_ADDR and write row 0
+  localparam int ACKED_HOLD_EDGES = 8;
+
+  task automatic acked_write_reset(input longint offset_ps);
+    logic [63:0] row_zero;
+    logic [63:0] row;
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [31:0] id;
+    int waited;
+    row_zero = {random_next(), random_next()};
+    low = random_next();
+    high = random_next();
+    if ({high, low} == row_zero) begin
+      high = ~high;
+    end
+
+    // row 0, then the low half of row 5
+    table_write(1'b0, 7'd0, row_zero);
+    reg_write(ADDR_TABLE_ADDR, {24'd0, 1'b0, 7'd5});
+    reg_write(ADDR_TABLE_LO, low);
+
+    // high half up to its acknowledge
+    @(negedge reg_clk);
+    reg_we = 1'b1;
+    reg_addr = ADDR_TABLE_HI;
+    reg_wdata = high;
+    reg_req = 1'b1;
+    waited = 0;
+    while (reg_ack !== 1'b1 && waited < ACK_TIMEOUT) begin
+      @(posedge reg_ack or negedge reg_clk);
+      waited++;
+    end
+    if (reg_ack !== 1'b1) begin
+      fail($sformatf("TABLE_HI write before a core reset %0d ps after its acknowledge got no reg_ack in %0d reg_clk cycles",
+                     offset_ps, ACK_TIMEOUT));
+    end
+
+    // at offset 0 the reset falls in the time step of the acknowledge
+    fork
+      begin
+        if (offset_ps > 0) begin
+          wait_ps(offset_ps);
+        end
+        rst_core_n = 1'b0;
+        wait_ps(core_reset_ps() + 9 * core_ps / 10);
+        rst_core_n = 1'b1;
+      end
+      begin
+        repeat (ACKED_HOLD_EDGES) @(posedge reg_clk);
+        @(negedge reg_clk);
+        reg_req = 1'b0;
+      end
+    join
+
+    waited = 0;
+    while (reg_ack !== 1'b0 && waited < ACK_TIMEOUT) begin
+      @(negedge reg_clk);
+      waited++;
+    end
+    if (reg_ack !== 1'b0) begin
+      fail($sformatf("core reset %0d ps after the acknowledge of a TABLE_HI write: reg_ack stays high after reg_req fell",
+                     offset_ps));
+    end
+    reg_read(ADDR_ID, id);
+    if (id !== ID_VALUE) begin
+      fail($sformatf("core reset %0d ps after the acknowledge of a TABLE_HI write: the ID read that follows gives 0x%08h, expected 0x%08h",
+                     offset_ps, id, ID_VALUE));
+    end
+
+    table_read(1'b0, 7'd0, row);
+    if (row !== row_zero) begin
+      fail($sformatf("core reset %0d ps after the acknowledge of a TABLE_HI write to row 5: table 0 row 0 reads 0x%016h, programmed 0x%016h",
+                     offset_ps, row, row_zero));
+    end
+    table_read(1'b0, 7'd5, row);
+    if (row !== {high, low}) begin
+      fail($sformatf("core reset %0d ps after the acknowledge of a TABLE_HI write: table 0 row 5 reads 0x%016h, written 0x%016h",
+                     offset_ps, row, {high, low}));
+    end
+  endtask
+
   task automatic run_resets();
+    int acked_offsets [5] = '{0, 1000, 2500, 4000, 6000};
     logic [4:0] enable;
     bit rate;
     rate = seed % 2 == 0;
@@ -556,6 +647,11 @@
     for (longint offset = 0; offset < reg_access_ps + reg_ps; offset += core_ps) begin
       transfer_reset(1'b0, offset, enable);
       transfer_reset(1'b1, offset, enable);
+    end
+
+    // core resets after the acknowledge of a held write
+    foreach (acked_offsets[k]) begin
+      acked_write_reset(longint'(acked_offsets[k]) * core_ps / 1000);
     end
 
     count_clear_sweep();

@@ -364,6 +364,9 @@
   // scan_clocks
   task automatic scan_test_shared(input int bits);
     $display("%s: scan test with %0d-bit loads, edges only", stream_name, bits);
+
+    // the netlists' reg domain holds chain data until the register port reset after the test
+    request_checks_on = 1'b0;
     shift_enter();
     shift_load(bits, 1, 0);
     capture_wait();

@@ -524,6 +524,30 @@ module salalah_lrm_tb;
     end
   end
 
+  // one acknowledge for each request
+  // a register port reset may leave a request executed or not, so the count starts again with it. it also turns the
+  // check on again after a scan test that left chain data in the reg domain
+  bit request_checks_on = 1'b1;
+  int request_acks;
+
+  always @(posedge reg_req or negedge rst_reg_n) begin
+    request_acks = 0;
+    if (rst_reg_n === 1'b0) begin
+      request_checks_on = 1'b1;
+    end
+  end
+
+  always @(posedge reg_ack) begin
+    if (idle_checks_on && request_checks_on && rst_reg_n === 1'b1) begin
+      if (reg_req !== 1'b1) begin
+        fail($sformatf("reg_ack rose while reg_req was low, address 0x%03h", reg_addr));
+      end else if (request_acks > 0) begin
+        fail($sformatf("reg_ack rose %0d times for one request, address 0x%03h", request_acks + 1, reg_addr));
+      end
+      request_acks++;
+    end
+  end
+
   // waits
   task automatic core_cycles(input int count);
     repeat (count) @(negedge core_clk);
