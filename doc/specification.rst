@@ -511,7 +511,9 @@ request level crosses through a two-stage synchronizer with the address and
 data held stable, ``lrm_csr`` executes the access in the core domain, table
 rows included, and its done level returns through a synchronizer. The core
 reset also crosses to the register side, so that the port acknowledges
-nothing while either domain is in reset.
+nothing while either domain is in reset. A flag set with the acknowledge and
+cleared while ``reg_req`` is low is kept through the core reset, so that a
+request that the host still holds after its acknowledge is not issued again.
 
 
 Latency

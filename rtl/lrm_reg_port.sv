@@ -31,6 +31,7 @@ module lrm_reg_port (
   port_state_t state;
   logic        request;
   logic        ack;
+  logic        acked;
   logic        done_seen;
   logic        core_ready;
   logic        irq_seen;
@@ -88,8 +89,9 @@ module lrm_reg_port (
   end
 
   // four-phase handshake
-  // a core reset drops the request, and the port issues it again once the core is out of reset and its
-  // done level is low, so that an acknowledge only ever follows an access that the reset left in place
+  // a core reset drops the request; a request that the host holds through the reset before its
+  // acknowledge is issued again once the core is out of reset and its done level is low, and an
+  // acknowledged one is not issued again, the port waiting for reg_req to fall
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n || !core_ready) begin
       state <= PORT_IDLE;
@@ -98,7 +100,7 @@ module lrm_reg_port (
     end else begin
       case (state)
         PORT_IDLE: begin
-          if (reg_req && !done_seen) begin
+          if (reg_req && !done_seen && !acked) begin
             request <= 1'b1;
             state <= PORT_WAIT;
           end
@@ -122,6 +124,17 @@ module lrm_reg_port (
           end
         end
       endcase
+    end
+  end
+
+  // acknowledged request, kept through a core reset
+  always_ff @(posedge reg_clk) begin
+    if (!reg_rst_n) begin
+      acked <= 1'b0;
+    end else if (core_ready && state == PORT_WAIT && done_seen) begin
+      acked <= 1'b1;
+    end else if (!reg_req) begin
+      acked <= 1'b0;
     end
   end
 
