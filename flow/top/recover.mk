@@ -8,9 +8,16 @@ TOP_RECOVER_HOLD_MARGIN := 12
 TOP_RECOVER_ROUNDS := 40
 # the joined nets' longer wires may cost setup at SS this much before a repair round runs
 TOP_RECOVER_SETUP_LOSS := 5
+# endpoints that the removal leaves under the ECO target get a buffer each, in up to 3 passes, where they
+# are no more than 20; more go to the general repair round
+TOP_RECOVER_ENDPOINT_PASSES := 3
+TOP_RECOVER_ENDPOINT_LIMIT := 20
+TOP_RECOVER_HOLD_BUFFER := BUFx2_ASAP7_75t_R
 
 top_recover_env = $(top_backend_env) SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \
   RECOVER_ROUNDS=$(TOP_RECOVER_ROUNDS) RECOVER_SETUP_LOSS=$(TOP_RECOVER_SETUP_LOSS) \
+  RECOVER_ENDPOINT_PASSES=$(TOP_RECOVER_ENDPOINT_PASSES) RECOVER_ENDPOINT_LIMIT=$(TOP_RECOVER_ENDPOINT_LIMIT) \
+  RECOVER_HOLD_BUFFER=$(TOP_RECOVER_HOLD_BUFFER) \
   RECOVER_HOLD_TARGET=$(TOP_ECO_HOLD_TARGET) RECOVER_REPAIR_MARGIN=$(TOP_ECO_HOLD_MARGIN) MODE=full
 
 .PHONY: recover-top recover-check-top
@@ -19,7 +26,7 @@ recover-top: $(TOP_DIR)/recover.odb
 
 $(TOP_DIR)/recover.stamp: $(TOP_DIR)/eco.odb FORCE
 	$(call stamp,$< $(TOP_SDC) $(addprefix $(TOP_FLOW)/,recover.tcl checks.tcl) flow/scenes.tcl flow/checks.tcl,$(TOP_RECOVER_HOLD_MARGIN) \
-	  $(TOP_RECOVER_ROUNDS) $(TOP_RECOVER_SETUP_LOSS) $(TOP_ECO_HOLD_TARGET) $(TOP_ECO_HOLD_MARGIN) $(TOP_SETUP_MARGIN) $(TOP_SIGNAL_LAYERS) $(TOP_CLOCK_LAYERS) '$(DONT_USE)' $(TOP_FAST_LIBS))
+	  $(TOP_RECOVER_ROUNDS) $(TOP_RECOVER_SETUP_LOSS) $(TOP_RECOVER_ENDPOINT_PASSES) $(TOP_RECOVER_ENDPOINT_LIMIT) $(TOP_RECOVER_HOLD_BUFFER) $(TOP_ECO_HOLD_TARGET) $(TOP_ECO_HOLD_MARGIN) $(TOP_SETUP_MARGIN) $(TOP_SIGNAL_LAYERS) $(TOP_CLOCK_LAYERS) '$(DONT_USE)' $(TOP_FAST_LIBS))
 
 $(TOP_DIR)/recover.odb: $(TOP_DIR)/recover.stamp
 	$(top_recover_env) HOLD_MARGIN=$(TOP_RECOVER_HOLD_MARGIN) RECOVER_INPUT=$(TOP_DIR)/eco.odb RECOVER_NAME=recover \

@@ -324,47 +324,96 @@ if {[llength $accepted]} {
   puts "recover: the rounds ended with [llength $accepted] buffers still removable"
 }
 
-# one repair round where hold falls under the ECO stage's target or setup at SS lost more than the
-# allowance; the removal's delay estimate leaves out the slew change at the joined net (0.6 ps short on
-# layout 24)
+# endpoints under a hold slack in any scene
+proc short_endpoints {limit} {
+  set ends [dict create]
+  foreach scene $::scenes {
+    foreach path_end [find_timing_paths -path_delay min -scenes $scene -slack_max $limit -group_path_count 100000 \
+        -endpoint_path_count 1] {
+      dict set ends [get_full_name [get_property $path_end endpoint]] 1
+    }
+  }
+  dict keys $ends
+}
+
+proc setup_faults {} {
+  set faults {}
+  foreach mode $::env(MODES) {
+    set loss [expr {[lindex [dict get $::before ${mode}_slow] 0] - [lindex [dict get $::after ${mode}_slow] 0]}]
+    if {$loss > $::env(RECOVER_SETUP_LOSS)} {
+      lappend faults [format "setup at SS in %s fell by %.1f ps" $mode $loss]
+    }
+  }
+  return $faults
+}
+
+proc place_and_route {} {
+  detailed_placement
+  check_placement -verbose
+  global_route -verbose
+  detailed_route -output_drc ${::output}_drc.rpt -verbose 1
+  if {[set open [unrouted_nets]]} {
+    error "$open nets are left without wires"
+  }
+  extract_parasitics -ext_model_file $::env(EXTRACTION_RULES) -for_timing
+  set ::after [scene_slacks]
+  detailed_route_num_drvs
+}
+
+# the removal's delay estimate leaves out the slew change at the joined net (0.6 ps short on layout 24), so
+# a few endpoints can fall under the ECO stage's target. Each of those gets a hold buffer at its own pin,
+# since the general hold repair buffers far beyond them: on run top_regport_1 it found 2 endpoints under
+# 9 ps and inserted 595 buffers.
 set after [scene_slacks]
+set held [llength [hold_buffers]]
+set endpoint_buffers 0
+for {set pass 1} {$pass <= $::env(RECOVER_ENDPOINT_PASSES) && [worst_hold $after] < $::env(RECOVER_HOLD_TARGET) \
+    && ![llength [setup_faults]]} {incr pass} {
+  set ends [short_endpoints $::env(RECOVER_REPAIR_MARGIN)]
+  lappend report "endpoint pass $pass endpoints [llength $ends]"
+  puts "recover: endpoint pass $pass, [llength $ends] endpoints under $::env(RECOVER_REPAIR_MARGIN) ps"
+  if {![llength $ends] || [llength $ends] > $::env(RECOVER_ENDPOINT_LIMIT)} {
+    break
+  }
+  foreach end $ends {
+    set pins [get_pins -quiet $end]
+    if {![llength $pins]} {
+      set pins [get_ports $end]
+    }
+    set buffer [insert_buffer -load_pins $pins -buffer_cell $::env(RECOVER_HOLD_BUFFER) -buffer_name hold_end \
+      -net_name hold_end_net]
+    set next [expr {[regsub {^hold} [lindex [hold_buffers] end] {}] + 1}]
+    [[ord::get_db_block] findInst [get_full_name $buffer]] rename hold$next
+    incr endpoint_buffers
+  }
+  set violations [place_and_route]
+  lappend report "endpoint pass $pass route_violations $violations"
+  lappend report {*}[slack_lines endpoint_pass_$pass $after]
+}
+
+# one repair round where hold still falls under the target or setup at SS lost more than the allowance
 set readded 0
-set faults {}
+set faults [setup_faults]
 if {[worst_hold $after] < $::env(RECOVER_HOLD_TARGET)} {
   lappend faults [format "hold under %s ps, worst %.1f ps" $::env(RECOVER_HOLD_TARGET) [worst_hold $after]]
-}
-foreach mode $::env(MODES) {
-  set loss [expr {[lindex [dict get $before ${mode}_slow] 0] - [lindex [dict get $after ${mode}_slow] 0]}]
-  if {$loss > $::env(RECOVER_SETUP_LOSS)} {
-    lappend faults [format "setup at SS in %s fell by %.1f ps" $mode $loss]
-  }
 }
 if {[llength $faults]} {
   foreach fault $faults {
     puts "recover: $fault"
     lappend report "fault $fault"
   }
-  set held [llength [hold_buffers]]
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
   repair_timing -hold -hold_margin $::env(RECOVER_REPAIR_MARGIN)
-  detailed_placement
-  check_placement -verbose
-  global_route -verbose
-  detailed_route -output_drc ${output}_drc.rpt -verbose 1
-  set violations [detailed_route_num_drvs]
-  if {[set open [unrouted_nets]]} {
-    error "$open nets are left without wires"
-  }
-  extract_parasitics -ext_model_file $::env(EXTRACTION_RULES) -for_timing
-  set after [scene_slacks]
-  set readded [expr {[llength [hold_buffers]] - $held}]
+  set violations [place_and_route]
   lappend report "repair route_violations $violations"
   if {[worst_hold $after] < 0} {
     error [format "hold still misses after the repair round, worst %.1f ps" [worst_hold $after]]
   }
 }
 
-lappend report "candidates $first_candidates" "removed [llength $removed]" "readded $readded" \
+set readded [expr {[llength [hold_buffers]] - $held}]
+lappend report "candidates $first_candidates" "removed [llength $removed]" "endpoint_buffers $endpoint_buffers" \
+  "readded $readded" \
   "buffers_after [llength [hold_buffers]]" "route_violations $violations" "run_time_s [elapsed]"
 lappend report {*}[slack_lines after $after]
 set file [open ${output}_timing.txt w]
