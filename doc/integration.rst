@@ -181,15 +181,18 @@ therefore meet these rules:
   way of its phase at the end of the link reset, at both rates.
 * The lane-to-lane skew at the PHY pins is at most 16 core cycles.
 * SCHED.deskew is set to the largest lane skew in core cycles, rounded up,
-  plus 2 for the wander, so it lies between 2 and 18.
+  plus 4 for the wander of the latest lane and of the zero-skew lane that
+  times ``sched_sync``, so it lies between 4 and 20.
 
 These rules keep each read inside the FIFO window of 1 to 28 entries. At full
 rate, where the window is tightest, a zero-skew lane at zero deskew leads the
 read by about 1 entry (R0 = 8 against 7 cycles of link pipeline and
-crossing). With deskew d = s + 2 for a largest skew s, and 2 ns of wander
-(2 entries at full rate), the earliest lane leads by at most about
-1 + d + 2 = s + 5 entries, 21 at s = 16, and the latest by at least
-1 + d - s - 2 = 1 entry. At reduced rate one entry spans 1.6 core cycles, so
+crossing). The wander counts twice, because the zero-skew lane that times
+``sched_sync`` wanders too and moves the read schedule with it. With deskew
+d = s + 4 for a largest skew s, and 2 ns of wander (2 entries at full rate)
+on each of these lanes, the earliest lane leads by at most about
+1 + d + 4 = s + 9 entries, 25 at s = 16, and the latest by at least
+1 + d - s - 4 = 1 entry. At reduced rate one entry spans 1.6 core cycles, so
 the same settings leave more room. A read outside the window is a FIFO error,
 reported as a lane failure (LANE_FAIL and IRQ_STATUS.lane_failed), and no
 stale word reaches the output.

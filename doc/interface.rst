@@ -124,8 +124,10 @@ The register port is a four-phase request and acknowledge handshake on
 ``reg_ack`` rises at most 8 ``reg_clk`` cycles after the edge that first
 samples ``reg_req`` high, unless the access is a table access that waits for
 a fetch (at most 4 core cycles more) or a domain is in reset. Accesses are
-executed one at a time in the order of the requests. ``reg_rdata`` has no
-defined value outside a read's acknowledge.
+executed one at a time in the order of the requests. ``reg_ack`` falls at
+most 8 ``reg_clk`` cycles after the edge that first samples ``reg_req`` low,
+unless a domain is in reset. ``reg_rdata`` has no defined value outside a
+read's acknowledge.
 
 ``reg_addr`` is a byte address. Registers are 32 bits wide at multiples of 4.
 An address with ``reg_addr[1:0]`` other than 0, or one that is not in the
@@ -141,10 +143,12 @@ Register map
 ============
 
 All registers are held in the core domain and take their reset values on the
-core reset. Fields that report a partition's state follow that partition.
-Bits not listed are reserved. An IRQ_STATUS bit is set at the end of the core
-cycle of its event, writing 1 clears it and writing 0 leaves it. The holding
-register and the table macros are not reset.
+core reset. Fields that report a partition's state follow that partition. A
+change of a lane's lock, health failure or counts shows in LANE_LOCK,
+LANE_FAIL and LANE_COUNT within 16 core cycles of the PHY word that decides it
+(12 at full rate). Bits not listed are reserved. An IRQ_STATUS bit is set at
+the end of the core cycle of its event, writing 1 clears it and writing 0
+leaves it. The holding register and the table macros are not reset.
 
 ==========================  ========  =====  ======  ==========  ====================================================
 Register.field              Address   Bits   Access  Reset       Description
@@ -170,16 +174,22 @@ STATUS.armed                          1      RO      0           A switch is arm
 STATUS.no_row                         2      RO      0           More than one LANE_FAIL bit is set, so no table row
                                                                  covers the link.
 STATUS.schedule_error                 3      RO      0           The hold in use is 1 or above 500. No word is
-                                                                 released while it is set.
+                                                                 released while it is set. Before the
+                                                                 ``sched_sync`` that starts the reads it follows
+                                                                 SCHED.hold.
 STATUS.active_config                  8:4    RO      0           Configuration in use.
 STATUS.active_bank                    9      RO      0           Table bank of the configuration in use.
-STATUS.rate_in_use                    10     RO      0           ``sts_rate`` of ``u_quad0``.
+STATUS.rate_in_use                    10     RO      0           Rate of the schedule: ``sts_rate`` of ``u_quad0``
+                                                                 until the ``sched_sync`` that starts the reads,
+                                                                 then the rate that it took, until the next core
+                                                                 reset.
 ARM.cycle                   0x010     23:0   WO      0           Switch cycle S. Reads of ARM return the last value
                                                                  written.
 ARM.config                            28:24  WO      0           Configuration to switch to.
 ARM.bank                              29     WO      0           Table bank. A write to ARM arms a switch (see
                                                                  Switchover arming).
-CYCLE.cycle                 0x014     23:0   RO      0           Cycle count.
+CYCLE.cycle                 0x014     23:0   RO      0           Cycle count. It runs from the end of the core
+                                                                 reset.
 LANE_LOCK.locked            0x018     15:0   RO      0           Bit n: physical lane n is locked.
 LANE_LOCK.reading                     31:16  RO      0           Bit 16+n: lane n gave a valid word on the latest
                                                                  data read.
@@ -216,8 +226,9 @@ Switchover arming
 Let A be the count of the core cycle in which ``lrm_csr`` decodes a write to
 ARM. The decode comes at most 8 core cycles after the ``reg_clk`` edge that
 first samples its ``reg_req`` high, when the core domain is not in reset. The
-lead is (S - A) mod 2^24. In cycle A + 1 the arm is refused if one of the
-first two rows below holds, and otherwise accepted. The third row is checked
+lead is (S - A) mod 2^24. In cycle A + 1 the arm is refused, with the reason
+of the first row that holds, if one of the first two rows below holds, and
+otherwise accepted. The third row is checked
 in cycle S - 3, for an accepted arm.
 
 ======  =======  ===============================================================
@@ -244,7 +255,9 @@ A + 5          STATUS.shadow_valid is 1, both rows being in the shadow
                registers.
 S - 2          After a drop in S - 3, STATUS.armed is 0.
 S - 1          After a drop, STATUS.shadow_valid is 0, REFUSE is 2 and
-               IRQ_STATUS.arm_refused is set.
+               IRQ_STATUS.arm_refused is set. REFUSE is 2 there also when
+               an arm decoded in S - 3 is accepted, which STATUS.armed
+               shows.
 S              After a switch, the select stage uses the new lane map and
                phase program, STATUS.active_config and STATUS.active_bank
                show the new values and STATUS.armed is 0.
@@ -259,7 +272,7 @@ ARM request is not refused for lead. A lane failure does not refuse an arm.
 The block reports failures through LANE_FAIL, STATUS.no_row and the
 interrupts, and the host names the configuration, because the far end must
 switch on the same cycle. Rows must be programmed before the arm that fetches
-them.
+them. ARM is written only after the ``sched_sync`` that starts the reads.
 
 
 Concurrent requests
@@ -502,9 +515,12 @@ Scrambling         Data words only, self-synchronous x^58 + x^39 + 1,
                    to resynchronize, which the lock sequence covers.
 Sequence tag       {period[5:0], slot[5:0]}, contiguous modulo 4096.
 Valid              ``phy<q>_rx_valid`` is high in every link cycle once the lane
-                   is trained. Only valid words count. A word missing after
-                   training puts the lane behind the schedule and is reported as
-                   a FIFO error.
+                   is trained. Only valid words count. A cycle with valid low
+                   delays the lane's words by one, and its reads are FIFO errors
+                   once they fall outside the FIFO window. The PHY drops no
+                   word. A dropped word is a line fault, seen as marker losses
+                   and CRC errors, and the lane's words are wrong until it
+                   leaves lock.
 Lane skew          Whole or partial words per lane. The supported skew and the
                    deskew it needs are given in Salalah-LRM integration notes,
                    Clock requirements.

@@ -200,7 +200,9 @@ Switchover
    accepted. Both outcomes are correct, and the host must be able
    to tell from that write which one it got. The design meets the rule,
    because an accepted ARM sets REFUSE to 0 (Salalah-LRM interface, Register
-   map).
+   map). An arm decoded in S - 3 of a switch that is dropped there is the
+   exception: REFUSE shows 2 for the drop, and STATUS.armed shows that the
+   arm was accepted (Salalah-LRM interface, Switchover arming).
 5. **Far end after the accept, before S.** The host tells the far end only
    after the arm is accepted. The lead that the host chooses must therefore
    cover the request's crossing into the core, the acknowledge's return and

@@ -262,23 +262,24 @@ Lane receive path
 Each lane is processed on the link clock of its partition. The link pipeline
 from the PHY pin to the FIFO write is 4 link cycles.
 
-``lrm_lane_align`` takes the PHY word and valid into a capture register on
-the falling edge of the link clock, and ``in_word`` and ``in_valid`` load it
-on the next rising edge, so the word keeps its cycle in the link pipeline.
-The PHY launches each word beside its clock and may change it at the rising
-edge at the pins, before that edge reaches the end of the link tree, while
-the falling edge comes inside the word's valid window at both rates and
-corners (Timing budgets). Only valid words advance
-its 64-bit window, which holds the current word above the previous one. In
-SEARCH it looks for the alignment marker at all 32 bit offsets, and the lowest
-matching offset wins. A hit moves it to VERIFY with that offset and a count of
-one. In VERIFY and LOCKED the next marker is expected 64 valid words later at
-the same offset. In VERIFY a good marker increments the count and the lane
-locks when the count reaches CTRL.lock_count (values below 2 act as 2), while
-a miss returns to SEARCH. In LOCKED each missing marker is a marker loss, and
-three consecutive losses return to SEARCH. The word at offset k,
-window[k+31:k], passes a barrel shifter with flags for the marker words M0 and
-M1.
+``lrm_lane_align`` takes the PHY word and valid into a capture register on the
+falling edge of the link clock, and ``in_word`` and ``in_valid`` load it on
+the next rising edge, so the word keeps its cycle in the link pipeline. The
+PHY launches each word beside its clock and may change it at the rising edge
+at the pins, before that edge reaches the end of the link tree, while the
+falling edge comes inside the word's valid window at both rates and corners
+(Timing budgets). Only valid words advance its 64-bit window, which holds the
+current word above the previous one. A reset does not clear it, and it is
+unknown at power-up, so the first lock after either can take one marker period
+more. In SEARCH it looks for the alignment marker at all 32 bit offsets, and
+the lowest matching offset wins. A hit moves it to VERIFY with that offset and
+a count of one. In VERIFY and LOCKED the next marker is expected 64 valid
+words later at the same offset. In VERIFY a good marker increments the count
+and the lane locks when the count reaches CTRL.lock_count (values below 2 act
+as 2), while a miss returns to SEARCH, which goes on with the next valid word.
+In LOCKED each missing marker is a marker loss, and three consecutive losses
+return to SEARCH. The word at offset k, window[k+31:k], passes a barrel
+shifter with flags for the marker words M0 and M1.
 
 ``lrm_lane_descramble`` descrambles data words. Marker words pass unchanged and
 stay out of the descrambler history.
@@ -339,6 +340,8 @@ one-cycle pulse on ``sts_fifo_err``, which is reported as a lane failure, and
 disarms the lane. A disarmed lane is checked again at each read of slot 0, so
 it re-arms at the first one that finds its entry and gives a FIFO error at
 each one that does not. A lane is also disarmed while ``write_active`` is low.
+A lane whose synchronized ``write_active`` has not been high for 4 core cycles
+is not checked.
 A FIFO that runs under or over therefore passes no stale word as data. Marker
 slots are read like data slots but give no valid lane word, and the schedule
 accounts for them. ``lane_data`` and ``lane_valid`` are registered outputs in
@@ -417,7 +420,9 @@ Table                Row content, 16 entries of 4 bits (entry k in bits 4k+3:4k)
                      Other entries are unused.
 1, phase program     Entry c is the fill level p_c (the gearbox phase) for the
                      c-th data read of a 16-read cycle. The canonical program
-                     is p_c = (c*N) mod 16.
+                     is p_c = (c*N) mod 16. The programs must be the canonical
+                     ones. With another program the words after a switch are
+                     undefined.
 ===================  ==========================================================
 
 Rows are read into shadow registers ahead of a switch. The fetch has priority
