@@ -48,9 +48,10 @@ TOP_KEEP_CELLS := u_core_mux.* u_reg_mux.*
 TOP_CHAIN_ROOTS := u_core_mux.g_two.u_combine/Y u_reg_mux.g_two.u_combine/Y
 TOP_CHAIN_ENABLES := u_core_mux.g_input[1].g_scan.u_scan_state/QN u_reg_mux.g_input[1].g_scan.u_scan_state/QN
 TOP_CHAIN_PORTS := 8 9
-# the partitions' reset flops, which a scan load holds inactive through its last 5 pulses, stand 8 places
-# apart in their chain (held flops side by side behind an inverting link need opposite bits)
-TOP_CHAIN_SPACED := u_core_reset.quad_rst_n*
+# the flops that a scan load holds through its last pulses stand 8 places apart in their chain (held flops
+# side by side behind an inverting link need opposite bits): the partitions' reset flops, held inactive
+# through the last 5 pulses, and the stage before them, held for the last one
+TOP_CHAIN_SPACED := u_core_reset.quad_rst_n* u_core_reset.stage_n*
 TOP_CHAIN_SPACING := 8
 
 # placement, with a buffer at each port but the clocks, which their trees take
