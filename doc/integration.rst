@@ -39,6 +39,15 @@ Output register branch), so the timing models' arcs from ``core_clk`` to the
 ``out_*`` pins are later than in release 1.3 by that difference, and the
 output budget, which counts from the mean clock arrival, is unchanged.
 
+Release 1.5 keeps the outline, the pins, the M7 reservation and the
+partition of release 1.4, and lays out the top again. For the chip's
+register host one rule changes (Salalah-LRM interface, Resets): a request
+that the host still holds after its acknowledge is not executed again after
+a core reset, and a host that sees no acknowledge of a held request by the
+13th ``reg_clk`` edge after ``rst_core_n`` rises takes the access as done
+and drops ``reg_req``. The top's timing models, netlist and parasitics are
+those of the new layout.
+
 
 PHY black-box view
 ==================

@@ -771,19 +771,20 @@ The aims are set on the tree stage's wire estimate, which the extracted
 layout reads lower, so they stand above the limits that flat timing judges:
 
 ===========================  ============  =====================  =====================
-Sinks                        Aim, ps       Layout 24, SS          Release 1.4, SS
+Sinks                        Aim, ps       Layout 24, SS          Release 1.5, SS
 ===========================  ============  =====================  =====================
-partition ``core_clk`` pins  285 (278)     245.2 to 247.8         236.4 to 239.6
-top registers                360           291.9 to 321.4         311.1 to 336.7
-``out_*`` registers          325 (355)     294.9 to 306.3         325.8 to 336.7
-top memories                 leaf          300.3 to 319.4         319.9 to 335.6
-partition flops              pin + tree    369.2 to 379.0         360.8 to 370.8
-every sink                                 291.9 to 379.0 (87.1)  311.1 to 370.8 (59.6)
+partition ``core_clk`` pins  285 (278)     245.2 to 247.8         239.2 to 242.8
+top registers                360           291.9 to 321.4         304.7 to 335.4
+``out_*`` registers          325 (355)     294.9 to 306.3         319.0 to 335.4
+top memories                 leaf          300.3 to 319.4         311.6 to 322.1
+partition flops              pin + tree    369.2 to 379.0         363.2 to 374.4
+every sink                                 291.9 to 379.0 (87.1)  304.7 to 374.4 (69.7)
 ===========================  ============  =====================  =====================
 
 The figures are flat timing (``verify-timing``) on the release 1.3 clone and
-on trial top_outline_6, and the aims of release 1.4 are in parentheses. At FF
-release 1.4 reads 193.1 to 224.3 ps over every sink (31.2 ps of skew). The branch point of the
+on the release 1.5 clone (run top_regport_3), and the aims since release 1.4
+are in parentheses. At FF release 1.5 reads 189.1 to 226.2 ps over every sink
+(37.0 ps of skew). The branch point of the
 trunk at the block centre (x = 201 um) falls between the release pairs of
 the second and third quarters, where the macro row leaves 52 um free.
 
@@ -828,9 +829,9 @@ clock-to-output + route >= 0.1 x L_ref + 10, about 29 ps at FF, against about
 branch is therefore aimed after the registers, so that L_out lands at or
 after L_ref. Aimed 15 ps after them (375 ps), the output registers landed
 28 ps after at SS and up to 351.5 ps, over the 350 ps limit (trial
-top_outline_5). Aimed at 355 ps, they land 13.9 ps after the top registers'
-mean at SS (332.8 against 318.9 ps) and 4.5 ps after at FF, at most 336.7 ps
-(trial top_outline_6). With L_out = L_ref + 14 at SS, setup leaves
+top_outline_5). Aimed at 355 ps, they land 14.7 ps after the top registers'
+mean at SS (328.6 against 313.9 ps) and 6.9 ps after at FF, at most 335.4 ps
+(release 1.5, run top_regport_3). With L_out = L_ref + 14 at SS, setup leaves
 470 - 0.1 x L_ref - 1.05 x 14 - 104, about 320 ps, for the route, where
 104 ps is the output register's clock-to-output at SS (``SDFHx1``,
 estimate). The ``out_*`` registers keep the 350 ps limit of
@@ -911,22 +912,22 @@ Hold buffers
 The hold buffers of the released layouts, each counted at the endpoint whose
 hold it repairs (run record Salalah-LRM: hold buffers by cause, on the flow's
 extraction): the partition of layout 23, the top of layout 24 (release 1.3)
-and the top of release 1.4 (trial top_outline_6).
+and the top of release 1.5 (run top_regport_3).
 
 =======================================  =========  ===========  ===========
-Class                                    Partition  Top, 1.3     Top, 1.4
+Class                                    Partition  Top, 1.3     Top, 1.5
 =======================================  =========  ===========  ===========
 PHY words                                0          0            0
-into a synchronizer, in shift            602        19           8
-macro data and mask                      244        372          286
+into a synchronizer, in shift            602        19           10
+macro data and mask                      244        372          243
 macro address and enable                 37         33           16
 within one tree                          128        151          0
-between trees, in shift                  0          367          101
-scan path                                60         267          70
-other input ports                        0          358          165
-output ports                             0          594          13
+between trees, in shift                  0          367          97
+scan path                                60         267          56
+other input ports                        0          358          196
+output ports                             0          594          1
 partition core-side pins                 29         18           0
-total                                    1,100      2,179        659
+total                                    1,100      2,179        619
 =======================================  =========  ===========  ===========
 
 The plan allowed about 1,700 in the partition and 1,250 at the top; release
@@ -974,10 +975,13 @@ ran (top_outline_5). Up to release 1.3 the global route and the ECO stage kept 1
 an assumed flow-to-sign-off difference of 1 ps (release 1.1), and the
 difference of up to 8.8 ps, found on the trial outline, shows why that
 margin was needed. The removal stage routes the nets that it joins again and
-times the routed result before it is kept, and a repair round runs where
-hold falls under 8 ps.
+times the routed result before it is kept. Where hold then falls under 8 ps,
+each endpoint under the ECO margin gets one hold buffer at its own pin, in up
+to 3 passes and while there are at most 20, because the general hold repair
+buffers far beyond them (595 buffers for 2 endpoints on run top_regport_1).
+A repair round runs only for more endpoints or for a setup loss.
 
-The partition's own margins are unchanged, and the partition of release 1.4
+The partition's own margins are unchanged, and the partition of release 1.5
 is that of layout 23.
 
 reg_clk and scan_clk
@@ -1076,6 +1080,9 @@ top cells at synthesis               17,000            22,801, 5,754 registers
 top cells placed, before the tree                      about 28,000 (first_synthesis)
 top SLVT share, placed                                 5.2% (top_place_1)
 block, placed before the trees       105,000           about 65,000 (first_synthesis)
+block, placed cells after route      105,000           74,543: 4 x 11,155 and
+                                                       29,923 (quad_record and
+                                                       top_record, release 1.5)
 ===================================  ================  ============================
 
 The partition came out well under its plan because every lane unit was
@@ -1205,7 +1212,13 @@ Open items
 ==========
 
 Clock mux duty errors
-   At ``u_reg_mux`` the duty error on ``scan_clk`` is 0.4 ps worse at SS
-   than on layout 24, and every mux output has phases under half the faster
-   selected period (run record Salalah-LRM: duty-cycle distortion at the
-   clock muxes, Release 1.4).
+   At SS the duty error is worse than on layout 24 on ``core_clk`` and
+   ``scan_clk`` at ``u_core_mux`` (-7.4 and -3.0 ps), on ``scan_clk`` at the
+   link muxes (-6.6 to -6.7 ps) and at ``u_reg_mux`` (-0.9 ps), and every
+   mux output has phases under half the faster selected period, 492.7 ps at
+   the core mux (run record Salalah-LRM: duty-cycle distortion at the clock
+   muxes, Release 1.5).
+
+Testbench in the four-state simulator
+   The run ``wander_beyond`` fails there, with no lane failing past the
+   wander bound, while it passes in sign-off's simulator (``tb/pending``).

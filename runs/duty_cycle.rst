@@ -256,3 +256,41 @@ combine's rising output slowed from 23.0 to 24.8 ps, and was taken out. The
 errors moved by up to 0.9 ps between trials whose mux cells were left to
 legalization, and rebuilding the ``scan_clk`` trunk's stages to the wires of
 layout 20 was not tried.
+
+Release 1.5
+-----------
+
+``verify-clock-switch`` on the release 1.5 top (run top_regport_3 on the
+clean clone, layout 23's partition) and on run top_regport_2, the same RTL
+before the scan stitch spaced the reset stage flop, against layout 24 and
+release 1.4; duty error in ps at SS / FF, worst sample:
+
+====================  ============  ============  ============  ============  ============
+mux output            input         layout 24     release 1.4   regport_2     release 1.5
+====================  ============  ============  ============  ============  ============
+u_quad<q>.u_link_mux  lnk_full_clk  +0.8 / -0.8   +0.8 / -0.8   +0.8 / -0.8   +0.8 / -0.8
+u_quad<q>.u_link_mux  lnk_red_clk   -2.1 / -1.3   -2.1 / -1.3   -2.1 / -1.3   -2.1 / -1.3
+u_quad0, 1 link mux   scan_clk      -5.5 / +1.2   -6.2 / +0.5   -5.9 / +0.9   -6.7 / +0.2
+u_quad2, 3 link mux   scan_clk      -5.9 / +1.0   -6.2 / +0.5   -5.6 / +1.1   -6.6 / +0.2
+u_core_mux            core_clk      -2.7 / -0.6   -3.5 / -0.5   -2.9 / -0.6   -7.4 / -0.7
+u_core_mux            scan_clk      +1.7 / +0.2   +1.6 / -0.3   -0.1 / -0.6   -3.0 / -0.5
+u_reg_mux             reg_clk       +1.6 / +2.8   +0.4 / +1.7   +0.4 / +1.8   +0.4 / +1.8
+u_reg_mux             scan_clk      -0.8 / +0.0   -1.2 / -0.2   -0.9 / -0.2   -0.9 / -0.1
+====================  ============  ============  ============  ============  ============
+
+The shortest phases on release 1.5 are 499.2 ps at the link muxes, 492.7 ps
+at ``u_core_mux`` (SS) and 1,998.2 ps at ``u_reg_mux`` (FF), against
+497.1 ps at the core mux on top_regport_2. The core mux's error sits in its
+combine, -13.37 ps against -8.88 on top_regport_2, with the gate unchanged
+(+5.39 ps on both). The SDF that the simulation reads gives the combine's
+clock input one rising delay, 29.9 ps against 23.8, and that delay is the
+worst over every transition at the input. The input also changes when the
+gate's enable pin switches, and on release 1.5 the enable flop's net runs
+through two load buffers to a gate of the mux's own input logic (an AO331
+that feeds the scan input's first synchronizer stage) placed at x = 8 um,
+about 195 um west of the mux. The gate's enable arc rises in 42.2 ps
+against 30.1, and its slow output slew sets the combine's figure, although
+no clock edge passes through that arc. The combine's own load is not the
+cause: its net holds 0.65 fF against 0.46 fF. Keeping the mux's input logic
+beside the mux was not tried, so ``clock-min-phase`` and
+``clock-duty-per-input`` stay open with the release 1.5 figures.

@@ -475,6 +475,34 @@ What remains is paid where the text above found it:
 - The scan paths (70, all worst in every mode at FF) were not analysed
   further.
 
+Release 1.5
+-----------
+
+The top of release 1.5 (run top_regport_3, run record Salalah-LRM: the
+register port after a core reset (1.5)) was laid out again on the mended
+register port with the margins and aims of release 1.4. The ECO stage left
+1,569 hold buffers, the removal stage took 950 off in its rounds with no
+repair round and no route violation, and 619 remain; ``make
+recover-check-top`` finds 0 of them removable. ``make hold-causes
+HOLD_CAUSES_WIRES=extracted`` on the clean clone:
+
+======================================  ===========  ===========
+Class, top                              Release 1.4  Release 1.5
+======================================  ===========  ===========
+other input ports                       165          196
+macro data and mask, fakeram_256x128    150          136
+macro data and mask, fakeram7_128x64    136          107
+between trees                           101          97
+scan path                               70           56
+macro address and enable                16           16
+into a synchronizer                     8            10
+output ports                            13           1
+total                                   659          619
+======================================  ===========  ===========
+
+The register port's inputs in shift (194 of the 196) rose with the new
+layout, and the rest fell or held. The classes were not analysed further.
+
 Power of the hold buffers
 -------------------------
 
@@ -485,7 +513,8 @@ that table. The table leaves out the memories' power, which sign-off adds
 from their views, so the level's power in the sign-off verdict is larger
 (31.0 and 196.7 mW in release 1.1). Runs quad_full and top_full of the
 release 1.1 clone (layout 20), quad_full_9 and top_full_17 (layout 23),
-top_full_18 (layout 24's top) and top_record of the release 1.4 clone:
+top_full_18 (layout 24's top), and top_record of the release 1.4 and 1.5
+clones:
 
 ==========================  ============  ============  =======  =====
 run                         hold buffers  instances mW  hold mW  share
@@ -496,6 +525,7 @@ layout 23, partition        1,100         26.990        0.114    0.42%
 layout 23, top              1,678         45.334        0.159    0.35%
 layout 24, top              2,179         45.241        0.157    0.35%
 release 1.4, top            659           45.147        0.067    0.15%
+release 1.5, top            619           45.084        0.074    0.16%
 ==========================  ============  ============  =======  =====
 
 The hold buffers' power fell by more than their count (layout 23: to 25% and 8% of

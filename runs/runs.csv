@@ -40,3 +40,6 @@ top_outline_3,462905d,salalah_lrm,final,75.3,0.0,-2.2,0,0,,"mux cells in fixed c
 top_outline_4,010f381,salalah_lrm,final,82.5,0.0,10.7,0,0,,"margins 11/9 ps, removal at 10 ps: worst routed hold 3.4 ps after removal, the repair round put back 674 of 1,169, 1,262 left; sign-off timing t4_timing; core mux duty -2.6 ps, shortest phase 497.41 ps"
 top_outline_5,5b21e90,salalah_lrm,final,82.5,0.0,6.0,0,0,4331.9,"trial 4 with the removal at 12 ps: 1,103 of 1,757 removed, no repair round, 654 left; whole sign-off top_record_14 (levels failed, no partition run; gatesim scan_clocks failed on the locked bench's reset check); verify-timing missed out_* registers 351.5 ps (350) and partition flops 384.8 ps (380)"
 top_outline_6,0af6735,salalah_lrm,final,82.1,0.0,3.4,0,0,,"release 1.4: aims 355 ps (output registers) and 278 ps (partition pins); verify-timing 91 of 91; 1,827 hold buffers after the ECO, 1,168 removed, 659 left; sign-off timing t6_timing; core mux duty -3.5 ps, shortest phase 496.58 ps; the clean clone of 0af6735 rebuilt it byte for byte"
+top_regport_1,445e1b5,salalah_lrm,final,97.4,0.0,11.4,0,0,,"mended register port, settings of release 1.4 (flow figures): the removal took 1,061 of 1,754 and left 2 endpoints under 8 ps at FF (6.9 ps); the general repair round inserted 595 buffers for them, 1,288 left"
+top_regport_2,d14cb11,salalah_lrm,final,97.5,0.0,10.8,0,0,,"same database, one buffer at each endpoint under 9 ps: 2 inserted, 695 left (flow figures); verify-scan failed: u_core_reset.stage_n stood behind quad_rst_n[0] in chain 8 and needed the opposite bit; core mux duty -2.9 ps, shortest phase 497.1 ps"
+top_regport_3,56de888,salalah_lrm,final,106.4,0.0,0.7,0,0,4304.9,"release 1.5: stage_n spaced 7 places; 1,569 hold buffers after the ECO, 950 removed, 619 left; top_record and top_release SIGNOFF PASS on the clean clone; verify-timing 91 of 91, verify-scan 18 of 18; core mux duty -7.4 ps, shortest phase 492.7 ps"

@@ -11,6 +11,59 @@ minutes to GDS and its whole sign-off 10 to 12, the top about 10 minutes to
 GDS and 38 minutes of sign-off. The layouts are numbered on from
 ``runs/top_first_route.rst``.
 
+Release 1.5
+-----------
+
+Release 1.5 mends the register port, adds its test to the testbench and
+lays the top out again (run record Salalah-LRM: the register port after a
+core reset (1.5), run top_regport_3). A clean clone of commit 56de888
+beside the project's lock built both levels (``make backend-quad``, then
+``make THREADS=8 BACKEND_THREADS=8 top backend-top``) and ran the record
+runs (``make SIGNOFF_FLAGS=--record QUAD_SIGNOFF_RUN=quad_record
+signoff-quad``, then ``make THREADS=8 BACKEND_THREADS=8
+SIGNOFF_FLAGS=--record TOP_SIGNOFF_RUN=top_record signoff-top``). The
+partition's final netlist and DEF were byte for byte those of layout 23.
+The top's first record run said SIGNOFF FAIL on gatesim alone, since the
+pending row of the netlist run ``scan_clocks`` had nothing left to fail;
+the row was taken out (commit bf65a28) and the top's record run repeated
+on the same layout. The record runs moved ``runs/signoff.csv`` only in the
+top's rows (cell area, slack, power, cell and endpoint counts, wire
+length). The release runs followed on the same clone.
+
+=========================  ==============  =======================  =======================
+figure                     limit           partition, quad_record   top, top_record
+=========================  ==============  =======================  =======================
+verdict                                    SIGNOFF PASS, 28         SIGNOFF PASS, 29
+setup, worst mode, SS      >= 0            +23.0 ps                 +106.4 ps
+hold, worst mode           >= 0            +8.1 ps                  +0.7 ps (shift, FF)
+die area (goal)            4,100, 72,000   4,018 um2                71,955 um2
+placed cells                               11,155                   29,923
+static IR drop             1.0%, 1.5%      0.77%                    0.90%
+power, workload at TT                      31.0 mW                  195.0 mW
+gatesim, synthesis, final                  24 of 24                 24 of 24
+coverage, lines, branches  90%             100%, 100%               100%, 100%
+mutants, main and control  26/30, 14/20    29 of 30, 19 of 20       30 of 30, 20 of 20
+=========================  ==============  =======================  =======================
+
+The release runs passed: quad_release with 29 checks (lock, goals, record
+19 of 19; mutants 29 of 30 and 18 of 20, mutant-90 surviving again, so its
+``tool:`` row stays) and top_release with 30 (lock, goals, record 22 of
+22). ``make handoff`` on the clone: HANDOFF_RESULT.
+
+The project's measurements ran on the clone's build (``make -k -j2
+verify``): ``verify-layout`` 31 of 31 (M7 33.9% in 41 stripes),
+``verify-timing`` 91 of 91 (flat setup +103.6 ps, hold +10.2 ps in shift at
+FF, every partition copy inside its shift window), ``verify-scan`` 18 of 18
+(95.0 to 97.9% of each capture's bits compared), ``verify-power-up``,
+``verify-scan-enable``, ``bench-netlist`` (3 of 3, worst latencies 14, 15
+and 17 cycles at full rate and 18, 20 and 23 at reduced rate) and ``make
+recover-check-top`` (0 of 619 buffers removable) passed.
+``verify-tests`` failed there for want of pytest on the machine and passed
+27 of 27 once it was installed. ``verify-clock-switch`` failed on the floor
+(492.7 ps at ``u_core_mux``, 499.2 ps at the link muxes, SS), with the duty
+errors of the run record Salalah-LRM: duty-cycle distortion at the clock
+muxes, Release 1.5.
+
 Release 1.4
 -----------
 
