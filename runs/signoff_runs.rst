@@ -45,10 +45,12 @@ coverage, lines, branches  90%             100%, 100%               100%, 100%
 mutants, main and control  26/30, 14/20    29 of 30, 19 of 20       30 of 30, 20 of 20
 =========================  ==============  =======================  =======================
 
-The release runs passed: quad_release with 29 checks (lock, goals, record
-19 of 19; mutants 29 of 30 and 18 of 20, mutant-90 surviving again, so its
-``tool:`` row stays) and top_release with 30 (lock, goals, record 22 of
-22). ``make handoff`` on the clone: HANDOFF_RESULT.
+The release runs passed: quad_release with 29 checks (lock, goals, record 19
+of 19; mutants 29 of 30 and 18 of 20, mutant-90 surviving again, so its
+``tool:`` row stays) and top_release with 30 (lock, goals, record 22 of 22).
+``make handoff`` on the clone built every view and read it back: 32 of 32
+checks and its 3 tests passed (the manifest names the commit bf65a28-dirty,
+since the record runs had rewritten ``runs/signoff.csv``).
 
 The project's measurements ran on the clone's build (``make -k -j2
 verify``): ``verify-layout`` 31 of 31 (M7 33.9% in 41 stripes),
