@@ -67,7 +67,7 @@ top_backend_settings = $(TOP_ROOT_BUFFER) $(TOP_MUX_FLOP_BUFFER) $(TOP_MUX_INPUT
   $(TOP_CLOCK_SKEW) $(TOP_PARTITION_LATENCY) $(TOP_REGISTER_LATENCY) $(TOP_PORT_LATENCY) $(TOP_DELAY_BUFFER) $(TOP_DELAY_STEP) $(TOP_REPEATER_STEP) \
   $(TOP_PARTITION_TREE_GAP) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_SLEW_MARGIN) '$(DONT_USE)' $(TOP_FAST_LIBS)
 
-.PHONY: cts-top groute-top route-top eco-top finish-top gds-top backend-top timing-top signoff-top
+.PHONY: cts-top groute-top route-top eco-top inputs-top finish-top gds-top backend-top timing-top signoff-top
 
 backend-top: gds-top $(TOP_DIR)/congestion.png $(TOP_DIR)/routed.png
 
@@ -131,10 +131,30 @@ $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.stamp
 	  MODE=full $(run_backend) -log $(TOP_DIR)/eco.log $(TOP_FLOW)/eco.tcl > /dev/null
 	! $(call unmatched_layout,$(TOP_DIR)/eco.log)
 
+# the first inverter of each named clock input's pair on its pin's wire, at the given distance in um from
+# the pin towards its tree position. reg_clk's pin is 96 um from the register mux. With the first inverter
+# by the mux its pair gave +2.45 ps at SS and the input +0.87 ps; by the pin the pair gave -2.32 and the
+# input -3.68, since the whole wire then slows the second inverter; midway -1.09 (runs top_inputs_1 and 2).
+# At 68 um the pair's share offsets the mux's own gate and combine (-1.82 ps at SS): the clock switch
+# simulation read -0.1 ps at SS and +1.1 at FF (run top_inputs_5)
+TOP_CLOCK_INPUT_PLACES := reg_clk 68
+
+inputs-top: $(TOP_DIR)/inputs.odb
+
+$(TOP_DIR)/inputs.stamp: $(TOP_DIR)/recover.odb FORCE
+	$(call stamp,$< $(TOP_SDC) $(addprefix $(TOP_FLOW)/,clock_inputs.tcl clocks.tcl checks.tcl) flow/scenes.tcl,'$(TOP_CLOCK_INPUT_PLACES)' \
+	  $(TOP_SIGNAL_LAYERS) $(TOP_CLOCK_LAYERS) '$(DONT_USE)' $(TOP_FAST_LIBS))
+
+$(TOP_DIR)/inputs.odb: $(TOP_DIR)/inputs.stamp
+	$(top_backend_env) SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \
+	  CLOCK_INPUT_PLACES='$(TOP_CLOCK_INPUT_PLACES)' CLOCK_INPUTS_INPUT=$(TOP_DIR)/recover.odb CLOCK_INPUTS_OUTPUT=$@ \
+	  MODE=full $(run_backend) -log $(TOP_DIR)/inputs.log $(TOP_FLOW)/clock_inputs.tcl > /dev/null
+	! $(call unmatched_layout,$(TOP_DIR)/inputs.log)
+
 # fill, final database, DEF and netlist, timing on extracted wires
 finish-top: $(TOP_DIR)/final.def
 
-$(TOP_DIR)/finish.stamp: $(TOP_DIR)/recover.odb FORCE
+$(TOP_DIR)/finish.stamp: $(TOP_DIR)/inputs.odb FORCE
 	$(call stamp,$< $(TOP_SDC) $(addprefix $(TOP_FLOW)/,finish.tcl clocks.tcl checks.tcl) flow/scenes.tcl,'$(TOP_FILL_CELLS)')
 
 $(TOP_DIR)/final.def: $(TOP_DIR)/finish.stamp

@@ -5,7 +5,7 @@ source flow/scenes.tcl
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
-read_db $::env(OUTPUT_DIR)/recover.odb
+read_db $::env(OUTPUT_DIR)/inputs.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 read_scenes
 find_groups
