@@ -346,3 +346,116 @@ pin's driver reaches over a wire of about 100 um: its rising delay at SS is
 double width on that wire made it slower still (trial top_muxlogic_3,
 +0.9 / +2.3 ps), because the driver then loads more capacitance. Placing the
 register mux between its two clock pins was not tried.
+
+Release 1.7
+-----------
+
+The tree stage places each input pair of the top by its loads, beside the
+mux. ``reg_clk``'s pin is on the west edge, 96 um north of the register
+mux, so the pin's whole wire, about 100 um, lay before the pair's first
+inverter. The simulation drives the pin with an ideal edge, which reached
+that inverter as the ramp of the wire's resistance and capacitance: its
+rising and falling delays at SS were 21.50 and 25.18 ps, +3.68 ps on the
+high phase, the largest term of the input. A stage on the routed top
+(``flow/top/clock_inputs.tcl``, between the hold buffer removal and fill)
+now moves that inverter onto the pin's wire, a set distance from the pin,
+holds every other cell, and routes the inverter's two nets again.
+
+Runs top_inputs_1 to 4 applied the stage to the routed database of the
+release 1.6 top (rebuilt from commit 0044f13, before the stage existed,
+with every input's total and ``reg_clk``'s stage sums as on release 1.6) with
+the distances below,
+and run top_inputs_5 is the top rebuilt with the stage at 68 um. Each trial
+is the stage of commit 35bbe12 with its distance set, written to a folder of
+its own; ``make inputs-top TOP_CLOCK_INPUT_PLACES='reg_clk 50'`` repeats one
+in a build's top folder. Stage sums
+of ``reg_clk`` at the register mux (``duty_paths.py``), SS / FF in ps; the
+distance is from the pin's centre to the legalized inverter:
+
+===============  ==========  ===============  ===============  ===============  ===============
+run              pin to      first inverter   second inverter  input pair       input at the
+                 inverter                                                       mux
+===============  ==========  ===============  ===============  ===============  ===============
+release 1.6      100.8 um    +3.68 / +3.38    -1.23 / -0.94    +2.45 / +2.44    +0.87 / +2.24
+top_inputs_1     7.1 um      +1.07 / +0.15    -3.39 / -3.15    -2.32 / -3.00    -3.68 / -2.79
+top_inputs_2     52.9 um     +2.51 / +1.70    -2.13 / -1.74    +0.38 / -0.04    -1.09 / -0.13
+top_inputs_3     68.3 um     +2.98 / +2.36    -1.71 / -1.24    +1.27 / +1.12    -0.27 / +0.96
+top_inputs_5     70.7 um     +3.15 / +2.54    -1.73 / -1.25    +1.42 / +1.29    -0.12 / +1.13
+top_inputs_4     77.7 um     +3.30 / +2.82    -1.58 / -1.11    +1.72 / +1.71    +0.12 / +1.52
+===============  ==========  ===============  ===============  ===============  ===============
+
+With the first inverter by the pin, its ramp is gone, but the whole wire,
+now driven by that inverter, lies before the second, whose delays part the
+other way: the pair changes sign. The rest of the path, the gate driver
+pair and the mux's gate and combine, gives -1.4 to -1.6 ps at SS and -0.2
+to +0.2 ps at FF on every run (gate +4.75 and combine -6.57 ps at SS).
+With the pair's wire split about evenly (top_inputs_2) the pair cancels at
+FF and the input reads -1.09 ps at SS, so the mux's own term stands alone.
+A pair that keeps +1.1 to +1.9 ps at SS brings the input within release
+1.4's +0.4 / +1.7 ps at both corners; 68 um lies in that range. The pair
+is therefore not balanced: the share of the wire before its first
+inverter is set to offset the mux's gate and combine for the simulation's
+ideal edge at the pin. A source whose own ramp reaches the pin adds to the
+first inverter's term as the wire does.
+
+``verify-clock-switch`` on the release 1.7 top (run top_inputs_6 on the
+clean clone), against release 1.4 and 1.6; duty error in ps at SS / FF,
+worst sample:
+
+====================  ============  ============  ============  ============
+mux output            input         release 1.4   release 1.6   release 1.7
+====================  ============  ============  ============  ============
+u_quad<q>.u_link_mux  lnk_full_clk  +0.8 / -0.8   +0.8 / -0.8   +0.8 / -0.8
+u_quad<q>.u_link_mux  lnk_red_clk   -2.1 / -1.3   -2.1 / -1.3   -2.1 / -1.3
+u_quad0, 1 link mux   scan_clk      -6.2 / +0.5   -6.1 / +0.0   -6.1 / +0.0
+u_quad2, 3 link mux   scan_clk      -6.2 / +0.5   -6.1 / -0.0   -6.1 / -0.0
+u_core_mux            core_clk      -3.5 / -0.5   -2.1 / -0.6   -2.1 / -0.6
+u_core_mux            scan_clk      +1.6 / -0.3   +1.0 / -0.5   +1.0 / -0.5
+u_reg_mux             reg_clk       +0.4 / +1.7   +0.9 / +2.2   -0.1 / +1.1
+u_reg_mux             scan_clk      -1.2 / -0.2   -1.1 / -0.3   -1.1 / -0.3
+====================  ============  ============  ============  ============
+
+Shortest phase of each mux output in ps, over the whole run:
+
+======================  ===========  ===========  ===========  ===========
+mux output              floor        release 1.4  release 1.6  release 1.7
+======================  ===========  ===========  ===========  ===========
+``u_reg_mux`` (FF)      2,000        1,998.3      1,997.8      1,998.9
+``u_core_mux`` (SS)     500          496.6        497.9        497.9
+link muxes              500          499.2        499.2        499.2
+======================  ===========  ===========  ===========  ===========
+
+The register mux's shortest phase is half the ``reg_clk`` period less the
+input's error at FF, 1,998.9 ps. Every output still has phases under its
+floor, so ``clock-min-phase`` stays open. Against release 1.4, three inputs
+are still worse at FF, each by its release 1.6 figure, since the stage
+moves nothing on their paths (every stage sum off ``reg_clk``'s path equals
+that of the rebuilt release 1.6 top): ``core_clk`` at the core mux (-0.6 against -0.5 ps),
+``scan_clk`` at the core mux (-0.5 against -0.3 ps) and ``scan_clk`` at
+the register mux (-0.3 against -0.2 ps), so ``clock-duty-per-input`` stays
+open too. ``core_clk``'s first inverter is 10 um from its pin (+0.78 /
++0.22 ps), so its pair has no share to move. On ``scan_clk`` the first
+inverter of the core mux's repeaters is 23.6 um from the pin (+1.66 /
++0.55 ps), the same cause at a smaller scale, but the input needs it.
+Trials top_scanpin_1 and 2 moved that inverter towards the pin on the same
+routed database (``runs/trials/clock_input_pick.patch``, which lets the
+stage take one load of a pin's net that has others; stage sums, SS / FF):
+
+==============  ==========  ===============  ===============  ===============  ===============
+run             pin to      first inverter   second inverter  ``scan_clk`` at  ``scan_clk`` at
+                inverter                                      the core mux     the register mux
+==============  ==========  ===============  ===============  ===============  ===============
+release 1.6     23.6 um     +1.66 / +0.55    -1.97 / -1.24    +0.98 / -0.54    -1.13 / -0.25
+top_scanpin_2   12.6 um     +1.74 / +0.47    -2.28 / -1.49    +0.80 / -0.83    -1.11 / -0.22
+top_scanpin_1   3.0 um      +1.66 / +0.19    -2.59 / -1.65    +0.46 / -1.27    -1.17 / -0.30
+==============  ==========  ===============  ===============  ===============  ===============
+
+The pin's net keeps its other two loads, so at SS the first inverter's
+ramp hardly changes, while the longer wire to the second inverter lowers
+the input at FF further under release 1.4's -0.3 ps. Only a longer wire
+before that inverter would raise it, which is the cause that the stage
+takes off ``reg_clk``; it was not tried. At the register mux the scan
+input's largest terms are the last delay pair's second inverter (INVx2),
+which drives the INVx8 of the mux's scan pair (-2.26 / -0.54 ps), and that
+INVx8 (+1.55 / +0.77 ps), not a pin's wire; the move on the pin's net
+changed it by 0.05 ps at most.

@@ -48,3 +48,11 @@ top_muxlogic_2,aa2c9fd,salalah_lrm,final,81.6,0.0,12.3,0,0,,"trial from top_muxl
 top_muxlogic_3,aa2c9fd,salalah_lrm,final,89.0,0.0,9.2,0,0,,"trial from top_muxlogic_1's tree: double width and spacing on reg_clk's pin wire alone (7 threads); reg_clk at the register mux +0.9/+2.3 ps against +0.8/+2.2, scan_clk at the link muxes -6.4 to -6.6 ps; 957 hold buffers removed, none put back"
 top_muxlogic_4,4bf382e,salalah_lrm,final,82.9,0.0,12.1,0,0,,"clean clone, the release RTL and flow before the removal stage's mend (flow figures): 1,649 hold buffers after the ECO, 1,056 removed, then a setup loss of 15.8 ps at SS started the repair round, whose hold repair padded 732 narrow endpoints with 680 buffers; stopped before sign-off"
 top_muxlogic_5,5b31d1d,salalah_lrm,final,85.5,0.0,5.0,0,0,4321.4,"release 1.6, from top_muxlogic_4's routed database at the removal stage: 1,056 removed, none put back, 593 left; top_record and top_release on the clean clone; verify-timing 91 of 91 (flat +80.6/+7.8 ps), verify-scan 18 of 18; core mux duty -2.1/-0.6 ps, shortest phase 497.9 ps; scan_clk at the link muxes -6.1/0.0 ps"
+top_inputs_1,0044f13,salalah_lrm,inputs,79.1,0.0,10.3,,0,,"trial on the routed database of the rebuilt release 1.6 top (flow figures before fill): reg_clk's first input inverter moved to the pin (7.1 um from its centre), its two nets routed again; reg_clk stage sums at the register mux -3.68/-2.79 ps, the pair -2.32/-3.00, since the whole wire then lies before the second inverter"
+top_inputs_2,0044f13,salalah_lrm,inputs,79.1,0.0,10.3,,0,,"as top_inputs_1 with the inverter 52.9 um along the pin's wire: reg_clk -1.09/-0.13 ps (stage sums), the pair +0.38/-0.04"
+top_inputs_3,0044f13,salalah_lrm,inputs,79.1,0.0,10.3,,0,,"as top_inputs_1 with the inverter 68.3 um along the pin's wire: reg_clk -0.27/+0.96 ps (stage sums), the pair +1.27/+1.12"
+top_inputs_4,0044f13,salalah_lrm,inputs,79.1,0.0,10.3,,0,,"as top_inputs_1 with the inverter 77.7 um along the pin's wire: reg_clk +0.12/+1.52 ps (stage sums), the pair +1.72/+1.71"
+top_inputs_5,35bbe12,salalah_lrm,final,79.1,0.0,10.3,,0,,"the top rebuilt with the clock input stage at 68 um (70.7 um from the pin's centre after legalization; flow figures); verify-clock-switch: reg_clk at the register mux -0.1/+1.1 ps, its shortest phase 1,998.9 ps (FF), every other input as on release 1.6"
+top_inputs_6,c50ba43,salalah_lrm,final,85.5,0.0,5.5,0,0,4321.4,"release 1.7 on the clean clone (sign-off figures, top_record): top_inputs_5's final DEF and netlist byte for byte; quad_record, top_record, quad_release and top_release SIGNOFF PASS; verify-clock-switch reg_clk -0.1/+1.1 ps, shortest phases 497.9 (core mux, SS), 499.2 (link muxes) and 1,998.9 ps (register mux, FF)"
+top_scanpin_1,c50ba43,salalah_lrm,inputs,79.1,0.0,10.3,,0,,"trial on the routed database of the rebuilt release 1.6 top with runs/trials/clock_input_pick.patch (flow figures): the first inverter of the core mux's scan repeaters moved from 23.6 to 3.0 um from scan_clk's pin; scan_clk at the core mux +0.46/-1.27 ps (stage sums) against +0.98/-0.54, its second inverter -2.59/-1.65 against -1.97/-1.24"
+top_scanpin_2,c50ba43,salalah_lrm,inputs,79.1,0.0,10.3,,0,,"as top_scanpin_1 with the inverter 12.6 um from the pin: scan_clk at the core mux +0.80/-0.83 ps, at the register mux -1.11/-0.22 ps (stage sums)"

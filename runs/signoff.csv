@@ -27,12 +27,12 @@ salalah_lrm,die_area_um2,71955.4
 salalah_lrm,excepted_endpoints,1398
 salalah_lrm,exceptions,20
 salalah_lrm,full_rate_throughput,1
-salalah_lrm,hold_slack_ns,0.005032
+salalah_lrm,hold_slack_ns,0.005457
 salalah_lrm,max_delays_ns,1
 salalah_lrm,period_ns,1
 salalah_lrm,power_mw,194.892
 salalah_lrm,reduced_rate_throughput,1
-salalah_lrm,setup_slack_ns,0.085543
+salalah_lrm,setup_slack_ns,0.085542
 salalah_lrm,synth_cells,23005
 salalah_lrm,timed_endpoints,38932
-salalah_lrm,wire_length_um,558185
+salalah_lrm,wire_length_um,558187

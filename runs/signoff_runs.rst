@@ -11,6 +11,65 @@ minutes to GDS and its whole sign-off 10 to 12, the top about 10 minutes to
 GDS and 38 minutes of sign-off. The layouts are numbered on from
 ``runs/top_first_route.rst``.
 
+Release 1.7
+-----------
+
+Release 1.7 moves the first inverter of ``reg_clk``'s input pair onto its
+pin's wire, in a new stage on the routed top (run record Salalah-LRM:
+duty-cycle distortion at the clock muxes, Release 1.7). A clean clone of
+commit c50ba43 beside the project's lock built both levels (``make
+backend-quad``, then ``make THREADS=8 BACKEND_THREADS=8 top backend-top``,
+19 minutes together). Its top (run top_inputs_6) has the final DEF and
+netlist of run top_inputs_5 byte for byte, and its partition those of the
+working build, made on 8 threads instead of 6. The record runs (``make
+SIGNOFF_FLAGS=--record QUAD_SIGNOFF_RUN=quad_record signoff-quad``, 8
+minutes, then ``make THREADS=8 BACKEND_THREADS=8 SIGNOFF_FLAGS=--record
+TOP_SIGNOFF_RUN=top_record signoff-top``, 21 minutes) moved
+``runs/signoff.csv`` only in three of the top's rows: hold slack 5.032 to
+5.457 ps, setup slack 85.543 to 85.542 ps and wire length 558,185 to
+558,187 um. The partition's rows did not move.
+
+=========================  ==============  =======================  =======================
+figure                     limit           partition, quad_record   top, top_record
+=========================  ==============  =======================  =======================
+verdict                                    SIGNOFF PASS, 28         SIGNOFF PASS, 29
+setup, worst mode, SS      >= 0            +23.0 ps                 +85.5 ps
+hold, worst mode           >= 0            +8.1 ps                  +5.5 ps (shift, FF)
+die area (goal)            4,100, 72,000   4,018 um2                71,955 um2
+placed cells                               11,155                   30,110
+static IR drop             1.0%, 1.5%      0.77%                    0.90%
+power, workload at TT                      31.0 mW                  194.9 mW
+gatesim, synthesis, final                  24 of 24                 24 of 24
+coverage, lines, branches  90%             100%, 100%               100%, 100%
+mutants, main and control  26/30, 14/20    29 of 30, 19 of 20       30 of 30, 20 of 20
+=========================  ==============  =======================  =======================
+
+The release runs passed on the same clone: quad_release with 29 checks
+(lock, goals, record 19 of 19; mutants 29 of 30 and 18 of 20, mutant-90
+surviving again, so its ``tool:`` row stays) in 9 minutes, and
+top_release with 30 (lock, goals, record 22 of 22; mutants 30 of 30 and
+20 of 20) in 23 minutes. ``make THREADS=4 handoff`` on the clone built
+every view and read it back: 32 of 32 checks and its 3 tests passed.
+
+The project's measurements ran on the clone's build (``make -k -j2
+THREADS=3 BACKEND_THREADS=3 verify``, 37 minutes beside the top's release
+run): ``verify-layout`` 31 of 31, ``verify-timing`` 91 of 91 (flat setup
++80.6 ps, hold +7.8 ps in shift at FF, every partition copy inside its
+shift window), ``verify-scan`` 18 of 18 (96.5 to 97.9% of each capture's
+bits compared), ``verify-power-up``, ``verify-scan-enable``,
+``bench-netlist`` (3 of 3, worst latencies 14, 15 and 17 cycles at full
+rate and 18, 20 and 23 at reduced rate) and ``make recover-check-top`` (0
+of 593 buffers removable) passed. ``verify-tests`` failed there because the
+clone's Python had no pytest; with pytest installed by the CI's dependency
+script it passed 27 of 27 on the same build. ``verify-clock-switch`` failed
+on the floor (497.9 ps at ``u_core_mux``, 499.2 ps at the link muxes, SS;
+1,998.9 ps at ``u_reg_mux``, FF), with the duty errors of the run record
+Salalah-LRM: duty-cycle distortion at the clock muxes, Release 1.7; its
+report equals that of the working build's top_inputs_5 line for line.
+``make hold-causes`` with the record runs' wires
+(``QUAD_SIGNOFF_RUN=quad_record TOP_SIGNOFF_RUN=top_record``) counted
+1,100 and 593 hold buffers, as on release 1.6.
+
 Release 1.6
 -----------
 
