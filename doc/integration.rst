@@ -177,7 +177,12 @@ their inputs, so a source's duty error passes into the block and adds to the
 block's own residual error, which the clock switch simulation measures from
 each port to its mux output (at most 2.7 ps on a functional input and 5.1 ps
 on ``scan_clk`` in the layout of the matched clock path, run record
-Salalah-LRM: duty-cycle distortion at the clock muxes).
+Salalah-LRM: duty-cycle distortion at the clock muxes). The simulation
+drives each port with an ideal edge. ``reg_clk``'s input pair is placed so
+that the ramps of its pin's wire offset the register mux's own error for
+that edge (Salalah-LRM specification, Clock muxes); a source whose edge
+reaches the pin more slowly lengthens the high phase at the register mux,
+by an amount that was not simulated.
 
 Common frequency reference
 --------------------------

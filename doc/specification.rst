@@ -140,7 +140,13 @@ Between each clock port and that pair, the clock path is built of pairs of
 equal SLVT inverters (INVx4 at the partition's inputs, INVx8 at the top's
 inputs and along the scan clock's route, and INVx2 in the scan clock's delay
 chains), because a buffer's two stages differ and each buffer adds its own
-error. In layout 15, built with buffers, the error reached 3.6 ps on a
+error. A pair's first inverter sits by its loads, except on ``reg_clk``, whose
+pin is 96 um from the register mux: there the first inverter stands 70.7 um
+along the pin's wire, so that the ramps that the wire gives the two
+inverters leave +1.4 ps at SS and +1.3 ps at FF on the high phase, which
+offsets the register mux's own gate and combine for an ideal edge at the
+pin (run record Salalah-LRM: duty-cycle distortion at the clock muxes,
+Release 1.7). In layout 15, built with buffers, the error reached 3.6 ps on a
 full-rate input and 39 ps on ``scan_clk`` at the register mux, at SS. The
 cells were chosen by a sweep of the kit's NAND and inverter cells at SS and FF
 (run record Salalah-LRM: duty-cycle distortion at the clock muxes). The
@@ -1229,18 +1235,13 @@ Open items
 ==========
 
 Clock mux duty errors
-   Every mux output has phases under half the faster selected period,
-   497.9 ps at the core mux and 499.2 ps at the link muxes. Against release
-   1.4 the duty error is worse at FF on ``core_clk`` and ``scan_clk`` at
-   ``u_core_mux`` (-0.6 and -0.5 ps), on ``reg_clk`` at both corners (+0.9
-   and +2.2 ps) and on ``scan_clk`` at ``u_reg_mux`` at FF (-0.3 ps) (run
-   record Salalah-LRM: duty-cycle distortion at the clock muxes, Release
-   1.6).
-
-Register request cut after it ran
-   A request that the core ran just before a core reset, while its done
-   level was still crossing to the register side, runs again after the
-   reset (Register port).
+   Every mux output has phases under its floor, half the faster selected
+   period: 497.9 ps at the core mux and 499.2 ps at the link muxes against
+   500 ps, and 1,998.9 ps at the register mux against 2,000 ps. Against
+   release 1.4 the duty error is worse at FF on ``core_clk`` and
+   ``scan_clk`` at ``u_core_mux`` (-0.6 and -0.5 ps) and on ``scan_clk`` at
+   ``u_reg_mux`` (-0.3 ps) (run record Salalah-LRM: duty-cycle distortion
+   at the clock muxes, Release 1.7).
 
 Testbench in the four-state simulator
    The run ``wander_beyond`` fails there, with no lane failing past the
