@@ -361,6 +361,17 @@ high phase, the largest term of the input. A stage on the routed top
 now moves that inverter onto the pin's wire, a set distance from the pin,
 holds every other cell, and routes the inverter's two nets again.
 
+The stage stops where the pin's net has another load than the pair's
+first inverter, where no input is named, where it routes other than two
+nets for each moved inverter, and where a net is left without wires or
+the router reports violations. Each stop was seen on a bad input, on the
+routed database of the rebuilt release 1.6 top: ``scan_clk`` named
+("scan_clk drives 3 pins, not one inverter"), an empty setting, and three
+damaged copies of the stage, one that took signal nets alone and so left
+the pin's clock net out ("1 nets routed again for 1 moved inverters"),
+one without the detailed route ("2 nets are left without wires"), and
+one whose violation count read 3.
+
 Runs top_inputs_1 to 4 applied the stage to the routed database of the
 release 1.6 top (rebuilt from commit 0044f13, before the stage existed,
 with every input's total and ``reg_clk``'s stage sums as on release 1.6) with
